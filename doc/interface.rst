@@ -1,0 +1,530 @@
+Columba-SRM interface
+=====================
+
+The shuffle receive merger takes fragments of sorted runs from 64 remote senders on one 512-bit AXI4-Stream, puts each sender's fragments back in sequence, and merges the runs of each of four lanes into one sorted stream of 128-bit records to the host. This note gives what is seen at the ports and registers of ``srm_top``, and the boundary of the hardened lane ``srm_lane``. The specification gives the units behind them.
+
+All times are in cycles of ``clk`` unless a port is on ``reg_clk``. A transfer on a valid/ready port happens at a rising edge of its clock where both are high.
+
+Records and fragments
+---------------------
+
+A record is 128 bits. Bits 127:64 hold the key, an unsigned 64-bit number, and bits 63:0 the row pointer. Keys are compared as unsigned numbers.
+
+A run is a sequence of records in ascending key order (equal keys allowed) from one sender. The sender cuts it into fragments of 1 to 16 records. A fragment is one to four beats of four records, ``ceil(count / 4)`` beats. Record ``4k + i`` of a fragment is in ``ing_tdata[128 i + 127 : 128 i]`` of beat ``k``. Record slots past the record count in the last beat are ignored.
+
+The header rides on ``ing_tuser`` of the first beat. ``ing_tuser`` of later beats is ignored.
+
+.. list-table:: Fragment header on ``ing_tuser``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 5:0
+     - sender
+     - sender number, 0 to 63
+   * - 21:6
+     - sequence
+     - the sender's fragment sequence number, modulo 2\ :sup:`16`
+   * - 23:22
+     - lane
+     - lane that merges the run
+   * - 30:24
+     - run
+     - run number within the lane, 0 to 127
+   * - 35:31
+     - count
+     - records in the fragment, 1 to 16
+   * - 36
+     - end of run
+     - set on the last fragment of the run
+
+Sender protocol
+---------------
+
+The senders are outside the block, behind the transport engine that drives the ingress port and takes the credit-return port. The block relies on these rules.
+
+- Each sender numbers its fragments 0, 1, 2 and so on after reset, over all its runs and lanes, modulo 2\ :sup:`16`. A resent fragment keeps its number and its contents.
+- A sender sends a fragment with a new sequence number only while it holds a credit for that fragment's run, and spends one credit doing so. A resend needs no credit.
+- A sender keeps at most 7 sequence numbers sent and not yet acknowledged as released. With the last acknowledgement at sequence ``A`` (``A`` = -1 after reset), it may send sequences up to ``A + 7``.
+- A run's fragments are sent in sequence order, the last one marked end of run. After sending the end-of-run fragment the sender drops any credits that it still holds for that run.
+- The transport may reorder, duplicate and drop fragments, but never splits or joins them. A sender resends a fragment that was not acknowledged in time. Fragments with a bad beat count are dropped by the block and must be resent.
+
+Credit return words
+-------------------
+
+The block sends 32-bit words on ``crd_data`` with ``crd_valid``, which stays high with the word unchanged until ``crd_ready`` is high.
+
+.. list-table:: Credit return words
+   :header-rows: 1
+
+   * - bits 31:30
+     - word
+     - fields
+   * - 01
+     - credit grant
+     - sender in 29:24, lane in 23:22, run in 21:15, count (1 to 15) in 3:0, other bits zero
+   * - 10
+     - release acknowledgement
+     - sender in 29:24, sequence in 15:0, other bits zero
+
+A grant gives the sender ``count`` credits for the run. An acknowledgement says that every sequence number of that sender up to and including the given one has been released, so acknowledgements of one sender only move forward. Acknowledgements of one sender may be merged, so not every sequence number is acknowledged on its own. The order of grants and acknowledgements between senders is free.
+
+Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends or is aborted without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. Every run on a way is given one credit as soon as the pool allows, so a way that waits for data always has a credit. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
+
+Ingress and the reorder window
+------------------------------
+
+``ing_tready`` is high whenever the block can take a beat. It is low while the core is in reset (see resets), and it may fall for a few cycles while the window releases a burst of held fragments. It never depends on ``ing_tvalid``.
+
+Each fragment is judged at its header against its sender's state. With ``E`` the sender's next sequence number to release and ``d = (sequence - E) mod 2^16``:
+
+.. list-table:: Header decisions, first match wins
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - counter
+   * - ``d`` is 0x8000 or more (already released), or the sequence is already held in the window
+     - dropped, no slot, no credit returned
+     - ``DROP_DUPLICATE``
+   * - ``d`` is 7 to 0x7FFF (beyond the sender's seven)
+     - dropped
+     - ``DROP_WINDOW``
+   * - count is 0 or more than 16
+     - dropped
+     - ``DROP_LENGTH``
+   * - the window has no free slot
+     - dropped
+     - ``DROP_FULL``
+   * - the run is on no way of its lane (neither the running pass nor the next)
+     - accepted without data (null fragment), takes a slot until released
+     - ``NULL_FRAGMENTS``
+   * - otherwise
+     - accepted into a slot
+     - ``FRAGMENTS``
+
+A dropped fragment's beats are taken and discarded, so ingress never stalls for it. An accepted fragment must also pass its beat count check: ``ing_tlast`` is high on beat ``ceil(count / 4) - 1`` and on no earlier beat. A fragment with ``ing_tlast`` early fails at that beat. A fragment without ``ing_tlast`` on its last counted beat fails there, and its further beats up to ``ing_tlast`` are discarded. A failed fragment counts in ``DROP_LENGTH`` instead of ``FRAGMENTS`` or ``NULL_FRAGMENTS``, leaves no trace in the sender's state, and frees its slot. The sender must resend it.
+
+A fragment that passes is recorded at its last beat. It is released once every earlier sequence number of its sender has been released. A null fragment is released like any other but carries no records, so a run that was dropped from its way leaves no gap in its sender's sequence. Release moves a fragment to the queue of its lane and way, and the release acknowledgement follows.
+
+Passes and merging
+------------------
+
+Each lane has ``WAYS`` ways (8 in this design). A pass merges the runs on the ways of one lane into one sorted stream on ``egrN``, with ``egrN_tlast`` on its last record.
+
+- The host writes ``WAY_NEXT`` of each way with the run (and its sender) for the next pass, or leaves it invalid, then writes ``LANE_CTRL.ARM``. If no pass is running, the armed pass starts. Otherwise it starts when the running pass ends.
+- At the start of a pass, ``WAY_NEXT`` moves to ``WAY_CURRENT`` and ``WAY_NEXT`` becomes invalid.
+- A run in ``WAY_NEXT`` of a way gets credits once that way's current run has released its end-of-run fragment, or the way has no current run, or the running pass was aborted. Its fragments are staged ahead of the pass and merged once it starts.
+- A way whose run has had its last record taken, or that has no run, is out. The pass ends when every way is out. A pass with no run on any way ends at once and emits nothing.
+- While a pass runs, the lane emits the smallest key among the heads of the ways that are not out. Equal keys go to the lower way number. A way that is not out and has no record staged stalls the lane until its next record arrives. The base revision has no other way to leave the merge than the end-of-run fragment or an abort.
+- ``LANE_CTRL.ABORT`` ends the running pass at once. The record that was last taken from the tree is emitted with ``egrN_tlast`` high, and no record of the aborted runs follows. If no record had been taken in the pass, none is emitted. Fragments of the aborted runs in the window, in transit and staged are discarded, and their credits return to the pool. Fragments of these runs that still arrive are null fragments.
+
+The reference model (model/) gives the record order of a pass: repeatedly take the smallest (out, key, way) over the heads of the ways, where out is 1 for a way that is out.
+
+``egrN_tvalid`` stays high with ``egrN_tdata`` and ``egrN_tlast`` unchanged until ``egrN_tready``. With ``egrN_tready`` low the lane stops taking records. The lane holds the record that it took last until it has taken the next one or knows that the pass has ended, so that ``egrN_tlast`` is exact.
+
+Latency
+-------
+
+The first record of an in-order fragment is eligible for merge (in its way's head register with the tree waiting for it) at most 11 cycles after the fragment's last beat was registered at ingress, without contention. Eligible to ``egrN_tvalid`` takes exactly 4 cycles (``D`` = 4) when the lane takes the record at once and its successor in the next cycle. The bench measures at the ports: eligible latency = (cycle of ``egrN_tvalid`` for the first record) - (cycle of the last beat's transfer) - 1 - ``D``. The design gives 7.
+
+Throughput
+----------
+
+Each lane emits one record every cycle while records are staged and ``egrN_tready`` is high, which is 3.6 G records/s over four lanes at 900 MHz. Ingress takes one beat every cycle while the window has room, which is 460.8 Gb/s. The sustained workload (four-beat fragments on every cycle, runs longer than the measurement, spread over the four lanes) must show at least 400 Gb/s accepted and 3.6 G records/s emitted, over at least 12,000 cycles with staging occupancy flat.
+
+Pass-through bus
+----------------
+
+``ptx_out_data`` and ``ptx_out_side`` equal ``ptx_in_data`` and ``ptx_in_side`` of exactly two ``clk`` cycles earlier, every cycle, in and out of reset. There is no flow control.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, waits for ``reg_ack``, drops ``reg_req``, and waits for ``reg_ack`` to fall before the next request. ``reg_rdata`` is valid while ``reg_ack`` is high. ``reg_addr`` is a register number (one number per 32-bit register). The core performs the access once for each rising edge of ``reg_req``. Unmapped registers read as zero and ignore writes, and so do reserved bits.
+
+Registers
+---------
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53524D01
+     - block identifier
+   * - 0x001
+     - ``SCRATCH``
+     - RW
+     - 0
+     - free for software
+   * - 0x002
+     - ``STATUS``
+     - RO
+     - 0x00000080
+     - free window slots in 7:0 (0 to 128)
+   * - 0x004
+     - ``FRAGMENTS``
+     - RC
+     - 0
+     - fragments accepted into a slot and passed
+   * - 0x005
+     - ``NULL_FRAGMENTS``
+     - RC
+     - 0
+     - null fragments accepted and passed
+   * - 0x006
+     - ``DROP_DUPLICATE``
+     - RC
+     - 0
+     - duplicates dropped
+   * - 0x007
+     - ``DROP_WINDOW``
+     - RC
+     - 0
+     - fragments beyond the sender's window dropped
+   * - 0x008
+     - ``DROP_LENGTH``
+     - RC
+     - 0
+     - bad counts and failed beat checks
+   * - 0x009
+     - ``DROP_FULL``
+     - RC
+     - 0
+     - fragments that found no free slot
+   * - 0x010 + n
+     - ``POOL[n]``
+     - RO
+     - 32
+     - credits of lane n in its pool, neither granted nor spent
+
+RC counters are 32 bits, wrap, and clear on any write. A count and a clearing write in the same cycle give 1.
+
+Lane n's registers are at 0x100 + 0x100 n + offset, n = 0 to 3.
+
+.. list-table:: Lane registers
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``LANE_CTRL``
+     - W
+     - 0
+     - bit 0 ``ARM``, bit 1 ``ABORT``; writing 1 acts once, and the bits read as zero. Bits 15:8 are reserved for the abandon field (bit 15 request, bits 11:8 way) and read as zero.
+   * - 0x01
+     - ``LANE_STATUS``
+     - RO
+     - 0x00000800 + WAYS
+     - bit 0 pass running, bit 1 next pass armed, bit 2 stalled on an empty way, bit 3 abort in progress, bits 15:8 ``WAYS``
+   * - 0x02
+     - ``PASS_COUNT``
+     - RO
+     - 0
+     - passes ended, aborted ones included
+   * - 0x03
+     - ``RECORD_COUNT``
+     - RO
+     - 0
+     - records emitted on ``egrN``
+   * - 0x04
+     - ``STAGED_PAGES``
+     - RO
+     - 0
+     - staging pages in use, 0 to 64
+   * - 0x10 + w
+     - ``WAY_NEXT[w]``
+     - RW
+     - 0
+     - bit 31 valid, bits 12:7 sender, bits 6:0 run, for the next pass
+   * - 0x20 + w
+     - ``WAY_CURRENT[w]``
+     - RO
+     - 0
+     - bit 31 valid, bit 30 out, bits 12:7 sender, bits 6:0 run, for the running pass
+   * - 0x40
+     - ``RUN_SELECT``
+     - RW
+     - 0
+     - run number in 6:0 for the two registers below
+   * - 0x41
+     - ``RUN_RECORDS``
+     - RO
+     - 0
+     - records of the selected run staged since it was last put on a way (15:0), and records emitted (31:16) as written when the run ended or was aborted
+   * - 0x42
+     - ``RUN_STATE``
+     - RO
+     - 0
+     - bit 0 on a way, bit 1 end of run staged, bit 2 running, bit 3 ended, bits 7:4 way
+
+The reset value of ``LANE_STATUS`` carries ``WAYS`` in bits 15:8, so it reads 0x00000800 at 8 ways.
+
+Where requests meet
+-------------------
+
+- A write of ``WAY_NEXT`` while the next pass is armed is ignored.
+- ``ARM`` while armed has no further effect. ``ABORT`` with no pass running has no effect. ``ABORT`` and ``ARM`` in one write abort the running pass first and then arm.
+- ``ABORT`` while armed ends the running pass, and the armed pass starts once the discard is complete.
+- The host must not put one run on two ways of a lane. If it does, the lower way takes the run's fragments.
+- A run number that is on a way of the running pass and also in ``WAY_NEXT`` belongs to the running pass until that run has released its end-of-run fragment, and to the next pass after that.
+- Two copies of one fragment: the first that passes its beat check is kept, and the later ones are duplicates.
+- Grants and acknowledgements compete for the credit-return port in an order that is free.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low, asynchronous at the pins, and synchronized inside.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - ports quiet
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - everything on ``clk``: window, sender state, credits, lanes, counters and registers
+     - ``ing_tready``, ``crd_valid``, ``egrN_tvalid`` and ``reg_ack`` are low from at most 5 cycles after ``rst_n`` falls until the core leaves reset, 4 to 8 cycles after ``rst_n`` rises
+   * - ``reg_rst_n`` alone
+     - 8 ``reg_clk`` cycles
+     - the register port's own state on ``reg_clk``
+     - ``reg_ack`` is low from at most 3 ``reg_clk`` cycles after ``reg_rst_n`` falls until at least 2 after it rises
+   * - both
+     - each its own
+     - both
+     - both
+
+A register request made while the core is in reset waits, and is performed after the core leaves reset. A request whose ``reg_ack`` was lost to a core reset is performed again after it. A reset of the register port alone leaves the core running. If ``reg_req`` is still high when it ends, the access that was under way completes once, without being repeated. The pass-through bus is not reset.
+
+Test
+----
+
+``scan_en`` shifts every chain and enables every clock gate. ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` and ``reg_rst_n`` drive the resets directly. Chain ``4n`` to ``4n + 3`` of ``scan_in`` and ``scan_out`` are lane n's, 16 to 23 the top's on ``clk`` and 24 the top's on ``reg_clk``. Chains invert, since the scan flops give only QN. In functional use ``scan_en`` and ``test_mode`` are low.
+
+Ports
+-----
+
+.. list-table:: ``srm_top`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clk
+     - north
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1
+     - reg_clk
+     - north
+   * - ``ing_tdata``
+     - in
+     - 512
+     - clk
+     - north
+   * - ``ing_tuser``
+     - in
+     - 37
+     - clk
+     - north
+   * - ``ing_tlast``, ``ing_tvalid``
+     - in
+     - 1
+     - clk
+     - north
+   * - ``ing_tready``
+     - out
+     - 1
+     - clk
+     - north
+   * - ``crd_data``
+     - out
+     - 32
+     - clk
+     - north
+   * - ``crd_valid``
+     - out
+     - 1
+     - clk
+     - north
+   * - ``crd_ready``
+     - in
+     - 1
+     - clk
+     - north
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - north
+   * - ``reg_addr``
+     - in
+     - 12
+     - reg_clk
+     - north
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - north
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - north
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - north
+   * - ``egrN_tdata`` (N = 0 to 3)
+     - out
+     - 128
+     - clk
+     - south, under lane N
+   * - ``egrN_tlast``, ``egrN_tvalid``
+     - out
+     - 1
+     - clk
+     - south
+   * - ``egrN_tready``
+     - in
+     - 1
+     - clk
+     - south
+   * - ``ptx_in_data``, ``ptx_in_side``
+     - in
+     - 512, 24
+     - clk
+     - west
+   * - ``ptx_out_data``, ``ptx_out_side``
+     - out
+     - 512, 24
+     - clk
+     - east
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - both
+     - north
+   * - ``scan_in``
+     - in
+     - 25
+     - both
+     - north
+   * - ``scan_out``
+     - out
+     - 25
+     - both
+     - north
+
+Lane boundary
+-------------
+
+The lane is hardened once and placed four times. Its ports are registered on both sides, except ``egr_*``, which are the block's egress ports.
+
+.. list-table:: ``srm_lane`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - content
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's synchronized core reset, retimed by two flops in the lane
+   * - ``feed_valid``, ``feed_ready``
+     - in, out
+     - 1
+     - link handshake
+   * - ``feed_data``
+     - in
+     - 256
+     - records ``2 j`` (bits 127:0) and ``2 j + 1`` (bits 255:128) of the fragment
+   * - ``feed_word``
+     - in
+     - 3
+     - word number ``j``
+   * - ``feed_way``
+     - in
+     - 4
+     - way of the fragment's run
+   * - ``feed_run``
+     - in
+     - 7
+     - run number
+   * - ``feed_count``
+     - in
+     - 5
+     - records in the fragment
+   * - ``feed_eor``
+     - in
+     - 1
+     - fragment ends its run
+   * - ``feed_tag``
+     - in
+     - 1
+     - pass tag of the run
+   * - ``feed_last``
+     - in
+     - 1
+     - last beat of this fragment on the link
+   * - ``rel_page_valid``, ``rel_page_way``
+     - out
+     - 1, 4
+     - one staging page of that way released
+   * - ``rel_pass``
+     - out
+     - 1
+     - a pass started (one cycle)
+   * - ``cfg_valid``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - register access from the top
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - access done, read data
+   * - ``egr_tdata``, ``egr_tlast``, ``egr_tvalid``, ``egr_tready``
+     - out, out, out, in
+     - 128, 1, 1, 1
+     - egress stream
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the lane's four chains
+
+Link rules:
+
+- The top sends the words of one fragment to a lane before any word of the next, in any word order, one word per transfer, ``ceil(count / 2)`` words in all, ``feed_last`` on the final one. The other ``feed_*`` fields are the same on every word of a fragment. ``feed_valid`` stays high with its fields unchanged until ``feed_ready``.
+- ``feed_ready`` is high whenever the lane has no reason to stall, and the top never sends a way more fragments than its page share ``P = floor(64 / WAYS)`` less the pages that the lane has not released.
+- Every fragment sent over the link is answered by exactly one ``rel_page_valid`` of its way, when its page has been read into the head buffer or discarded. Pages of one way are released in the order they were filled.
+- The pass tag of a lane starts at 0 and toggles at each pass start (``rel_pass``). A run in ``WAY_CURRENT`` has the current tag, and one in ``WAY_NEXT`` the other.
+- ``cfg_valid`` is a one-cycle request. The lane answers with a one-cycle ``cfg_ack`` (and ``cfg_rdata`` for a read) at least one cycle later, and the top waits for it before the next request. ``cfg_addr`` is the lane register offset.

@@ -1,0 +1,181 @@
+Columba-SRM specification
+=========================
+
+Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC. Remote senders send fragments of sorted runs. The merger puts each sender's fragments back in sequence, stages them in four merge lanes, and each lane merges up to ``WAYS`` runs into one sorted stream of 128-bit records to the host DMA engine, one record per cycle. The block is built in ASAP7 for 900 MHz at the slow corner. What is seen at the ports and registers is in the interface note. This note gives the units behind them, the floorplan and the clocking.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``srm_top``
+     - shared logic, the 64x64 register file and four 256x256 window SRAMs, four lanes ``u_lane0`` to ``u_lane3``
+   * - lane
+     - ``srm_lane``
+     - one merge lane with four 256x128 staging SRAMs and one 128x64 descriptor SRAM, hardened once and placed four times
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - everything but the register port bridge
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the ``reg_clk`` side of ``srm_reg_bridge``
+
+Timing is signed off in the modes ``func`` and ``shift`` at SS (0.63 V, 100 C) with maximum RC and at FF with minimum RC, with 5% OCV on cells and nets and 10% on the SRAMs, which have a typical view only. Setup uncertainty is 33 ps and hold 8 ps.
+
+Resets
+~~~~~~
+
+``rst_n`` enters the core through a two-flop synchronizer of plain flops (``srm_sync``), because the scan flops have no asynchronous reset. The top passes the synchronized reset to each lane's ``rst_n`` and retimes it through two more flops for its own logic. Each lane retimes it through two local flops of its own, so every core flop leaves reset on the same edge, four edges after the synchronizer. ``reg_rst_n`` enters the ``reg_clk`` domain through its own synchronizer. In ``test_mode`` the reset pins drive the resets directly.
+
+Every flop that holds control state has a synchronous reset. Data registers that are qualified by a valid bit have none, and neither has the pass-through bus.
+
+Top level
+---------
+
+Ingress
+~~~~~~~
+
+``srm_ingress`` takes the stream behind a two-entry skid buffer, so ``ing_tready`` is a register. The header is decoded on the first beat, and a beat counter checks the record count against ``ing_tlast``. The 512-bit beat is registered once more (cycle 0 of the latency budget) and goes to the window writer.
+
+Sequence tracker
+~~~~~~~~~~~~~~~~
+
+``srm_seq_tracker`` keeps each sender's state in the 64x64 register file.
+
+.. list-table:: Tracker entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - ``E``, the next sequence number to release
+   * - 23:16 + 8 (k - 1)
+     - held fragment at offset k (k = 1 to 6): bit 7 valid, bits 6:0 slot
+
+A sender whose entry was never written since reset reads as all zero, by a valid bit per sender in flops, so the register file needs no clearing sweep. The entry is read at the header beat, and the accept or drop decision is made in the next cycle, before beat 0 is written. The new entry is held as pending and written only when the last beat has passed its count check. A header of the same sender while an entry is pending, or while its write is in flight, takes the pending entry through a bypass, without a stall. A fragment that fails the check writes no entry and frees its slot. Only the ingress pipeline writes the register file.
+
+A fragment at offset 0 is released at its last beat, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. Up to seven slots can be released by one fragment. They go into a release queue that the window drains at one slot per cycle, and ``ing_tready`` falls only while that queue cannot take a further seven.
+
+Reorder window
+~~~~~~~~~~~~~~
+
+``srm_reorder`` holds 128 slots of 256 bytes in four 256x256 SRAMs. Each slot keeps a start pair bit ``p``, and word ``j`` (256 bits, ``j`` = 0 to 7) of slot ``s`` is in SRAM ``(j + 2p) mod 4`` at row ``2s + j / 4``. A beat writes one SRAM pair, and the writer chooses ``p`` so that a fragment's first beat uses the pair that the previous beat did not. Every pair then takes every other beat for any mix of fragment lengths, and the other pair is free for reads.
+
+The slot table is in flops. An entry holds lane, way, run, record count, end of run, start pair, pass tag, a null bit and a discard bit. The free list is a 128-bit map with a find-first encoder. A null fragment takes a slot but writes no data, and its slot goes back to the free list when it is released. On an abort of lane n, every slot of lane n with the lane's current pass tag is marked discard, whether it is held or queued.
+
+Steer
+~~~~~
+
+``srm_steer`` keeps one queue per (lane, way) as linked lists through a 128-entry next-slot table, in release order. Because a run in ``WAY_NEXT`` gets credits only after the current run of its way has released its end-of-run fragment, a way's queue never holds a later run's fragment ahead of an earlier run's.
+
+For each lane the steer picks the next fragment round robin among the ways whose queue is not empty and whose pages in the lane are fewer than ``P``. The top counts pages per (lane, way), up when a fragment is picked and down on each ``rel_page_valid``. A discarded slot is freed without a transfer. Each cycle the two SRAMs that the writer leaves free (all four when no beat is written) are given to lanes that have a word of their current fragment in them. Read data is registered, and then held in the link register above the lane (cycles 2 to 4 of the latency budget). At the line rate the four SRAMs are 87% busy, and at one beat every cycle 100% busy, so the scheduler never leaves a free SRAM idle while a lane with room has a word in it.
+
+Credit return
+~~~~~~~~~~~~~
+
+``srm_credit`` holds a pool counter per lane and an unused-credit counter per run on a way (four lanes, ``WAYS`` ways, current and next pass). A grant adds to the run's unused count and takes from the pool. A fragment that passes its check moves one credit from unused to spent. The pool gets a credit back when a spent fragment's slot is freed (sent to the lane or discarded), and the whole unused count of a run when it releases its end-of-run fragment or is aborted. A null fragment's slot returns nothing. The grant arbiter first gives each run on a way with no unused or spent credit one credit, then lends one credit at a time round robin to runs whose unused and spent credits plus their way's pages in the lane are fewer than ``P``.
+
+Release acknowledgements are kept per sender as a pending bit and the last released sequence number, and merged while the port is busy. The port arbiter alternates between grants and acknowledgements when both wait.
+
+Pass-through
+~~~~~~~~~~~~
+
+Two instances of ``srm_ptx_stage`` register the 536-bit bus, at one third and two thirds of the die width. They are not clock-gated and not reset, because the bus has no valid and must be a pure two-cycle delay.
+
+Register bridge and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``srm_reg_bridge`` synchronizes ``reg_req`` into ``clk`` and the core's acknowledge back into ``reg_clk``, with the address, write flag and data held stable by the handshake. ``srm_regs`` decodes the global registers and forwards lane accesses on the lane's ``cfg_*`` bus. It also keeps the top's copy of each lane's ``WAY_NEXT`` and ``WAY_CURRENT`` (snooping the writes and ``rel_pass``), which the tracker matches against headers.
+
+Lane
+----
+
+Feed and staging
+~~~~~~~~~~~~~~~~
+
+``srm_lane_feed`` registers the link (cycle 5), takes a free page at the first word of a fragment, and writes each word into two staging SRAMs (cycle 6). Record ``i`` of page ``q`` is in staging SRAM ``i mod 4`` at row ``4 q + i / 4``, so word ``j`` writes SRAMs ``2 (j mod 2)`` and ``2 (j mod 2) + 1`` at row ``4 q + j / 2``. A word for an empty head buffer is also written straight into it (cycle 7 in the head register). Each way has a page share ``P = floor(64 / WAYS)`` and keeps its pages in a list in fill order, with the record count, end of run and pass tag of each.
+
+``srm_stage_mem`` arbitrates each cycle between the feed write, which uses two SRAMs, and a head buffer refill, which reads one row of all four. A refill wins, and the feed then holds ``feed_ready`` low for that cycle. The link brings at most one word (two records) per cycle and the tree takes one record per cycle, so at the full rate the SRAMs are busy about three cycles in four.
+
+Run table
+~~~~~~~~~
+
+``srm_run_table`` keeps a 64-bit descriptor of each of the 128 runs in the 128x64 SRAM: records staged, records emitted, way, and the state bits of ``RUN_STATE``. It is updated by read-modify-write at each fragment's first word, at way assignment, and at the run's end.
+
+Head buffers
+~~~~~~~~~~~~
+
+``srm_head_buf`` keeps for each way a head register, the next record behind it, and a row of four refilled records. The tree reads the head of every way and, for the way that it has just popped, the next record. A refill is requested when a way has room for a row.
+
+Loser tree
+~~~~~~~~~~
+
+``srm_loser_tree`` holds, at each inner node of a tree over ``WAYS`` leaves (padded to a power of two with ways that are always out), the loser of the last match there as a way number with its out flag and key. Each way has an out flag, which is the most significant bit of every compare, above the 64-bit key, so an out way loses to every real key, the all-ones key included. Ties go to the lower way number.
+
+The popped way's next head is replayed against the stored losers on its path in one cycle. We compare the new head with every loser on the path in parallel, and the losers with each other, rather than level by level, so the loop holds one compare of out flag and key, a 4-way minimum and the loser write-back. The winner way register is duplicated where its fan-out to the head buffer multiplexers needs it. At the start of a pass the tree is built level by level from the heads in a few cycles, and the same sequence can rebuild it in mid-pass.
+
+A way whose head is empty while its out flag is clear stalls the tree. This is the base revision's behaviour for a run that stops arriving.
+
+Page release and egress
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``srm_page_release`` keeps one release pointer per way and releases a way's pages in fill order, as soon as the head buffer has read the last record of a page, and on a flush. It reports each release on ``rel_page_valid``. The flush of a way, which an abort applies to every way, releases all its staged pages of the current tag and discards link words of that tag that still arrive.
+
+``srm_egress`` holds the record that the tree took last until the next one is taken or the pass has ended, and then moves it to the output register with ``egr_tlast`` set when it ends the pass. This makes ``egr_tlast`` exact even when a pass ends by abort. Eligible to ``egr_tvalid`` is 4 cycles: tree decision, pop, hold, output register.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+``srm_lane_regs`` decodes the lane registers of the interface note on the ``cfg_*`` bus and holds ``WAY_NEXT``, ``WAY_CURRENT``, the pass control and the counters.
+
+Latency budget
+--------------
+
+Cycle 0 is the last beat in the ingress register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - last words written, in-order release (the tracker decided at the header beat)
+   * - 2
+     - steer issues the read of word 0
+   * - 3
+     - read data registered
+   * - 4
+     - link register above the lane
+   * - 5
+     - lane feed register
+   * - 6
+     - staging write, and a bypass into an empty head buffer
+   * - 7
+     - record in the way's head register, eligible
+
+That leaves four cycles of the 11 allowed for stages that timing closure may add. They must be added before the first RTL that passes the testbench is tagged, because later restructuring of the merge loop is compared cycle by cycle with that RTL.
+
+Sizing
+------
+
+``WAYS`` is 6 to 12 and planned at 8. It is set after the first synthesis to bring the lane nearest 26,000 cells (before the clock tree, hold and repair buffers, which add about 15%). The credit pool is 32 per lane at any ``WAYS``, so throughput does not depend on it.
+
+Test and clock gating
+---------------------
+
+Full scan uses SDFHx1, whose only output is QN, so chains invert. Chains stay in one clock domain, so no lockup latches are needed. Each lane has four chains, the top eight on ``clk`` and one on ``reg_clk``. A synchronizer's first stage never ends a chain. Clock gates are ICGx1 cells behind ``srm_clock_gate``, with the test enable on ``scan_en``. Gated groups are the head buffers by way, the window slot table, the link and ingress data registers by their valid, and the register block. SLVT is at most 25% of cells at each level, used first on the merge loop, and the rest is LVT.

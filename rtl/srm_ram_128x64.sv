@@ -1,0 +1,20 @@
+// Wrapper of the fakeram7_128x64 SRAM macro.
+module srm_ram_128x64 (
+  input  logic          clk,
+  input  logic          ce,       // access enable
+  input  logic          we,       // write when ce is high
+  input  logic [6:0]    addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata     // valid in the cycle after a read
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

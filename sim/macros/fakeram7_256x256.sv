@@ -1,0 +1,22 @@
+// Simulation model of the platform's 256x256 single-port SRAM.
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [0:255];
+
+  // Read-first: a write cycle returns the old word
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
