@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it and worked only from the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan and requirements followed, with the cases R1 to R6. Each fault below changed the plan as given, or is open with its reason. The last column names the bench run, model or implementation run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Three runs of one sender on one lane with equal keys: way 0 always wins, ways 1 and 2 fill their shares, their fragments wait in the window holding credits, the sender reaches its outstanding limit, and way 0 starves for ever. One lane held off at egress starves another lane through a shared sender the same way.
+     - high
+     - Release acknowledgements per sender, apart from run credits. The sender's limit of seven counts only fragments not yet released.
+     - message model; bench runs ``ties`` and ``backpressure``
+   * - D2
+     - With word ``j`` always in SRAM ``j mod 4``, every first beat writes SRAMs 0 and 1, which caps 1-beat fragments at 230 Gb/s and 3-beat ones at 346 Gb/s.
+     - high
+     - A start pair bit per slot, word ``j`` in SRAM ``(j + 2p) mod 4``, first beat on the pair that the previous beat did not use.
+     - bench run ``lengths``
+   * - D3
+     - Beside a window SRAM only M6 runs across, and the pass-through, write data, far-lane read data and lane control need about 2,200 tracks, more than a 120 um band gives. A 20 um corridor has fewer tracks than the 536-bit bus.
+     - high
+     - Band height set from that cut, about 150 um, so a die of about 720 x 288 um and lanes of about 165 x 121 um.
+     - top global route with no overflow
+   * - D4
+     - An abandon that only flushed pages left a starving way stalling the tree, and an abandoned way stored as a loser could still win. A per-way bitmap of 8 bits cannot name ways 8 to 11.
+     - high
+     - An out flag per way as the most significant compare bit in the base revision, a stall only when a way is empty and not out, and an abandon field of a request bit and a 4-bit way.
+     - abandon bench runs of the functional change
+   * - D5
+     - Pages released in lane-wide fill order: way 1 fills its share behind a page of way 0 and is drained, its pages wait behind way 0's, and its head empties.
+     - medium
+     - Release in fill order within each way, with a release pointer per way.
+     - message model; bench run ``passes``
+   * - D6
+     - With a fixed share of credits per run, one way supplying every record sustains one record per cycle at 8 ways but half that at 12, so throughput depends on ``WAYS``.
+     - medium
+     - A pool of 32 credits per lane, one reserved for each run on a way, the rest lent to runs with little staged.
+     - message model; bench run ``ties`` (one supplying way)
+   * - D7
+     - A 4,000-cycle measurement passes while egress drains staged records.
+     - medium
+     - One full beat every cycle on runs longer than a window of at least 12,000 cycles, with flat staging occupancy, and a read scheduler that uses every free SRAM cycle.
+     - bench run ``workload``
+   * - D8
+     - With the window full, a retransmitted duplicate still took a slot, overwriting a live one or stalling ingress behind a lost fragment.
+     - medium
+     - A slot only for a fragment that the tracker accepts at its header, and a drop when the free list is empty.
+     - bench run ``errors``
+   * - D9
+     - The tracker entry was written before the beat count was known, so a bad fragment either lost its sequence number or wrote past its slot.
+     - medium
+     - The new entry is pending until the last beat passes its check, with a bypass for the next header, and nothing is written past beat 3.
+     - tracker model; bench run ``errors``
+   * - D10
+     - The lanes left reset two cycles after the top, so a register write held through reset went to a lane still in reset, was acknowledged and lost.
+     - medium
+     - The top's own logic takes the same two retiming stages as the lanes.
+     - bench run ``resets``
+   * - D11
+     - An ended way held the all-ones key, tied with a real all-ones key, and the lower way won the tie.
+     - medium
+     - The out flag above the key.
+     - bench run ``ties``
+   * - D12
+     - Pass-through stages gated by the sideband valid repeated the last beat after valid fell.
+     - medium
+     - The pass-through stages are not clock-gated.
+     - every bench run checks the bus as a two-cycle delay
+   * - D13
+     - Ways were reassigned only after a whole pass, so each pass boundary idled a lane for about 116 cycles.
+     - low
+     - Next-pass runs are queued per way and credited once the current run has released its end-of-run fragment.
+     - bench run ``passes``
+   * - D14
+     - The top as planned holds about 7,000 flops and likely 6,000 hold buffers, above its 16,000-cell estimate.
+     - low
+     - Planned sizes corrected after the first synthesis if the function as planned exceeds them.
+     - first synthesis and placement counts in the run records
+   * - R1
+     - Setting an abandoned way's out flag leaves a stale loser tree: with heads 20, 10, 30, 40, 5, 50, 60, 70, way 4 wins, the root holds way 1, way 1 is abandoned, and 45 is emitted before 20, 30 and 40.
+     - high
+     - Open for the functional change. The base tree can rebuild itself from the current heads in mid-pass with its pass-start sequence, and the change is to use it after setting the out flag.
+     - abandon bench runs of the functional change
+   * - R2
+     - A fragment of a run that has no way is discarded, which leaves a gap in its sender's sequence, so the sender's later fragments for other lanes are never released.
+     - high
+     - Such a fragment is accepted without data as a null fragment and released in sequence order.
+     - message model; bench run ``errors``
+   * - R3
+     - Window fragments of an aborted run are released into the queue of its way and merged into the next run there.
+     - high
+     - Slots carry a pass tag. An abort marks every slot of the lane with the running tag for discard, and the lane discards link words of that tag.
+     - message model; bench run ``registers`` (abort)
+   * - R4
+     - A dropped fragment's credit went back to the pool and was lent elsewhere, so the sender could not resend it, and its later fragments held every remaining credit.
+     - medium
+     - Failed and duplicate copies return no credit, and a resend needs none, so each credit stays with one sequence number until its fragment leaves the window.
+     - message model; bench run ``errors``
+   * - R5
+     - Abandoning the last active run leaves no record to carry ``egrN_tlast``, since the previous record left with it low.
+     - medium
+     - The egress holds the last record taken until its successor is taken or the pass is known to have ended, so an abort or abandon can still set ``egrN_tlast``.
+     - bench run ``registers`` (abort)
+   * - R6
+     - A trace reference tagged at the first passing RTL is changed by later ``WAYS`` settings and added pipeline stages, so a cycle-identical comparison fails for a correct change.
+     - medium
+     - ``WAYS`` and every pipeline stage are settled by trial synthesis and placement of both levels before the reference is tagged.
+     - run records of the trial netlist

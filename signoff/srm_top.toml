@@ -1,0 +1,43 @@
+include = "signoff/srm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/srm_top/1_synth.v"
+odb = "build/srm_top/6_final.odb"
+gds = "build/srm_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srm_top/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "srm_lane"
+lef = "build/srm_lane/srm_lane.lef"
+gds = "build/srm_lane/6_final.gds"
+lib = { slow = "build/srm_lane/srm_lane_slow.lib", typical = "build/srm_lane/srm_lane_typical.lib", fast = "build/srm_lane/srm_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after floorplan"
