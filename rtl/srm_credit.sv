@@ -1,0 +1,262 @@
+// Credit pools, run credits, release acknowledgements and the credit return port.
+module srm_credit
+  import srm_top_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [WAYS-1:0]       current_valid [LANES],
+  input  logic [WAYS-1:0]       current_ended [LANES],
+  input  logic [WAYS-1:0][12:0] current_run [LANES],
+  input  logic [WAYS-1:0]       next_valid [LANES],
+  input  logic [WAYS-1:0]       next_ended [LANES],
+  input  logic [WAYS-1:0][12:0] next_run [LANES],
+  input  logic                  rewrite_valid,
+  input  logic [1:0]            rewrite_lane,
+  input  logic [WAY_BITS-1:0]   rewrite_way,
+
+  input  logic                           spend_valid,
+  input  logic [1:0]                     spend_lane,
+  input  logic [WAY_BITS-1:0]            spend_way,
+  input  logic                           moved_valid,
+  input  logic [1:0]                     moved_lane,
+  input  logic [WAY_BITS-1:0]            moved_way,
+  input  logic [WAYS-1:0][PAGE_BITS-1:0] pages [LANES],
+  input  logic [LANES-1:0]               finish_valid,
+  input  logic                           dropped,
+  input  logic [1:0]                     dropped_lane,
+  input  logic [WAY_BITS-1:0]            dropped_way,
+  input  logic                           discard_return,
+  input  logic [1:0]                     discard_lane,
+  input  logic [WAY_BITS-1:0]            discard_way,
+
+  input  logic        acknowledge_valid,
+  input  logic [5:0]  acknowledge_sender,
+  input  logic [15:0] acknowledge_sequence,
+
+  output logic [31:0] crd_data,
+  output logic        crd_valid,
+  input  logic        crd_ready,
+
+  output logic [LANES-1:0][5:0] pool
+);
+
+  // One entry per way serves the way's current run and then its next-pass run. The current run
+  // keeps the entry until the credits it left unused are back in the pool.
+  localparam int ENTRIES = LANES * WAYS;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+
+  // WAY STATE
+  logic [ENTRIES-1:0]                  kept;            // still held by the current run
+  logic [ENTRIES-1:0]                  owner_current;
+  logic [ENTRIES-1:0]                  live;
+  logic [ENTRIES-1:0][CREDIT_BITS-1:0] unused;
+  logic [ENTRIES-1:0][CREDIT_BITS-1:0] spent;          // passed fragments of the way still in the window
+  logic [ENTRIES-1:0][CREDIT_BITS-1:0] owed;           // granted and not yet sent
+  logic [ENTRIES-1:0]                  reserve;
+  logic [ENTRIES-1:0]                  lend;
+  logic [ENTRIES-1:0]                  dead;
+  logic [ENTRIES-1:0]                  rewritten;
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        int                   e;
+        logic                 current_live;
+        logic [CREDIT_BITS:0] load;
+
+        e = n * WAYS + w;
+        current_live = current_valid[n][w] & !current_ended[n][w];
+        owner_current[e] = current_live | kept[e];
+        live[e] = owner_current[e] ? current_live : next_valid[n][w] & !next_ended[n][w];
+        load = unused[e] + spent[e];
+        reserve[e] = live[e] & load == '0;
+        lend[e] = live[e] & (CREDIT_BITS + 2)'(load) + (CREDIT_BITS + 2)'(pages[n][w]) < (CREDIT_BITS + 2)'(PAGE_SHARE);
+        rewritten[e] = rewrite_valid & rewrite_lane == 2'(n) & rewrite_way == WAY_BITS'(w) & !owner_current[e];
+        dead[e] = !live[e] & unused[e] != '0 & !rewritten[e];
+      end
+    end
+  end
+
+  // GRANTS AND RETURNS BY LANE
+  logic [LANES-1:0]                  grant_valid;
+  logic [LANES-1:0][WAY_BITS-1:0]    grant_pointer;
+  logic [LANES-1:0][WAY_BITS-1:0]    grant_choice;
+  logic [LANES-1:0]                  return_valid;
+  logic [LANES-1:0][WAY_BITS-1:0]    return_choice;
+  logic [LANES-1:0][CREDIT_BITS-1:0] returned;
+  logic [LANES-1:0][CREDIT_BITS-1:0] rewrite_returned;
+
+  // Every live run without credits gets one first, and the rest are lent in turn to runs whose
+  // credits and staged pages are below the share.
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      logic [WAYS-1:0] requests;
+      logic [WAYS-1:0] lane_dead;
+
+      requests = |reserve[n * WAYS +: WAYS] ? reserve[n * WAYS +: WAYS] : lend[n * WAYS +: WAYS];
+      grant_valid[n] = |requests & pool[n] != 6'd0;
+      grant_choice[n] = WAY_BITS'(round_robin(128'(requests), int'(grant_pointer[n])));
+
+      lane_dead = dead[n * WAYS +: WAYS];
+      return_valid[n] = |lane_dead;
+      return_choice[n] = WAY_BITS'(round_robin(128'(lane_dead), 0));
+      returned[n] = return_valid[n] ? unused[n * WAYS + int'(return_choice[n])] : '0;
+      rewrite_returned[n] = '0;
+      for (int w = 0; w < WAYS; w++)
+        if (rewritten[n * WAYS + w])
+          rewrite_returned[n] = unused[n * WAYS + w];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_pointer <= '0;
+      for (int n = 0; n < LANES; n++)
+        pool[n] <= 6'(POOL_CREDITS);
+    end else begin
+      for (int n = 0; n < LANES; n++) begin
+        if (grant_valid[n])
+          grant_pointer[n] <= grant_choice[n] + WAY_BITS'(1);
+        pool[n] <= pool[n] - 6'(grant_valid[n]) + 6'(finish_valid[n])
+                   + 6'(dropped && dropped_lane == 2'(n)) + 6'(discard_return && discard_lane == 2'(n))
+                   + 6'(returned[n]) + 6'(rewrite_returned[n]);
+      end
+    end
+  end
+
+  // PORT CHOICE
+  logic [ENTRIES-1:0]    owing;
+  logic [ENTRIES-1:0]    several;
+  logic [ENTRY_BITS-1:0] owing_pointer;
+  logic [ENTRY_BITS-1:0] owing_choice;
+  logic [1:0]            owing_lane;
+  logic [WAY_BITS-1:0]   owing_way;
+  logic [12:0]           owing_run;
+  logic [SENDERS-1:0]    acknowledge_pending;
+  logic [15:0]           acknowledge_store [SENDERS];
+  logic [5:0]            acknowledge_pointer;
+  logic [5:0]            acknowledge_choice;
+  logic                  prefer_acknowledge;
+  logic                  load;
+  logic                  send_acknowledge;
+  logic                  send_grant;
+
+  // Runs owed two or more credits go first, so that one word carries several while the port is
+  // busy.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++)
+      several[e] = owed[e] >= CREDIT_BITS'(2);
+    for (int e = 0; e < ENTRIES; e++)
+      owing[e] = |several ? several[e] : owed[e] != '0;
+    owing_choice = ENTRY_BITS'(round_robin(128'(owing), int'(owing_pointer)));
+    acknowledge_choice = 6'(round_robin(128'(acknowledge_pending), int'(acknowledge_pointer)));
+  end
+
+  assign owing_lane = 2'(int'(owing_choice) / WAYS);
+  assign owing_way = WAY_BITS'(int'(owing_choice) % WAYS);
+  assign owing_run = owner_current[owing_choice] ? current_run[owing_lane][owing_way] : next_run[owing_lane][owing_way];
+
+  // Grants and acknowledgements take turns when both wait.
+  assign load = !crd_valid | crd_ready;
+  assign send_acknowledge = load & |acknowledge_pending & (!(|owing) | prefer_acknowledge);
+  assign send_grant = load & |owing & !send_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crd_valid <= 1'b0;
+      prefer_acknowledge <= 1'b0;
+      owing_pointer <= '0;
+      acknowledge_pointer <= '0;
+    end else begin
+      if (load)
+        crd_valid <= send_acknowledge | send_grant;
+      if (send_grant) begin
+        prefer_acknowledge <= 1'b1;
+        owing_pointer <= owing_choice + ENTRY_BITS'(1);
+      end
+      if (send_acknowledge) begin
+        prefer_acknowledge <= 1'b0;
+        acknowledge_pointer <= acknowledge_choice + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_acknowledge)
+      crd_data <= {2'b10, acknowledge_choice, 8'd0, acknowledge_store[acknowledge_choice]};
+    else if (send_grant)
+      crd_data <= {2'b01, owing_run[12:7], owing_lane, owing_run[6:0], 11'd0, 4'(owed[owing_choice])};
+  end
+
+  // WAY COUNTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept <= '0;
+      unused <= '0;
+      spent <= '0;
+      owed <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        int                  n;
+        logic [WAY_BITS-1:0] w;
+        logic                granted;
+        logic                spend_here;
+        logic                returned_here;
+        logic                sent;
+        logic [1:0]          leaving;
+
+        n = e / WAYS;
+        w = WAY_BITS'(e % WAYS);
+        granted = grant_valid[n] & grant_choice[n] == w;
+        spend_here = spend_valid & spend_lane == 2'(n) & spend_way == w;
+        returned_here = return_valid[n] & return_choice[n] == w;
+        sent = send_grant & owing_choice == ENTRY_BITS'(e);
+        leaving = 2'(moved_valid && moved_lane == 2'(n) && moved_way == w)
+                  + 2'(dropped && dropped_lane == 2'(n) && dropped_way == w)
+                  + 2'(discard_return && discard_lane == 2'(n) && discard_way == w);
+
+        kept[e] <= owner_current[e] & (live[e] | (unused[e] != '0 & !returned_here));
+        unused[e] <= (rewritten[e] | returned_here ? '0 : unused[e]) + CREDIT_BITS'(granted) - CREDIT_BITS'(spend_here);
+        spent[e] <= spent[e] + CREDIT_BITS'(spend_here) - CREDIT_BITS'(leaving);
+        if (!live[e] || rewritten[e] || sent)
+          owed[e] <= CREDIT_BITS'(granted);
+        else
+          owed[e] <= owed[e] + CREDIT_BITS'(granted);
+      end
+    end
+  end
+
+  // ACKNOWLEDGEMENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge_pending <= '0;
+    end else begin
+      for (int s = 0; s < SENDERS; s++)
+        if (acknowledge_valid && acknowledge_sender == 6'(s))
+          acknowledge_pending[s] <= 1'b1;
+        else if (send_acknowledge && acknowledge_choice == 6'(s))
+          acknowledge_pending[s] <= 1'b0;
+    end
+  end
+
+  for (genvar s = 0; s < SENDERS; s++) begin : g_acknowledge
+    logic        store_clk;
+    logic [15:0] stored;
+
+    srm_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (acknowledge_valid & acknowledge_sender == 6'(s)),
+      .scan_en (scan_en),
+      .gclk    (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      stored <= acknowledge_sequence;
+    end
+
+    assign acknowledge_store[s] = stored;
+  end
+
+endmodule
