@@ -70,12 +70,12 @@ The block sends 32-bit words on ``crd_data`` with ``crd_valid``, which stays hig
 
 A grant gives the sender ``count`` credits for the run. An acknowledgement says that every sequence number of that sender up to and including the given one has been released, so acknowledgements of one sender only move forward. Acknowledgements of one sender may be merged, so not every sequence number is acknowledged on its own. The order of grants and acknowledgements between senders is free.
 
-Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends or is aborted without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. Every run on a way is given one credit as soon as the pool allows, so a way that waits for data always has a credit. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
+Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends or is aborted without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. The one exception follows an abort: the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. Such a fragment can find the window full. It is then dropped and resent like any other, and every run still completes. A fragment sent without a credit breaks the protocol, and the credit counts of its lane are then undefined until the next reset. Every run on a way is given one credit as soon as the pool allows, so a way that waits for data always has a credit. A run that has released its end-of-run fragment gets no further credit. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
 
 Ingress and the reorder window
 ------------------------------
 
-``ing_tready`` is high whenever the block can take a beat. It is low while the core is in reset (see resets), and it may fall for a few cycles while the window releases a burst of held fragments. It never depends on ``ing_tvalid``.
+``ing_tready`` is high whenever the block can take a beat. It is low while the core is in reset (see resets), and it falls for a few cycles while the window releases a fragment together with held ones, one slot per cycle. It never depends on ``ing_tvalid``.
 
 Each fragment is judged at its header against its sender's state. With ``E`` the sender's next sequence number to release and ``d = (sequence - E) mod 2^16``:
 
@@ -297,7 +297,7 @@ Resets
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
      - everything on ``clk``: window, sender state, credits, lanes, counters and registers
-     - ``ing_tready``, ``crd_valid``, ``egrN_tvalid`` and ``reg_ack`` are low from at most 5 cycles after ``rst_n`` falls until the core leaves reset, 4 to 8 cycles after ``rst_n`` rises
+     - ``ing_tready``, ``crd_valid`` and ``egrN_tvalid`` are low from at most 5 cycles after ``rst_n`` falls until the core leaves reset, 4 to 8 cycles after ``rst_n`` rises. ``reg_ack`` is low from at most 3 ``reg_clk`` cycles after the core enters reset until a request has been performed after it
    * - ``reg_rst_n`` alone
      - 8 ``reg_clk`` cycles
      - the register port's own state on ``reg_clk``

@@ -69,7 +69,11 @@ Sequence tracker
 
 A sender whose entry was never written since reset reads as all zero, by a valid bit per sender in flops, so the register file needs no clearing sweep. The entry is read at the header beat, and the accept or drop decision is made in the next cycle, before beat 0 is written. The new entry is held as pending and written only when the last beat has passed its count check. A header of the same sender while an entry is pending, or while its write is in flight, takes the pending entry through a bypass, without a stall. A fragment that fails the check writes no entry and frees its slot. Only the ingress pipeline writes the register file.
 
-A fragment at offset 0 is released at its last beat, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. Up to seven slots can be released by one fragment. They go into a release queue that the window drains at one slot per cycle, and ``ing_tready`` falls only while that queue cannot take a further seven.
+A fragment at offset 0 is released when its entry is written, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. Up to seven slots can be released by one fragment. They go into a release group register that the window drains at one slot per cycle, the fragment's own slot in the same cycle when the register is empty. A beat enters the ingress register only if at most one queued slot remains after the cycle, so ``ing_tready`` falls only after a fragment that releases held ones.
+
+The decision comes one cycle after the header, and the entry is written one cycle after both the decision and the last beat's check, so only one entry is ever pending. A read in the same cycle as a write returns the old entry. The bypass takes the pending entry first, then the write in flight, then the register file. A header matches a way on sender and run together. A current run counts only until its end-of-run release, current runs are checked before next-pass runs, and the lower way wins a tie.
+
+Beat 0 is always written into the free-list candidate slot, so no SRAM pin depends on the register file read. Dropped and null headers write it too, into a slot that stays free. A fragment that fails its count at the header beat takes no slot.
 
 Reorder window
 ~~~~~~~~~~~~~~
@@ -83,14 +87,14 @@ Steer
 
 ``srm_steer`` keeps one queue per (lane, way) as linked lists through a 128-entry next-slot table, in release order. Because a run in ``WAY_NEXT`` gets credits only after the current run of its way has released its end-of-run fragment, a way's queue never holds a later run's fragment ahead of an earlier run's.
 
-For each lane the steer picks the next fragment round robin among the ways whose queue is not empty and whose pages in the lane are fewer than ``P``. The top counts pages per (lane, way), up when a fragment is picked and down on each ``rel_page_valid``. A discarded slot is freed without a transfer. Each cycle the two SRAMs that the writer leaves free (all four when no beat is written) are given to lanes that have a word of their current fragment in them. Read data is registered, and then held in the link register above the lane (cycles 2 to 4 of the latency budget). At the line rate the four SRAMs are 87% busy, and at one beat every cycle 100% busy, so the scheduler never leaves a free SRAM idle while a lane with room has a word in it.
+For each lane the steer picks the next fragment round robin among the ways whose queue is not empty and whose pages in the lane are fewer than ``P``. The top counts pages per (lane, way), up when a fragment is picked and down on each ``rel_page_valid``. A discarded slot is freed without a transfer: a held one when it is released, and a queued one at the head of its queue. A slot marked discard after it was picked is still sent, and the lane drops it by its tag. Each lane has up to two picked fragments waiting behind the one in transfer, and a fragment that passes with nothing queued ahead of it goes straight to its lane's link register when the lane and its way's queue are idle, which keeps the latency budget. Each cycle the two SRAMs that the writer leaves free (all four when no beat is written) are given to lanes that have a word of their current fragment in them. Read data is registered, and then held in the link register above the lane (cycles 2 to 4 of the latency budget). At the line rate the four SRAMs are 87% busy, and at one beat every cycle 100% busy, so the scheduler never leaves a free SRAM idle while a lane with room has a word in it.
 
 Credit return
 ~~~~~~~~~~~~~
 
-``srm_credit`` holds a pool counter per lane and an unused-credit counter per run on a way (four lanes, ``WAYS`` ways, current and next pass). A grant adds to the run's unused count and takes from the pool. A fragment that passes its check moves one credit from unused to spent. The pool gets a credit back when a spent fragment's slot is freed (sent to the lane or discarded), and the whole unused count of a run when it releases its end-of-run fragment or is aborted. A null fragment's slot returns nothing. The grant arbiter first gives each run on a way with no unused or spent credit one credit, then lends one credit at a time round robin to runs whose unused and spent credits plus their way's pages in the lane are fewer than ``P``.
+``srm_credit`` holds a pool counter per lane and one credit entry per (lane, way), which serves the way's current run and then its next-pass run once the current run's unused credits are back in the pool. A grant adds to the run's unused count and takes from the pool. A fragment that passes its check moves one credit from unused to spent. The pool gets a credit back when a spent fragment's slot is freed (sent to the lane or discarded), and the whole unused count of a run when it releases its end-of-run fragment or is aborted. A null fragment's slot returns nothing. The grant arbiter first gives each run on a way with no unused or spent credit one credit, then lends one credit at a time round robin to runs whose unused and spent credits plus their way's pages in the lane are fewer than ``P``. It lends only while no run waits for its reserve, and never grants to a run that has released its end-of-run fragment, whose credit nobody would spend (found by the message model). Null, failed and duplicate fragments neither spend nor return a credit. The port sends runs that are owed two or more credits first, so a word carries several. A ``WAY_NEXT`` write that replaces a run returns that run's unused credits.
 
-Release acknowledgements are kept per sender as a pending bit and the last released sequence number, and merged while the port is busy. The port arbiter alternates between grants and acknowledgements when both wait.
+Release acknowledgements are kept per sender as a pending bit and the last released sequence number, and merged while the port is busy. A word carries the last released sequence at the time it is sent. The port arbiter alternates between grants and acknowledgements when both wait.
 
 Pass-through
 ~~~~~~~~~~~~
