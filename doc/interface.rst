@@ -111,13 +111,14 @@ A fragment that passes is recorded at its last beat. It is released once every e
 Passes and merging
 ------------------
 
-Each lane has ``WAYS`` ways (8 in this design). A pass merges the runs on the ways of one lane into one sorted stream on ``egrN``, with ``egrN_tlast`` on its last record.
+Each lane has ``WAYS`` ways (6 in this design, see the specification's sizing). A pass merges the runs on the ways of one lane into one sorted stream on ``egrN``, with ``egrN_tlast`` on its last record.
 
 - The host writes ``WAY_NEXT`` of each way with the run (and its sender) for the next pass, or leaves it invalid, then writes ``LANE_CTRL.ARM``. If no pass is running, the armed pass starts. Otherwise it starts when the running pass ends.
 - At the start of a pass, ``WAY_NEXT`` moves to ``WAY_CURRENT`` and ``WAY_NEXT`` becomes invalid.
 - A run in ``WAY_NEXT`` of a way gets credits once that way's current run has released its end-of-run fragment, or the way has no current run, or the running pass was aborted. Its fragments are staged ahead of the pass and merged once it starts.
 - A way whose run has had its last record taken, or that has no run, is out. The pass ends when every way is out. A pass with no run on any way ends at once and emits nothing.
 - While a pass runs, the lane emits the smallest key among the heads of the ways that are not out. Equal keys go to the lower way number. A way that is not out and has no record staged stalls the lane until its next record arrives. The base revision has no other way to leave the merge than the end-of-run fragment or an abort.
+- A run in ``WAY_NEXT`` that has received credits must not be replaced before the pass starts, because its staged pages would be merged as the new run's.
 - ``LANE_CTRL.ABORT`` ends the running pass at once. The record that was last taken from the tree is emitted with ``egrN_tlast`` high, and no record of the aborted runs follows. If no record had been taken in the pass, none is emitted. Fragments of the aborted runs in the window, in transit and staged are discarded, and their credits return to the pool. Fragments of these runs that still arrive are null fragments.
 
 The reference model (model/) gives the record order of a pass: repeatedly take the smallest (out, key, way) over the heads of the ways, where out is 1 for a way that is out.
@@ -127,7 +128,7 @@ The reference model (model/) gives the record order of a pass: repeatedly take t
 Latency
 -------
 
-The first record of an in-order fragment is eligible for merge (in its way's head register with the tree waiting for it) at most 11 cycles after the fragment's last beat was registered at ingress, without contention. Eligible to ``egrN_tvalid`` takes exactly 4 cycles (``D`` = 4) when the lane takes the record at once and its successor in the next cycle. The bench measures at the ports: eligible latency = (cycle of ``egrN_tvalid`` for the first record) - (cycle of the last beat's transfer) - 1 - ``D``. The design gives 7.
+The first record of an in-order fragment is eligible for merge (in its way's head register with the tree waiting for it) at most 11 cycles after the fragment's last beat was registered at ingress, without contention. Eligible to ``egrN_tvalid`` takes exactly 4 cycles (``D`` = 4) when the lane takes the record at once and its successor in the next cycle. The bench measures at the ports: eligible latency = (cycle of ``egrN_tvalid`` for the first record) - (cycle of the last beat's transfer) - 1 - ``D``. The budget gives 7. The first record of a pass whose first way to fill is not the highest way with a run waits one more cycle for each higher way with a run, because the tree starts by replaying the ways one per cycle.
 
 Throughput
 ----------
@@ -226,7 +227,7 @@ Lane n's registers are at 0x100 + 0x100 n + offset, n = 0 to 3.
    * - 0x01
      - ``LANE_STATUS``
      - RO
-     - 0x00000800 + WAYS
+     - ``WAYS`` << 8
      - bit 0 pass running, bit 1 next pass armed, bit 2 stalled on an empty way, bit 3 abort in progress, bits 15:8 ``WAYS``
    * - 0x02
      - ``PASS_COUNT``
@@ -269,7 +270,7 @@ Lane n's registers are at 0x100 + 0x100 n + offset, n = 0 to 3.
      - 0
      - bit 0 on a way, bit 1 end of run staged, bit 2 running, bit 3 ended, bits 7:4 way
 
-The reset value of ``LANE_STATUS`` carries ``WAYS`` in bits 15:8, so it reads 0x00000800 at 8 ways.
+The reset value of ``LANE_STATUS`` carries ``WAYS`` in bits 15:8, so it reads 0x00000600 at 6 ways. Way registers at or above ``WAYS`` read as zero and ignore writes.
 
 Where requests meet
 -------------------
@@ -527,4 +528,6 @@ Link rules:
 - ``feed_ready`` is high whenever the lane has no reason to stall, and the top never sends a way more fragments than its page share ``P = floor(64 / WAYS)`` less the pages that the lane has not released.
 - Every fragment sent over the link is answered by exactly one ``rel_page_valid`` of its way, when its page has been read into the head buffer or discarded. Pages of one way are released in the order they were filled.
 - The pass tag of a lane starts at 0 and toggles at each pass start (``rel_pass``). A run in ``WAY_CURRENT`` has the current tag, and one in ``WAY_NEXT`` the other.
+- After an abort the top finishes any fragment that it has begun on the link, and puts no word of the aborted tag on the link more than 48 cycles (counting only cycles with ``feed_ready`` high) after the lane acknowledged the abort write. The lane discards words of that tag for that long, and until none is left inside it.
+- The lane raises ``cfg_ack`` for a write no later than any ``rel_pass`` that the write causes.
 - ``cfg_valid`` is a one-cycle request. The lane answers with a one-cycle ``cfg_ack`` (and ``cfg_rdata`` for a read) at least one cycle later, and the top waits for it before the next request. ``cfg_addr`` is the lane register offset.

@@ -114,12 +114,12 @@ Feed and staging
 
 ``srm_lane_feed`` registers the link (cycle 5), takes a free page at the first word of a fragment, and writes each word into two staging SRAMs (cycle 6). Record ``i`` of page ``q`` is in staging SRAM ``i mod 4`` at row ``4 q + i / 4``, so word ``j`` writes SRAMs ``2 (j mod 2)`` and ``2 (j mod 2) + 1`` at row ``4 q + j / 2``. A word for an empty head buffer is also written straight into it (cycle 7 in the head register). Each way has a page share ``P = floor(64 / WAYS)`` and keeps its pages in a list in fill order, with the record count, end of run and pass tag of each.
 
-``srm_stage_mem`` arbitrates each cycle between the feed write, which uses two SRAMs, and a head buffer refill, which reads one row of all four. A refill wins, and the feed then holds ``feed_ready`` low for that cycle. The link brings at most one word (two records) per cycle and the tree takes one record per cycle, so at the full rate the SRAMs are busy about three cycles in four.
+``srm_stage_mem`` arbitrates each cycle between the feed write, which uses two SRAMs, and a head buffer refill, which reads one row of all four. A refill wins. Because ``feed_ready`` is a register, a word that arrives in a refill cycle goes into a third 256-bit skid register, and ``feed_ready`` falls only while that register is full. The link brings at most one word (two records) per cycle and the tree takes one record per cycle, so at the full rate the SRAMs are busy about three cycles in four.
 
 Run table
 ~~~~~~~~~
 
-``srm_run_table`` keeps a 64-bit descriptor of each of the 128 runs in the 128x64 SRAM: records staged, records emitted, way, and the state bits of ``RUN_STATE``. It is updated by read-modify-write at each fragment's first word, at way assignment, and at the run's end.
+``srm_run_table`` keeps a 64-bit descriptor of each of the 128 runs in the 128x64 SRAM: records staged, records emitted, way, and the state bits of ``RUN_STATE``. It is updated by read-modify-write at each fragment's first word, at way assignment, and at the run's end, and it is cleared by a 128-cycle sweep after reset, during which the link and register accesses wait. The way and the on-a-way and running bits of ``RUN_STATE`` are derived from ``WAY_NEXT`` and ``WAY_CURRENT`` when read.
 
 Head buffers
 ~~~~~~~~~~~~
@@ -131,14 +131,14 @@ Loser tree
 
 ``srm_loser_tree`` holds, at each inner node of a tree over ``WAYS`` leaves (padded to a power of two with ways that are always out), the loser of the last match there as a way number with its out flag and key. Each way has an out flag, which is the most significant bit of every compare, above the 64-bit key, so an out way loses to every real key, the all-ones key included. Ties go to the lower way number.
 
-The popped way's next head is replayed against the stored losers on its path in one cycle. We compare the new head with every loser on the path in parallel, and the losers with each other, rather than level by level, so the loop holds one compare of out flag and key, a 4-way minimum and the loser write-back. The winner way register is duplicated where its fan-out to the head buffer multiplexers needs it. At the start of a pass the tree is built level by level from the heads in a few cycles, and the same sequence can rebuild it in mid-pass.
+The popped way's next head is replayed against the stored losers on its path in one cycle. We compare the new head with every loser on the path in parallel, and the losers with each other, rather than level by level, so the loop holds one compare of out flag and key, a 4-way minimum and the loser write-back. The winner way register is duplicated where its fan-out to the head buffer multiplexers needs it. At the start of a pass every way with a run enters as a placeholder that goes before every record, and the placeholders are replayed one per cycle, lowest way first, which builds the tree in one cycle per way with a run. The same sequence can rebuild it in mid-pass.
 
 A way whose head is empty while its out flag is clear stalls the tree. This is the base revision's behaviour for a run that stops arriving.
 
 Page release and egress
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``srm_page_release`` keeps one release pointer per way and releases a way's pages in fill order, as soon as the head buffer has read the last record of a page, and on a flush. It reports each release on ``rel_page_valid``. The flush of a way, which an abort applies to every way, releases all its staged pages of the current tag and discards link words of that tag that still arrive.
+Each way owns a fixed range of ``P`` pages. ``srm_page_release`` keeps one release pointer per way and releases a way's pages in fill order, as soon as the head buffer has read the last record of a page, and on a flush. It reports each release on ``rel_page_valid``. The flush of a way, which an abort applies to every way, releases all its staged pages of the current tag and discards link words of that tag that still arrive.
 
 ``srm_egress`` holds the record that the tree took last until the next one is taken or the pass has ended, and then moves it to the output register with ``egr_tlast`` set when it ends the pass. This makes ``egr_tlast`` exact even when a pass ends by abort. Eligible to ``egr_tvalid`` is 4 cycles: tree decision, pop, hold, output register.
 
@@ -177,7 +177,33 @@ That leaves four cycles of the 11 allowed for stages that timing closure may add
 Sizing
 ------
 
-``WAYS`` is 6 to 12 and planned at 8. It is set after the first synthesis to bring the lane nearest 26,000 cells (before the clock tree, hold and repair buffers, which add about 15%). The credit pool is 32 per lane at any ``WAYS``, so throughput does not depend on it.
+``WAYS`` is 6 to 12 and was planned at 8. It is set after the first synthesis to bring the lane nearest 26,000 cells (before the clock tree, hold and repair buffers, which add about 15%). The credit pool is 32 per lane at any ``WAYS``, so throughput does not depend on it.
+
+.. list-table:: Lane cells at the first synthesis (Yosys, ASAP7 LVT at SS, macros included)
+   :header-rows: 1
+
+   * - ``WAYS``
+     - cells
+     - flops
+   * - 6
+     - 25,415
+     - 7,359
+   * - 7
+     - 28,580
+     - 8,292
+   * - 8
+     - 31,551
+     - 9,179
+   * - 10
+     - 38,295
+     - 10,993
+   * - 12
+     - 44,470
+     - 12,817
+
+Each way costs about 3,200 cells, 2,600 of them in its head buffer (six records of 129 bits and their multiplexers). We set ``WAYS`` to 6, which gives a page share ``P`` of 10 and leaves four pages of the 64 unused. The project flow's synthesis, which maps for delay, gives about 13% more cells than this table (35,789 at 8 ways in run trial-place-2).
+
+The top's own logic synthesizes to about 54,800 cells with 14,400 flops, against the 16,000 cells first planned. The function as planned needs them: the steer (20,100 cells with 4,300 flops, most of it the read data path from every window SRAM to every lane, since ASAP7 has no 2:1 multiplexer cell), the reorder window (12,600 with 3,000 flops for the slot table and its read ports), the credit unit (11,200 with the acknowledgement store for 64 senders), the ingress with its skid buffer (3,400), the registers (3,100), the tracker (3,600), the four link registers (1,200) and the pass-through (1,072 flops). We correct the planned size of the top to about 55,000 cells, so the whole block is about 55,000 + 4 x 26,000, or 160,000 cells, before the clock tree and hold buffers.
 
 Test and clock gating
 ---------------------

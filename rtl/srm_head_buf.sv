@@ -1,6 +1,6 @@
 // Per-way head buffers, filled by link bypass and by staging row refills.
 module srm_head_buf #(
-  parameter int WAYS = 8,
+  parameter int WAYS = 6,
   localparam int PAGES = 64 / WAYS,
   localparam int SLOT_BITS = $clog2(PAGES),
   localparam int WAY_BITS = $clog2(WAYS)

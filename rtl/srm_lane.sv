@@ -1,6 +1,6 @@
 // Merge lane with its staging, run table, head buffers, loser tree and egress.
 module srm_lane #(
-  parameter int WAYS = 8
+  parameter int WAYS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

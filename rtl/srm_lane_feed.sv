@@ -1,6 +1,6 @@
 // Link receive, page allocation and staging writes of a lane.
 module srm_lane_feed #(
-  parameter int WAYS = 8,
+  parameter int WAYS = 6,
   localparam int PAGES = 64 / WAYS,
   localparam int SLOT_BITS = $clog2(PAGES),
   localparam int WAY_BITS = $clog2(WAYS)

@@ -1,6 +1,6 @@
 // Lane registers on the cfg bus and the pass control of the lane.
 module srm_lane_regs #(
-  parameter int WAYS = 8
+  parameter int WAYS = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -73,6 +73,7 @@ module srm_lane_regs #(
   logic [WAYS-1:0] next_write;
   logic            table_read;
   logic            table_assign;
+  logic [WAYS-1:0] held_below;    // the written run is already in WAY_NEXT of a lower way
   logic            armed;
   logic            aborting;
   logic [5:0]      guard;
@@ -82,7 +83,8 @@ module srm_lane_regs #(
   assign select_write = write && request_addr == 8'h40;
   assign way_write = write && request_addr[7:4] == 4'h1 && !armed;
   assign table_read = request && !request_we && (request_addr == 8'h41 || request_addr == 8'h42);
-  assign table_assign = way_write && request_addr[3:0] < 4'(WAYS) && request_msb;
+  // A run that a lower way already holds stays with that way, so its descriptor is kept.
+  assign table_assign = way_write && request_addr[3:0] < 4'(WAYS) && request_msb && !(|held_below);
   assign abort = ctrl_write && request_wdata[1] && running;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_decode
@@ -145,6 +147,10 @@ module srm_lane_regs #(
   logic [WAYS-1:0][5:0] current_sender;
   logic [6:0]           run_select;
   logic                 block_clk;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_below
+    assign held_below[way] = next_valid[way] && next_run[way] == request_wdata[6:0] && 4'(way) < request_addr[3:0];
+  end
 
   srm_clock_gate u_block_gate (
     .clk     (clk),

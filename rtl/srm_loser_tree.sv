@@ -1,6 +1,6 @@
 // Loser tree that picks the next record of the lane in every cycle.
 module srm_loser_tree #(
-  parameter int WAYS = 8,
+  parameter int WAYS = 6,
   localparam int LEVELS = $clog2(WAYS)
 ) (
   input  logic                   clk,

@@ -1,6 +1,6 @@
 // Fetch and release pointers of each way's staging pages, released in fill order.
 module srm_page_release #(
-  parameter int WAYS = 8,
+  parameter int WAYS = 6,
   localparam int PAGES = 64 / WAYS,
   localparam int SLOT_BITS = $clog2(PAGES)
 ) (

@@ -1,6 +1,6 @@
 // Run descriptors of a lane in the 128x64 SRAM.
 module srm_run_table #(
-  parameter int WAYS = 8,
+  parameter int WAYS = 6,
   localparam int WAY_BITS = $clog2(WAYS)
 ) (
   input  logic                 clk,

@@ -1,6 +1,6 @@
 // Staging SRAMs of a lane with arbitration between link writes and refills.
 module srm_stage_mem #(
-  parameter int WAYS = 8
+  parameter int WAYS = 6
 ) (
   input  logic                  clk,
   input  logic [WAYS-1:0]       refill_want,

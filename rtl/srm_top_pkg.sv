@@ -2,7 +2,7 @@
 package srm_top_pkg;
 
   localparam int LANES = 4;
-  localparam int WAYS = 8;
+  localparam int WAYS = 6;
   localparam int WAY_BITS = $clog2(WAYS);
   localparam int PAGE_SHARE = 64 / WAYS;
   localparam int PAGE_BITS = $clog2(PAGE_SHARE + 1);

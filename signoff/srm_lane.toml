@@ -6,6 +6,31 @@ synth = "build/srm_lane/1_synth.v"
 odb = "build/srm_lane/6_final.odb"
 gds = "build/srm_lane/6_final.gds"
 
+# Lane port budgets: the link, register bus and releases are registered on both sides of the
+# lane boundary, so each side takes half a period. The egress ports are the block's own.
+[[timing.port]]
+name = ["feed_*", "cfg_*", "rel_*", "rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["egr_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srm_lane/func.sdc"]

@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one implementation run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty, before the clock tree and with ideal clocks. Hold is at the fast corner. Area is standard-cell area without macros. The record of each run is in the file that the first column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - WAYS
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells (synthesis)
+     - area (um2)
+   * - trial_synthesis
+     - lane, top
+     - 6 to 12
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 25,415 at 6 ways, top 54,819 (own logic)
+     - 
+   * - trial_place_1
+     - lane
+     - 8
+     - global placement
+     - -514.1
+     - -497.9
+     - -4.5
+     - not routed
+     - not routed
+     - 35,536
+     - 12,001
+   * - trial_place_2
+     - lane
+     - 8
+     - global placement
+     - -17.6
+     - -1.1
+     - -7.6
+     - not routed
+     - not routed
+     - 35,789
+     - 12,192
+   * - top_place_1
+     - top
+     - 8
+     - global placement
+     - -1097.1
+     - -2022.0
+     - -9.1
+     - not routed
+     - not routed
+     - 72,429 (own logic)
+     - 116,146

@@ -1,31 +1,47 @@
 # Columba-SRM
 
-Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, in ASAP7 at 900 MHz. It takes fragments of sorted runs from 64 remote senders on a 512-bit AXI4-Stream, puts each sender's fragments back in sequence in a 128-slot reorder window, and steers them to four merge lanes. Each lane merges up to 8 runs with a loser tree into one sorted stream of 128-bit records (64-bit key, 64-bit row pointer) to the host DMA engine, one record per cycle, 3.6 G records/s over the four lanes. The lane is hardened once and placed four times under the top level.
+Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, in ASAP7 at 900 MHz. It takes fragments of sorted runs from 64 remote senders on a 512-bit AXI4-Stream, puts each sender's fragments back in sequence in a 128-slot reorder window, and steers them to four merge lanes. Each lane merges up to 6 runs with a one-cycle loser tree into one sorted stream of 128-bit records (64-bit key, 64-bit row pointer) to the host DMA engine, one record per cycle, 3.6 G records/s over the four lanes. The lane is hardened once and placed four times under the top level.
 
-The design is at the trial-netlist stage: RTL, testbench, constraints and the flow through global placement. It is not signed off.
+<img src="runs/pictures/lane_trial_place_2.png" width="360" alt="lane after global placement (run trial_place_2)">
+
+The design is at the trial-netlist stage: RTL, testbench, protocol models, constraints and the flow through global placement at both levels. It is not signed off. The figures below come from commit history up to the commit that adds this file, and each names its run in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | not yet measured | |
-| egress rate | 3.6 G records/s | not yet measured | |
-| accepted ingress rate | 400 Gb/s | not yet measured | |
-| eligible latency | at most 11 cycles | not yet measured | |
-| lane utilization | 52% | not yet measured | |
-| SLVT share | at most 25% of cells | not yet measured | |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane -17.6 ps, top -1,097 ps WNS at global placement, ideal clock | trial_place_2, top_place_1 |
+| egress rate | 3.6 G records/s | 3.6004 | bench run workload |
+| accepted ingress rate | 400 Gb/s | 460.58 (4-beat fragments); 57.6 (1-beat stream, open) | bench runs workload, lengths |
+| eligible latency | at most 11 cycles | 8 | bench run latency |
+| lane utilization | 52% | 53.6% | trial_place_2 |
+| lane cells | about 26,000 | 25,415 at 6 ways | trial_synthesis |
+| top cells (own logic) | about 16,000 | 54,819 (planned size corrected, open) | trial_synthesis |
+| SLVT share | at most 25% of cells | 0% (LVT only so far) | trial_place_2 |
 | static IR drop | 2% per rail (1% lane, 1% top) | not yet measured | |
-| cells | about 26,000 per lane, 16,000 top | not yet measured | |
+| setup and hold at SS and FF, both modes | no negative slack | not yet measured after routing | |
+
+## Open items
+
+- The top misses timing at placement by about 1.1 ns (a serial round-robin arbiter in the credit unit and scan paths timed in the functional mode), and the top's own logic is over its locked cell bar.
+- Bench runs that fail stand in tb/pending with their reasons. Mutants are not run in CI until the bench passes in full.
+- No clock tree, routing, GDS or sign-off run has been made yet.
 
 ## Use
 
-`make test` runs the sign-off command on the design description and the testbench (the CI test). `make model` runs the protocol models, `make lane-place` and `make top-place` take the levels through global placement.
+| command | what it does |
+|---|---|
+| `make test` | the sign-off command on the lock, the design description and the testbench (the CI test) |
+| `make model` | the protocol models in Murphi (needs Debian's `rumur`), outside CI |
+| `make lane-place lane-check` | the lane through global placement, and the floorplan and scan check |
+| `make top-place top-check` | the top through global placement on the lane's abstract |
 
-Tools: the installed `signoff` command (the project's sign-off), Verilator, Yosys, OpenROAD, KLayout and Debian's `rumur` for the protocol models.
+Tools: the installed `signoff` command (the project's sign-off, and only its SIGNOFF PASS signs the design off), Verilator, Yosys, OpenROAD, KLayout, and Debian's `rumur` for the protocol models. CI runs `.ci/run`.
 
 ## Documents
 
-- doc/specification.rst: units, floorplan and clocking
+- doc/specification.rst: units, sizing, floorplan and clocking
 - doc/interface.rst: ports, registers and protocol as seen from outside
 - doc/design_review.rst: review findings and their fixes
+- doc/protocol_models.rst: the Murphi models and what they found
 - runs/: the implementation runs
