@@ -20,6 +20,13 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
+# In the functional mode the chain ends take the link's budget, so that they stay constrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["shift"]

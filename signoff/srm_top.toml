@@ -6,6 +6,20 @@ synth = "build/srm_top/1_synth.v"
 odb = "build/srm_top/6_final.odb"
 gds = "build/srm_top/6_final.gds"
 
+# In the functional mode the chain ends take the budget of the north edge, and chain 24,
+# which shifts on reg_clk, the register port's, so that they stay constrained.
+[[timing.port]]
+name = ["scan_in[24]", "scan_out[24]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srm_top/func.sdc"]

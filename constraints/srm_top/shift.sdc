@@ -1,0 +1,91 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Every scan flop takes its scan input while shifting.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode is on while shifting.
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The window SRAMs and the tracker register file have a typical view only, so they take 10% on each side.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64}]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival reg_clk]
+
+# Functional ports keep their functional budgets.
+set ingress_in [concat [get_ports ing_* -filter "direction == input"] [get_ports crd_ready]]
+set ingress_out [concat [get_ports ing_tready] [get_ports crd_* -filter "direction == output"]]
+set_input_delay -max 450 {*}$core $ingress_in
+set_input_delay -min 0 {*}$core $ingress_in
+set_output_delay -max 450 {*}$core $ingress_out
+set_output_delay -min 0 {*}$core $ingress_out
+
+set egress_in [get_ports egr*_tready]
+set egress_out [get_ports egr* -filter "direction == output"]
+set_input_delay -max 550 {*}$core $egress_in
+set_input_delay -min 0 {*}$core $egress_in
+set_output_delay -max 550 {*}$core $egress_out
+set_output_delay -min 0 {*}$core $egress_out
+
+set_input_delay -max 400 {*}$core [get_ports ptx_in_*]
+set_input_delay -min 0 {*}$core [get_ports ptx_in_*]
+set_output_delay -max 400 {*}$core [get_ports ptx_out_*]
+set_output_delay -min 0 {*}$core [get_ports ptx_out_*]
+
+set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -max 4000 {*}$bus $register_in
+set_input_delay -min 0 {*}$bus $register_in
+set_output_delay -max 4000 {*}$bus $register_out
+set_output_delay -min 0 {*}$bus $register_out
+
+# Scan ports. Chains 0 to 23 shift on clk and chain 24 on reg_clk.
+set scan_core_in [get_ports {scan_in[*]} -filter "name != scan_in\[24\]"]
+set scan_core_out [get_ports {scan_out[*]} -filter "name != scan_out\[24\]"]
+set_input_delay -max 3000 {*}$core $scan_core_in
+set_input_delay -min 0 {*}$core $scan_core_in
+set_output_delay -max 3000 {*}$core $scan_core_out
+set_output_delay -min 0 {*}$core $scan_core_out
+set_input_delay -max 3000 {*}$bus [get_ports {scan_in[24]}]
+set_input_delay -min 0 {*}$bus [get_ports {scan_in[24]}]
+set_output_delay -max 3000 {*}$bus [get_ports {scan_out[24]}]
+set_output_delay -min 0 {*}$bus [get_ports {scan_out[24]}]
+
+# RESETS
+# Both resets are asynchronous at the pins. An input delay of zero gives each a launching
+# clock only.
+set_input_delay 0 {*}$core [get_ports rst_n]
+set_input_delay 0 {*}$bus [get_ports reg_rst_n]
+# With test_mode high the resets pass around their synchronizers straight to the registers,
+# and the bound of one core period covers every register they reach.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Hold is not checked, because the tester holds the resets while shifting.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# CROSSINGS
+# reg_clk and clk are asynchronous and meet only in srm_reg_bridge and at the register port.
+# The request and the acknowledge pass through synchronizers, and the words they qualify are
+# held from before the request until after the acknowledge. The port's words reach core
+# registers within 1000 ps of their 4000 ps budget, so they skew from the request by less than
+# the request's synchronizer latency.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Hold is not checked on the crossing, whose words are held while the synchronizers settle.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Core read data and the acknowledge reach the reg_clk registers within one core period.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold is not checked on the crossing, whose words are held while the synchronizers settle.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,99 @@
+source flow/lib/openroad.tcl
+source flow/lib/scan.tcl
+
+load_stage 2_floorplan
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# TIE CELLS AND PORT BUFFERS
+# Ties come after the power grid, which checks every placed cell, and before global placement,
+# which places them beside their loads.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell pin
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
+# Ports wired straight to a hardened block keep the block's own port buffer, since there is no
+# row between the block and the die edge.
+set direct {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend direct [get_nets [$net getName]]
+      break
+    }
+  }
+}
+if {[llength $direct]} {
+  set_dont_touch $direct
+}
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $place_density -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
+
+# PORT BUFFERS TO THEIR PINS
+# The placer may leave a port's buffer anywhere between its pin and its register, since both
+# wires weigh alike, and repair then leaves the wire to the pin unbuffered. Each port buffer
+# is moved next to its pin, so the long wire is the register's, where repair can buffer it.
+set design [ord::get_db_block]
+set core [$design getCoreArea]
+set inset 1000
+foreach bterm [$design getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$bterm getBPins]] == 0} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $inst setLocation $x $y
+  }
+}
+
+# SCAN CHAINS
+# Chains are stitched once the registers have locations, before repair sizes their nets.
+stitch_scan_chains $scan_chains
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+global_connect
+
+# CHECKS
+# The stage fails on an illegal placement, an unconstrained endpoint or a floating supply pin.
+check_placement -verbose
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_log [utl::redirectStringEnd]
+puts -nonewline $setup_log
+if {[string trim $setup_log] ne ""} {
+  utl::error FLW 30 "check_setup is not clean"
+}
+set core [[ord::get_db_block] getCoreArea]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 31 "macro [$inst getName] is not fixed inside the core"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 32 "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+    }
+  }
+}
+
+save_stage 3_place
+report_stage 3_place

@@ -1,0 +1,147 @@
+source flow/lib/openroad.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+
+# NETLIST
+read_layout_views
+read_timing_views
+read_verilog $build_dir/1_synth.v
+link_design srm_top
+read_constraints
+swap_scan_flops
+
+# OUTLINE
+# The lanes stand in a row along the south edge, and the die is as wide as the row. Its height
+# follows from the aspect ratio, but never leaves less than the minimum band above the lanes.
+set block [ord::get_db_block]
+set lanes [instances_of srm_lane]
+set lane_width [micron [[[lindex $lanes 0] getMaster] getWidth]]
+set lane_height [micron [[[lindex $lanes 0] getMaster] getHeight]]
+set die_width [snap [expr {4 * $lane_width + 3 * $lane_channel + 2 * $side_margin}] 0.054]
+set die_height [snap [expr {max($die_width / $die_aspect, $lane_height + $min_band + 2 * $core_margin)}] 0.27]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + [snap [expr {$die_width - 2 * $core_margin}] 0.054]}]
+set core_y1 [expr {$core_margin + [snap [expr {$die_height - 2 * $core_margin}] 0.27]}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+utl::info FLW 22 [format "Lane %.2f x %.2f um, die %.2f x %.2f um, band %.2f um." \
+  $lane_width $lane_height $die_width $die_height [expr {$core_y1 - $core_y0 - $lane_height}]]
+
+# LANES
+set lane_y $core_y0
+for {set lane 0} {$lane < 4} {incr lane} {
+  set lane_x [expr {$side_margin + $lane * ($lane_width + $lane_channel)}]
+  place_fixed [lindex $lanes $lane] $lane_x $lane_y R0
+}
+set lane_top [expr {$lane_y + $lane_height}]
+
+# WINDOW SRAMS
+# Two face-to-face pairs along the north edge either side of the centre, SRAMs 0 and 1 in the
+# west pair and 2 and 3 in the east pair, each around the column that writes and reads it.
+set centre [expr {$die_width / 2}]
+set window [instances_of fakeram7_256x256]
+set sram_width [micron [[[lindex $window 0] getMaster] getWidth]]
+set sram_height [micron [[[lindex $window 0] getMaster] getHeight]]
+set window_y [expr {$core_y0 + [snap [expr {$core_y1 - $core_y0 - $sram_height}] 0.27]}]
+set west_x [expr {$centre - $window_gap / 2 - 2 * $sram_width - $window_column}]
+set east_x [expr {$centre + $window_gap / 2}]
+place_fixed [lindex $window 0] $west_x $window_y MY
+place_fixed [lindex $window 1] [expr {$west_x + $sram_width + $window_column}] $window_y R0
+place_fixed [lindex $window 2] $east_x $window_y MY
+place_fixed [lindex $window 3] [expr {$east_x + $sram_width + $window_column}] $window_y R0
+
+# TRACKER
+# In the gap between the pairs, against the east pair, pins west toward the ingress logic under
+# the ingress pins.
+set tracker [lindex [instances_of fakeregfile_64x64] 0]
+set tracker_width [micron [[$tracker getMaster] getWidth]]
+set tracker_height [micron [[$tracker getMaster] getHeight]]
+place_fixed $tracker [expr {$east_x - 2 * $macro_halo - $tracker_width}] \
+  [expr {$core_y1 - 20.0 - $tracker_height}] R0
+
+# PASS-THROUGH STAGES
+# The first stage takes the bus from the west pins and the second drives the east pins. Each
+# stands in the corridor above the lanes, at one third and two thirds of the width.
+set corridor_y0 [expr {$lane_top + $macro_halo}]
+set corridor_y1 [expr {$lane_top + $corridor}]
+set first_stage {}
+set last_stage {}
+foreach bterm [$block getBTerms] {
+  if {[string match ptx_in_* [$bterm getName]]} {
+    lappend first_stage {*}[registers_on [$bterm getNet] loads]
+  } elseif {[string match ptx_out_* [$bterm getName]]} {
+    lappend last_stage {*}[registers_on [$bterm getNet] drivers]
+  }
+}
+foreach name {ptx_first ptx_last} stage [list $first_stage $last_stage] third {1 2} {
+  set x [expr {$die_width * $third / 3}]
+  place_region $name [list [expr {$x - 20}] $corridor_y0 [expr {$x + 20}] $corridor_y1] [lsort -unique $stage]
+}
+
+# LINK REGISTERS
+# Each lane's link register stands just above the corridor, over the lane's feed pins, so the
+# four links have equal wires.
+foreach lane $lanes {
+  set registers {}
+  set pins_x {}
+  foreach iterm [$lane getITerms] {
+    if {![string match feed_* [[$iterm getMTerm] getName]] || [$iterm isOutputSignal]} continue
+    lappend registers {*}[registers_on [$iterm getNet] drivers]
+    lappend pins_x [micron [lindex [$iterm getAvgXY] 1]]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+  set name link_[regsub -all {\D} [$lane getName] ""]
+  place_region $name [list [expr {$x - 30}] $corridor_y1 [expr {$x + 30}] [expr {$corridor_y1 + 20}]] \
+    [lsort -unique $registers]
+}
+
+# PINS
+# Ingress is centred on the north edge over the gap between the pairs, with the clocks and
+# resets east of it, then the credit return and the register port. Scan is at the west end.
+# Each egress stream is on the south edge right under its lane's egress pins. The
+# pass-through bus enters on the west edge and leaves on the east edge, across the corridor,
+# on M4 and M6 in turn.
+set ingress [concat [ports_matching ing_tdata*] [ports_matching ing_tuser*] {ing_tlast ing_tvalid ing_tready}]
+set ingress_x [expr {$centre - [llength $ingress] * $pin_pitch / 2}]
+set x [place_pin_row $ingress north M5 $ingress_x $pin_pitch]
+set x [place_pin_row {clk rst_n reg_clk reg_rst_n} north M5 [expr {$x + 2.0}] $pin_pitch]
+set x [place_pin_row [concat [ports_matching crd_*]] north M5 [expr {$x + 2.0}] $pin_pitch]
+place_pin_row [concat [ports_matching reg_*]] north M5 [expr {$x + 2.0}] $pin_pitch
+set scan [concat {scan_en test_mode} [ports_matching scan_in*] [ports_matching scan_out*]]
+place_pin_row $scan north M5 [expr {$core_x0 + 20.0}] $pin_pitch
+
+foreach lane $lanes {
+  set index [regsub -all {\D} [$lane getName] ""]
+  foreach iterm [$lane getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match egr_* $pin]} continue
+    set port [string map [list egr_ egr${index}_] $pin]
+    place_pin_row [list $port] south M5 [micron [lindex [$iterm getAvgXY] 1]] $pin_pitch
+  }
+}
+
+foreach side {west east} prefix {ptx_in ptx_out} {
+  set names [concat [ports_matching ${prefix}_data*] [ports_matching ${prefix}_side*]]
+  set even {}
+  set odd {}
+  foreach name $names {
+    if {[llength $even] == [llength $odd]} {
+      lappend even $name
+    } else {
+      lappend odd $name
+    }
+  }
+  set middle [expr {($corridor_y0 + $corridor_y1) / 2}]
+  set y [expr {[snap [expr {$middle - [llength $even] * 0.096 / 2}] 0.048] + 0.012}]
+  place_pin_column $even $side M4 $y 0.096
+  set y [expr {[snap [expr {$middle - [llength $odd] * 0.128 / 2}] 0.064] + 0.016}]
+  place_pin_column $odd $side M6 $y 0.128
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+save_stage 2_1_floorplan

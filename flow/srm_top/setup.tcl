@@ -1,0 +1,26 @@
+set block_macros {fakeram7_256x256 fakeregfile_64x64}
+set block_hard_views {srm_lane}
+set flow_vts {L}
+
+# FLOORPLAN
+set die_aspect 2.5                         ;# width over height
+set lane_channel 8.1                       ;# between neighbouring lanes, at most 12 um
+set side_margin 4.32                       ;# die edge to the outer lanes
+set core_margin 1.08
+set min_band 150.0                         ;# top logic above the lanes
+set corridor 30.0                          ;# pass-through corridor above the lanes
+set window_column 40.0                     ;# logic between the two SRAMs of a pair
+set window_gap 80.0                        ;# ingress and tracker between the pairs
+set macro_halo 2.16
+set pin_pitch 0.096                        ;# every other M5 track
+
+# ROUTING
+set min_layer M2
+set max_layer M7
+
+# PLACEMENT
+set place_density 0.55
+
+# SCAN
+set scan_chains {clk 16 8 reg_clk 24 1}    ;# clock, first chain, chains
+set synchronizer_first_stage *u_*sync*stage1*
