@@ -209,3 +209,30 @@ Test and clock gating
 ---------------------
 
 Full scan uses SDFHx1, whose only output is QN, so chains invert. Chains stay in one clock domain, so no lockup latches are needed. Each lane has four chains, the top eight on ``clk`` and one on ``reg_clk``. A synchronizer's first stage never ends a chain. Clock gates are ICGx1 cells behind ``srm_clock_gate``, with the test enable on ``scan_en``. Gated groups are the head buffers by way, the window slot table, the link and ingress data registers by their valid, and the register block. SLVT is at most 25% of cells at each level, used first on the merge loop, and the rest is LVT.
+
+Floorplan
+---------
+
+The lane core is sized from its netlist at 52% utilization of cells and macros, with the plan's aspect of about 165 to 121. At 6 ways that gives a core of 167.72 x 122.58 um and a die of 169.88 x 124.74 um.
+
+- The four staging SRAMs stand along the north edge as two face-to-face pairs (SRAM 0 MY, SRAM 1 R0 in the west pair, SRAMs 2 and 3 likewise in the east), each pair around a 27 um logic column that its pins face. SRAMs 0 and 1 take the even words of a fragment and 2 and 3 the odd ones, as one link word writes one pair.
+- The descriptor SRAM stands at the west edge under SRAM 0, MY, with its pins east towards the run table.
+- The feed, register and release pins are centred on the north edge above the gap between the pairs, and the egress pins on the south edge. Pins sit on every other M5 track.
+- Every macro has a halo of 2.16 um in which no row is placed.
+
+The top is four lanes wide with channels of 8.1 um and margins of 4.32 um, so 712.48 um, and 2.5 times as wide as tall, so 284.85 um, which leaves a band of 157.95 um above the lanes (at least the 150 um that the busiest vertical cut needs).
+
+- The four window SRAMs stand in the band as two face-to-face pairs either side of the centre, with a 40 um logic column inside each pair and 80 um between the pairs, where the register file stands R0 under the ingress pins.
+- The pass-through corridor above the lanes is 30 um high, not the 20 um first planned, because its 536 pins need about 26 um of M4 and 34 um of M6 at two-track pitch. Its two register stages are held by placement regions of 40 x 28 um at one third and two thirds of the width.
+- Each lane's link register is held by a region of 60 x 20 um above that lane's feed pins, so the four links have the same latency.
+- The regions find their members by connectivity, not by instance name. Port buffers are moved to their pins after global placement.
+
+Power grid
+----------
+
+The lane has M2 rails and M5 and M6 straps at the platform's 5.4 um pitch, and its supply pins are its M6 straps. M5 straps cross each SRAM to reach its M4 supply pins. The top has M2 rails and M5 and M6 straps in its band, and M7 straps at 10.8 um over the whole die that join the lanes' M6 pins and are the block's supply pins. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um to keep the deck's via spacing. The 2% static drop per rail is shared as 1.0% inside a lane and 1.0% at the top, since the drops add. The drop has not been analysed yet.
+
+Clock structure
+---------------
+
+The clock tree is built per level with its wire parasitics taken on M5. The SRAM clock pins are taken off the net before the tree and joined to the nearest ungated leaf after it, because the tree builder otherwise puts them on a macro tree that arrives far earlier than the flops. The lane's egress registers take a buffer of their own from the clock root, so their insertion delay leaves margin for the 550 ps egress budget. The constraints are read again after the tree with the port budgets counted from the mean clock arrival. This stage is not complete: on the lane, hold repair after the tree stopped at its buffer limit, because chains stitched by location cross gated branches. Chains must be ordered by clock gate and then by location.

@@ -61,3 +61,25 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 72,429 (own logic)
      - 116,146
+   * - trial_place_3
+     - lane
+     - 6
+     - global placement
+     - -18.6
+     - -3.3
+     - -5.7
+     - not routed
+     - not routed
+     - 29,203
+     - 10,980
+   * - top_place_2
+     - top
+     - 6
+     - global placement
+     - -1015.2
+     - -1720.7
+     - -9.3
+     - not routed
+     - not routed
+     - 52,135 (own logic)
+     - 106,697

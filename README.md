@@ -2,29 +2,31 @@
 
 Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, in ASAP7 at 900 MHz. It takes fragments of sorted runs from 64 remote senders on a 512-bit AXI4-Stream, puts each sender's fragments back in sequence in a 128-slot reorder window, and steers them to four merge lanes. Each lane merges up to 6 runs with a one-cycle loser tree into one sorted stream of 128-bit records (64-bit key, 64-bit row pointer) to the host DMA engine, one record per cycle, 3.6 G records/s over the four lanes. The lane is hardened once and placed four times under the top level.
 
-<img src="runs/pictures/lane_trial_place_2.png" width="360" alt="lane after global placement (run trial_place_2)">
+<img src="runs/pictures/lane_trial_place_3.png" width="360" alt="lane after global placement (run trial_place_3)">
 
-The design is at the trial-netlist stage: RTL, testbench, protocol models, constraints and the flow through global placement at both levels. It is not signed off. The figures below come from commit history up to the commit that adds this file, and each names its run in runs/.
+The design is at the trial-netlist stage: RTL, testbench, protocol models, constraints and the flow through global placement at both levels. It is not signed off. The figures below come from the RTL of commit 8a1b851 (bench figures from `make test` on it), and each names its run in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane -17.6 ps, top -1,097 ps WNS at global placement, ideal clock | trial_place_2, top_place_1 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | WNS at global placement with ideal clocks: lane -18.6 ps, top -1,015 ps | trial_place_3, top_place_2 |
 | egress rate | 3.6 G records/s | 3.6004 | bench run workload |
-| accepted ingress rate | 400 Gb/s | 460.58 (4-beat fragments); 57.6 (1-beat stream, open) | bench runs workload, lengths |
+| accepted ingress rate | 400 Gb/s | 460.58 (4-beat workload), 460.85 (1-beat stream), 459.69 (3-beat stream) | bench runs workload, lengths |
 | eligible latency | at most 11 cycles | 8 | bench run latency |
-| lane utilization | 52% | 53.6% | trial_place_2 |
-| lane cells | about 26,000 | 25,415 at 6 ways | trial_synthesis |
-| top cells (own logic) | about 16,000 | 54,819 (planned size corrected, open) | trial_synthesis |
-| SLVT share | at most 25% of cells | 0% (LVT only so far) | trial_place_2 |
+| lane utilization | 52% | 52.0% at floorplan, 53.4% after placement | trial_place_3 |
+| outline | about 2.5:1, channels at most 12 um | 712.48 x 284.85 um (2.50:1), channels 8.1 um | top_place_2 |
+| lane cells | about 26,000 | 25,415 at 6 ways; 29,203 in the flow's synthesis | trial_synthesis, trial_place_3 |
+| top cells (own logic) | about 16,000 | 54,819 (planned size corrected, open); 52,135 in the flow's synthesis | trial_synthesis, top_place_2 |
+| SLVT share | at most 25% of cells | 0% (LVT only so far) | trial_place_3 |
 | static IR drop | 2% per rail (1% lane, 1% top) | not yet measured | |
 | setup and hold at SS and FF, both modes | no negative slack | not yet measured after routing | |
 
 ## Open items
 
-- The top misses timing at placement by about 1.1 ns (a serial round-robin arbiter in the credit unit and scan paths timed in the functional mode), and the top's own logic is over its locked cell bar.
-- Bench runs that fail stand in tb/pending with their reasons. Mutants are not run in CI until the bench passes in full.
+- The top misses timing at placement by about 1.0 ns (serial priority chains in the credit unit's acknowledgement choice and the window's free list, and the ingress header fanning out in one cycle), and the top's own logic is over its locked cell bar.
+- The clock stage stops at hold repair, and the lane's merge loop is 19 ps short at placement before any SLVT.
+- Every bench run passes. Coverage is not yet held in CI (it starts at RTL freeze).
 - No clock tree, routing, GDS or sign-off run has been made yet.
 
 ## Use
