@@ -236,3 +236,10 @@ Clock structure
 ---------------
 
 The clock tree is built per level with its wire parasitics taken on M5. The SRAM clock pins are taken off the net before the tree and joined to the nearest ungated leaf after it, because the tree builder otherwise puts them on a macro tree that arrives far earlier than the flops. The lane's egress registers take a buffer of their own from the clock root, so their insertion delay leaves margin for the 550 ps egress budget. The constraints are read again after the tree with the port budgets counted from the mean clock arrival. This stage is not complete: on the lane, hold repair after the tree stopped at its buffer limit, because chains stitched by location cross gated branches. Chains must be ordered by clock gate and then by location.
+
+Late change provisions
+----------------------
+
+Bits 15:8 of each lane's ``LANE_CTRL`` are reserved for the abandon field of the functional change (bit 15 request, bits 11:8 way). The change will OR the abandon into the way's out flag, drive the way's flush path that an abort uses today, and then rebuild the tree from the current heads with the pass-start sequence, since a way that is stored as a loser on another way's path would otherwise stay in the tree and a later key could overtake the heads of other ways. The rebuild must start only while no pop is pending. The egress hold stage already lets an abandon that ends the pass set ``egrN_tlast`` on the record taken last.
+
+The first RTL that passes the testbench with ``WAYS`` and every pipeline stage settled by the trial placements of both levels is the reference for later restructuring of the merge loop, which must leave every output port's trace identical to it, cycle by cycle, on the sustained workload and the tie-heavy cases. That reference is not tagged yet, because the top still needs pipeline stages to close timing.
