@@ -112,3 +112,33 @@ The plan was reviewed before any design work by readers who had no part in it an
      - medium
      - ``WAYS`` and every pipeline stage are settled by trial synthesis and placement of both levels before the reference is tagged.
      - run records of the trial netlist
+   * - M1
+     - A run that has released its end-of-run fragment but is still merging matches the reserve rule and is granted a credit that nobody spends or returns, so the lane's pool shrinks by one at every run end.
+     - high
+     - No grant to a run after its end-of-run release.
+     - message model (variant that grants after the end fails)
+   * - M2
+     - Two back-to-back one-beat fragments, each releasing held ones, overflow a release queue sized for one fragment's seven slots.
+     - medium
+     - A release group register for one fragment, and no beat enters the ingress register while more than one queued slot would remain.
+     - message model with a queue per slot; bench runs ``errors`` and ``lengths``. The group register itself is not in the model.
+   * - M3
+     - After an abort the block returns the aborted runs' unused credits at once, while senders still hold them, so their null fragments can find the window full.
+     - low
+     - Accepted. Such a fragment is dropped and resent like any other, and every run still completes. The interface states the exception.
+     - message model (window full only after an abort)
+   * - M4
+     - Fragments that the top had picked before an abort arrived at the lane after its discard ended and the next pass had started, and were staged as the next pass's pages.
+     - high
+     - The lane discards the aborted tag for 48 link cycles, which covers the fragment in transfer, the two picked behind it and the snoop delay. The interface states the bound.
+     - bench run ``registers`` (abort with traffic)
+   * - M5
+     - A ``WAY_NEXT`` write that puts a run already on a lower way onto a second way cleared that run's descriptor, so its staged records and end of run were lost from ``RUN_RECORDS`` and ``RUN_STATE``.
+     - low
+     - The write no longer clears a descriptor that a lower way holds.
+     - bench run ``registers``
+   * - M6
+     - A run in ``WAY_NEXT`` that has received credits and is then replaced before the pass starts leaves its staged pages to be merged as the new run's.
+     - medium
+     - Open. The interface forbids the replacement. A guard in the lane would need the run number on each page.
+     - not covered
