@@ -1,12 +1,10 @@
-# Columba-SRM build: simulation, models, flow and sign-off
-
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 THREADS ?= 4
 SIGNOFF ?= signoff
 
-.PHONY: all test test-lane mutants early model signoff clean
+.PHONY: all test mutants coverage clean
 
 all: test
 
@@ -18,6 +16,9 @@ test:
 
 mutants:
 	$(SIGNOFF) run signoff/srm_top.toml --only mutants --out build/signoff/mutants-top -j $(THREADS)
+
+coverage:
+	$(SIGNOFF) run signoff/srm_top.toml --only coverage --out build/signoff/coverage-top -j $(THREADS)
 
 clean:
 	rm -rf build/*

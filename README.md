@@ -26,7 +26,7 @@ The design is at the trial-netlist stage: RTL, testbench, protocol models, const
 
 - The top misses timing at placement by about 1.0 ns (serial priority chains in the credit unit's acknowledgement choice and the window's free list, and the ingress header fanning out in one cycle), and the top's own logic is over its locked cell bar.
 - The clock stage stops at hold repair, and the lane's merge loop is 19 ps short at placement before any SLVT.
-- Every bench run passes. Coverage is not yet held in CI (it starts at RTL freeze).
+- Every bench run passes, with 100% of lines and branches covered. Mutants pass at their bars with no margin (26 of 30 and 15 of 20 caught), and the survivors still need better tests.
 - No clock tree, routing, GDS or sign-off run has been made yet.
 
 ## Use
@@ -34,6 +34,7 @@ The design is at the trial-netlist stage: RTL, testbench, protocol models, const
 | command | what it does |
 |---|---|
 | `make test` | the sign-off command on the lock, the design description and the testbench (the CI test) |
+| `make mutants`, `make coverage` | the mutant and coverage checks of the sign-off command |
 | `make model` | the protocol models in Murphi (needs Debian's `rumur`), outside CI |
 | `make lane-place lane-check` | the lane through global placement, and the floorplan and scan check |
 | `make top-place top-check` | the top through global placement on the lane's abstract |
