@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The ordering and replay rules of the fragment protocol are checked in two Murphi models before their RTL. The message model follows fragments, credits and acknowledgements between the senders, the window, the steer and one lane. The tracker model follows the sequence tracker pipeline cycle by cycle. Both are run by Rumur at the smallest size at which requests collide, and every run finishes in under five minutes.
+The ordering and replay rules of the fragment protocol are checked in two Murphi models, written from the interface note alongside the first RTL rather than ahead of it, so their findings went into the RTL as it was written. The message model follows fragments, credits and acknowledgements between the senders, the window, the steer and one lane. The tracker model follows the sequence tracker pipeline cycle by cycle. Both are run by Rumur at the smallest size at which requests collide, and every run finishes in under five minutes.
 
 Message model
 -------------
