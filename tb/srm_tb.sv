@@ -400,6 +400,15 @@ module srm_tb;
     sample_reg_reset();
   end
 
+  // PORT TRACE
+  bit port_trace;
+  initial port_trace = $test$plusargs("port_trace");
+  always @(posedge clk)
+    if (port_trace)
+      $display("PORTS %0t ing_tready %h crd_valid %h crd_data %h reg_ack %h reg_rdata %h egr0_tvalid %h egr0_tlast %h egr0_tdata %h egr1_tvalid %h egr1_tlast %h egr1_tdata %h egr2_tvalid %h egr2_tlast %h egr2_tdata %h egr3_tvalid %h egr3_tlast %h egr3_tdata %h ptx_out_side %h ptx_out_data %h scan_out %h",
+               $realtime, ing_tready, crd_valid, crd_data, reg_ack, reg_rdata, egr_tvalid[0], egr_tlast[0], egr_tdata[0], egr_tvalid[1], egr_tlast[1], egr_tdata[1],
+               egr_tvalid[2], egr_tlast[2], egr_tdata[2], egr_tvalid[3], egr_tlast[3], egr_tdata[3], ptx_out_side, ptx_out_data, scan_out);
+
   function automatic void sample_reset();
     bit quiet;
     if (rst_n !== rst_seen) begin
