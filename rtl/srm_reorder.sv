@@ -10,6 +10,12 @@ module srm_reorder
   input  logic         beat_first,
   input  logic [511:0] beat_data,
 
+  // beat in the ingress register
+  input  logic       write_valid,
+  input  logic [6:0] write_slot,
+  input  logic       write_row,       // second row of the slot
+
+  // fragment in the tracker's action stage
   input  logic [6:0]          fragment_slot,
   input  logic [1:0]          fragment_lane,
   input  logic [WAY_BITS-1:0] fragment_way,
@@ -19,8 +25,6 @@ module srm_reorder
   input  logic                fragment_tag,
   input  logic                fragment_null,
   input  logic                fragment_discard,
-  input  logic                write_valid,
-  input  logic                write_row,       // second row of the slot
   input  logic                allocate,
   input  logic                passed,
   input  logic                failed,
@@ -77,8 +81,7 @@ module srm_reorder
 
   // WRITER
   logic pair;
-  logic stored_pair;
-  logic fragment_pair;
+  logic stored_pair;     // start pair of the latest header, read by the action stage
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -92,7 +95,6 @@ module srm_reorder
       stored_pair <= pair;
   end
 
-  assign fragment_pair = beat_first ? pair : stored_pair;
   assign write_busy = write_valid;
   assign write_pair = pair;
 
@@ -101,7 +103,7 @@ module srm_reorder
     logic [7:0] address;
 
     assign write_here = write_valid & pair == 1'(m / 2);
-    assign address = write_here ? {fragment_slot, write_row} : read_address[m];
+    assign address = write_here ? {write_slot, write_row} : read_address[m];
 
     srm_ram_256x256 u_sram (
       .clk   (clk),
@@ -114,6 +116,7 @@ module srm_reorder
   end
 
   // SLOT TABLE
+  // Written by the action stage, one cycle after the header took its slot.
   logic [ENTRY_BITS-1:0] entry [SLOTS];
   logic [SLOTS-1:0]      entry_clk;
   logic [SLOTS-1:0]      slot_null;
@@ -125,7 +128,7 @@ module srm_reorder
 
     srm_clock_gate u_gate (
       .clk     (clk),
-      .enable  (allocate & candidate_slot == 7'(s)),
+      .enable  (allocate & fragment_slot == 7'(s)),
       .scan_en (scan_en),
       .gclk    (entry_clk[s])
     );
@@ -133,7 +136,7 @@ module srm_reorder
     logic [ENTRY_BITS-1:0] stored;
 
     always_ff @(posedge entry_clk[s]) begin
-      stored <= {fragment_lane, fragment_way, fragment_run, fragment_count, fragment_end, fragment_tag, fragment_pair};
+      stored <= {fragment_lane, fragment_way, fragment_run, fragment_count, fragment_end, fragment_tag, stored_pair};
     end
 
     assign entry[s] = stored;
@@ -143,7 +146,7 @@ module srm_reorder
 
     // An abort marks every slot of the lane's running pass, held or queued.
     always_ff @(posedge clk) begin
-      if (allocate && candidate_slot == 7'(s))
+      if (allocate && fragment_slot == 7'(s))
         slot_discard[s] <= fragment_discard;
       else if (abort_valid && lane == abort_lane && tag == abort_tag)
         slot_discard[s] <= 1'b1;
@@ -161,87 +164,171 @@ module srm_reorder
   assign pick_discard = slot_discard[pick_slot];
 
   // RELEASE DRAIN
-  logic            group_valid;
-  logic [2:0]      group_index;
-  logic [2:0]      group_last;
-  logic [6:0]      group_own;
-  logic [6:1][6:0] group_slots;
-  logic [6:0]      group_slot;
-  logic            drain_valid;
-  logic            drain_null;
-  logic            drain_discard;
-  logic            drain_free;
-  logic [2:0]      remaining;
-  logic [2:0]      remaining_next;
+  // The group register holds the slots still to drain, its first slot's table fields read one
+  // cycle ahead. A release that finds more than one slot in it waits whole in the spare
+  // register, which the ingress rule below keeps free for it.
+  logic [2:0]          group_count;
+  logic [6:0][6:0]     group_slots;
+  logic [1:0]          group_lane;
+  logic [WAY_BITS-1:0] group_way;
+  logic                group_tag;
+  logic                group_end;
+  logic                group_null;
+  logic                group_discard;
+  logic [2:0]          spare_count;
+  logic [6:0][6:0]     spare_slots;
+  logic                group_busy;
+  logic                group_hit;
+  logic                drain_valid;
+  logic                drain_null;
+  logic                drain_discard;
+  logic                drain_free;
 
-  assign group_slot = group_index == 3'd0 ? group_own : group_slots[group_index];
-  assign drain_valid = group_valid | release_valid;
-  assign drain_null = group_valid ? slot_null[group_slot] : fragment_null;
-  assign drain_discard = group_valid ? slot_discard[group_slot] : fragment_discard;
+  assign group_busy = group_count != 3'd0;
+  assign group_hit = abort_valid & abort_lane == group_lane & abort_tag == group_tag;
+  assign drain_valid = group_busy | release_valid;
+  assign drain_null = group_busy ? group_null : fragment_null | fragment_discard;
+  assign drain_discard = group_busy ? group_discard | group_hit : fragment_discard;
   assign drain_free = drain_valid & (drain_null | drain_discard);
 
   assign queue_valid = drain_valid & !drain_null & !drain_discard;
-  assign queue_slot = group_valid ? group_slot : fragment_slot;
-  assign queue_lane = group_valid ? entry[group_slot][ENTRY_BITS-1 -: 2] : fragment_lane;
-  assign queue_way = group_valid ? entry[group_slot][ENTRY_BITS-3 -: WAY_BITS] : fragment_way;
-  assign queue_tag = group_valid ? entry[group_slot][1] : fragment_tag;
-  assign queue_end = group_valid ? entry[group_slot][2] : fragment_end;
-  assign queue_own = !group_valid;
-  assign queue_pair = fragment_pair;
+  assign queue_slot = group_busy ? group_slots[0] : fragment_slot;
+  assign queue_lane = group_busy ? group_lane : fragment_lane;
+  assign queue_way = group_busy ? group_way : fragment_way;
+  assign queue_tag = group_busy ? group_tag : fragment_tag;
+  assign queue_end = group_busy ? group_end : fragment_end;
+  assign queue_own = !group_busy;
+  assign queue_pair = stored_pair;
   assign queue_run = fragment_run;
   assign queue_count = fragment_count;
   assign discard_return = drain_valid & drain_discard & !drain_null;
   assign discard_lane = queue_lane;
   assign discard_way = queue_way;
 
-  // A fragment that passes with nothing queued ahead of it is drained in the same cycle, so only
-  // the held ones that follow it wait.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_valid <= 1'b0;
-    end else if (release_valid) begin
-      group_valid <= group_valid | release_held != 3'd0;
-    end else if (group_index == group_last) begin
-      group_valid <= 1'b0;
-    end
-  end
+  // Next contents: the held slots of a release into an empty group, the released fragment and
+  // its held slots behind a group on its last slot, the rest of the group, or the spare.
+  logic            into_empty;
+  logic            behind_last;
+  logic            into_spare;
+  logic            from_spare;
+  logic [2:0]      group_count_next;
+  logic [2:0]      spare_count_next;
+  logic [6:0]      lookup_slot;
+  logic            lookup_own;
+  logic [6:0][6:0] released_group;
 
-  always_ff @(posedge clk) begin
-    if (release_valid) begin
-      group_index <= 3'(!group_valid);
-      group_last <= release_held;
-      group_own <= fragment_slot;
-      group_slots <= release_slots;
-    end else begin
-      group_index <= group_index + 3'd1;
-    end
-  end
-
-  // The ingress register takes a beat only if the release that beat may cause finds the drain free
-  // of older groups.
-  assign remaining = group_valid ? group_last - group_index + 3'd1 : 3'd0;
-  assign remaining_next = release_valid ? release_held + 3'(group_valid) : remaining - 3'(group_valid);
-  assign advance = remaining_next <= 3'd1;
-
-  // FREE LIST
-  logic [SLOTS-1:0] free;
-  logic [SLOTS-1:0] released;
-  logic [6:0]       first_free;
-  logic             any_free;
-  logic             load_candidate;
-  logic [2:0]       release_count;
-  logic [2:0]       released_count;
-  logic             allocated;
+  assign released_group = {release_slots, fragment_slot};
+  assign into_empty = release_valid & !group_busy;
+  assign behind_last = release_valid & group_count == 3'd1;
+  assign into_spare = release_valid & group_count > 3'd1;
+  assign from_spare = !release_valid & group_count == 3'd1 & spare_count != 3'd0;
 
   always_comb begin
-    first_free = '0;
-    for (int s = SLOTS - 1; s >= 0; s--)
-      if (free[s])
-        first_free = 7'(s);
+    if (into_empty)
+      group_count_next = release_held;
+    else if (behind_last)
+      group_count_next = release_held + 3'd1;
+    else if (from_spare)
+      group_count_next = spare_count;
+    else if (group_busy)
+      group_count_next = group_count - 3'd1;
+    else
+      group_count_next = '0;
   end
 
-  assign any_free = |free;
-  assign load_candidate = !candidate_valid | allocate;
+  assign spare_count_next = into_spare ? release_held + 3'd1 : from_spare ? 3'd0 : spare_count;
+  assign lookup_own = behind_last;
+  assign lookup_slot = into_empty ? release_slots[0] : from_spare ? spare_slots[0] : group_slots[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_count <= '0;
+      spare_count <= '0;
+    end else begin
+      group_count <= group_count_next;
+      spare_count <= spare_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (into_empty)
+      group_slots <= {7'd0, release_slots};
+    else if (behind_last)
+      group_slots <= released_group;
+    else if (from_spare)
+      group_slots <= spare_slots;
+    else
+      group_slots <= {7'd0, group_slots[6:1]};
+    if (into_spare)
+      spare_slots <= released_group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_own) begin
+      {group_lane, group_way, group_tag, group_end} <= {fragment_lane, fragment_way, fragment_tag, fragment_end};
+      group_null <= fragment_null | fragment_discard;
+      group_discard <= fragment_discard;
+    end else begin
+      group_lane <= entry[lookup_slot][ENTRY_BITS-1 -: 2];
+      group_way <= entry[lookup_slot][ENTRY_BITS-3 -: WAY_BITS];
+      group_tag <= entry[lookup_slot][1];
+      group_end <= entry[lookup_slot][2];
+      group_null <= slot_null[lookup_slot];
+      group_discard <= slot_discard[lookup_slot]
+                       | (abort_valid & abort_lane == entry[lookup_slot][ENTRY_BITS-1 -: 2]
+                          & abort_tag == entry[lookup_slot][1]);
+    end
+  end
+
+  // The beat that enters the ingress register may release in the cycle after next, and the
+  // beat now in it in the next cycle, which the group takes when at most one slot is left. The
+  // spare then takes the later one.
+  assign advance = spare_count_next == 3'd0 & group_count_next <= 3'd1;
+
+  // FREE LIST
+  // Two candidates are kept off the free map. A header takes the first, or the second when the
+  // action stage shows that the previous header took the first, so every header finds a slot
+  // without waiting for the free map. Each cycle that took or lacks a candidate loads one from
+  // a find-first tree over the map.
+  logic [SLOTS-1:0] free;
+  logic [SLOTS-1:0] released;
+  logic [SLOTS-1:0] lowest;
+  logic [6:0]       first_free;
+  logic             any_free;
+  logic [1:0][6:0]  candidates;
+  logic [1:0]       candidates_valid;
+  logic             second;
+  logic             load;
+  logic [2:0]       release_count;
+  logic [2:0]       released_count;
+
+  always_comb begin
+    logic [SLOTS-1:0]    below;
+    logic [SLOTS-1:0]    any;
+    logic [6:0]          position [SLOTS];
+
+    below = free;
+    for (int span = 1; span < SLOTS; span *= 2)
+      for (int s = SLOTS - 1; s >= span; s--)
+        below[s] = below[s] | below[s - span];
+    lowest = free & ~{below[SLOTS-2:0], 1'b0};
+
+    any = free;
+    for (int s = 0; s < SLOTS; s++)
+      position[s] = '0;
+    for (int level = 0; level < 7; level++)
+      for (int node = 0; node < (SLOTS >> (level + 1)); node++) begin
+        position[node] = any[2 * node] ? position[2 * node] : position[2 * node + 1] | 7'(1 << level);
+        any[node] = any[2 * node] | any[2 * node + 1];
+      end
+    first_free = position[0];
+    any_free = any[0];
+  end
+
+  assign second = allocate | !candidates_valid[0];
+  assign candidate_valid = second ? candidates_valid[1] : candidates_valid[0];
+  assign candidate_slot = second ? candidates[1] : candidates[0];
+  assign load = second | !candidates_valid[1];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -263,24 +350,25 @@ module srm_reorder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '1;
-      candidate_valid <= 1'b0;
+      candidates_valid <= '0;
       free_count <= 8'(SLOTS);
       released_count <= '0;
-      allocated <= 1'b0;
     end else begin
-      for (int s = 0; s < SLOTS; s++)
-        free[s] <= (free[s] & !(load_candidate && first_free == 7'(s))) | released[s];
-      if (load_candidate)
-        candidate_valid <= any_free;
+      free <= (free & ~(lowest & {SLOTS{load}})) | released;
+      if (second)
+        candidates_valid[0] <= candidates_valid[1];
+      if (load)
+        candidates_valid[1] <= any_free;
       released_count <= release_count;
-      allocated <= allocate;
-      free_count <= free_count - 8'(allocated) + 8'(released_count);
+      free_count <= free_count - 8'(allocate) + 8'(released_count);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_candidate)
-      candidate_slot <= first_free;
+    if (second)
+      candidates[0] <= candidates[1];
+    if (load)
+      candidates[1] <= first_free;
   end
 
 endmodule

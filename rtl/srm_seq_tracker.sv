@@ -26,7 +26,12 @@ module srm_seq_tracker
   input  logic                  abort_valid,
   input  logic [1:0]            abort_lane,
 
-  // fragment of the beat in the ingress register
+  // window write of the beat in the ingress register
+  output logic       write_valid,
+  output logic [6:0] write_slot,
+  output logic       write_row,
+
+  // fragment in the action stage, one cycle behind its beat
   output logic [6:0]          fragment_slot,
   output logic [1:0]          fragment_lane,
   output logic [WAY_BITS-1:0] fragment_way,
@@ -37,8 +42,6 @@ module srm_seq_tracker
   output logic                fragment_null,
   output logic                fragment_discard,
 
-  output logic write_valid,
-  output logic write_row,
   output logic allocate,
   output logic passed,
   output logic failed,
@@ -49,9 +52,10 @@ module srm_seq_tracker
 
   output logic        spend_valid,
   output logic        acknowledge_valid,
+  output logic [5:0]  acknowledge_sender,
   output logic [15:0] acknowledge_sequence,
 
-  output logic [5:0] events           // one cycle late
+  output logic [5:0] events
 );
 
   // HEADER FIELDS
@@ -61,6 +65,7 @@ module srm_seq_tracker
   logic [4:0]  header_count;
   logic        header_end;
   logic [1:0]  header_last_index;
+  logic [12:0] sequence_high_less_one;
 
   assign header_sequence = beat_user[21:6];
   assign header_lane = beat_user[23:22];
@@ -69,38 +74,70 @@ module srm_seq_tracker
   assign header_end = beat_user[36];
   assign header_last_index = 2'((header_count - 5'd1) >> 2);
 
+  // Decrement written as a prefix OR, so that it stays short however it is mapped.
+  always_comb begin
+    logic [12:0] any_below;
+
+    any_below = header_sequence[15:3];
+    for (int span = 1; span < 13; span *= 2)
+      for (int i = 12; i >= span; i--)
+        any_below[i] = any_below[i] | any_below[i - span];
+    sequence_high_less_one[0] = !header_sequence[3];
+    for (int i = 1; i < 13; i++)
+      sequence_high_less_one[i] = header_sequence[3 + i] ^ !any_below[i - 1];
+  end
+
   // SENDER STATE
   logic [63:0]        state_read;
-  logic [63:0]        state;
-  logic [63:0]        state_next;
   logic [SENDERS-1:0] known;
+  logic               file_write;
+  logic [5:0]         file_sender;
+  logic [63:0]        pending_state;    // new entry of the latest header
   logic               written_valid;
-  logic [5:0]         written_sender;
   logic [63:0]        written_state;
-  logic [15:0]        expected;
-  logic [6:1]         held_valid;
-  logic [6:1][6:0]    held_slot;
 
   srm_rf_64x64 u_state (
     .clk   (clk),
     .ren   (head_valid),
     .raddr (read_sender),
     .rdata (state_read),
-    .wen   (passed),
-    .waddr (beat_sender),
-    .wdata (state_next)
+    .wen   (file_write),
+    .waddr (file_sender),
+    .wdata (pending_state)
   );
 
-  // A write lands on the edge that reads the next header, and the register file returns the old
-  // word, so the written entry is taken instead.
-  always_comb begin
-    if (written_valid && written_sender == beat_sender)
-      state = written_state;
-    else if (known[beat_sender])
-      state = state_read;
-    else
-      state = '0;
+  // STATE SELECT
+  // The selects are compared one cycle ahead on the sender at the skid head, so the header
+  // decision starts from registers. The entry that the action stage writes comes first, then
+  // the one written in the previous cycle, whose write met the register file read, then the
+  // register file.
+  logic        match_action;
+  logic        match_written;
+  logic        match_known;
+  logic        select_pending;
+  logic        select_written;
+  logic        select_file;
+  logic [63:0] state;
+
+  always_ff @(posedge clk) begin
+    match_action <= read_sender == beat_sender;
+    match_written <= read_sender == file_sender;
+    match_known <= known[read_sender];
   end
+
+  assign select_pending = match_action & file_write;
+  assign select_written = match_written & written_valid & !select_pending;
+  assign select_file = match_known & !select_pending & !select_written;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++)
+      state[i] = (select_pending & pending_state[i]) | (select_written & written_state[i])
+                 | (select_file & state_read[i]);
+  end
+
+  logic [15:0]     expected;
+  logic [6:1]      held_valid;
+  logic [6:1][6:0] held_slot;
 
   assign expected = state[15:0];
 
@@ -109,19 +146,39 @@ module srm_seq_tracker
     assign held_slot[k] = state[8 * k + 8 +: 7];
   end
 
-  // HEADER DECISION
-  logic [15:0] distance;
-  logic [2:0]  offset;
-  logic        near;
-  logic        held_at_offset;
-  logic        duplicate;
-  logic        beyond;
-  logic        bad_count;
-  logic        accept;
+  // WINDOW CHECK
+  // Only the low three bits of the distance are subtracted. The high part is an equality
+  // test against the sequence or the sequence less one, and the sign for the counters is a
+  // comparator tree.
+  logic [2:0] offset;
+  logic       low_borrow;
+  logic       near;
+  logic       sign;
+  logic       held_at_offset;
+  logic       duplicate;
+  logic       beyond;
+  logic       bad_count;
+  logic       accept;
 
-  assign distance = header_sequence - expected;
-  assign offset = distance[2:0];
-  assign near = distance[15:3] == 13'd0;
+  assign offset = header_sequence[2:0] - expected[2:0];
+  assign low_borrow = header_sequence[2:0] < expected[2:0];
+  assign near = low_borrow ? sequence_high_less_one == expected[15:3] : header_sequence[15:3] == expected[15:3];
+
+  always_comb begin
+    logic [14:0] less;
+    logic [14:0] equal;
+
+    for (int i = 0; i < 15; i++) begin
+      less[i] = !header_sequence[i] & expected[i];
+      equal[i] = header_sequence[i] == expected[i];
+    end
+    for (int span = 1; span < 15; span *= 2)
+      for (int i = 14; i >= span; i--) begin
+        less[i] = less[i] | (equal[i] & less[i - span]);
+        equal[i] = equal[i] & equal[i - span];
+      end
+    sign = header_sequence[15] ^ expected[15] ^ less[14];
+  end
 
   always_comb begin
     held_at_offset = 1'b0;
@@ -130,16 +187,19 @@ module srm_seq_tracker
         held_at_offset = held_valid[k];
   end
 
-  assign duplicate = distance[15] | (near & held_at_offset);
-  assign beyond = !distance[15] & !(near & offset != 3'd7);
+  assign duplicate = sign | (near & held_at_offset);
+  assign beyond = !sign & !(near & offset != 3'd7);
   assign bad_count = header_count == 5'd0 || header_count > 5'd16;
-  assign accept = !duplicate & !beyond & !bad_count & candidate_valid;
+  assign accept = near & offset != 3'd7 & !held_at_offset & !bad_count & candidate_valid;
 
   // WAY MATCH
   logic [WAYS-1:0]     current_hit;
   logic [WAYS-1:0]     next_hit;
   logic                on_current;
   logic [WAY_BITS-1:0] header_way;
+  logic                header_tag;
+  logic                header_null;
+  logic                header_hit;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -159,11 +219,14 @@ module srm_seq_tracker
         header_way = WAY_BITS'(w);
   end
 
+  assign header_tag = lane_tag[header_lane] ^ !on_current;
+  assign header_null = !(on_current | |next_hit);
+
+  // An abort of the lane's running pass also reaches a fragment that is still arriving.
+  assign header_hit = abort_valid & abort_lane == header_lane & on_current;
+
   // FRAGMENT IN PROGRESS
-  logic                active;
-  logic [1:0]          index;
-  logic [1:0]          last_index;
-  logic [2:0]          fragment_offset;
+  // Set at each header and read by later beats and by the action stage.
   logic                fragment_active;
   logic [1:0]          stored_index;
   logic [1:0]          stored_last_index;
@@ -177,34 +240,36 @@ module srm_seq_tracker
   logic                stored_tag;
   logic                stored_null;
   logic                stored_discard;
-  logic                header_hit;
+  logic [5:0]          stored_sender;
+  logic [2:0]          stored_held;
+  logic [5:0][6:0]     stored_release_slots;
+  logic [15:0]         stored_acknowledge;
   logic                stored_hit;
-  logic                at_last;
-
-  assign fragment_slot = beat_first ? candidate_slot : stored_slot;
-  assign fragment_lane = beat_first ? header_lane : stored_lane;
-  assign fragment_way = beat_first ? header_way : stored_way;
-  assign fragment_run = beat_first ? header_run : stored_run;
-  assign fragment_count = beat_first ? header_count : stored_count;
-  assign fragment_end = beat_first ? header_end : stored_end;
-  assign fragment_tag = beat_first ? lane_tag[header_lane] ^ !on_current : stored_tag;
-  assign fragment_null = beat_first ? !(on_current | |next_hit) : stored_null;
-  assign fragment_offset = beat_first ? offset : stored_offset;
-  assign index = beat_first ? 2'd0 : stored_index;
-  assign last_index = beat_first ? header_last_index : stored_last_index;
-
-  // An abort of the lane's running pass also reaches a fragment that is still arriving.
-  assign header_hit = abort_valid & abort_lane == header_lane & on_current;
-  assign stored_hit = abort_valid & abort_lane == stored_lane & lane_tag[stored_lane] == stored_tag;
-  assign fragment_discard = beat_first ? header_hit : stored_discard | stored_hit;
 
   // COUNT CHECK
+  logic       active;
+  logic [1:0] index;
+  logic [1:0] last_index;
+  logic [2:0] beat_offset;
+  logic       at_last;
+  logic       beat_passed;
+  logic       beat_failed;
+  logic       beat_allocate;
+  logic       beat_null;
+
+  assign index = beat_first ? 2'd0 : stored_index;
+  assign last_index = beat_first ? header_last_index : stored_last_index;
+  assign beat_offset = beat_first ? offset : stored_offset;
+  assign beat_null = beat_first ? header_null : stored_null;
   assign active = beat_valid & (beat_first ? accept : fragment_active);
   assign at_last = index == last_index;
-  assign passed = active & beat_last & at_last;
-  assign failed = active & !beat_first & (beat_last ^ at_last);
-  assign allocate = beat_valid & beat_first & accept & !(beat_last ^ at_last);
+  assign beat_passed = active & beat_last & at_last;
+  assign beat_failed = active & !beat_first & (beat_last ^ at_last);
+  assign beat_allocate = beat_valid & beat_first & accept & !(beat_last ^ at_last);
+
+  // Beat 0 goes to the candidate slot whether or not the header is accepted.
   assign write_valid = beat_valid & (beat_first ? candidate_valid : fragment_active & !stored_null);
+  assign write_slot = beat_first ? candidate_slot : stored_slot;
   assign write_row = index[1];
 
   always_ff @(posedge clk) begin
@@ -214,6 +279,64 @@ module srm_seq_tracker
       fragment_active <= active & !beat_last & !at_last;
     end
   end
+
+  // NEW ENTRY
+  logic [2:0]      run_length;
+  logic [6:1][7:0] held_next;
+  logic [63:0]     state_next;
+  logic [15:0]     released_through;
+  logic [15:0]     expected_next;
+
+  always_comb begin
+    logic run;
+
+    run = 1'b1;
+    run_length = 3'd0;
+    for (int k = 1; k <= 6; k++) begin
+      run = run & held_valid[k];
+      if (run)
+        run_length = 3'(k);
+    end
+  end
+
+  always_comb begin
+    for (int k = 1; k <= 6; k++) begin
+      if (offset != 3'd0)
+        held_next[k] = offset == 3'(k) ? {1'b1, candidate_slot} : {held_valid[k], held_slot[k]};
+      else
+        held_next[k] = '0;
+    end
+    if (offset == 3'd0)
+      for (int k = 1; k <= 6; k++)
+        for (int source = 2; source <= 6; source++)
+          if (source == k + 1 + int'(run_length))
+            held_next[k] = {held_valid[source], held_slot[source]};
+  end
+
+  // E + run length and E + run length + 1, with the carry into the high bits taken from an
+  // incrementer written as a prefix AND.
+  always_comb begin
+    logic [12:0] all_ones;
+    logic [12:0] high_plus_one;
+    logic [3:0]  low_through;
+    logic [3:0]  low_next;
+
+    all_ones = expected[15:3];
+    for (int span = 1; span < 13; span *= 2)
+      for (int i = 12; i >= span; i--)
+        all_ones[i] = all_ones[i] & all_ones[i - span];
+    high_plus_one[0] = !expected[3];
+    for (int i = 1; i < 13; i++)
+      high_plus_one[i] = expected[3 + i] ^ all_ones[i - 1];
+
+    low_through = {1'b0, expected[2:0]} + {1'b0, run_length};
+    low_next = {1'b0, expected[2:0]} + {1'b0, run_length} + 4'd1;
+    released_through = {low_through[3] ? high_plus_one : expected[15:3], low_through[2:0]};
+    expected_next = {low_next[3] ? high_plus_one : expected[15:3], low_next[2:0]};
+  end
+
+  assign state_next[15:0] = offset == 3'd0 ? expected_next : expected;
+  assign state_next[63:16] = held_next;
 
   always_ff @(posedge clk) begin
     if (beat_valid)
@@ -227,8 +350,13 @@ module srm_seq_tracker
       stored_run <= header_run;
       stored_count <= header_count;
       stored_end <= header_end;
-      stored_tag <= fragment_tag;
-      stored_null <= fragment_null;
+      stored_tag <= header_tag;
+      stored_null <= header_null;
+      stored_sender <= beat_sender;
+      stored_held <= run_length;
+      stored_release_slots <= held_slot;
+      stored_acknowledge <= released_through;
+      pending_state <= state_next;
     end
     if (beat_valid && beat_first)
       stored_discard <= header_hit;
@@ -236,60 +364,70 @@ module srm_seq_tracker
       stored_discard <= stored_discard | stored_hit;
   end
 
-  // RELEASE AND NEW ENTRY
-  logic [2:0]      run_length;
-  logic [6:1][7:0] held_next;
+  // ACTION STAGE
+  logic action_passed;
+  logic action_failed;
+  logic action_allocate;
+  logic action_release;
 
-  always_comb begin
-    run_length = 3'd0;
-    for (int k = 1; k <= 6; k++)
-      if (held_valid[k] && run_length == 3'(k - 1))
-        run_length = 3'(k);
-  end
-
-  assign release_valid = passed & fragment_offset == 3'd0;
-  assign release_held = run_length;
-  assign release_slots = held_slot;
-
-  always_comb begin
-    for (int k = 1; k <= 6; k++) begin
-      if (fragment_offset != 3'd0)
-        held_next[k] = fragment_offset == 3'(k) ? {1'b1, fragment_slot} : {held_valid[k], held_slot[k]};
-      else
-        held_next[k] = '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      action_passed <= 1'b0;
+      action_failed <= 1'b0;
+      action_allocate <= 1'b0;
+      action_release <= 1'b0;
+    end else begin
+      action_passed <= beat_passed;
+      action_failed <= beat_failed;
+      action_allocate <= beat_allocate;
+      action_release <= beat_passed & beat_offset == 3'd0;
     end
-    if (fragment_offset == 3'd0)
-      for (int k = 1; k <= 6; k++)
-        for (int source = 2; source <= 6; source++)
-          if (source == k + 1 + int'(run_length))
-            held_next[k] = {held_valid[source], held_slot[source]};
   end
 
-  assign state_next[15:0] = fragment_offset == 3'd0 ? expected + 16'(run_length) + 16'd1 : expected;
-  assign state_next[63:16] = held_next;
+  assign stored_hit = abort_valid & abort_lane == stored_lane & lane_tag[stored_lane] == stored_tag;
+
+  assign fragment_slot = stored_slot;
+  assign fragment_lane = stored_lane;
+  assign fragment_way = stored_way;
+  assign fragment_run = stored_run;
+  assign fragment_count = stored_count;
+  assign fragment_end = stored_end;
+  assign fragment_tag = stored_tag;
+  assign fragment_null = stored_null;
+  assign fragment_discard = stored_discard | stored_hit;
+
+  assign allocate = action_allocate;
+  assign passed = action_passed;
+  assign failed = action_failed;
+  assign release_valid = action_release;
+  assign release_held = stored_held;
+  assign release_slots = stored_release_slots;
+
+  // REGISTER FILE WRITE
+  assign file_write = action_passed;
+  assign file_sender = stored_sender;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       known <= '0;
       written_valid <= 1'b0;
     end else begin
-      if (passed)
-        known[beat_sender] <= 1'b1;
-      written_valid <= passed;
+      if (file_write)
+        known[file_sender] <= 1'b1;
+      written_valid <= file_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (passed) begin
-      written_sender <= beat_sender;
-      written_state <= state_next;
-    end
+    if (file_write)
+      written_state <= pending_state;
   end
 
   // CREDIT AND ACKNOWLEDGEMENT
-  assign spend_valid = passed & !fragment_null & !fragment_discard;
-  assign acknowledge_valid = release_valid;
-  assign acknowledge_sequence = expected + 16'(run_length);
+  assign spend_valid = action_passed & !fragment_null & !fragment_discard;
+  assign acknowledge_valid = action_release;
+  assign acknowledge_sender = stored_sender;
+  assign acknowledge_sequence = stored_acknowledge;
 
   // COUNTER EVENTS
   logic header;
@@ -300,8 +438,8 @@ module srm_seq_tracker
     if (!rst_n) begin
       events <= '0;
     end else begin
-      events[0] <= passed & !fragment_null;
-      events[1] <= passed & fragment_null;
+      events[0] <= beat_passed & !beat_null;
+      events[1] <= beat_passed & beat_null;
       events[2] <= header & duplicate;
       events[3] <= header & !duplicate & beyond;
       events[4] <= (header & !duplicate & !beyond & bad_count) | (active & (beat_last ^ at_last));

@@ -146,6 +146,7 @@ module srm_top
   logic                  fragment_null;
   logic                  fragment_discard;
   logic                  write_valid;
+  logic [6:0]            write_slot;
   logic                  write_row;
   logic                  allocate;
   logic                  passed;
@@ -155,6 +156,7 @@ module srm_top
   logic [5:0][6:0]       release_slots;
   logic                  spend_valid;
   logic                  acknowledge_valid;
+  logic [5:0]            acknowledge_sender;
   logic [15:0]           acknowledge_sequence;
   logic [5:0]            events;
 
@@ -178,6 +180,9 @@ module srm_top
     .lane_tag             (lane_tag),
     .abort_valid          (abort_valid),
     .abort_lane           (abort_lane),
+    .write_valid          (write_valid),
+    .write_slot           (write_slot),
+    .write_row            (write_row),
     .fragment_slot        (fragment_slot),
     .fragment_lane        (fragment_lane),
     .fragment_way         (fragment_way),
@@ -187,8 +192,6 @@ module srm_top
     .fragment_tag         (fragment_tag),
     .fragment_null        (fragment_null),
     .fragment_discard     (fragment_discard),
-    .write_valid          (write_valid),
-    .write_row            (write_row),
     .allocate             (allocate),
     .passed               (passed),
     .failed               (failed),
@@ -197,6 +200,7 @@ module srm_top
     .release_slots        (release_slots),
     .spend_valid          (spend_valid),
     .acknowledge_valid    (acknowledge_valid),
+    .acknowledge_sender   (acknowledge_sender),
     .acknowledge_sequence (acknowledge_sequence),
     .events               (events)
   );
@@ -242,6 +246,9 @@ module srm_top
     .beat_valid       (beat_valid),
     .beat_first       (beat_first),
     .beat_data        (beat_data),
+    .write_valid      (write_valid),
+    .write_slot       (write_slot),
+    .write_row        (write_row),
     .fragment_slot    (fragment_slot),
     .fragment_lane    (fragment_lane),
     .fragment_way     (fragment_way),
@@ -251,8 +258,6 @@ module srm_top
     .fragment_tag     (fragment_tag),
     .fragment_null    (fragment_null),
     .fragment_discard (fragment_discard),
-    .write_valid      (write_valid),
-    .write_row        (write_row),
     .allocate         (allocate),
     .passed           (passed),
     .failed           (failed),
@@ -388,7 +393,7 @@ module srm_top
     .discard_lane         (discard_lane),
     .discard_way          (discard_way),
     .acknowledge_valid    (acknowledge_valid),
-    .acknowledge_sender   (beat_sender),
+    .acknowledge_sender   (acknowledge_sender),
     .acknowledge_sequence (acknowledge_sequence),
     .crd_data             (crd_data),
     .crd_valid            (crd_valid),
