@@ -67,27 +67,33 @@ The lending configuration sets the page share to 2, one copy on the transport, a
 Tracker pipeline model
 ----------------------
 
-``model/murphi/srm_tracker.m`` is clocked. Every rule is one ``clk`` cycle with one ingress input: an idle cycle, a header beat, or a later beat. It has two senders with sequences 0 to 2, a window of 3 (two held offsets), four slots and fragments of one or two beats.
+``model/murphi/srm_tracker.m`` is clocked. Every rule is one ``clk`` cycle with one ingress input: an idle cycle, a header beat, or a later beat. It has two senders with sequences 0 to 2, a window of 3 (two held offsets), four slots, five credits and fragments of one or two beats. The fifth credit stands for the credits that senders may still hold after an abort. Without it the window never fills, because a released fragment's own slot drains in its release cycle. The input of a rule is the beat that enters the ingress register at the end of that cycle, so the register file read and the bypass selects of a header are made in the cycle before it is decided, as in the RTL.
 
-.. list-table:: Pipeline timing in the model
+.. list-table:: Pipeline timing in the model and the RTL
    :header-rows: 1
 
    * - cycle
+     - stage
      - step
+   * - h - 1
+     - skid head
+     - register file read issued for the header's sender, bypass selects compared and registered
    * - h
-     - header beat decoded, register file read issued
-   * - h + 1
-     - read data registered, decision, slot taken, new entry into the pending register
+     - decision
+     - header in the ingress register: entry selected, window check, slot taken, new entry into the pending register, beat count check of this beat
    * - L
-     - beat count check on the last beat (a one-beat fragment has L = h)
-   * - max(h + 2, L + 1)
-     - pending entry written, released slots pushed into the release queue
+     - decision
+     - beat count check of the last beat (a one-beat fragment has L = h)
+   * - L + 1
+     - action
+     - a passed fragment writes its entry and releases, a failed one frees its slot
    * - every cycle
-     - release queue drains one slot, ``ing_tready`` registered from its free entries
+     - action
+     - the release drain frees one slot
 
-A read in the cycle of a write to the same entry returns the old entry. A header decision takes the pending entry of its sender first, then the entry written in the previous cycle (the write in flight), then the register file data. There is no stall but ``ing_tready``, which is low while the release queue has fewer free entries than the window. A fragment that fails its check frees its slot and writes nothing. Beats after a missing ``ing_tlast`` are discarded. Senders number fragments in order and send a new one only with a free credit, and the credits of every lane together equal the slots.
+A read in the cycle of a write to the same entry returns the old entry. A header decision takes the entry that the action stage writes in the same cycle first, then the entry written in the previous cycle (the write in flight), then the register file data, which is all zero for a sender never written. The only stall is the ingress advance: a beat enters the ingress register only if, after the cycle and counting the release of the action stage, the spare group register is empty and at most one slot is left in the group register. A release that finds the group empty drains its own slot at once and leaves its held slots in the group. One that finds one slot left joins the group behind it, and one that finds more waits whole in the spare. A fragment that fails its check writes nothing and frees its slot in the action stage. Beats after a missing ``ing_tlast`` are discarded. Slots freed by the action stage are offered to headers from the next cycle. Senders number fragments in order and send a new one only with a free credit, and the credits of every lane together equal the slots.
 
-The model checks every decision against the same senders' fragments applied one at a time, the register file against that reference whenever no entry of the sender is pending, slot ownership, release in sequence, and that every sequence is eventually released.
+The model checks every decision against the same senders' fragments applied one at a time, the register file against that reference whenever no entry of the sender is pending, slot ownership, release in sequence, that the drain never overflows, and that every sequence is eventually released. It leaves out the two prefetched slot candidates of the window, which only delay when a freed slot can be taken, and the skid buffer in front of the ingress register.
 
 Running the models
 ------------------
@@ -113,9 +119,9 @@ Running the models
      - 125
      - no error, all coverage hit
    * - ``tracker``
-     - window 3, four slots, queue of four
-     - 754,319
-     - 84
+     - window 3, four slots, five credits
+     - 208,447
+     - 46
      - no error, all coverage hit
 
 Times are wall-clock on two threads of this machine and include the liveness proof.
@@ -123,7 +129,7 @@ Times are wall-clock on two threads of this machine and include the liveness pro
 Broken variants and counterexamples
 -----------------------------------
 
-Each broken variant turns on one switch in the model file, which puts back the rule that a review found faulty or the rule as first written. The release queue run changes two sizes instead. The fixes that the review cases describe are what the correct models run.
+Each broken variant turns on one switch in the model file, which puts back the rule that a review found faulty or the rule as first written. The fixes that the review cases describe are what the correct models run.
 
 .. list-table:: Broken variants
    :header-rows: 1
@@ -171,23 +177,23 @@ Each broken variant turns on one switch in the model file, which puts back the r
    * - ``WRITE_AT_DECISION``
      - design review D9
      - fragment released before its beat check
-     - 1,311
+     - 183
      - 0
    * - ``NO_FLIGHT_BYPASS``
      - tracker bypass
      - tracker decision differs from one fragment at a time
-     - 3,258
+     - 451
      - 0
    * - ``NO_PENDING_BYPASS``
      - tracker bypass
      - tracker decision differs from one fragment at a time
-     - 635
+     - 89
      - 0
-   * - five slots, queue of three
-     - release queue depth
-     - release queue overflow
-     - 481,462
-     - 22
+   * - ``NO_SPARE``
+     - release drain without the spare register
+     - release drain overflow
+     - 46,557
+     - 2
 
 Each counterexample is a bench case to add. The traces are in the logs of ``make model-variants``. In the model's terms they run as follows, and the bench case gives the same order at full size.
 
@@ -201,7 +207,7 @@ Each counterexample is a bench case to add. The traces are in the logs of ``make
 - D9, write after the check. A two-beat fragment at offset 0 is decided, an idle cycle follows, and its second beat comes without ``ing_tlast``. Written at the decision, the fragment was already released and acknowledged. Bench case: a fragment at offset 0 with a gap before its last beat and ``ing_tlast`` one beat late. It must count in ``DROP_LENGTH``, free its slot, and be accepted when resent.
 - Write in flight. A one-beat fragment passes, an idle cycle follows, and a copy of it arrives in the next cycle. Its register file read meets the write of the first, so only the write-in-flight bypass shows it as a duplicate. Bench case: a copy two cycles after the header of a one-beat fragment, counted in ``DROP_DUPLICATE``.
 - Pending entry. The same copy in the cycle right after the first header is decided while the first entry is still pending. Bench case: back-to-back one-beat copies, counted in ``DROP_DUPLICATE``.
-- Release queue. Senders 0 and 1 hold fragments at offsets 1 and 2, and offset 1. Their offset-0 fragments arrive back to back as one-beat fragments while the queue is empty. They release three and two slots in consecutive cycles, which overflows a queue of three although ``ing_tready`` was high by the rule. Bench case: several senders with six held fragments each, then their offset-0 fragments back to back. Every held fragment must reach its lane.
+- Release drain. Sender 0's first copy of sequence 0 fails its beat check, and sequences 1 and 2 are held. The resent sequence 0 arrives as a one-beat fragment with sender 1's sequence 0 right behind it. The first releases three slots in its action stage, one drains and two stay in the group. The second entered the ingress register while the first was in its decision cycle, so the advance rule could not count that release, and it releases in the next cycle. Without the spare register it finds two slots in the group and overflows it. Bench case: a sender with six held fragments, then its offset-0 fragment and another sender's in-order fragment back to back as one-beat fragments. Every held fragment must reach its lane.
 
 Decisions
 ---------
@@ -209,7 +215,7 @@ Decisions
 We had to decide the following, and the specification should record them.
 
 - A run gets no credit grant after it has released its end-of-run fragment. The credit return text gives a reserve credit to every run on a way with no unused or spent credit, which also matches a finished run whose records are still being merged. That credit is never returned.
-- The release queue must have room for the releases of every fragment that can pass ``ing_tready`` before it falls. With a registered ready, the decode, decision and pending stages can each hold such a fragment, which is three times seven slots. Deeper input buffering adds to that. One entry per slot (128) cannot overflow. The correct model uses one entry per slot, so the threshold rule is not checked at full depth.
+- The release drain must take the release of the fragment in the action stage, which is known from registers, and that of the beat in the ingress register, which is not known until the end of the cycle. A group register and a spare register, with the ingress advance rule of the tracker pipeline model, cover both, and the model checks that the drain never overflows.
 - After an abort the senders still hold credits of the aborted runs, which the block has already returned to the pool. Their fragments are null fragments, take no credit and can find the window full. They are then dropped and resent, and the model shows that every run still completes. The interface statement that at most 32 credits of a lane are held or spent holds only until an abort.
 - A discarded slot that is still held is freed when it is released, without entering a queue. A discarded slot already in a queue is freed by the steer when it reaches the head, without a page.
 - A null fragment neither spends nor returns a credit. A fragment that is dropped, fails its check or is a duplicate changes no credit count.
@@ -217,9 +223,9 @@ We had to decide the following, and the specification should record them.
 - A run in ``WAY_NEXT`` is credited when its way has no current run or the current run has released its end of run. An abort starts the armed pass at once, so its runs are then current and need no rule of their own.
 - Grants reserve first, and lend only while no run on a way waits for its reserve.
 - An acknowledgement word carries the sender's last released sequence when it is sent, so held words merge.
-- Tracker timing is as in the table above. The write of a fragment is the cycle after both its decision and its last beat's check, so only one pending entry exists at a time. The model checks that no header is decided while an earlier fragment is unchecked.
-- The pending entry takes priority over the write in flight, and that over the register file. Both bypasses are needed, as the two bypass variants show.
-- Slots are released into the queue at the write, not at the check. A one-beat fragment that fails at its header beat gets no slot.
+- Tracker timing is as in the table above. The write of a fragment is the cycle after its last beat's check, which is never before its decision, so only one pending entry exists at a time. The model checks that no header is decided while an earlier fragment is unchecked.
+- The entry that the action stage writes takes priority over the write in flight, and that over the register file. Both bypasses are needed, as the two bypass variants show.
+- Slots are released into the drain at the write, not at the check. A one-beat fragment that fails at its header beat gets no slot.
 
 What the models leave out
 -------------------------
@@ -236,4 +242,4 @@ The message model leaves out:
 - sequence wrap, since the modulus of 16 is more than twice the five fragments of one sender
 - held acknowledgements with two copies on the transport, and a page share of 2 with two copies, which together run past five minutes
 
-The tracker model leaves out window data and beat writes, lanes and the steer (a drained slot is free at once), the skid buffer in front of ``ing_tready``, fragments of three and four beats, bad counts in the header, and sequence wrap.
+The tracker model leaves out window data and beat writes, lanes and the steer (a drained slot is free from the next cycle), the skid buffer in front of the ingress register, the two prefetched slot candidates, fragments of three and four beats, bad counts in the header, and sequence wrap.

@@ -65,4 +65,4 @@ model-variants: model-check-tool
 	$(call model_run,tracker_write_at_decision,srm_tracker,$(call model_switch_on,WRITE_AT_DECISION) $(MODEL_NO_COVERAGE),fragment released before its beat check)
 	$(call model_run,tracker_no_flight_bypass,srm_tracker,$(call model_switch_on,NO_FLIGHT_BYPASS) $(MODEL_NO_COVERAGE),tracker decision differs from one fragment at a time)
 	$(call model_run,tracker_no_pending_bypass,srm_tracker,$(call model_switch_on,NO_PENDING_BYPASS) $(MODEL_NO_COVERAGE),tracker decision differs from one fragment at a time)
-	$(call model_run,tracker_short_queue,srm_tracker,-e 's/^  SLOTS : 4;/  SLOTS : 5;/' -e 's/^  CAPACITY : 4;/  CAPACITY : 3;/' $(MODEL_NO_COVERAGE),release queue overflow)
+	$(call model_run,tracker_no_spare,srm_tracker,$(call model_switch_on,NO_SPARE) $(MODEL_NO_COVERAGE),release drain overflow)

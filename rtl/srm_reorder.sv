@@ -179,13 +179,17 @@ module srm_reorder
   logic [6:0][6:0]     spare_slots;
   logic                group_busy;
   logic                group_hit;
+  logic                abort_seen;      // abort of the previous cycle, during the lookup
+  logic [1:0]          abort_seen_lane;
+  logic                abort_seen_tag;
   logic                drain_valid;
   logic                drain_null;
   logic                drain_discard;
   logic                drain_free;
 
   assign group_busy = group_count != 3'd0;
-  assign group_hit = abort_valid & abort_lane == group_lane & abort_tag == group_tag;
+  assign group_hit = (abort_valid & abort_lane == group_lane & abort_tag == group_tag)
+                     | (abort_seen & abort_seen_lane == group_lane & abort_seen_tag == group_tag);
   assign drain_valid = group_busy | release_valid;
   assign drain_null = group_busy ? group_null : fragment_null | fragment_discard;
   assign drain_discard = group_busy ? group_discard | group_hit : fragment_discard;
@@ -274,10 +278,19 @@ module srm_reorder
       group_tag <= entry[lookup_slot][1];
       group_end <= entry[lookup_slot][2];
       group_null <= slot_null[lookup_slot];
-      group_discard <= slot_discard[lookup_slot]
-                       | (abort_valid & abort_lane == entry[lookup_slot][ENTRY_BITS-1 -: 2]
-                          & abort_tag == entry[lookup_slot][1]);
+      group_discard <= slot_discard[lookup_slot];
     end
+  end
+
+  // An abort in the lookup cycle is not yet in the table's discard bit, so it is checked again
+  // at the drain.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      abort_seen <= 1'b0;
+    else
+      abort_seen <= abort_valid;
+    abort_seen_lane <= abort_lane;
+    abort_seen_tag <= abort_tag;
   end
 
   // The beat that enters the ingress register may release in the cycle after next, and the
@@ -289,7 +302,7 @@ module srm_reorder
   // Two candidates are kept off the free map. A header takes the first, or the second when the
   // action stage shows that the previous header took the first, so every header finds a slot
   // without waiting for the free map. Each cycle that took or lacks a candidate loads one from
-  // a find-first tree over the map.
+  // a find-first over the map.
   logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] released;
   logic [SLOTS-1:0] lowest;
@@ -302,28 +315,53 @@ module srm_reorder
   logic [2:0]       release_count;
   logic [2:0]       released_count;
 
+  // The find-first works on groups of eight slots and quarters of four groups. These signals
+  // are kept, because ABC otherwise folds the shared prefix OR into one serial chain.
+  (* keep *) logic [15:0] group_any;
+  (* keep *) logic [3:0]  quarter_any;
+  (* keep *) logic [3:0]  quarter_below;
+  (* keep *) logic [15:0] group_below;
+
   always_comb begin
-    logic [SLOTS-1:0]    below;
-    logic [SLOTS-1:0]    any;
-    logic [6:0]          position [SLOTS];
-
-    below = free;
-    for (int span = 1; span < SLOTS; span *= 2)
-      for (int s = SLOTS - 1; s >= span; s--)
-        below[s] = below[s] | below[s - span];
-    lowest = free & ~{below[SLOTS-2:0], 1'b0};
-
-    any = free;
-    for (int s = 0; s < SLOTS; s++)
-      position[s] = '0;
-    for (int level = 0; level < 7; level++)
-      for (int node = 0; node < (SLOTS >> (level + 1)); node++) begin
-        position[node] = any[2 * node] ? position[2 * node] : position[2 * node + 1] | 7'(1 << level);
-        any[node] = any[2 * node] | any[2 * node + 1];
-      end
-    first_free = position[0];
-    any_free = any[0];
+    for (int g = 0; g < 16; g++)
+      group_any[g] = |free[8 * g +: 8];
+    for (int q = 0; q < 4; q++)
+      quarter_any[q] = |group_any[4 * q +: 4];
   end
+
+  assign quarter_below = {|quarter_any[2:0], |quarter_any[1:0], quarter_any[0], 1'b0};
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      logic below;
+
+      below = quarter_below[q];
+      for (int g = 4 * q; g < 4 * q + 4; g++) begin
+        group_below[g] = below;
+        below = below | group_any[g];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic clear;
+
+      clear = !group_below[g];
+      for (int i = 0; i < 8; i++) begin
+        lowest[8 * g + i] = free[8 * g + i] & clear;
+        clear = clear & !free[8 * g + i];
+      end
+    end
+  end
+
+  always_comb begin
+    first_free = '0;
+    for (int s = 0; s < SLOTS; s++)
+      first_free = first_free | ({7{lowest[s]}} & 7'(s));
+  end
+
+  assign any_free = |quarter_any;
 
   assign second = allocate | !candidates_valid[0];
   assign candidate_valid = second ? candidates_valid[1] : candidates_valid[0];

@@ -117,6 +117,7 @@ module srm_seq_tracker
   logic        select_pending;
   logic        select_written;
   logic        select_file;
+  logic        select_zero;
   logic [63:0] state;
 
   always_ff @(posedge clk) begin
@@ -128,6 +129,7 @@ module srm_seq_tracker
   assign select_pending = match_action & file_write;
   assign select_written = match_written & written_valid & !select_pending;
   assign select_file = match_known & !select_pending & !select_written;
+  assign select_zero = !match_known & !select_pending & !select_written;
 
   always_comb begin
     for (int i = 0; i < 64; i++)
@@ -147,50 +149,64 @@ module srm_seq_tracker
   end
 
   // WINDOW CHECK
-  // Only the low three bits of the distance are subtracted. The high part is an equality
-  // test against the sequence or the sequence less one, and the sign for the counters is a
-  // comparator tree.
-  logic [2:0] offset;
-  logic       low_borrow;
-  logic       near;
-  logic       sign;
-  logic       held_at_offset;
-  logic       duplicate;
-  logic       beyond;
-  logic       bad_count;
-  logic       accept;
-
-  assign offset = header_sequence[2:0] - expected[2:0];
-  assign low_borrow = header_sequence[2:0] < expected[2:0];
-  assign near = low_borrow ? sequence_high_less_one == expected[15:3] : header_sequence[15:3] == expected[15:3];
-
-  always_comb begin
+  // Each source entry is judged on its own and the verdicts are selected, which keeps the state
+  // multiplexer off the path from the register file to the accept. Only the low three bits of
+  // the distance are subtracted. The high part is an equality test against the sequence or the
+  // sequence less one, and the sign for the counters comes from a comparator tree.
+  function automatic logic [2:0] judge(input logic [63:0] entry, input logic [15:0] sequence_value,
+                                       input logic [12:0] high_less_one);
+    logic [2:0]  distance;
+    logic        near;
+    logic        held;
+    logic        sign;
     logic [14:0] less;
     logic [14:0] equal;
 
+    distance = sequence_value[2:0] - entry[2:0];
+    near = sequence_value[2:0] < entry[2:0] ? high_less_one == entry[15:3] : sequence_value[15:3] == entry[15:3];
+    held = 1'b0;
+    for (int k = 1; k <= 6; k++)
+      if (distance == 3'(k))
+        held = entry[8 * k + 15];
+
     for (int i = 0; i < 15; i++) begin
-      less[i] = !header_sequence[i] & expected[i];
-      equal[i] = header_sequence[i] == expected[i];
+      less[i] = !sequence_value[i] & entry[i];
+      equal[i] = sequence_value[i] == entry[i];
     end
     for (int span = 1; span < 15; span *= 2)
       for (int i = 14; i >= span; i--) begin
         less[i] = less[i] | (equal[i] & less[i - span]);
         equal[i] = equal[i] & equal[i - span];
       end
-    sign = header_sequence[15] ^ expected[15] ^ less[14];
-  end
+    sign = sequence_value[15] ^ entry[15] ^ less[14];
 
-  always_comb begin
-    held_at_offset = 1'b0;
-    for (int k = 1; k <= 6; k++)
-      if (offset == 3'(k))
-        held_at_offset = held_valid[k];
-  end
+    // fits, duplicate, beyond
+    judge = {near & distance != 3'd7 & !held, sign | (near & held), !sign & !(near & distance != 3'd7)};
+  endfunction
 
-  assign duplicate = sign | (near & held_at_offset);
-  assign beyond = !sign & !(near & offset != 3'd7);
+  logic [2:0] verdict_pending;
+  logic [2:0] verdict_written;
+  logic [2:0] verdict_file;
+  logic [2:0] verdict_zero;
+  logic [2:0] verdict;
+  logic [2:0] offset;
+  logic       fits;
+  logic       duplicate;
+  logic       beyond;
+  logic       bad_count;
+  logic       accept;
+
+  assign verdict_pending = judge(pending_state, header_sequence, sequence_high_less_one);
+  assign verdict_written = judge(written_state, header_sequence, sequence_high_less_one);
+  assign verdict_file = judge(state_read, header_sequence, sequence_high_less_one);
+  assign verdict_zero = judge('0, header_sequence, sequence_high_less_one);
+  assign verdict = ({3{select_pending}} & verdict_pending) | ({3{select_written}} & verdict_written)
+                   | ({3{select_file}} & verdict_file) | ({3{select_zero}} & verdict_zero);
+
+  assign offset = header_sequence[2:0] - expected[2:0];
+  assign {fits, duplicate, beyond} = verdict;
   assign bad_count = header_count == 5'd0 || header_count > 5'd16;
-  assign accept = near & offset != 3'd7 & !held_at_offset & !bad_count & candidate_valid;
+  assign accept = fits & !bad_count & candidate_valid;
 
   // WAY MATCH
   logic [WAYS-1:0]     current_hit;

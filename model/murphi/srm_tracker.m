@@ -6,14 +6,15 @@ const
   NUMBERS : 3;             -- sequence numbers that each sender uses
   SEQUENCES : 8;           -- sequence modulus (65536 in the design)
   SLOTS : 4;
+  CREDITS : 5;             -- one more than the slots, as senders may hold after an abort
   BEATS : 2;               -- most beats in a fragment (4 in the design)
-  CAPACITY : 4;            -- release queue entries, one per slot
 
 -- SWITCHES
 
   WRITE_AT_DECISION : false;
   NO_FLIGHT_BYPASS : false;
   NO_PENDING_BYPASS : false;
+  NO_SPARE : false;
 
 type
   Sender : 0..SENDERS-1;
@@ -21,7 +22,6 @@ type
   Number : 0..NUMBERS-1;
   Offset : 1..WINDOW-1;
   Release : 0..WINDOW-1;
-  Place : 0..CAPACITY-1;
 
   Verdict : enum { DUPLICATE, BEYOND, FRESH };
   SlotState : enum { FREE, WRITING, HELD, RELEASED };
@@ -49,18 +49,10 @@ type
     index : 0..BEATS;
   end;
 
-  Decision : record
-    valid : boolean;
-    sender : Sender;
-    number : Number;
-    passed : boolean;
-    failed : boolean;
-    data : Entry;
-  end;
-
   Pending : record
     valid : boolean;
-    checked : boolean;
+    checked : boolean;       -- last beat passed, written in the next cycle
+    failed : boolean;        -- a beat failed, slot freed in the next cycle
     sender : Sender;
     number : Number;
     slot : Slot;
@@ -91,16 +83,19 @@ var
   source : Source;
   beat : Beat;
   discarding : boolean;
-  decide : Decision;
+  fileData : Entry;          -- register file read for the header in the beat register
+  matchAction : boolean;     -- its sender is the action stage's
+  matchWritten : boolean;    -- its sender is the one written in the previous cycle
   pending : Pending;
   flight : Flight;
   file : array [Sender] of Entry;
   fileValid : array [Sender] of boolean;
-  ready : boolean;
 
-  -- release queue and slots
-  releaseQueue : array [Place] of Slot;
-  queued : 0..CAPACITY;
+  -- release drain and slots
+  group : array [Release] of Slot;
+  groupCount : 0..WINDOW;
+  spare : array [Release] of Slot;
+  spareCount : 0..WINDOW;
   slot : array [Slot] of SlotInfo;
 
   -- sequence tracking done one fragment at a time, for the checks
@@ -275,16 +270,65 @@ begin
   slot[i].state := FREE;
 end;
 
-procedure PushRelease(i : Slot);
+procedure Drained(i : Slot);
 begin
-  if queued = CAPACITY then
-    error "release queue overflow";
-  end;
-  releaseQueue[queued] := i;
-  queued := queued + 1;
+  freed[slot[i].sender] := freed[slot[i].sender] + 1;
+  FreeSlot(i);
 end;
 
--- Release a written fragment and its followers into the queue.
+-- Drain one slot: the group's first, or the released fragment itself when the group is empty.
+-- A release behind a group on its last slot joins the group, and one behind a longer group
+-- waits in the spare register.
+procedure Drain(var p : Pending; releasing : boolean);
+var first : 0..WINDOW;
+begin
+  first := 0;
+  if groupCount > 0 then
+    Drained(group[0]);
+    for k : Release do
+      if k + 1 < groupCount then
+        group[k] := group[k + 1];
+      end;
+    end;
+    undefine group[groupCount - 1];
+    groupCount := groupCount - 1;
+    if releasing then
+      if groupCount = 0 then
+        for k : Release do
+          if k < p.count then
+            group[k] := p.releases[k];
+          end;
+        end;
+        groupCount := p.count;
+      else
+        if NO_SPARE | spareCount > 0 then
+          error "release drain overflow";
+        end;
+        for k : Release do
+          if k < p.count then
+            spare[k] := p.releases[k];
+          end;
+        end;
+        spareCount := p.count;
+      end;
+    elsif groupCount = 0 & spareCount > 0 then
+      group := spare;
+      groupCount := spareCount;
+      undefine spare;
+      spareCount := 0;
+    end;
+  elsif releasing then
+    Drained(p.releases[0]);
+    for k : Release do
+      if k >= 1 & k < p.count then
+        group[k - 1] := p.releases[k];
+      end;
+    end;
+    groupCount := p.count - 1;
+  end;
+end;
+
+-- Release a written fragment and its followers in sequence.
 procedure ReleaseChain(var p : Pending);
 var i : Slot;
 begin
@@ -297,9 +341,40 @@ begin
       end;
       releasedCount[slot[i].sender] := releasedCount[slot[i].sender] + 1;
       slot[i].state := RELEASED;
-      PushRelease(i);
     end;
   end;
+end;
+
+-- Whether a beat may enter the beat register: after this cycle the spare is empty and at most
+-- one slot is left in the group, counting the release of the action stage.
+function Advance() : boolean;
+var releasing : boolean;
+var g : 0..WINDOW;
+var sp : 0..WINDOW;
+begin
+  releasing := pending.valid & pending.checked & pending.count > 0;
+  sp := spareCount;
+  if groupCount > 0 then
+    g := groupCount - 1;
+    if releasing then
+      if g = 0 then
+        g := pending.count;
+      else
+        sp := pending.count;
+      end;
+    elsif g = 0 & spareCount > 0 then
+      g := spareCount;
+      sp := 0;
+    end;
+  elsif releasing then
+    g := pending.count - 1;
+  else
+    g := 0;
+  end;
+  if NO_SPARE then
+    return g <= 1;
+  end;
+  return sp = 0 & g <= 1;
 end;
 
 procedure ShiftDown(var e : Entry);
@@ -343,42 +418,59 @@ end;
 procedure Clock(next : Beat);
 var passNow : boolean;
 var failNow : boolean;
-var continues : boolean;
+var writing : boolean;
+var releasing : boolean;
+var room : boolean;
 var entry : Entry;
 var verdict : Verdict;
 var d : 0..SEQUENCES-1;
 var i : Slot;
 var newPending : Pending;
 var newFlight : Flight;
-var newDecide : Decision;
 var readData : Entry;
+var readAction : boolean;
+var readWritten : boolean;
 begin
-  -- A read in the cycle of a write to the same entry returns the old entry.
-  if beat.valid & beat.first then
-    readData := ReadFile(beat.sender);
+  writing := pending.valid & pending.checked;
+  releasing := writing & pending.count > 0;
+
+  -- A header at the skid head reads the register file before this cycle's write lands, and
+  -- its bypass selects are compared now and registered.
+  undefine readData;
+  readAction := false;
+  readWritten := false;
+  if next.valid & next.first then
+    readData := ReadFile(next.sender);
+    readAction := beat.valid & beat.sender = next.sender;
+    readWritten := writing & pending.sender = next.sender;
+  end;
+
+  -- Slots freed by the action stage are not offered to a header of the same cycle.
+  room := FreeSlots() > 0;
+  if room then
+    i := FirstFree();
   end;
 
   undefine newPending;
   newPending.valid := false;
   undefine newFlight;
   newFlight.valid := false;
-  undefine newDecide;
-  newDecide.valid := false;
 
-  -- release queue drains one slot a cycle
-  if queued > 0 then
-    freed[slot[releaseQueue[0]].sender] := freed[slot[releaseQueue[0]].sender] + 1;
-    FreeSlot(releaseQueue[0]);
-    for k : Place do
-      if k + 1 < queued then
-        releaseQueue[k] := releaseQueue[k + 1];
-      end;
-    end;
-    undefine releaseQueue[queued - 1];
-    queued := queued - 1;
+  -- ACTION STAGE: write a checked entry and release, or free a failed slot, and drain
+  if writing then
+    file[pending.sender] := pending.entry;
+    fileValid[pending.sender] := true;
+    ReleaseChain(pending);
+    newFlight.valid := true;
+    newFlight.sender := pending.sender;
+    newFlight.entry := pending.entry;
+  end;
+  Drain(pending, releasing);
+  if pending.valid & pending.failed then
+    FreeSlot(pending.slot);
   end;
 
-  -- beat count check
+  -- DECISION STAGE: count check of the beat in the beat register
   passNow := false;
   failNow := false;
   if beat.valid & !discarding then
@@ -392,88 +484,65 @@ begin
       end;
     end;
   end;
-  continues := beat.valid & !beat.first;
 
-  -- decision on the header of the previous cycle
-  if decide.valid then
-    if !NO_PENDING_BYPASS & pending.valid & pending.sender = decide.sender then
-      entry := pending.entry;
-    elsif !NO_FLIGHT_BYPASS & flight.valid & flight.sender = decide.sender then
-      entry := flight.entry;
-    else
-      entry := decide.data;
+  if beat.valid & beat.first then
+    if pending.valid & !pending.checked & !pending.failed then
+      error "header decided while an earlier fragment is unchecked";
     end;
 
-    verdict := Classify(decide.number, entry);
-    if verdict != ReferenceVerdict(decide.sender, decide.number) then
+    if !NO_PENDING_BYPASS & matchAction & writing then
+      entry := pending.entry;
+    elsif !NO_FLIGHT_BYPASS & matchWritten & flight.valid then
+      entry := flight.entry;
+    else
+      entry := fileData;
+    end;
+
+    verdict := Classify(beat.number, entry);
+    if verdict != ReferenceVerdict(beat.sender, beat.number) then
       error "tracker decision differs from one fragment at a time";
     end;
 
-    if verdict = FRESH & FreeSlots() > 0 & !decide.failed & !(continues & failNow) then
-      d := Distance(decide.number, entry);
-      i := FirstFree();
-      slot[i].sender := decide.sender;
-      slot[i].number := decide.number;
+    -- A fragment that fails its count at the header beat takes no slot.
+    if verdict = FRESH & room & !failNow then
+      d := Distance(beat.number, entry);
+      slot[i].sender := beat.sender;
+      slot[i].number := beat.number;
       slot[i].state := (d > 0 ? HELD : WRITING);
       newPending.valid := true;
-      newPending.sender := decide.sender;
-      newPending.number := decide.number;
+      newPending.sender := beat.sender;
+      newPending.number := beat.number;
       newPending.slot := i;
-      newPending.checked := decide.passed | (continues & passNow);
+      newPending.checked := passNow;
+      newPending.failed := false;
       Insert(newPending, entry, d, i);
-      if newPending.checked then
-        ReferenceApply(decide.sender, decide.number);
+      if passNow then
+        ReferenceApply(beat.sender, beat.number);
       end;
     end;
-  end;
-
-  -- pending write once the last beat has passed
-  if pending.valid then
-    if pending.checked then
-      file[pending.sender] := pending.entry;
-      fileValid[pending.sender] := true;
-      ReleaseChain(pending);
-      newFlight.valid := true;
-      newFlight.sender := pending.sender;
-      newFlight.entry := pending.entry;
-    else
-      if decide.valid then
-        error "header decided while an earlier fragment is unchecked";
+  elsif pending.valid & !pending.checked & !pending.failed then
+    newPending := pending;
+    if beat.valid & passNow then
+      newPending.checked := true;
+      ReferenceApply(pending.sender, pending.number);
+    elsif beat.valid & failNow then
+      if slot[pending.slot].state != HELD & slot[pending.slot].state != WRITING then
+        error "fragment released before its beat check";
       end;
-      if continues & passNow then
-        newPending := pending;
-        newPending.checked := true;
-        ReferenceApply(pending.sender, pending.number);
-      elsif continues & failNow then
-        if slot[pending.slot].state != HELD & slot[pending.slot].state != WRITING then
-          error "fragment released before its beat check";
-        end;
-        FreeSlot(pending.slot);
-      else
-        newPending := pending;
-      end;
+      newPending.failed := true;
     end;
   end;
 
   -- WRITE_AT_DECISION writes the entry at the decision, before the beat count is known.
-  if WRITE_AT_DECISION & newPending.valid & !newPending.checked & !pending.valid then
+  if WRITE_AT_DECISION & newPending.valid & !newPending.checked & beat.valid & beat.first then
     file[newPending.sender] := newPending.entry;
     fileValid[newPending.sender] := true;
     ReleaseChain(newPending);
+    Drain(newPending, newPending.count > 0);
     newFlight.valid := true;
     newFlight.sender := newPending.sender;
     newFlight.entry := newPending.entry;
     newPending.count := 0;
-  end;
-
-  -- header decode and register file read
-  if beat.valid & beat.first then
-    newDecide.valid := true;
-    newDecide.sender := beat.sender;
-    newDecide.number := beat.number;
-    newDecide.passed := passNow;
-    newDecide.failed := failNow;
-    newDecide.data := readData;
   end;
 
   -- beats after a missing ing_tlast
@@ -487,9 +556,10 @@ begin
 
   pending := newPending;
   flight := newFlight;
-  decide := newDecide;
+  fileData := readData;
+  matchAction := readAction;
+  matchWritten := readWritten;
   beat := next;
-  ready := CAPACITY - queued >= WINDOW;
 end;
 
 -- START
@@ -501,8 +571,9 @@ begin
   undefine beat;
   beat.valid := false;
   discarding := false;
-  undefine decide;
-  decide.valid := false;
+  undefine fileData;
+  matchAction := false;
+  matchWritten := false;
   undefine pending;
   pending.valid := false;
   undefine flight;
@@ -518,9 +589,10 @@ begin
     issued[s] := 0;
     freed[s] := 0;
   end;
-  ready := true;
-  undefine releaseQueue;
-  queued := 0;
+  undefine group;
+  groupCount := 0;
+  undefine spare;
+  spareCount := 0;
   for i : Slot do
     FreeSlot(i);
   end;
@@ -538,12 +610,13 @@ begin
   Clock(next);
 end;
 
--- Senders number their fragments in order and send a new one only with a credit, and the
--- credits of every lane together equal the slots. A resend needs no credit.
+-- Senders number their fragments in order and send a new one only with a credit. A resend
+-- needs no credit. The one credit beyond the slots lets a header find the window full, which
+-- a released fragment's own slot, drained in its release cycle, otherwise never allows.
 ruleset s : Sender; n : Number; b : 1..BEATS; last : boolean do
   rule "header beat"
-    ready & !source.active
-    & (n < issued[s] | (n = issued[s] & Outstanding() < SLOTS))
+    Advance() & !source.active
+    & (n < issued[s] | (n = issued[s] & Outstanding() < CREDITS))
   ==>
   var next : Beat;
   begin
@@ -569,7 +642,7 @@ end;
 -- A fragment without ing_tlast on its last counted beat gets one more beat, which ends it.
 ruleset last : boolean do
   rule "later beat"
-    ready & source.active & (source.index + 1 = BEATS -> last)
+    Advance() & source.active & (source.index + 1 = BEATS -> last)
   ==>
   var next : Beat;
   begin
@@ -603,19 +676,19 @@ invariant "register file matches one fragment at a time"
 
 liveness "every sequence is released"
   forall s : Sender do releasedCount[s] = NUMBERS end
-  & !pending.valid & !decide.valid & queued = 0;
+  & !pending.valid & groupCount = 0 & spareCount = 0;
 
 -- COVERAGE
 
 cover "header decided from the pending entry"
-  decide.valid & pending.valid & pending.sender = decide.sender;
+  beat.valid & beat.first & matchAction & pending.valid & pending.checked;
 
 cover "header decided from the write in flight"
-  decide.valid & flight.valid & flight.sender = decide.sender
-  & !(pending.valid & pending.sender = decide.sender);
+  beat.valid & beat.first & matchWritten & flight.valid
+  & !(matchAction & pending.valid & pending.checked);
 
 cover "entry pending across an idle cycle"
-  pending.valid & !pending.checked;
+  pending.valid & !pending.checked & !pending.failed & !beat.valid;
 
 cover "fragment held two ahead"
   exists s : Sender do fileValid[s] & !isundefined(file[s].held[WINDOW - 1]) end;
@@ -626,5 +699,8 @@ cover "beats discarded after a missing ing_tlast"
 cover "window full"
   FreeSlots() = 0;
 
-cover "ing_tready low"
-  !ready;
+cover "ingress held by the release drain"
+  !Advance();
+
+cover "release waiting in the spare register"
+  spareCount > 0;
