@@ -12,19 +12,38 @@ package srm_top_pkg;
   localparam int SLOTS = 128;
   localparam int FIELD_BITS = 3 + 1 + WAY_BITS + 7 + 5 + 1 + 1;  // word, last, way, run, count, end of run, tag
 
-  // Lowest request at or above the pointer, else the lowest request.
+  // Lowest request at or above the pointer, else the lowest request, else 0. Both searches are
+  // trees of (valid, index) pairs, so the depth grows with the log of the request width.
   function automatic int round_robin(input logic [127:0] requests, input int pointer);
-    logic [127:0] upper;
+    logic [127:0]     upper;
+    logic [127:0]     upper_valid;
+    logic [127:0]     any_valid;
+    logic [6:0]       upper_index [128];
+    logic [6:0]       any_index [128];
 
-    round_robin = 0;
-    for (int i = 127; i >= 0; i--)
-      if (requests[i])
-        round_robin = i;
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < 128; i++) begin
       upper[i] = requests[i] & i >= pointer;
-    for (int i = 127; i >= 0; i--)
-      if (upper[i])
-        round_robin = i;
+      upper_valid[i] = upper[i];
+      any_valid[i] = requests[i];
+      upper_index[i] = 7'(i);
+      any_index[i] = 7'(i);
+    end
+
+    for (int width = 64; width >= 1; width /= 2) begin
+      for (int i = 0; i < width; i++) begin
+        upper_index[i] = upper_valid[2 * i] ? upper_index[2 * i] : upper_index[2 * i + 1];
+        upper_valid[i] = upper_valid[2 * i] | upper_valid[2 * i + 1];
+        any_index[i] = any_valid[2 * i] ? any_index[2 * i] : any_index[2 * i + 1];
+        any_valid[i] = any_valid[2 * i] | any_valid[2 * i + 1];
+      end
+    end
+
+    if (upper_valid[0])
+      round_robin = int'(upper_index[0]);
+    else if (any_valid[0])
+      round_robin = int'(any_index[0]);
+    else
+      round_robin = 0;
   endfunction
 
 endpackage
