@@ -82,61 +82,88 @@ module srm_credit
   // GRANTS AND RETURNS BY LANE
   logic [LANES-1:0]                  grant_valid;
   logic [LANES-1:0][WAY_BITS-1:0]    grant_pointer;
-  logic [LANES-1:0][WAY_BITS-1:0]    grant_choice;
-  logic [LANES-1:0]                  return_valid;
-  logic [LANES-1:0][WAY_BITS-1:0]    return_choice;
+  logic [LANES-1:0][WAYS-1:0]        grant_choice;     // one-hot
+  logic [LANES-1:0][WAYS-1:0]        return_choice;    // one-hot
   logic [LANES-1:0][CREDIT_BITS-1:0] returned;
   logic [LANES-1:0][CREDIT_BITS-1:0] rewrite_returned;
+  logic [LANES-1:0][5:0]             returning;        // credits that reach the pool in the next cycle
 
   // Every live run without credits gets one first, and the rest are lent in turn to runs whose
-  // credits and staged pages are below the share.
+  // credits and staged pages are below the share. The turn is found one-hot, with no encoder on
+  // the path to the way counts.
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       logic [WAYS-1:0] requests;
+      logic [WAYS-1:0] upper;
       logic [WAYS-1:0] lane_dead;
 
       requests = |reserve[n * WAYS +: WAYS] ? reserve[n * WAYS +: WAYS] : lend[n * WAYS +: WAYS];
+      for (int w = 0; w < WAYS; w++)
+        upper[w] = requests[w] & WAY_BITS'(w) >= grant_pointer[n];
+      for (int w = 0; w < WAYS; w++)
+        grant_choice[n][w] = |upper ? upper[w] & !(|(upper & WAYS'((1 << w) - 1)))
+                                    : requests[w] & !(|(requests & WAYS'((1 << w) - 1)));
       grant_valid[n] = |requests & pool[n] != 6'd0;
-      grant_choice[n] = WAY_BITS'(round_robin(128'(requests), int'(grant_pointer[n])));
 
       lane_dead = dead[n * WAYS +: WAYS];
-      return_valid[n] = |lane_dead;
-      return_choice[n] = WAY_BITS'(round_robin(128'(lane_dead), 0));
-      returned[n] = return_valid[n] ? unused[n * WAYS + int'(return_choice[n])] : '0;
+      returned[n] = '0;
       rewrite_returned[n] = '0;
-      for (int w = 0; w < WAYS; w++)
+      for (int w = 0; w < WAYS; w++) begin
+        return_choice[n][w] = lane_dead[w] & !(|(lane_dead & WAYS'((1 << w) - 1)));
+        if (return_choice[n][w])
+          returned[n] = unused[n * WAYS + w];
         if (rewritten[n * WAYS + w])
           rewrite_returned[n] = unused[n * WAYS + w];
+      end
     end
   end
 
+  // Returned credits reach the pool one cycle late, which keeps the return choice off the pool
+  // adder. The pool is then low for a cycle, never high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pointer <= '0;
+      returning <= '0;
       for (int n = 0; n < LANES; n++)
         pool[n] <= 6'(POOL_CREDITS);
     end else begin
       for (int n = 0; n < LANES; n++) begin
         if (grant_valid[n])
-          grant_pointer[n] <= grant_choice[n] + WAY_BITS'(1);
-        pool[n] <= pool[n] - 6'(grant_valid[n]) + 6'(finish_valid[n])
-                   + 6'(dropped && dropped_lane == 2'(n)) + 6'(discard_return && discard_lane == 2'(n))
-                   + 6'(returned[n]) + 6'(rewrite_returned[n]);
+          for (int w = 0; w < WAYS; w++)
+            if (grant_choice[n][w])
+              grant_pointer[n] <= WAY_BITS'(w + 1);
+        returning[n] <= 6'(finish_valid[n]) + 6'(dropped && dropped_lane == 2'(n))
+                        + 6'(discard_return && discard_lane == 2'(n)) + 6'(returned[n]) + 6'(rewrite_returned[n]);
+        pool[n] <= grant_valid[n] ? pool[n] + returning[n] - 6'd1 : pool[n] + returning[n];
       end
     end
   end
 
   // PORT CHOICE
-  logic [ENTRIES-1:0]    owing;
-  logic [ENTRIES-1:0]    several;
+  // The run and the sender of the next words are chosen a cycle ahead from registered state, so
+  // the word multiplexers start at registers. A choice stays until it is sent, and its successor
+  // is found by assuming that it goes now. A grant or acknowledgement that arrives in a cycle is
+  // first chosen in the next.
+  logic [ENTRIES-1:0]    stays;           // owed credits are not dropped in this cycle
+  logic [ENTRIES-1:0]    owing_others;
+  logic [ENTRIES-1:0]    several_others;
+  logic [ENTRIES-1:0]    owing_requests;
   logic [ENTRY_BITS-1:0] owing_pointer;
+  logic [ENTRY_BITS-1:0] owing_start;
+  logic [ENTRY_BITS-1:0] owing_next;
+  logic                  owing_keep;
+  logic                  owing_valid;
   logic [ENTRY_BITS-1:0] owing_choice;
   logic [1:0]            owing_lane;
   logic [WAY_BITS-1:0]   owing_way;
   logic [12:0]           owing_run;
   logic [SENDERS-1:0]    acknowledge_pending;
+  logic [SENDERS-1:0]    acknowledge_others;
   logic [15:0]           acknowledge_store [SENDERS];
   logic [5:0]            acknowledge_pointer;
+  logic [5:0]            acknowledge_start;
+  logic [5:0]            acknowledge_next;
+  logic                  acknowledge_chosen;
   logic [5:0]            acknowledge_choice;
   logic                  prefer_acknowledge;
   logic                  load;
@@ -146,12 +173,20 @@ module srm_credit
   // Runs owed two or more credits go first, so that one word carries several while the port is
   // busy.
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++)
-      several[e] = owed[e] >= CREDIT_BITS'(2);
-    for (int e = 0; e < ENTRIES; e++)
-      owing[e] = |several ? several[e] : owed[e] != '0;
-    owing_choice = ENTRY_BITS'(round_robin(128'(owing), int'(owing_pointer)));
-    acknowledge_choice = 6'(round_robin(128'(acknowledge_pending), int'(acknowledge_pointer)));
+    for (int e = 0; e < ENTRIES; e++) begin
+      stays[e] = live[e] & !rewritten[e];
+      owing_others[e] = owed[e] != '0 & stays[e] & !(owing_valid & owing_choice == ENTRY_BITS'(e));
+      several_others[e] = owed[e] >= CREDIT_BITS'(2) & owing_others[e];
+    end
+    owing_requests = |several_others ? several_others : owing_others;
+    owing_start = owing_valid ? owing_choice + ENTRY_BITS'(1) : owing_pointer;
+    owing_next = ENTRY_BITS'(round_robin(128'(owing_requests), int'(owing_start)));
+    owing_keep = owing_valid & !send_grant & stays[owing_choice];
+
+    for (int s = 0; s < SENDERS; s++)
+      acknowledge_others[s] = acknowledge_pending[s] & !(acknowledge_chosen & acknowledge_choice == 6'(s));
+    acknowledge_start = acknowledge_chosen ? acknowledge_choice + 6'd1 : acknowledge_pointer;
+    acknowledge_next = 6'(round_robin(128'(acknowledge_others), int'(acknowledge_start)));
   end
 
   assign owing_lane = 2'(int'(owing_choice) / WAYS);
@@ -160,15 +195,17 @@ module srm_credit
 
   // Grants and acknowledgements take turns when both wait.
   assign load = !crd_valid | crd_ready;
-  assign send_acknowledge = load & |acknowledge_pending & (!(|owing) | prefer_acknowledge);
-  assign send_grant = load & |owing & !send_acknowledge;
+  assign send_acknowledge = load & acknowledge_chosen & (!owing_valid | prefer_acknowledge);
+  assign send_grant = load & owing_valid & !send_acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crd_valid <= 1'b0;
       prefer_acknowledge <= 1'b0;
       owing_pointer <= '0;
+      owing_valid <= 1'b0;
       acknowledge_pointer <= '0;
+      acknowledge_chosen <= 1'b0;
     end else begin
       if (load)
         crd_valid <= send_acknowledge | send_grant;
@@ -180,7 +217,18 @@ module srm_credit
         prefer_acknowledge <= 1'b0;
         acknowledge_pointer <= acknowledge_choice + 6'd1;
       end
+      if (!owing_keep)
+        owing_valid <= |owing_requests;
+      if (!(acknowledge_chosen && !send_acknowledge))
+        acknowledge_chosen <= |acknowledge_others;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!owing_keep)
+      owing_choice <= owing_next;
+    if (!(acknowledge_chosen && !send_acknowledge))
+      acknowledge_choice <= acknowledge_next;
   end
 
   always_ff @(posedge clk) begin
@@ -199,31 +247,34 @@ module srm_credit
       owed <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        int                  n;
-        logic [WAY_BITS-1:0] w;
-        logic                granted;
-        logic                spend_here;
-        logic                returned_here;
-        logic                sent;
-        logic [1:0]          leaving;
+        int                     n;
+        logic [WAY_BITS-1:0]    w;
+        logic                   granted;
+        logic                   spend_here;
+        logic                   returned_here;
+        logic                   sent;
+        logic [1:0]             leaving;
+        logic [CREDIT_BITS-1:0] unused_left;
+        logic [CREDIT_BITS-1:0] owed_left;
 
         n = e / WAYS;
         w = WAY_BITS'(e % WAYS);
-        granted = grant_valid[n] & grant_choice[n] == w;
+        granted = grant_valid[n] & grant_choice[n][w];
         spend_here = spend_valid & spend_lane == 2'(n) & spend_way == w;
-        returned_here = return_valid[n] & return_choice[n] == w;
+        returned_here = return_choice[n][w];
         sent = send_grant & owing_choice == ENTRY_BITS'(e);
         leaving = 2'(moved_valid && moved_lane == 2'(n) && moved_way == w)
                   + 2'(dropped && dropped_lane == 2'(n) && dropped_way == w)
                   + 2'(discard_return && discard_lane == 2'(n) && discard_way == w);
 
         kept[e] <= owner_current[e] & (live[e] | (unused[e] != '0 & !returned_here));
-        unused[e] <= (rewritten[e] | returned_here ? '0 : unused[e]) + CREDIT_BITS'(granted) - CREDIT_BITS'(spend_here);
+        unused_left = (rewritten[e] | returned_here ? '0 : unused[e]) - CREDIT_BITS'(spend_here);
+        owed_left = !live[e] || rewritten[e] || sent ? '0 : owed[e];
+
+        // The grant comes last, so it selects between two sums.
+        unused[e] <= granted ? unused_left + CREDIT_BITS'(1) : unused_left;
         spent[e] <= spent[e] + CREDIT_BITS'(spend_here) - CREDIT_BITS'(leaving);
-        if (!live[e] || rewritten[e] || sent)
-          owed[e] <= CREDIT_BITS'(granted);
-        else
-          owed[e] <= owed[e] + CREDIT_BITS'(granted);
+        owed[e] <= granted ? owed_left + CREDIT_BITS'(1) : owed_left;
       end
     end
   end

@@ -306,52 +306,74 @@ module srm_steer
   end
 
   // READ SCHEDULER
-  logic [1:0] credit [LANES];          // odd, even
-  logic [1:0] releasing [LANES];
-  logic [3:0] request [LANES];
-  logic [3:0] upper [LANES];
-  logic [3:0] grant [LANES];
-  logic [3:0] sram_free;
-  logic [1:0] turn;
+  // Requests use the registered read data credits only, so a word that leaves for the link frees
+  // its entry for the next cycle's grant. This keeps the lane's feed_ready off the scheduler.
+  logic [1:0]       credit [LANES];          // odd, even
+  logic [3:0]       request [LANES];
+  logic [3:0]       upper [LANES];
+  logic [3:0]       grant [LANES];
+  logic [3:0]       sram_free;
+  logic [1:0]       turn;
+  logic [LANES-1:0] turn_order;
 
   always_comb begin
+    for (int m = 0; m < 4; m++)
+      sram_free[m] = !(write_busy & write_pair == 1'(m / 2));
     for (int n = 0; n < LANES; n++) begin
       for (int m = 0; m < 4; m++) begin
         upper[n][m] = !pending[n][m ^ (2 * int'(current_pair[n]))];
-        request[n][m] = (credit[n][m % 2] | releasing[n][m % 2])
+        request[n][m] = credit[n][m % 2] & sram_free[m]
                         & (pending[n][m ^ (2 * int'(current_pair[n]))] | pending[n][4 + (m ^ (2 * int'(current_pair[n])))]);
       end
     end
-    for (int m = 0; m < 4; m++)
-      sram_free[m] = !(write_busy & write_pair == 1'(m / 2));
+    for (int n = 0; n < LANES; n++)
+      turn_order[n] = 2'(n) >= turn;
   end
 
-  // Lanes are served in turn. Each takes the free SRAM that holds its lowest pending word, and the
-  // other SRAM of that pair as well when it has a word there and room for it, because the two
-  // words of a short fragment share one pair.
-  always_comb begin
-    logic [3:0] taken;
-    logic [3:0] options;
-    logic [3:0] rotated;
-    logic [3:0] lowest;
-    logic [3:0] first;
-    logic [1:0] n;
+  // Lanes are served in turn, and the even and the odd SRAMs are shared out separately, since a
+  // lane reads at most one word of each parity in a cycle. The first lane in turn that asks for
+  // a parity takes the SRAM of its own pair when it asks for it, because the words of a short
+  // fragment all sit in that pair. The other SRAM of the parity goes to the next lane that asks
+  // for it. Both choices are found in parallel.
+  function automatic logic [LANES-1:0] first_in_turn(input logic [LANES-1:0] asks, input logic [LANES-1:0] order);
+    logic [LANES-1:0] later;
 
-    taken = '0;
-    for (int k = 0; k < LANES; k++)
-      grant[k] = '0;
-    for (int k = 0; k < LANES; k++) begin
-      n = turn + 2'(k);
-      options = request[n] & sram_free & ~taken;
-      rotated = current_pair[n] ? {options[1:0], options[3:2]} : options;
-      lowest = rotated & (~rotated + 4'd1);
-      first = current_pair[n] ? {lowest[1:0], lowest[3:2]} : lowest;
-      grant[n] = first | ({first[2], first[3], first[0], first[1]} & options);
-      taken = taken | grant[n];
+    later = asks & order;
+    for (int n = 0; n < LANES; n++)
+      first_in_turn[n] = |later ? later[n] & !(|(later & LANES'((1 << n) - 1)))
+                                : asks[n] & !(|(asks & LANES'((1 << n) - 1)));
+  endfunction
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++)
+      grant[n] = '0;
+    for (int parity = 0; parity < 2; parity++) begin
+      logic [LANES-1:0] asks_low;         // the SRAM of pair 0
+      logic [LANES-1:0] asks_high;        // the SRAM of pair 1
+      logic [LANES-1:0] takes_high;       // the pair that a lane takes when it is first
+      logic [LANES-1:0] first;
+      logic             first_high;
+      logic [LANES-1:0] second_low;
+      logic [LANES-1:0] second_high;
+
+      for (int n = 0; n < LANES; n++) begin
+        asks_low[n] = request[n][parity];
+        asks_high[n] = request[n][2 + parity];
+        takes_high[n] = current_pair[n] ? asks_high[n] : !asks_low[n];
+      end
+      first = first_in_turn(asks_low | asks_high, turn_order);
+      first_high = |(first & takes_high);
+      second_low = first_in_turn(asks_low & ~first, turn_order);
+      second_high = first_in_turn(asks_high & ~first, turn_order);
+      for (int n = 0; n < LANES; n++) begin
+        grant[n][parity] = first_high ? second_low[n] : first[n];
+        grant[n][2 + parity] = first_high ? first[n] : second_high[n];
+      end
     end
   end
 
-  // A lane reads at most one even and one odd SRAM in a cycle.
+  // A granted SRAM reads the lower word of the lane's fragment in it while that is pending, and
+  // the upper word after.
   logic [1:0] issue_upper [LANES];    // odd, even
 
   always_comb begin
@@ -363,7 +385,7 @@ module srm_steer
       for (int n = 0; n < LANES; n++) begin
         if (grant[n][m]) begin
           read_enable[m] = 1'b1;
-          read_address[m] = {current_slot[n], upper[n][m]};
+          read_address[m] = read_address[m] | {current_slot[n], upper[n][m]};
           cleared[n][{upper[n][m], 2'(m ^ (2 * int'(current_pair[n])))}] = 1'b1;
         end
       end
@@ -383,20 +405,23 @@ module srm_steer
   end
 
   // READ DATA
-  // Each lane holds one word from an even SRAM and one from an odd SRAM here, and each entry is
-  // that parity's credit. A word leaves only for a link register that is free in the same cycle,
-  // and the scheduler may refill its entry in that cycle. This puts the lane's feed_ready on the
-  // scheduler path, which is the price of a two-cycle credit loop.
+  // Each lane holds up to two words of each parity here, and a parity's credit counts its free
+  // entries. The second entry covers the cycle in which a freed entry's credit is registered. Words
+  // leave for the link in the order they arrived, even before odd in one cycle, and only for a link
+  // register that is free in the same cycle.
   for (genvar n = 0; n < LANES; n++) begin : g_read
-    logic [1:0]                 arriving;        // odd, even
-    logic [1:0]                 arriving_pair;
-    logic [1:0][FIELD_BITS-1:0] arriving_fields;
-    logic [1:0][255:0]          entry_data;
-    logic [1:0][FIELD_BITS-1:0] entry_fields;
-    logic [1:0]                 entry_valid;
-    logic                       odd_first;       // with both entries held, the odd word is the older
-    logic                       send_odd;
-    logic                       move;
+    logic [1:0]                      arriving;        // odd, even
+    logic [1:0]                      arriving_pair;
+    logic [1:0][FIELD_BITS-1:0]      arriving_fields;
+    logic [1:0][1:0][255:0]          entry_data;      // parity, entry
+    logic [1:0][1:0][FIELD_BITS-1:0] entry_fields;
+    logic [1:0]                      write_entry;
+    logic [1:0]                      read_entry;
+    logic [1:0][1:0]                 credit_count;
+    logic [3:0]                      order;           // parity of each held word, oldest first
+    logic [2:0]                      held;
+    logic                            send_odd;
+    logic                            move;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -414,51 +439,72 @@ module srm_steer
                                     current_run[n], current_count[n], current_end[n], current_tag[n]};
     end
 
-    for (genvar parity = 0; parity < 2; parity++) begin : g_entry
-      logic                  entry_clk;
-      logic [255:0]          stored_data;
-      logic [FIELD_BITS-1:0] stored_fields;
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      for (genvar k = 0; k < 2; k++) begin : g_entry
+        logic                  entry_clk;
+        logic [255:0]          stored_data;
+        logic [FIELD_BITS-1:0] stored_fields;
 
-      srm_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (arriving[parity]),
-        .scan_en (scan_en),
-        .gclk    (entry_clk)
-      );
+        srm_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (arriving[parity] & write_entry[parity] == 1'(k)),
+          .scan_en (scan_en),
+          .gclk    (entry_clk)
+        );
 
-      always_ff @(posedge entry_clk) begin
-        stored_data <= arriving_pair[parity] ? read_data[2 + parity] : read_data[parity];
-        stored_fields <= arriving_fields[parity];
+        always_ff @(posedge entry_clk) begin
+          stored_data <= arriving_pair[parity] ? read_data[2 + parity] : read_data[parity];
+          stored_fields <= arriving_fields[parity];
+        end
+
+        assign entry_data[parity][k] = stored_data;
+        assign entry_fields[parity][k] = stored_fields;
       end
-
-      assign entry_data[parity] = stored_data;
-      assign entry_fields[parity] = stored_fields;
     end
 
-    assign send_odd = entry_valid[1] & (!entry_valid[0] | odd_first);
-    assign move = |entry_valid & link_free[n];
-    assign releasing[n] = {move & send_odd, move & !send_odd};
+    assign send_odd = order[0];
+    assign move = held != 3'd0 & link_free[n];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_valid <= '0;
-        credit[n] <= 2'b11;
-        odd_first <= 1'b0;
+        write_entry <= '0;
+        read_entry <= '0;
+        credit_count <= {2'd2, 2'd2};
+        order <= '0;
+        held <= '0;
       end else begin
-        entry_valid[0] <= arriving[0] | (entry_valid[0] & !(move & !send_odd));
-        entry_valid[1] <= arriving[1] | (entry_valid[1] & !(move & send_odd));
-        credit[n][0] <= (credit[n][0] | (move & !send_odd)) & !(grant[n][0] | grant[n][2]);
-        credit[n][1] <= (credit[n][1] | (move & send_odd)) & !(grant[n][1] | grant[n][3]);
-        if (arriving[0] && !arriving[1])
-          odd_first <= entry_valid[1];
-        else if (arriving[1])
-          odd_first <= 1'b0;
+        logic [3:0] order_next;
+        logic [2:0] held_next;
+
+        for (int parity = 0; parity < 2; parity++) begin
+          if (arriving[parity])
+            write_entry[parity] <= !write_entry[parity];
+          if (move && send_odd == 1'(parity))
+            read_entry[parity] <= !read_entry[parity];
+          credit_count[parity] <= credit_count[parity] - 2'(grant[n][parity] | grant[n][2 + parity])
+                                  + 2'(move && send_odd == 1'(parity));
+        end
+
+        order_next = move ? order >> 1 : order;
+        held_next = held - 3'(move);
+        if (arriving[0]) begin
+          order_next[held_next[1:0]] = 1'b0;
+          held_next = held_next + 3'd1;
+        end
+        if (arriving[1]) begin
+          order_next[held_next[1:0]] = 1'b1;
+          held_next = held_next + 3'd1;
+        end
+        order <= order_next;
+        held <= held_next;
       end
     end
 
+    assign credit[n] = {credit_count[1] != 2'd0, credit_count[0] != 2'd0};
+
     assign link_valid[n] = move;
-    assign link_data[n] = send_odd ? entry_data[1] : entry_data[0];
-    assign link_fields[n] = send_odd ? entry_fields[1] : entry_fields[0];
+    assign link_data[n] = entry_data[send_odd][read_entry[send_odd]];
+    assign link_fields[n] = entry_fields[send_odd][read_entry[send_odd]];
   end
 
 endmodule
