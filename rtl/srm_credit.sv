@@ -94,22 +94,17 @@ module srm_credit
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       logic [WAYS-1:0] requests;
-      logic [WAYS-1:0] upper;
       logic [WAYS-1:0] lane_dead;
 
       requests = |reserve[n * WAYS +: WAYS] ? reserve[n * WAYS +: WAYS] : lend[n * WAYS +: WAYS];
-      for (int w = 0; w < WAYS; w++)
-        upper[w] = requests[w] & WAY_BITS'(w) >= grant_pointer[n];
-      for (int w = 0; w < WAYS; w++)
-        grant_choice[n][w] = |upper ? upper[w] & !(|(upper & WAYS'((1 << w) - 1)))
-                                    : requests[w] & !(|(requests & WAYS'((1 << w) - 1)));
+      grant_choice[n] = WAYS'(round_robin_grant(128'(requests), int'(grant_pointer[n])));
       grant_valid[n] = |requests & pool[n] != 6'd0;
 
       lane_dead = dead[n * WAYS +: WAYS];
       returned[n] = '0;
       rewrite_returned[n] = '0;
+      return_choice[n] = WAYS'(round_robin_grant(128'(lane_dead), 0));
       for (int w = 0; w < WAYS; w++) begin
-        return_choice[n][w] = lane_dead[w] & !(|(lane_dead & WAYS'((1 << w) - 1)));
         if (return_choice[n][w])
           returned[n] = unused[n * WAYS + w];
         if (rewritten[n * WAYS + w])

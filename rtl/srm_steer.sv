@@ -143,7 +143,10 @@ module srm_steer
   logic [LANES-1:0][1:0]          waiting;
   logic [1:0]                     lane_pointer;
   logic [LANES-1:0][WAY_BITS-1:0] way_pointer;
+  logic [LANES-1:0][WAYS-1:0]     way_choice;      // one-hot
   logic [LANES-1:0][WAY_BITS-1:0] chosen_way;
+  logic [LANES-1:0][6:0]          chosen_head;
+  logic [LANES-1:0]               lane_choice;     // one-hot
   logic [1:0]                     chosen_lane;
 
   // Queues with a pick in flight wait, because their heads and page counts are not yet updated.
@@ -158,11 +161,22 @@ module srm_steer
     end
   end
 
-  // Round robin over the ways of each lane, then over the lanes.
+  // Round robin over the ways of each lane and over the lanes at once. The head of the chosen way
+  // is selected in every lane, and then by lane.
   always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      way_choice[n] = WAYS'(round_robin_grant(128'(eligible[n]), int'(way_pointer[n])));
+      chosen_way[n] = '0;
+      chosen_head[n] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        chosen_way[n] = chosen_way[n] | (way_choice[n][w] ? WAY_BITS'(w) : '0);
+        chosen_head[n] = chosen_head[n] | (way_choice[n][w] ? queue_head[n][w] : '0);
+      end
+    end
+    lane_choice = LANES'(round_robin_grant(128'(wants), int'(lane_pointer)));
+    chosen_lane = '0;
     for (int n = 0; n < LANES; n++)
-      chosen_way[n] = WAY_BITS'(round_robin(128'(eligible[n]), int'(way_pointer[n])));
-    chosen_lane = 2'(round_robin(128'(wants), int'(lane_pointer)));
+      chosen_lane = chosen_lane | (lane_choice[n] ? 2'(n) : '0);
   end
 
   always_ff @(posedge clk) begin
@@ -174,17 +188,24 @@ module srm_steer
     end else begin
       pick_valid <= |wants;
       taken_valid <= pick_valid;
-      if (|wants) begin
+      if (|wants)
         lane_pointer <= chosen_lane + 2'd1;
-        way_pointer[chosen_lane] <= chosen_way[chosen_lane] + WAY_BITS'(1);
-      end
+      for (int n = 0; n < LANES; n++)
+        if (lane_choice[n])
+          way_pointer[n] <= chosen_way[n] + WAY_BITS'(1);
     end
   end
 
   always_ff @(posedge clk) begin
     pick_lane <= chosen_lane;
-    pick_way <= chosen_way[chosen_lane];
-    pick_slot <= queue_head[chosen_lane][chosen_way[chosen_lane]];
+    pick_way <= '0;
+    pick_slot <= '0;
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_choice[n]) begin
+        pick_way <= chosen_way[n];
+        pick_slot <= chosen_head[n];
+      end
+    end
   end
 
   // An append behind the slot being read writes its successor on the same edge, so the new slot is
@@ -230,10 +251,20 @@ module srm_steer
 
   // LANE TRANSFERS
   // A fragment is {slot, pair, way, run, count, end of run, tag}, and each lane keeps two picked
-  // fragments behind the one in transfer.
+  // fragments behind the one in transfer. The words still to read are kept by SRAM, lower and
+  // upper row, so the scheduler needs no rotation by the start pair.
   localparam int TRANSFER_BITS = 7 + 1 + WAY_BITS + 7 + 5 + 1 + 1;
 
-  logic [7:0]                     pending [LANES];
+  // Word j of a fragment of c records exists when 2j < c, and is in SRAM (j + 2p) mod 4.
+  function automatic logic [7:0] fragment_words(input logic [4:0] count, input logic pair);
+    for (int m = 0; m < 4; m++) begin
+      fragment_words[m] = count > 5'(2 * (m ^ (2 * int'(pair))));
+      fragment_words[4 + m] = count > 5'(2 * (4 + (m ^ (2 * int'(pair)))));
+    end
+  endfunction
+
+  logic [LANES-1:0][3:0]          pending_low;
+  logic [LANES-1:0][3:0]          pending_high;
   logic [LANES-1:0][6:0]          current_slot;
   logic [LANES-1:0]               current_pair;
   logic [LANES-1:0][WAY_BITS-1:0] current_way;
@@ -241,15 +272,16 @@ module srm_steer
   logic [LANES-1:0][4:0]          current_count;
   logic [LANES-1:0]               current_end;
   logic [LANES-1:0]               current_tag;
+  logic [3:0]                     grant [LANES];
   logic [LANES-1:0]               issued;
-  logic [7:0]                     cleared [LANES];
-  logic [LANES-1:0][7:0]          pending_after;
   logic [LANES-1:0]               finishing;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     logic [1:0][TRANSFER_BITS-1:0] held;
     logic                          head;
     logic [TRANSFER_BITS-1:0]      transfer;
+    logic [TRANSFER_BITS-1:0]      direct_transfer;
+    logic [7:0]                    transfer_words;
     logic                          loading;
     logic                          take_waiting;
     logic                          take_direct;
@@ -257,13 +289,24 @@ module srm_steer
     logic [TRANSFER_BITS-1:0]      older;
     logic [TRANSFER_BITS-1:0]      newer;
     logic                          pair_next_free;
+    logic                          idle;
+    logic [3:0]                    remaining;
 
     assign loading = taken_valid & !taken_discard & taken_lane == 2'(n);
-    assign lane_idle[n] = pending[n] == 8'd0 & waiting[n] == 2'd0;
-    assign pending_after[n] = pending[n] & ~cleared[n];
-    assign finishing[n] = issued[n] & pending_after[n] == 8'd0;
-    assign take_waiting = waiting[n] != 2'd0 & (pending[n] == 8'd0 | finishing[n]);
+    assign idle = pending_low[n] == 4'd0 & pending_high[n] == 4'd0;
+    assign lane_idle[n] = idle & waiting[n] == 2'd0;
+
+    // A granted SRAM reads the lower word while it is pending, so an SRAM is done when its grant
+    // leaves neither word or it had none.
+    always_comb begin
+      for (int m = 0; m < 4; m++)
+        remaining[m] = grant[n][m] ? pending_low[n][m] & pending_high[n][m] : pending_low[n][m] | pending_high[n][m];
+    end
+
+    assign finishing[n] = issued[n] & remaining == 4'd0;
+    assign take_waiting = waiting[n] != 2'd0 & (idle | finishing[n]);
     assign take_direct = direct & queue_lane == 2'(n);
+
     // With two fragments of different ways waiting, the lane starts the one whose pair the writer
     // leaves free in the next cycle, because the words of a short fragment all sit in one pair.
     assign pair_next_free = write_pair ^ !write_busy;
@@ -271,23 +314,28 @@ module srm_steer
     assign newer = held[!head];
     assign skip = waiting[n] == 2'd2 & older[TRANSFER_BITS-9 -: WAY_BITS] != newer[TRANSFER_BITS-9 -: WAY_BITS]
                   & older[TRANSFER_BITS-8] != pair_next_free & newer[TRANSFER_BITS-8] == pair_next_free;
-    assign transfer = take_waiting ? (skip ? newer : older)
-                                   : {queue_slot, queue_pair, queue_way, queue_run, queue_count, queue_end, queue_tag};
+    assign direct_transfer = {queue_slot, queue_pair, queue_way, queue_run, queue_count, queue_end, queue_tag};
+    assign transfer = take_waiting ? (skip ? newer : older) : direct_transfer;
+    assign transfer_words = take_waiting ? (skip ? fragment_words(newer[6:2], newer[TRANSFER_BITS-8])
+                                                 : fragment_words(older[6:2], older[TRANSFER_BITS-8]))
+                                         : fragment_words(queue_count, queue_pair);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pending[n] <= '0;
+        pending_low[n] <= '0;
+        pending_high[n] <= '0;
         waiting[n] <= '0;
         head <= 1'b0;
         finish_valid[n] <= 1'b0;
       end else begin
         finish_valid[n] <= finishing[n];
-        // Word j of a fragment of c records exists when 2j < c.
-        if (take_waiting || take_direct)
-          for (int j = 0; j < 8; j++)
-            pending[n][j] <= transfer[6:2] > 5'(2 * j);
-        else
-          pending[n] <= pending_after[n];
+        if (take_waiting || take_direct) begin
+          pending_low[n] <= transfer_words[3:0];
+          pending_high[n] <= transfer_words[7:4];
+        end else begin
+          pending_low[n] <= pending_low[n] & ~grant[n];
+          pending_high[n] <= pending_high[n] & ~(grant[n] & ~pending_low[n]);
+        end
         waiting[n] <= waiting[n] + 2'(loading) - 2'(take_waiting);
         head <= head ^ (take_waiting & !skip);
       end
@@ -311,23 +359,18 @@ module srm_steer
   logic [1:0]       credit [LANES];          // odd, even
   logic [3:0]       request [LANES];
   logic [3:0]       upper [LANES];
-  logic [3:0]       grant [LANES];
   logic [3:0]       sram_free;
   logic [1:0]       turn;
-  logic [LANES-1:0] turn_order;
 
   always_comb begin
     for (int m = 0; m < 4; m++)
       sram_free[m] = !(write_busy & write_pair == 1'(m / 2));
     for (int n = 0; n < LANES; n++) begin
       for (int m = 0; m < 4; m++) begin
-        upper[n][m] = !pending[n][m ^ (2 * int'(current_pair[n]))];
-        request[n][m] = credit[n][m % 2] & sram_free[m]
-                        & (pending[n][m ^ (2 * int'(current_pair[n]))] | pending[n][4 + (m ^ (2 * int'(current_pair[n])))]);
+        upper[n][m] = !pending_low[n][m];
+        request[n][m] = credit[n][m % 2] & sram_free[m] & (pending_low[n][m] | pending_high[n][m]);
       end
     end
-    for (int n = 0; n < LANES; n++)
-      turn_order[n] = 2'(n) >= turn;
   end
 
   // Lanes are served in turn, and the even and the odd SRAMs are shared out separately, since a
@@ -335,15 +378,6 @@ module srm_steer
   // a parity takes the SRAM of its own pair when it asks for it, because the words of a short
   // fragment all sit in that pair. The other SRAM of the parity goes to the next lane that asks
   // for it. Both choices are found in parallel.
-  function automatic logic [LANES-1:0] first_in_turn(input logic [LANES-1:0] asks, input logic [LANES-1:0] order);
-    logic [LANES-1:0] later;
-
-    later = asks & order;
-    for (int n = 0; n < LANES; n++)
-      first_in_turn[n] = |later ? later[n] & !(|(later & LANES'((1 << n) - 1)))
-                                : asks[n] & !(|(asks & LANES'((1 << n) - 1)));
-  endfunction
-
   always_comb begin
     for (int n = 0; n < LANES; n++)
       grant[n] = '0;
@@ -361,10 +395,10 @@ module srm_steer
         asks_high[n] = request[n][2 + parity];
         takes_high[n] = current_pair[n] ? asks_high[n] : !asks_low[n];
       end
-      first = first_in_turn(asks_low | asks_high, turn_order);
+      first = LANES'(round_robin_grant(128'(asks_low | asks_high), int'(turn)));
       first_high = |(first & takes_high);
-      second_low = first_in_turn(asks_low & ~first, turn_order);
-      second_high = first_in_turn(asks_high & ~first, turn_order);
+      second_low = LANES'(round_robin_grant(128'(asks_low & ~first), int'(turn)));
+      second_high = LANES'(round_robin_grant(128'(asks_high & ~first), int'(turn)));
       for (int n = 0; n < LANES; n++) begin
         grant[n][parity] = first_high ? second_low[n] : first[n];
         grant[n][2 + parity] = first_high ? first[n] : second_high[n];
@@ -379,14 +413,11 @@ module srm_steer
   always_comb begin
     read_enable = '0;
     read_address = '0;
-    for (int n = 0; n < LANES; n++)
-      cleared[n] = '0;
     for (int m = 0; m < 4; m++) begin
       for (int n = 0; n < LANES; n++) begin
         if (grant[n][m]) begin
           read_enable[m] = 1'b1;
           read_address[m] = read_address[m] | {current_slot[n], upper[n][m]};
-          cleared[n][{upper[n][m], 2'(m ^ (2 * int'(current_pair[n])))}] = 1'b1;
         end
       end
     end

@@ -46,4 +46,23 @@ package srm_top_pkg;
       round_robin = 0;
   endfunction
 
+  // The same choice as a one-hot word, all zero without a request. Each bit looks for a request
+  // below it through a log-depth prefix OR.
+  function automatic logic [127:0] round_robin_grant(input logic [127:0] requests, input int pointer);
+    logic [127:0] upper;
+    logic [127:0] upper_below;
+    logic [127:0] any_below;
+
+    for (int i = 0; i < 128; i++)
+      upper[i] = requests[i] & i >= pointer;
+    upper_below = upper << 1;
+    any_below = requests << 1;
+    for (int distance = 1; distance < 128; distance *= 2) begin
+      upper_below = upper_below | (upper_below << distance);
+      any_below = any_below | (any_below << distance);
+    end
+
+    round_robin_grant = |upper ? upper & ~upper_below : requests & ~any_below;
+  endfunction
+
 endpackage
