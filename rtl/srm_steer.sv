@@ -377,7 +377,7 @@ module srm_steer
   // lane reads at most one word of each parity in a cycle. The first lane in turn that asks for
   // a parity takes the SRAM of its own pair when it asks for it, because the words of a short
   // fragment all sit in that pair. The other SRAM of the parity goes to the next lane that asks
-  // for it. Both choices are found in parallel.
+  // for it. No lane waits for the choice of the lane before it.
   always_comb begin
     for (int n = 0; n < LANES; n++)
       grant[n] = '0;
@@ -471,6 +471,10 @@ module srm_steer
     end
 
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      logic [255:0] arriving_data;
+
+      assign arriving_data = arriving_pair[parity] ? read_data[2 + parity] : read_data[parity];
+
       for (genvar k = 0; k < 2; k++) begin : g_entry
         logic                  entry_clk;
         logic [255:0]          stored_data;
@@ -484,7 +488,7 @@ module srm_steer
         );
 
         always_ff @(posedge entry_clk) begin
-          stored_data <= arriving_pair[parity] ? read_data[2 + parity] : read_data[parity];
+          stored_data <= arriving_data;
           stored_fields <= arriving_fields[parity];
         end
 
