@@ -273,15 +273,15 @@ module srm_steer
   logic [LANES-1:0]               current_end;
   logic [LANES-1:0]               current_tag;
   logic [3:0]                     grant [LANES];
-  logic [LANES-1:0]               issued;
   logic [LANES-1:0]               finishing;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     logic [1:0][TRANSFER_BITS-1:0] held;
     logic                          head;
-    logic [TRANSFER_BITS-1:0]      transfer;
+    logic [TRANSFER_BITS-1:0]      waiting_transfer;
+    logic [7:0]                    waiting_words;
     logic [TRANSFER_BITS-1:0]      direct_transfer;
-    logic [7:0]                    transfer_words;
+    logic [7:0]                    direct_words;
     logic                          loading;
     logic                          take_waiting;
     logic                          take_direct;
@@ -296,14 +296,10 @@ module srm_steer
     assign idle = pending_low[n] == 4'd0 & pending_high[n] == 4'd0;
     assign lane_idle[n] = idle & waiting[n] == 2'd0;
 
-    // A granted SRAM reads the lower word while it is pending, so an SRAM is done when its grant
-    // leaves neither word or it had none.
-    always_comb begin
-      for (int m = 0; m < 4; m++)
-        remaining[m] = grant[n][m] ? pending_low[n][m] & pending_high[n][m] : pending_low[n][m] | pending_high[n][m];
-    end
-
-    assign finishing[n] = issued[n] & remaining == 4'd0;
+    // One grant reads one word of an SRAM, so the transfer ends when it has at most one word left
+    // in each SRAM and every such SRAM is granted.
+    assign remaining = pending_low[n] | pending_high[n];
+    assign finishing[n] = remaining != 4'd0 & (pending_low[n] & pending_high[n]) == 4'd0 & grant[n] == remaining;
     assign take_waiting = waiting[n] != 2'd0 & (idle | finishing[n]);
     assign take_direct = direct & queue_lane == 2'(n);
 
@@ -314,11 +310,11 @@ module srm_steer
     assign newer = held[!head];
     assign skip = waiting[n] == 2'd2 & older[TRANSFER_BITS-9 -: WAY_BITS] != newer[TRANSFER_BITS-9 -: WAY_BITS]
                   & older[TRANSFER_BITS-8] != pair_next_free & newer[TRANSFER_BITS-8] == pair_next_free;
+    assign waiting_transfer = skip ? newer : older;
+    assign waiting_words = skip ? fragment_words(newer[6:2], newer[TRANSFER_BITS-8])
+                                : fragment_words(older[6:2], older[TRANSFER_BITS-8]);
     assign direct_transfer = {queue_slot, queue_pair, queue_way, queue_run, queue_count, queue_end, queue_tag};
-    assign transfer = take_waiting ? (skip ? newer : older) : direct_transfer;
-    assign transfer_words = take_waiting ? (skip ? fragment_words(newer[6:2], newer[TRANSFER_BITS-8])
-                                                 : fragment_words(older[6:2], older[TRANSFER_BITS-8]))
-                                         : fragment_words(queue_count, queue_pair);
+    assign direct_words = fragment_words(queue_count, queue_pair);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -329,9 +325,12 @@ module srm_steer
         finish_valid[n] <= 1'b0;
       end else begin
         finish_valid[n] <= finishing[n];
-        if (take_waiting || take_direct) begin
-          pending_low[n] <= transfer_words[3:0];
-          pending_high[n] <= transfer_words[7:4];
+        if (take_waiting) begin
+          pending_low[n] <= waiting_words[3:0];
+          pending_high[n] <= waiting_words[7:4];
+        end else if (take_direct) begin
+          pending_low[n] <= direct_words[3:0];
+          pending_high[n] <= direct_words[7:4];
         end else begin
           pending_low[n] <= pending_low[n] & ~grant[n];
           pending_high[n] <= pending_high[n] & ~(grant[n] & ~pending_low[n]);
@@ -345,9 +344,12 @@ module srm_steer
     // off the free-list path.
     always_ff @(posedge clk) begin
       finish_slot[n] <= current_slot[n];
-      if (take_waiting || take_direct)
+      if (take_waiting)
         {current_slot[n], current_pair[n], current_way[n], current_run[n], current_count[n], current_end[n],
-         current_tag[n]} <= transfer;
+         current_tag[n]} <= waiting_transfer;
+      else if (take_direct)
+        {current_slot[n], current_pair[n], current_way[n], current_run[n], current_count[n], current_end[n],
+         current_tag[n]} <= direct_transfer;
       if (loading)
         held[head ^ waiting[n][0]] <= {taken_slot, taken_pair, taken_way, taken_run, taken_count, taken_end, taken_tag};
     end
@@ -377,7 +379,15 @@ module srm_steer
   // lane reads at most one word of each parity in a cycle. The first lane in turn that asks for
   // a parity takes the SRAM of its own pair when it asks for it, because the words of a short
   // fragment all sit in that pair. The other SRAM of the parity goes to the next lane that asks
-  // for it. No lane waits for the choice of the lane before it.
+  // for it, which is the first or the second lane in turn that asks for that SRAM. All of these
+  // are found at once, so no lane waits for the choice of the lane before it.
+  function automatic logic [LANES-1:0] second_in_turn(input logic [LANES-1:0] asks, input logic [1:0] start);
+    logic [LANES-1:0] first;
+
+    first = LANES'(round_robin_grant(128'(asks), int'(start)));
+    second_in_turn = LANES'(round_robin_grant(128'(asks & ~first), int'(start)));
+  endfunction
+
   always_comb begin
     for (int n = 0; n < LANES; n++)
       grant[n] = '0;
@@ -397,8 +407,10 @@ module srm_steer
       end
       first = LANES'(round_robin_grant(128'(asks_low | asks_high), int'(turn)));
       first_high = |(first & takes_high);
-      second_low = LANES'(round_robin_grant(128'(asks_low & ~first), int'(turn)));
-      second_high = LANES'(round_robin_grant(128'(asks_high & ~first), int'(turn)));
+      second_low = |(first & asks_low) ? second_in_turn(asks_low, turn)
+                                       : LANES'(round_robin_grant(128'(asks_low), int'(turn)));
+      second_high = |(first & asks_high) ? second_in_turn(asks_high, turn)
+                                         : LANES'(round_robin_grant(128'(asks_high), int'(turn)));
       for (int n = 0; n < LANES; n++) begin
         grant[n][parity] = first_high ? second_low[n] : first[n];
         grant[n][2 + parity] = first_high ? first[n] : second_high[n];
@@ -422,7 +434,6 @@ module srm_steer
       end
     end
     for (int n = 0; n < LANES; n++) begin
-      issued[n] = |grant[n];
       issue_upper[n][0] = grant[n][2] ? upper[n][2] : upper[n][0];
       issue_upper[n][1] = grant[n][3] ? upper[n][3] : upper[n][1];
     end
