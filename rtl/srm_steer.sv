@@ -272,86 +272,125 @@ module srm_steer
   logic [LANES-1:0][4:0]          current_count;
   logic [LANES-1:0]               current_end;
   logic [LANES-1:0]               current_tag;
+  logic [LANES-1:0][3:0]          words_low;       // words that the lane may read in this cycle
+  logic [LANES-1:0][3:0]          words_high;
+  logic [LANES-1:0][6:0]          reading_slot;    // the fragment that they belong to
+  logic [LANES-1:0]               reading_pair;
+  logic [LANES-1:0][WAY_BITS-1:0] reading_way;
+  logic [LANES-1:0][6:0]          reading_run;
+  logic [LANES-1:0][4:0]          reading_count;
+  logic [LANES-1:0]               reading_end;
+  logic [LANES-1:0]               reading_tag;
   logic [3:0]                     grant [LANES];
   logic [LANES-1:0]               finishing;
 
+  // When a transfer has no words left at the end of a cycle, the words of the next waiting
+  // fragment are loaded instead, and the lane reads them in the next cycle from the held entry
+  // (from_waiting). The fragment becomes the transfer at the end of that cycle, so the last
+  // grant of a fragment loads only its successor's words.
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     logic [1:0][TRANSFER_BITS-1:0] held;
+    logic [1:0][7:0]               held_words;
     logic                          head;
-    logic [TRANSFER_BITS-1:0]      waiting_transfer;
-    logic [7:0]                    waiting_words;
+    logic                          next_entry;      // the held fragment that goes next
+    logic                          from_waiting;    // the words are those of held[next_entry]
     logic [TRANSFER_BITS-1:0]      direct_transfer;
     logic [7:0]                    direct_words;
     logic                          loading;
-    logic                          take_waiting;
+    logic                          load_entry;
     logic                          take_direct;
-    logic                          skip;
-    logic [TRANSFER_BITS-1:0]      older;
-    logic [TRANSFER_BITS-1:0]      newer;
-    logic                          pair_next_free;
-    logic                          idle;
     logic [3:0]                    remaining;
+    logic [1:0]                    waiting_next;
+    logic                          head_next;
+    logic                          next_entry_next;
+    logic [1:0][7:0]               held_words_next;
+    logic                          pair_next_free;
+    logic                          skip;
 
     assign loading = taken_valid & !taken_discard & taken_lane == 2'(n);
-    assign idle = pending_low[n] == 4'd0 & pending_high[n] == 4'd0;
-    assign lane_idle[n] = idle & waiting[n] == 2'd0;
-
-    // One grant reads one word of an SRAM, so the transfer ends when it has at most one word left
-    // in each SRAM and every such SRAM is granted.
-    assign remaining = pending_low[n] | pending_high[n];
-    assign finishing[n] = remaining != 4'd0 & (pending_low[n] & pending_high[n]) == 4'd0 & grant[n] == remaining;
-    assign take_waiting = waiting[n] != 2'd0 & (idle | finishing[n]);
+    assign load_entry = head ^ waiting[n][0];
+    assign lane_idle[n] = pending_low[n] == 4'd0 & pending_high[n] == 4'd0 & waiting[n] == 2'd0;
     assign take_direct = direct & queue_lane == 2'(n);
-
-    // With two fragments of different ways waiting, the lane starts the one whose pair the writer
-    // leaves free in the next cycle, because the words of a short fragment all sit in one pair.
-    assign pair_next_free = write_pair ^ !write_busy;
-    assign older = held[head];
-    assign newer = held[!head];
-    assign skip = waiting[n] == 2'd2 & older[TRANSFER_BITS-9 -: WAY_BITS] != newer[TRANSFER_BITS-9 -: WAY_BITS]
-                  & older[TRANSFER_BITS-8] != pair_next_free & newer[TRANSFER_BITS-8] == pair_next_free;
-    assign waiting_transfer = skip ? newer : older;
-    assign waiting_words = skip ? fragment_words(newer[6:2], newer[TRANSFER_BITS-8])
-                                : fragment_words(older[6:2], older[TRANSFER_BITS-8]);
     assign direct_transfer = {queue_slot, queue_pair, queue_way, queue_run, queue_count, queue_end, queue_tag};
     assign direct_words = fragment_words(queue_count, queue_pair);
+
+    assign words_low[n] = pending_low[n];
+    assign words_high[n] = pending_high[n];
+    assign {reading_slot[n], reading_pair[n], reading_way[n], reading_run[n], reading_count[n], reading_end[n],
+            reading_tag[n]} = from_waiting ? held[next_entry]
+                                           : {current_slot[n], current_pair[n], current_way[n], current_run[n],
+                                              current_count[n], current_end[n], current_tag[n]};
+
+    // One grant reads one word of an SRAM, so the fragment is done when it has at most one word
+    // left in each SRAM and every such SRAM is granted.
+    assign remaining = pending_low[n] | pending_high[n];
+    assign finishing[n] = remaining != 4'd0 & (pending_low[n] & pending_high[n]) == 4'd0 & grant[n] == remaining;
+
+    // With two fragments of different ways waiting, the next one is the one whose pair the writer
+    // leaves free in the next cycle, because the words of a short fragment all sit in one pair.
+    always_comb begin
+      logic [1:0][TRANSFER_BITS-1:0] held_next;
+
+      waiting_next = waiting[n] + 2'(loading) - 2'(from_waiting);
+      head_next = head ^ (from_waiting & next_entry == head);
+      held_next = held;
+      held_words_next = held_words;
+      if (loading) begin
+        held_next[load_entry] = {taken_slot, taken_pair, taken_way, taken_run, taken_count, taken_end, taken_tag};
+        held_words_next[load_entry] = fragment_words(taken_count, taken_pair);
+      end
+      pair_next_free = write_pair ^ !write_busy;
+      skip = waiting_next == 2'd2
+             & held_next[0][TRANSFER_BITS-9 -: WAY_BITS] != held_next[1][TRANSFER_BITS-9 -: WAY_BITS]
+             & held_next[head_next][TRANSFER_BITS-8] != pair_next_free
+             & held_next[!head_next][TRANSFER_BITS-8] == pair_next_free;
+      next_entry_next = head_next ^ skip;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending_low[n] <= '0;
         pending_high[n] <= '0;
+        from_waiting <= 1'b0;
         waiting[n] <= '0;
         head <= 1'b0;
+        next_entry <= 1'b0;
         finish_valid[n] <= 1'b0;
       end else begin
         finish_valid[n] <= finishing[n];
-        if (take_waiting) begin
-          pending_low[n] <= waiting_words[3:0];
-          pending_high[n] <= waiting_words[7:4];
-        end else if (take_direct) begin
+        if (take_direct) begin
           pending_low[n] <= direct_words[3:0];
           pending_high[n] <= direct_words[7:4];
+          from_waiting <= 1'b0;
+        end else if ((remaining == 4'd0 || finishing[n]) && waiting_next != 2'd0) begin
+          pending_low[n] <= held_words_next[next_entry_next][3:0];
+          pending_high[n] <= held_words_next[next_entry_next][7:4];
+          from_waiting <= 1'b1;
         end else begin
           pending_low[n] <= pending_low[n] & ~grant[n];
           pending_high[n] <= pending_high[n] & ~(grant[n] & ~pending_low[n]);
+          from_waiting <= 1'b0;
         end
-        waiting[n] <= waiting[n] + 2'(loading) - 2'(take_waiting);
-        head <= head ^ (take_waiting & !skip);
+        waiting[n] <= waiting_next;
+        head <= head_next;
+        next_entry <= next_entry_next;
       end
     end
 
     // A slot goes back to the free list one cycle after its last read, which keeps the scheduler
     // off the free-list path.
     always_ff @(posedge clk) begin
-      finish_slot[n] <= current_slot[n];
-      if (take_waiting)
+      finish_slot[n] <= reading_slot[n];
+      if (from_waiting)
         {current_slot[n], current_pair[n], current_way[n], current_run[n], current_count[n], current_end[n],
-         current_tag[n]} <= waiting_transfer;
+         current_tag[n]} <= held[next_entry];
       else if (take_direct)
         {current_slot[n], current_pair[n], current_way[n], current_run[n], current_count[n], current_end[n],
          current_tag[n]} <= direct_transfer;
-      if (loading)
-        held[head ^ waiting[n][0]] <= {taken_slot, taken_pair, taken_way, taken_run, taken_count, taken_end, taken_tag};
+      if (loading) begin
+        held[load_entry] <= {taken_slot, taken_pair, taken_way, taken_run, taken_count, taken_end, taken_tag};
+        held_words[load_entry] <= fragment_words(taken_count, taken_pair);
+      end
     end
   end
 
@@ -369,8 +408,8 @@ module srm_steer
       sram_free[m] = !(write_busy & write_pair == 1'(m / 2));
     for (int n = 0; n < LANES; n++) begin
       for (int m = 0; m < 4; m++) begin
-        upper[n][m] = !pending_low[n][m];
-        request[n][m] = credit[n][m % 2] & sram_free[m] & (pending_low[n][m] | pending_high[n][m]);
+        upper[n][m] = !words_low[n][m];
+        request[n][m] = credit[n][m % 2] & sram_free[m] & (words_low[n][m] | words_high[n][m]);
       end
     end
   end
@@ -403,7 +442,7 @@ module srm_steer
       for (int n = 0; n < LANES; n++) begin
         asks_low[n] = request[n][parity];
         asks_high[n] = request[n][2 + parity];
-        takes_high[n] = current_pair[n] ? asks_high[n] : !asks_low[n];
+        takes_high[n] = reading_pair[n] ? asks_high[n] : !asks_low[n];
       end
       first = LANES'(round_robin_grant(128'(asks_low | asks_high), int'(turn)));
       first_high = |(first & takes_high);
@@ -429,7 +468,7 @@ module srm_steer
       for (int n = 0; n < LANES; n++) begin
         if (grant[n][m]) begin
           read_enable[m] = 1'b1;
-          read_address[m] = read_address[m] | {current_slot[n], upper[n][m]};
+          read_address[m] = read_address[m] | {reading_slot[n], upper[n][m]};
         end
       end
     end
@@ -476,9 +515,9 @@ module srm_steer
     always_ff @(posedge clk) begin
       arriving_pair <= {grant[n][3], grant[n][2]};
       for (int parity = 0; parity < 2; parity++)
-        arriving_fields[parity] <= {issue_upper[n][parity], grant[n][2 + parity] ^ current_pair[n], 1'(parity),
-                                    finishing[n] & (parity == 1 | !(grant[n][1] | grant[n][3])), current_way[n],
-                                    current_run[n], current_count[n], current_end[n], current_tag[n]};
+        arriving_fields[parity] <= {issue_upper[n][parity], grant[n][2 + parity] ^ reading_pair[n], 1'(parity),
+                                    finishing[n] & (parity == 1 | !(grant[n][1] | grant[n][3])), reading_way[n],
+                                    reading_run[n], reading_count[n], reading_end[n], reading_tag[n]};
     end
 
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
@@ -527,8 +566,10 @@ module srm_steer
             write_entry[parity] <= !write_entry[parity];
           if (move && send_odd == 1'(parity))
             read_entry[parity] <= !read_entry[parity];
-          credit_count[parity] <= credit_count[parity] - 2'(grant[n][parity] | grant[n][2 + parity])
-                                  + 2'(move && send_odd == 1'(parity));
+          // The grant comes last, so it selects between two sums.
+          credit_count[parity] <= grant[n][parity] | grant[n][2 + parity]
+                                  ? credit_count[parity] + 2'(move && send_odd == 1'(parity)) - 2'd1
+                                  : credit_count[parity] + 2'(move && send_odd == 1'(parity));
         end
 
         order_next = move ? order >> 1 : order;
