@@ -300,6 +300,8 @@ module srm_steer
     logic                          load_entry;
     logic                          take_direct;
     logic [3:0]                    remaining;
+    logic                          done;            // no word left after this cycle
+    logic                          load_next;
     logic [1:0]                    waiting_next;
     logic                          head_next;
     logic                          next_entry_next;
@@ -321,10 +323,11 @@ module srm_steer
                                            : {current_slot[n], current_pair[n], current_way[n], current_run[n],
                                               current_count[n], current_end[n], current_tag[n]};
 
-    // One grant reads one word of an SRAM, so the fragment is done when it has at most one word
-    // left in each SRAM and every such SRAM is granted.
+    // One grant reads one word of an SRAM, so no word is left when each SRAM holds at most one and
+    // every such SRAM is granted.
     assign remaining = pending_low[n] | pending_high[n];
-    assign finishing[n] = remaining != 4'd0 & (pending_low[n] & pending_high[n]) == 4'd0 & grant[n] == remaining;
+    assign done = (pending_low[n] & pending_high[n]) == 4'd0 & grant[n] == remaining;
+    assign finishing[n] = done & remaining != 4'd0;
 
     // With two fragments of different ways waiting, the next one is the one whose pair the writer
     // leaves free in the next cycle, because the words of a short fragment all sit in one pair.
@@ -345,6 +348,7 @@ module srm_steer
              & held_next[head_next][TRANSFER_BITS-8] != pair_next_free
              & held_next[!head_next][TRANSFER_BITS-8] == pair_next_free;
       next_entry_next = head_next ^ skip;
+      load_next = done & waiting_next != 2'd0;
     end
 
     always_ff @(posedge clk) begin
@@ -358,19 +362,14 @@ module srm_steer
         finish_valid[n] <= 1'b0;
       end else begin
         finish_valid[n] <= finishing[n];
-        if (take_direct) begin
-          pending_low[n] <= direct_words[3:0];
-          pending_high[n] <= direct_words[7:4];
-          from_waiting <= 1'b0;
-        end else if ((remaining == 4'd0 || finishing[n]) && waiting_next != 2'd0) begin
-          pending_low[n] <= held_words_next[next_entry_next][3:0];
-          pending_high[n] <= held_words_next[next_entry_next][7:4];
-          from_waiting <= 1'b1;
-        end else begin
-          pending_low[n] <= pending_low[n] & ~grant[n];
-          pending_high[n] <= pending_high[n] & ~(grant[n] & ~pending_low[n]);
-          from_waiting <= 1'b0;
-        end
+        // The three sources never overlap, because a lane that is done has nothing to clear, and a
+        // direct transfer goes only to a lane that is idle with no fragment waiting or arriving.
+        pending_low[n] <= (pending_low[n] & ~grant[n]) | (load_next ? held_words_next[next_entry_next][3:0] : '0)
+                          | (take_direct ? direct_words[3:0] : '0);
+        pending_high[n] <= (pending_high[n] & ~(grant[n] & ~pending_low[n]))
+                           | (load_next ? held_words_next[next_entry_next][7:4] : '0)
+                           | (take_direct ? direct_words[7:4] : '0);
+        from_waiting <= load_next;
         waiting[n] <= waiting_next;
         head <= head_next;
         next_entry <= next_entry_next;
