@@ -79,7 +79,7 @@ module srm_steer
   logic                 single;
   logic                 direct;
   logic                 append;
-  logic [LANES-1:0]     lane_idle;
+  logic [LANES-1:0]     lane_idle;         // no words left and no fragment waiting
   logic                 target_busy;
   logic [6:0]           target_tail;
 
@@ -311,7 +311,6 @@ module srm_steer
 
     assign loading = taken_valid & !taken_discard & taken_lane == 2'(n);
     assign load_entry = head ^ waiting[n][0];
-    assign lane_idle[n] = pending_low[n] == 4'd0 & pending_high[n] == 4'd0 & waiting[n] == 2'd0;
     assign take_direct = direct & queue_lane == 2'(n);
     assign direct_transfer = {queue_slot, queue_pair, queue_way, queue_run, queue_count, queue_end, queue_tag};
     assign direct_words = fragment_words(queue_count, queue_pair);
@@ -355,6 +354,7 @@ module srm_steer
       if (!rst_n) begin
         pending_low[n] <= '0;
         pending_high[n] <= '0;
+        lane_idle[n] <= 1'b1;
         from_waiting <= 1'b0;
         waiting[n] <= '0;
         head <= 1'b0;
@@ -370,6 +370,7 @@ module srm_steer
                            | (load_next ? held_words_next[next_entry_next][7:4] : '0)
                            | (take_direct ? direct_words[7:4] : '0);
         from_waiting <= load_next;
+        lane_idle[n] <= done & waiting_next == 2'd0 & !(take_direct & direct_words != 8'd0);
         waiting[n] <= waiting_next;
         head <= head_next;
         next_entry <= next_entry_next;
