@@ -54,6 +54,7 @@ module srm_credit
   logic [ENTRIES-1:0][CREDIT_BITS-1:0] unused;
   logic [ENTRIES-1:0][CREDIT_BITS-1:0] spent;          // passed fragments of the way still in the window
   logic [ENTRIES-1:0][CREDIT_BITS-1:0] owed;           // granted and not yet sent
+  logic [ENTRIES-1:0][CREDIT_BITS:0]   charged;        // unused plus spent, kept as its own count
   logic [ENTRIES-1:0]                  reserve;
   logic [ENTRIES-1:0]                  lend;
   logic [ENTRIES-1:0]                  dead;
@@ -62,17 +63,15 @@ module srm_credit
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       for (int w = 0; w < WAYS; w++) begin
-        int                   e;
-        logic                 current_live;
-        logic [CREDIT_BITS:0] load;
+        int   e;
+        logic current_live;
 
         e = n * WAYS + w;
         current_live = current_valid[n][w] & !current_ended[n][w];
         owner_current[e] = current_live | kept[e];
         live[e] = owner_current[e] ? current_live : next_valid[n][w] & !next_ended[n][w];
-        load = unused[e] + spent[e];
-        reserve[e] = live[e] & load == '0;
-        lend[e] = live[e] & (CREDIT_BITS + 2)'(load) + (CREDIT_BITS + 2)'(pages[n][w]) < (CREDIT_BITS + 2)'(PAGE_SHARE);
+        reserve[e] = live[e] & charged[e] == '0;
+        lend[e] = live[e] & (CREDIT_BITS + 2)'(charged[e]) + (CREDIT_BITS + 2)'(pages[n][w]) < (CREDIT_BITS + 2)'(PAGE_SHARE);
         rewritten[e] = rewrite_valid & rewrite_lane == 2'(n) & rewrite_way == WAY_BITS'(w) & !owner_current[e];
         dead[e] = !live[e] & unused[e] != '0 & !rewritten[e];
       end
@@ -240,6 +239,7 @@ module srm_credit
       unused <= '0;
       spent <= '0;
       owed <= '0;
+      charged <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         int                     n;
@@ -251,6 +251,7 @@ module srm_credit
         logic [1:0]             leaving;
         logic [CREDIT_BITS-1:0] unused_left;
         logic [CREDIT_BITS-1:0] owed_left;
+        logic [CREDIT_BITS:0]   charged_left;
 
         n = e / WAYS;
         w = WAY_BITS'(e % WAYS);
@@ -265,11 +266,14 @@ module srm_credit
         kept[e] <= owner_current[e] & (live[e] | (unused[e] != '0 & !returned_here));
         unused_left = (rewritten[e] | returned_here ? '0 : unused[e]) - CREDIT_BITS'(spend_here);
         owed_left = !live[e] || rewritten[e] || sent ? '0 : owed[e];
+        charged_left = (rewritten[e] | returned_here ? (CREDIT_BITS + 1)'(spent[e]) : charged[e])
+                       - (CREDIT_BITS + 1)'(leaving);
 
         // The grant comes last, so it selects between two sums.
         unused[e] <= granted ? unused_left + CREDIT_BITS'(1) : unused_left;
         spent[e] <= spent[e] + CREDIT_BITS'(spend_here) - CREDIT_BITS'(leaving);
         owed[e] <= granted ? owed_left + CREDIT_BITS'(1) : owed_left;
+        charged[e] <= granted ? charged_left + (CREDIT_BITS + 1)'(1) : charged_left;
       end
     end
   end
