@@ -248,9 +248,11 @@ module srm_credit
         logic                   spend_here;
         logic                   returned_here;
         logic                   sent;
-        logic [1:0]             leaving;
+        logic                   moved_here;
+        logic [1:0]             leaving;         // dropped or discarded
         logic [CREDIT_BITS-1:0] unused_left;
         logic [CREDIT_BITS-1:0] owed_left;
+        logic [CREDIT_BITS-1:0] spent_left;
         logic [CREDIT_BITS:0]   charged_left;
 
         n = e / WAYS;
@@ -259,21 +261,26 @@ module srm_credit
         spend_here = spend_valid & spend_lane == 2'(n) & spend_way == w;
         returned_here = return_choice[n][w];
         sent = send_grant & owing_choice == ENTRY_BITS'(e);
-        leaving = 2'(moved_valid && moved_lane == 2'(n) && moved_way == w)
-                  + 2'(dropped && dropped_lane == 2'(n) && dropped_way == w)
+        moved_here = moved_valid & moved_lane == 2'(n) & moved_way == w;
+        leaving = 2'(dropped && dropped_lane == 2'(n) && dropped_way == w)
                   + 2'(discard_return && discard_lane == 2'(n) && discard_way == w);
 
         kept[e] <= owner_current[e] & (live[e] | (unused[e] != '0 & !returned_here));
         unused_left = (rewritten[e] | returned_here ? '0 : unused[e]) - CREDIT_BITS'(spend_here);
         owed_left = !live[e] || rewritten[e] || sent ? '0 : owed[e];
+        spent_left = spent[e] + CREDIT_BITS'(spend_here) - CREDIT_BITS'(leaving);
         charged_left = (rewritten[e] | returned_here ? (CREDIT_BITS + 1)'(spent[e]) : charged[e])
                        - (CREDIT_BITS + 1)'(leaving);
 
-        // The grant comes last, so it selects between two sums.
+        // The grant and the move to the lane come last, so they select between sums.
         unused[e] <= granted ? unused_left + CREDIT_BITS'(1) : unused_left;
-        spent[e] <= spent[e] + CREDIT_BITS'(spend_here) - CREDIT_BITS'(leaving);
         owed[e] <= granted ? owed_left + CREDIT_BITS'(1) : owed_left;
-        charged[e] <= granted ? charged_left + (CREDIT_BITS + 1)'(1) : charged_left;
+        spent[e] <= moved_here ? spent_left - CREDIT_BITS'(1) : spent_left;
+        case ({granted, moved_here})
+          2'b10:   charged[e] <= charged_left + (CREDIT_BITS + 1)'(1);
+          2'b01:   charged[e] <= charged_left - (CREDIT_BITS + 1)'(1);
+          default: charged[e] <= charged_left;
+        endcase
       end
     end
   end

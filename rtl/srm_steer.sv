@@ -87,9 +87,16 @@ module srm_steer
   assign target_tail = queue_tail[queue_lane][queue_way];
 
   // The fragment that passes in this cycle goes straight to an idle lane, which keeps the latency
-  // budget.
-  assign direct = queue_valid & queue_own & !taken_valid & lane_idle[queue_lane] & !target_busy
-                  & pages[queue_lane][queue_way] < PAGE_BITS'(PAGE_SHARE);
+  // budget. Every way is judged first, and the released fragment's way is selected last.
+  logic [WAYS-1:0] way_open [LANES];
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++)
+      for (int w = 0; w < WAYS; w++)
+        way_open[n][w] = lane_idle[n] & !queue_busy[n][w] & pages[n][w] < PAGE_BITS'(PAGE_SHARE);
+  end
+
+  assign direct = queue_valid & queue_own & !taken_valid & way_open[queue_lane][queue_way];
   assign append = queue_valid & !direct;
   assign single = queue_tail[taken_lane][taken_way] == taken_slot;
 
