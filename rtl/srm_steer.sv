@@ -270,7 +270,7 @@ module srm_steer
     end
   endfunction
 
-  logic [LANES-1:0][3:0]          pending_low;
+  logic [LANES-1:0][3:0]          pending_low;     // words that the lane may read in this cycle
   logic [LANES-1:0][3:0]          pending_high;
   logic [LANES-1:0][6:0]          current_slot;
   logic [LANES-1:0]               current_pair;
@@ -279,9 +279,7 @@ module srm_steer
   logic [LANES-1:0][4:0]          current_count;
   logic [LANES-1:0]               current_end;
   logic [LANES-1:0]               current_tag;
-  logic [LANES-1:0][3:0]          words_low;       // words that the lane may read in this cycle
-  logic [LANES-1:0][3:0]          words_high;
-  logic [LANES-1:0][6:0]          reading_slot;    // the fragment that they belong to
+  logic [LANES-1:0][6:0]          reading_slot;    // the fragment that the pending words belong to
   logic [LANES-1:0]               reading_pair;
   logic [LANES-1:0][WAY_BITS-1:0] reading_way;
   logic [LANES-1:0][6:0]          reading_run;
@@ -322,8 +320,6 @@ module srm_steer
     assign direct_transfer = {queue_slot, queue_pair, queue_way, queue_run, queue_count, queue_end, queue_tag};
     assign direct_words = fragment_words(queue_count, queue_pair);
 
-    assign words_low[n] = pending_low[n];
-    assign words_high[n] = pending_high[n];
     assign {reading_slot[n], reading_pair[n], reading_way[n], reading_run[n], reading_count[n], reading_end[n],
             reading_tag[n]} = from_waiting ? held[next_entry]
                                            : {current_slot[n], current_pair[n], current_way[n], current_run[n],
@@ -404,19 +400,19 @@ module srm_steer
   // READ SCHEDULER
   // Requests use the registered read data credits only, so a word that leaves for the link frees
   // its entry for the next cycle's grant. This keeps the lane's feed_ready off the scheduler.
-  logic [1:0]       credit [LANES];          // odd, even
-  logic [3:0]       request [LANES];
-  logic [3:0]       upper [LANES];
-  logic [3:0]       sram_free;
-  logic [1:0]       turn;
+  logic [1:0] credit [LANES];          // odd, even
+  logic [3:0] request [LANES];
+  logic [3:0] upper [LANES];
+  logic [3:0] sram_free;
+  logic [1:0] turn;
 
   always_comb begin
     for (int m = 0; m < 4; m++)
       sram_free[m] = !(write_busy & write_pair == 1'(m / 2));
     for (int n = 0; n < LANES; n++) begin
       for (int m = 0; m < 4; m++) begin
-        upper[n][m] = !words_low[n][m];
-        request[n][m] = credit[n][m % 2] & sram_free[m] & (words_low[n][m] | words_high[n][m]);
+        upper[n][m] = !pending_low[n][m];
+        request[n][m] = credit[n][m % 2] & sram_free[m] & (pending_low[n][m] | pending_high[n][m]);
       end
     end
   end
