@@ -15,15 +15,13 @@ package srm_top_pkg;
   // Lowest request at or above the pointer, else the lowest request, else 0. Both searches are
   // trees of (valid, index) pairs, so the depth grows with the log of the request width.
   function automatic int round_robin(input logic [127:0] requests, input int pointer);
-    logic [127:0]     upper;
-    logic [127:0]     upper_valid;
-    logic [127:0]     any_valid;
-    logic [6:0]       upper_index [128];
-    logic [6:0]       any_index [128];
+    logic [127:0] upper_valid;
+    logic [127:0] any_valid;
+    logic [6:0]   upper_index [128];
+    logic [6:0]   any_index [128];
 
     for (int i = 0; i < 128; i++) begin
-      upper[i] = requests[i] & i >= pointer;
-      upper_valid[i] = upper[i];
+      upper_valid[i] = requests[i] & i >= pointer;
       any_valid[i] = requests[i];
       upper_index[i] = 7'(i);
       any_index[i] = 7'(i);
