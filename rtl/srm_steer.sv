@@ -79,7 +79,7 @@ module srm_steer
   logic                 single;
   logic                 direct;
   logic                 append;
-  logic [LANES-1:0]     lane_idle;
+  logic [LANES-1:0]     lane_idle;         // no words left and no fragment waiting
   logic                 target_busy;
   logic [6:0]           target_tail;
 
@@ -87,9 +87,16 @@ module srm_steer
   assign target_tail = queue_tail[queue_lane][queue_way];
 
   // The fragment that passes in this cycle goes straight to an idle lane, which keeps the latency
-  // budget.
-  assign direct = queue_valid & queue_own & !taken_valid & lane_idle[queue_lane] & !target_busy
-                  & pages[queue_lane][queue_way] < PAGE_BITS'(PAGE_SHARE);
+  // budget. Every way is judged first, and the released fragment's way is selected last.
+  logic [WAYS-1:0] way_open [LANES];
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++)
+      for (int w = 0; w < WAYS; w++)
+        way_open[n][w] = lane_idle[n] & !queue_busy[n][w] & pages[n][w] < PAGE_BITS'(PAGE_SHARE);
+  end
+
+  assign direct = queue_valid & queue_own & !taken_valid & way_open[queue_lane][queue_way];
   assign append = queue_valid & !direct;
   assign single = queue_tail[taken_lane][taken_way] == taken_slot;
 
@@ -143,7 +150,10 @@ module srm_steer
   logic [LANES-1:0][1:0]          waiting;
   logic [1:0]                     lane_pointer;
   logic [LANES-1:0][WAY_BITS-1:0] way_pointer;
+  logic [LANES-1:0][WAYS-1:0]     way_choice;      // one-hot
   logic [LANES-1:0][WAY_BITS-1:0] chosen_way;
+  logic [LANES-1:0][6:0]          chosen_head;
+  logic [LANES-1:0]               lane_choice;     // one-hot
   logic [1:0]                     chosen_lane;
 
   // Queues with a pick in flight wait, because their heads and page counts are not yet updated.
@@ -158,11 +168,22 @@ module srm_steer
     end
   end
 
-  // Round robin over the ways of each lane, then over the lanes.
+  // Round robin over the ways of each lane and over the lanes at once. The head of the chosen way
+  // is selected in every lane, and then by lane.
   always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      way_choice[n] = WAYS'(round_robin_grant(128'(eligible[n]), int'(way_pointer[n])));
+      chosen_way[n] = '0;
+      chosen_head[n] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        chosen_way[n] = chosen_way[n] | (way_choice[n][w] ? WAY_BITS'(w) : '0);
+        chosen_head[n] = chosen_head[n] | (way_choice[n][w] ? queue_head[n][w] : '0);
+      end
+    end
+    lane_choice = LANES'(round_robin_grant(128'(wants), int'(lane_pointer)));
+    chosen_lane = '0;
     for (int n = 0; n < LANES; n++)
-      chosen_way[n] = WAY_BITS'(round_robin(128'(eligible[n]), int'(way_pointer[n])));
-    chosen_lane = 2'(round_robin(128'(wants), int'(lane_pointer)));
+      chosen_lane = chosen_lane | (lane_choice[n] ? 2'(n) : '0);
   end
 
   always_ff @(posedge clk) begin
@@ -174,17 +195,24 @@ module srm_steer
     end else begin
       pick_valid <= |wants;
       taken_valid <= pick_valid;
-      if (|wants) begin
+      if (|wants)
         lane_pointer <= chosen_lane + 2'd1;
-        way_pointer[chosen_lane] <= chosen_way[chosen_lane] + WAY_BITS'(1);
-      end
+      for (int n = 0; n < LANES; n++)
+        if (lane_choice[n])
+          way_pointer[n] <= chosen_way[n] + WAY_BITS'(1);
     end
   end
 
   always_ff @(posedge clk) begin
     pick_lane <= chosen_lane;
-    pick_way <= chosen_way[chosen_lane];
-    pick_slot <= queue_head[chosen_lane][chosen_way[chosen_lane]];
+    pick_way <= '0;
+    pick_slot <= '0;
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_choice[n]) begin
+        pick_way <= chosen_way[n];
+        pick_slot <= chosen_head[n];
+      end
+    end
   end
 
   // An append behind the slot being read writes its successor on the same edge, so the new slot is
@@ -230,10 +258,20 @@ module srm_steer
 
   // LANE TRANSFERS
   // A fragment is {slot, pair, way, run, count, end of run, tag}, and each lane keeps two picked
-  // fragments behind the one in transfer.
+  // fragments behind the one in transfer. The words still to read are kept by SRAM, lower and
+  // upper row, so the scheduler needs no rotation by the start pair.
   localparam int TRANSFER_BITS = 7 + 1 + WAY_BITS + 7 + 5 + 1 + 1;
 
-  logic [7:0]                     pending [LANES];
+  // Word j of a fragment of c records exists when 2j < c, and is in SRAM (j + 2p) mod 4.
+  function automatic logic [7:0] fragment_words(input logic [4:0] count, input logic pair);
+    for (int m = 0; m < 4; m++) begin
+      fragment_words[m] = count > 5'(2 * (m ^ (2 * int'(pair))));
+      fragment_words[4 + m] = count > 5'(2 * (4 + (m ^ (2 * int'(pair)))));
+    end
+  endfunction
+
+  logic [LANES-1:0][3:0]          pending_low;     // words that the lane may read in this cycle
+  logic [LANES-1:0][3:0]          pending_high;
   logic [LANES-1:0][6:0]          current_slot;
   logic [LANES-1:0]               current_pair;
   logic [LANES-1:0][WAY_BITS-1:0] current_way;
@@ -241,135 +279,203 @@ module srm_steer
   logic [LANES-1:0][4:0]          current_count;
   logic [LANES-1:0]               current_end;
   logic [LANES-1:0]               current_tag;
-  logic [LANES-1:0]               issued;
-  logic [7:0]                     cleared [LANES];
-  logic [LANES-1:0][7:0]          pending_after;
+  logic [LANES-1:0][6:0]          reading_slot;    // the fragment that the pending words belong to
+  logic [LANES-1:0]               reading_pair;
+  logic [LANES-1:0][WAY_BITS-1:0] reading_way;
+  logic [LANES-1:0][6:0]          reading_run;
+  logic [LANES-1:0][4:0]          reading_count;
+  logic [LANES-1:0]               reading_end;
+  logic [LANES-1:0]               reading_tag;
+  logic [3:0]                     grant [LANES];
   logic [LANES-1:0]               finishing;
 
+  // When a transfer has no words left at the end of a cycle, the words of the next waiting
+  // fragment are loaded instead, and the lane reads them in the next cycle from the held entry
+  // (from_waiting). The fragment becomes the transfer at the end of that cycle, so the last
+  // grant of a fragment loads only its successor's words.
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     logic [1:0][TRANSFER_BITS-1:0] held;
+    logic [1:0][7:0]               held_words;
     logic                          head;
-    logic [TRANSFER_BITS-1:0]      transfer;
+    logic                          next_entry;      // the held fragment that goes next
+    logic                          from_waiting;    // the words are those of held[next_entry]
+    logic [TRANSFER_BITS-1:0]      direct_transfer;
+    logic [7:0]                    direct_words;
     logic                          loading;
-    logic                          take_waiting;
+    logic                          load_entry;
     logic                          take_direct;
-    logic                          skip;
-    logic [TRANSFER_BITS-1:0]      older;
-    logic [TRANSFER_BITS-1:0]      newer;
+    logic [3:0]                    remaining;
+    logic                          done;            // no word left after this cycle
+    logic                          load_next;
+    logic [1:0]                    waiting_next;
+    logic                          head_next;
+    logic                          next_entry_next;
+    logic [1:0][7:0]               held_words_next;
     logic                          pair_next_free;
+    logic                          skip;
 
     assign loading = taken_valid & !taken_discard & taken_lane == 2'(n);
-    assign lane_idle[n] = pending[n] == 8'd0 & waiting[n] == 2'd0;
-    assign pending_after[n] = pending[n] & ~cleared[n];
-    assign finishing[n] = issued[n] & pending_after[n] == 8'd0;
-    assign take_waiting = waiting[n] != 2'd0 & (pending[n] == 8'd0 | finishing[n]);
+    assign load_entry = head ^ waiting[n][0];
     assign take_direct = direct & queue_lane == 2'(n);
-    // With two fragments of different ways waiting, the lane starts the one whose pair the writer
+    assign direct_transfer = {queue_slot, queue_pair, queue_way, queue_run, queue_count, queue_end, queue_tag};
+    assign direct_words = fragment_words(queue_count, queue_pair);
+
+    assign {reading_slot[n], reading_pair[n], reading_way[n], reading_run[n], reading_count[n], reading_end[n],
+            reading_tag[n]} = from_waiting ? held[next_entry]
+                                           : {current_slot[n], current_pair[n], current_way[n], current_run[n],
+                                              current_count[n], current_end[n], current_tag[n]};
+
+    // One grant reads one word of an SRAM, so no word is left when each SRAM holds at most one and
+    // every such SRAM is granted.
+    assign remaining = pending_low[n] | pending_high[n];
+    assign done = (pending_low[n] & pending_high[n]) == 4'd0 & grant[n] == remaining;
+    assign finishing[n] = done & remaining != 4'd0;
+
+    // With two fragments of different ways waiting, the next one is the one whose pair the writer
     // leaves free in the next cycle, because the words of a short fragment all sit in one pair.
-    assign pair_next_free = write_pair ^ !write_busy;
-    assign older = held[head];
-    assign newer = held[!head];
-    assign skip = waiting[n] == 2'd2 & older[TRANSFER_BITS-9 -: WAY_BITS] != newer[TRANSFER_BITS-9 -: WAY_BITS]
-                  & older[TRANSFER_BITS-8] != pair_next_free & newer[TRANSFER_BITS-8] == pair_next_free;
-    assign transfer = take_waiting ? (skip ? newer : older)
-                                   : {queue_slot, queue_pair, queue_way, queue_run, queue_count, queue_end, queue_tag};
+    always_comb begin
+      logic [1:0][TRANSFER_BITS-1:0] held_next;
+
+      waiting_next = waiting[n] + 2'(loading) - 2'(from_waiting);
+      head_next = head ^ (from_waiting & next_entry == head);
+      held_next = held;
+      held_words_next = held_words;
+      if (loading) begin
+        held_next[load_entry] = {taken_slot, taken_pair, taken_way, taken_run, taken_count, taken_end, taken_tag};
+        held_words_next[load_entry] = fragment_words(taken_count, taken_pair);
+      end
+      pair_next_free = write_pair ^ !write_busy;
+      skip = waiting_next == 2'd2
+             & held_next[0][TRANSFER_BITS-9 -: WAY_BITS] != held_next[1][TRANSFER_BITS-9 -: WAY_BITS]
+             & held_next[head_next][TRANSFER_BITS-8] != pair_next_free
+             & held_next[!head_next][TRANSFER_BITS-8] == pair_next_free;
+      next_entry_next = head_next ^ skip;
+      load_next = done & waiting_next != 2'd0;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pending[n] <= '0;
+        pending_low[n] <= '0;
+        pending_high[n] <= '0;
+        lane_idle[n] <= 1'b1;
+        from_waiting <= 1'b0;
         waiting[n] <= '0;
         head <= 1'b0;
+        next_entry <= 1'b0;
         finish_valid[n] <= 1'b0;
       end else begin
         finish_valid[n] <= finishing[n];
-        // Word j of a fragment of c records exists when 2j < c.
-        if (take_waiting || take_direct)
-          for (int j = 0; j < 8; j++)
-            pending[n][j] <= transfer[6:2] > 5'(2 * j);
-        else
-          pending[n] <= pending_after[n];
-        waiting[n] <= waiting[n] + 2'(loading) - 2'(take_waiting);
-        head <= head ^ (take_waiting & !skip);
+        // The three sources never overlap, because a lane that is done has nothing to clear, and a
+        // direct transfer goes only to a lane that is idle with no fragment waiting or arriving.
+        pending_low[n] <= (pending_low[n] & ~grant[n]) | (load_next ? held_words_next[next_entry_next][3:0] : '0)
+                          | (take_direct ? direct_words[3:0] : '0);
+        pending_high[n] <= (pending_high[n] & ~(grant[n] & ~pending_low[n]))
+                           | (load_next ? held_words_next[next_entry_next][7:4] : '0)
+                           | (take_direct ? direct_words[7:4] : '0);
+        from_waiting <= load_next;
+        lane_idle[n] <= done & waiting_next == 2'd0 & !(take_direct & direct_words != 8'd0);
+        waiting[n] <= waiting_next;
+        head <= head_next;
+        next_entry <= next_entry_next;
       end
     end
 
     // A slot goes back to the free list one cycle after its last read, which keeps the scheduler
     // off the free-list path.
     always_ff @(posedge clk) begin
-      finish_slot[n] <= current_slot[n];
-      if (take_waiting || take_direct)
+      finish_slot[n] <= reading_slot[n];
+      if (from_waiting)
         {current_slot[n], current_pair[n], current_way[n], current_run[n], current_count[n], current_end[n],
-         current_tag[n]} <= transfer;
-      if (loading)
-        held[head ^ waiting[n][0]] <= {taken_slot, taken_pair, taken_way, taken_run, taken_count, taken_end, taken_tag};
+         current_tag[n]} <= held[next_entry];
+      else if (take_direct)
+        {current_slot[n], current_pair[n], current_way[n], current_run[n], current_count[n], current_end[n],
+         current_tag[n]} <= direct_transfer;
+      if (loading) begin
+        held[load_entry] <= {taken_slot, taken_pair, taken_way, taken_run, taken_count, taken_end, taken_tag};
+        held_words[load_entry] <= fragment_words(taken_count, taken_pair);
+      end
     end
   end
 
   // READ SCHEDULER
+  // Requests use the registered read data credits only, so a word that leaves for the link frees
+  // its entry for the next cycle's grant. This keeps the lane's feed_ready off the scheduler.
   logic [1:0] credit [LANES];          // odd, even
-  logic [1:0] releasing [LANES];
   logic [3:0] request [LANES];
   logic [3:0] upper [LANES];
-  logic [3:0] grant [LANES];
   logic [3:0] sram_free;
   logic [1:0] turn;
 
   always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      for (int m = 0; m < 4; m++) begin
-        upper[n][m] = !pending[n][m ^ (2 * int'(current_pair[n]))];
-        request[n][m] = (credit[n][m % 2] | releasing[n][m % 2])
-                        & (pending[n][m ^ (2 * int'(current_pair[n]))] | pending[n][4 + (m ^ (2 * int'(current_pair[n])))]);
-      end
-    end
     for (int m = 0; m < 4; m++)
       sram_free[m] = !(write_busy & write_pair == 1'(m / 2));
-  end
-
-  // Lanes are served in turn. Each takes the free SRAM that holds its lowest pending word, and the
-  // other SRAM of that pair as well when it has a word there and room for it, because the two
-  // words of a short fragment share one pair.
-  always_comb begin
-    logic [3:0] taken;
-    logic [3:0] options;
-    logic [3:0] rotated;
-    logic [3:0] lowest;
-    logic [3:0] first;
-    logic [1:0] n;
-
-    taken = '0;
-    for (int k = 0; k < LANES; k++)
-      grant[k] = '0;
-    for (int k = 0; k < LANES; k++) begin
-      n = turn + 2'(k);
-      options = request[n] & sram_free & ~taken;
-      rotated = current_pair[n] ? {options[1:0], options[3:2]} : options;
-      lowest = rotated & (~rotated + 4'd1);
-      first = current_pair[n] ? {lowest[1:0], lowest[3:2]} : lowest;
-      grant[n] = first | ({first[2], first[3], first[0], first[1]} & options);
-      taken = taken | grant[n];
+    for (int n = 0; n < LANES; n++) begin
+      for (int m = 0; m < 4; m++) begin
+        upper[n][m] = !pending_low[n][m];
+        request[n][m] = credit[n][m % 2] & sram_free[m] & (pending_low[n][m] | pending_high[n][m]);
+      end
     end
   end
 
-  // A lane reads at most one even and one odd SRAM in a cycle.
+  // Lanes are served in turn, and the even and the odd SRAMs are shared out separately, since a
+  // lane reads at most one word of each parity in a cycle. The first lane in turn that asks for
+  // a parity takes the SRAM of its own pair when it asks for it, because the words of a short
+  // fragment all sit in that pair. The other SRAM of the parity goes to the next lane that asks
+  // for it, which is the first or the second lane in turn that asks for that SRAM. All of these
+  // are found at once, so no lane waits for the choice of the lane before it.
+  function automatic logic [LANES-1:0] second_in_turn(input logic [LANES-1:0] asks, input logic [1:0] start);
+    logic [LANES-1:0] first;
+
+    first = LANES'(round_robin_grant(128'(asks), int'(start)));
+    second_in_turn = LANES'(round_robin_grant(128'(asks & ~first), int'(start)));
+  endfunction
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++)
+      grant[n] = '0;
+    for (int parity = 0; parity < 2; parity++) begin
+      logic [LANES-1:0] asks_low;         // the SRAM of pair 0
+      logic [LANES-1:0] asks_high;        // the SRAM of pair 1
+      logic [LANES-1:0] takes_high;       // the pair that a lane takes when it is first
+      logic [LANES-1:0] first;
+      logic             first_high;
+      logic [LANES-1:0] second_low;
+      logic [LANES-1:0] second_high;
+
+      for (int n = 0; n < LANES; n++) begin
+        asks_low[n] = request[n][parity];
+        asks_high[n] = request[n][2 + parity];
+        takes_high[n] = reading_pair[n] ? asks_high[n] : !asks_low[n];
+      end
+      first = LANES'(round_robin_grant(128'(asks_low | asks_high), int'(turn)));
+      first_high = |(first & takes_high);
+      second_low = |(first & asks_low) ? second_in_turn(asks_low, turn)
+                                       : LANES'(round_robin_grant(128'(asks_low), int'(turn)));
+      second_high = |(first & asks_high) ? second_in_turn(asks_high, turn)
+                                         : LANES'(round_robin_grant(128'(asks_high), int'(turn)));
+      for (int n = 0; n < LANES; n++) begin
+        grant[n][parity] = first_high ? second_low[n] : first[n];
+        grant[n][2 + parity] = first_high ? first[n] : second_high[n];
+      end
+    end
+  end
+
+  // A granted SRAM reads the lower word of the lane's fragment in it while that is pending, and
+  // the upper word after.
   logic [1:0] issue_upper [LANES];    // odd, even
 
   always_comb begin
     read_enable = '0;
     read_address = '0;
-    for (int n = 0; n < LANES; n++)
-      cleared[n] = '0;
     for (int m = 0; m < 4; m++) begin
       for (int n = 0; n < LANES; n++) begin
         if (grant[n][m]) begin
           read_enable[m] = 1'b1;
-          read_address[m] = {current_slot[n], upper[n][m]};
-          cleared[n][{upper[n][m], 2'(m ^ (2 * int'(current_pair[n])))}] = 1'b1;
+          read_address[m] = read_address[m] | {reading_slot[n], upper[n][m]};
         end
       end
     end
     for (int n = 0; n < LANES; n++) begin
-      issued[n] = |grant[n];
       issue_upper[n][0] = grant[n][2] ? upper[n][2] : upper[n][0];
       issue_upper[n][1] = grant[n][3] ? upper[n][3] : upper[n][1];
     end
@@ -383,20 +489,23 @@ module srm_steer
   end
 
   // READ DATA
-  // Each lane holds one word from an even SRAM and one from an odd SRAM here, and each entry is
-  // that parity's credit. A word leaves only for a link register that is free in the same cycle,
-  // and the scheduler may refill its entry in that cycle. This puts the lane's feed_ready on the
-  // scheduler path, which is the price of a two-cycle credit loop.
+  // Each lane holds up to two words of each parity here, and a parity's credit counts its free
+  // entries. The second entry covers the cycle in which a freed entry's credit is registered. Words
+  // leave for the link in the order they arrived, even before odd in one cycle, and only for a link
+  // register that is free in the same cycle.
   for (genvar n = 0; n < LANES; n++) begin : g_read
-    logic [1:0]                 arriving;        // odd, even
-    logic [1:0]                 arriving_pair;
-    logic [1:0][FIELD_BITS-1:0] arriving_fields;
-    logic [1:0][255:0]          entry_data;
-    logic [1:0][FIELD_BITS-1:0] entry_fields;
-    logic [1:0]                 entry_valid;
-    logic                       odd_first;       // with both entries held, the odd word is the older
-    logic                       send_odd;
-    logic                       move;
+    logic [1:0]                      arriving;        // odd, even
+    logic [1:0]                      arriving_pair;
+    logic [1:0][FIELD_BITS-1:0]      arriving_fields;
+    logic [1:0][1:0][255:0]          entry_data;      // parity, entry
+    logic [1:0][1:0][FIELD_BITS-1:0] entry_fields;
+    logic [1:0]                      write_entry;
+    logic [1:0]                      read_entry;
+    logic [1:0][1:0]                 credit_count;
+    logic [3:0]                      order;           // parity of each held word, oldest first
+    logic [2:0]                      held;
+    logic                            send_odd;
+    logic                            move;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -409,56 +518,83 @@ module srm_steer
     always_ff @(posedge clk) begin
       arriving_pair <= {grant[n][3], grant[n][2]};
       for (int parity = 0; parity < 2; parity++)
-        arriving_fields[parity] <= {issue_upper[n][parity], grant[n][2 + parity] ^ current_pair[n], 1'(parity),
-                                    finishing[n] & (parity == 1 | !(grant[n][1] | grant[n][3])), current_way[n],
-                                    current_run[n], current_count[n], current_end[n], current_tag[n]};
+        arriving_fields[parity] <= {issue_upper[n][parity], grant[n][2 + parity] ^ reading_pair[n], 1'(parity),
+                                    finishing[n] & (parity == 1 | !(grant[n][1] | grant[n][3])), reading_way[n],
+                                    reading_run[n], reading_count[n], reading_end[n], reading_tag[n]};
     end
 
-    for (genvar parity = 0; parity < 2; parity++) begin : g_entry
-      logic                  entry_clk;
-      logic [255:0]          stored_data;
-      logic [FIELD_BITS-1:0] stored_fields;
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      logic [255:0] arriving_data;
 
-      srm_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (arriving[parity]),
-        .scan_en (scan_en),
-        .gclk    (entry_clk)
-      );
+      assign arriving_data = arriving_pair[parity] ? read_data[2 + parity] : read_data[parity];
 
-      always_ff @(posedge entry_clk) begin
-        stored_data <= arriving_pair[parity] ? read_data[2 + parity] : read_data[parity];
-        stored_fields <= arriving_fields[parity];
+      for (genvar k = 0; k < 2; k++) begin : g_entry
+        logic                  entry_clk;
+        logic [255:0]          stored_data;
+        logic [FIELD_BITS-1:0] stored_fields;
+
+        srm_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (arriving[parity] & write_entry[parity] == 1'(k)),
+          .scan_en (scan_en),
+          .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          stored_data <= arriving_data;
+          stored_fields <= arriving_fields[parity];
+        end
+
+        assign entry_data[parity][k] = stored_data;
+        assign entry_fields[parity][k] = stored_fields;
       end
-
-      assign entry_data[parity] = stored_data;
-      assign entry_fields[parity] = stored_fields;
     end
 
-    assign send_odd = entry_valid[1] & (!entry_valid[0] | odd_first);
-    assign move = |entry_valid & link_free[n];
-    assign releasing[n] = {move & send_odd, move & !send_odd};
+    assign send_odd = order[0];
+    assign move = held != 3'd0 & link_free[n];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_valid <= '0;
-        credit[n] <= 2'b11;
-        odd_first <= 1'b0;
+        write_entry <= '0;
+        read_entry <= '0;
+        credit_count <= {2'd2, 2'd2};
+        order <= '0;
+        held <= '0;
       end else begin
-        entry_valid[0] <= arriving[0] | (entry_valid[0] & !(move & !send_odd));
-        entry_valid[1] <= arriving[1] | (entry_valid[1] & !(move & send_odd));
-        credit[n][0] <= (credit[n][0] | (move & !send_odd)) & !(grant[n][0] | grant[n][2]);
-        credit[n][1] <= (credit[n][1] | (move & send_odd)) & !(grant[n][1] | grant[n][3]);
-        if (arriving[0] && !arriving[1])
-          odd_first <= entry_valid[1];
-        else if (arriving[1])
-          odd_first <= 1'b0;
+        logic [3:0] order_next;
+        logic [2:0] held_next;
+
+        for (int parity = 0; parity < 2; parity++) begin
+          if (arriving[parity])
+            write_entry[parity] <= !write_entry[parity];
+          if (move && send_odd == 1'(parity))
+            read_entry[parity] <= !read_entry[parity];
+          // The grant comes last, so it selects between two sums.
+          credit_count[parity] <= grant[n][parity] | grant[n][2 + parity]
+                                  ? credit_count[parity] + 2'(move && send_odd == 1'(parity)) - 2'd1
+                                  : credit_count[parity] + 2'(move && send_odd == 1'(parity));
+        end
+
+        order_next = move ? order >> 1 : order;
+        held_next = held - 3'(move);
+        if (arriving[0]) begin
+          order_next[held_next[1:0]] = 1'b0;
+          held_next = held_next + 3'd1;
+        end
+        if (arriving[1]) begin
+          order_next[held_next[1:0]] = 1'b1;
+          held_next = held_next + 3'd1;
+        end
+        order <= order_next;
+        held <= held_next;
       end
     end
 
+    assign credit[n] = {credit_count[1] != 2'd0, credit_count[0] != 2'd0};
+
     assign link_valid[n] = move;
-    assign link_data[n] = send_odd ? entry_data[1] : entry_data[0];
-    assign link_fields[n] = send_odd ? entry_fields[1] : entry_fields[0];
+    assign link_data[n] = entry_data[send_odd][read_entry[send_odd]];
+    assign link_fields[n] = entry_fields[send_odd][read_entry[send_odd]];
   end
 
 endmodule
