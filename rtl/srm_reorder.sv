@@ -95,7 +95,9 @@ module srm_reorder
       stored_pair <= pair;
   end
 
-  assign write_busy = write_valid;
+  // A beat in the ingress register keeps its pair from reads whether or not it is written, so the
+  // steer's SRAM grant starts from registers.
+  assign write_busy = beat_valid;
   assign write_pair = pair;
 
   for (genvar m = 0; m < 4; m++) begin : g_sram
