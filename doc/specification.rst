@@ -67,34 +67,55 @@ Sequence tracker
    * - 23:16 + 8 (k - 1)
      - held fragment at offset k (k = 1 to 6): bit 7 valid, bits 6:0 slot
 
-A sender whose entry was never written since reset reads as all zero, by a valid bit per sender in flops, so the register file needs no clearing sweep. The entry is read at the header beat, and the accept or drop decision is made in the next cycle, before beat 0 is written. The new entry is held as pending and written only when the last beat has passed its count check. A header of the same sender while an entry is pending, or while its write is in flight, takes the pending entry through a bypass, without a stall. A fragment that fails the check writes no entry and frees its slot. Only the ingress pipeline writes the register file.
+A sender whose entry was never written since reset reads as all zero, by a valid bit per sender in flops, so the register file needs no clearing sweep. The tracker works in two stages:
 
-A fragment at offset 0 is released when its entry is written, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. Up to seven slots can be released by one fragment. They go into a release group register that the window drains at one slot per cycle, the fragment's own slot in the same cycle when the register is empty. A beat enters the ingress register only if at most one queued slot remains after the cycle, so ``ing_tready`` falls only after a fragment that releases held ones.
+.. list-table:: Tracker pipeline
+   :header-rows: 1
 
-The decision comes one cycle after the header, and the entry is written one cycle after both the decision and the last beat's check, so only one entry is ever pending. A read in the same cycle as a write returns the old entry. The bypass takes the pending entry first, then the write in flight, then the register file. A header matches a way on sender and run together. A current run counts only until its end-of-run release, current runs are checked before next-pass runs, and the lower way wins a tie.
+   * - cycle
+     - stage
+     - work
+   * - h - 1
+     - header at the skid head
+     - register file read issued, and the bypass selects compared on the sender and registered
+   * - h
+     - decision (header in the ingress register)
+     - entry selected, window check, way match, candidate slot taken, beat 0 written into the window, new entry into the pending register, count check of this beat
+   * - L
+     - decision (last beat)
+     - count check (L = h for a one-beat fragment)
+   * - L + 1
+     - action
+     - register file write, release, credit spend, acknowledgement, slot table write, failed slot freed
 
-Beat 0 is always written into the free-list candidate slot, so no SRAM pin depends on the register file read. Dropped and null headers write it too, into a slot that stays free. A fragment that fails its count at the header beat takes no slot.
+The action stage works only from registers, so the units that act on a fragment (window drain, steer, credit return) see it one cycle after its last beat. The new entry is held as pending and written only when the last beat has passed its count check, so only one entry is ever pending. A read in the same cycle as a write returns the old entry. A header of the same sender takes the entry through a bypass without a stall, in this order: the entry that the action stage writes in the same cycle, the entry written in the cycle before, the register file, and zero for a sender never written. The window check is made on each of these sources and the verdicts are selected, which keeps the 64-bit entry multiplexer off the path to the accept. Only the low three bits of the distance to ``E`` are subtracted, and the high bits are compared for equality with the sequence or the sequence less one. A fragment that fails the check writes no entry and frees its slot. Only the ingress pipeline writes the register file.
+
+A fragment at offset 0 is released when its entry is written, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. Up to seven slots can be released by one fragment. The window drains them at one slot per cycle from a release group register, with the fragment's own slot in the same cycle when the group is empty, and a spare register takes one whole release that arrives behind a longer group. The skid head moves into the ingress register only if, after the cycle and counting the release of the fragment in the action stage, the spare is empty and at most one slot of the group is left. ``ing_tready`` therefore falls only after a fragment that releases held ones.
+
+A header matches a way on sender and run together. A current run counts only until its end-of-run release, current runs are checked before next-pass runs, and the lower way wins a tie.
+
+Beat 0 is always written into the candidate slot, so no SRAM pin depends on the register file read. Dropped and null headers write it too, into a slot that stays free. A fragment that fails its count at the header beat takes no slot.
 
 Reorder window
 ~~~~~~~~~~~~~~
 
 ``srm_reorder`` holds 128 slots of 256 bytes in four 256x256 SRAMs. Each slot keeps a start pair bit ``p``, and word ``j`` (256 bits, ``j`` = 0 to 7) of slot ``s`` is in SRAM ``(j + 2p) mod 4`` at row ``2s + j / 4``. A beat writes one SRAM pair, and the writer chooses ``p`` so that a fragment's first beat uses the pair that the previous beat did not. Every pair then takes every other beat for any mix of fragment lengths, and the other pair is free for reads.
 
-The slot table is in flops. An entry holds lane, way, run, record count, end of run, start pair, pass tag, a null bit and a discard bit. The free list is a 128-bit map with a find-first encoder. A null fragment takes a slot but writes no data, and its slot goes back to the free list when it is released. On an abort of lane n, every slot of lane n with the lane's current pass tag is marked discard, whether it is held or queued.
+The slot table is in flops and is written by the tracker's action stage. An entry holds lane, way, run, record count, end of run, start pair, pass tag, a null bit and a discard bit. The free list is a 128-bit map. Two candidate slots are kept off the map, so that a header finds a slot in the cycle right after the previous header took one. A header takes the second candidate when the action stage shows that the previous header took the first, or when the first is invalid, and a candidate is reloaded by a find-first whenever one was taken or is missing. The find-first is built from groups of eight slots and quarters of four groups, so it stays a shallow tree. A null fragment takes a slot but writes no data, and its slot goes back to the free list when it is released. On an abort of lane n, every slot of lane n with the lane's current pass tag is marked discard, whether it is held or queued.
 
 Steer
 ~~~~~
 
 ``srm_steer`` keeps one queue per (lane, way) as linked lists through a 128-entry next-slot table, in release order. Because a run in ``WAY_NEXT`` gets credits only after the current run of its way has released its end-of-run fragment, a way's queue never holds a later run's fragment ahead of an earlier run's.
 
-For each lane the steer picks the next fragment round robin among the ways whose queue is not empty and whose pages in the lane are fewer than ``P``. The top counts pages per (lane, way), up when a fragment is picked and down on each ``rel_page_valid``. A discarded slot is freed without a transfer: a held one when it is released, and a queued one at the head of its queue. A slot marked discard after it was picked is still sent, and the lane drops it by its tag. Each lane has up to two picked fragments waiting behind the one in transfer, and a fragment that passes with nothing queued ahead of it goes straight to its lane's link register when the lane and its way's queue are idle, which keeps the latency budget. Each cycle the two SRAMs that the writer leaves free (all four when no beat is written) are given to lanes that have a word of their current fragment in them. Read data is registered, and then held in the link register above the lane (cycles 2 to 4 of the latency budget). At the line rate the four SRAMs are 87% busy, and at one beat every cycle 100% busy, so the scheduler never leaves a free SRAM idle while a lane with room has a word in it.
+For each lane the steer picks the next fragment round robin among the ways whose queue is not empty and whose pages in the lane are fewer than ``P``. The top counts pages per (lane, way), up when a fragment is picked and down on each ``rel_page_valid``. A discarded slot is freed without a transfer: a held one when it is released, and a queued one at the head of its queue. A slot marked discard after it was picked is still sent, and the lane drops it by its tag. Each lane has up to two picked fragments waiting behind the one in transfer, and a fragment that passes with nothing queued ahead of it goes straight to its lane's link register when the lane and its way's queue are idle, which keeps the latency budget. Each cycle the SRAMs that the writer leaves free are given to lanes that have a word of their current fragment in them. The pair of a beat in the ingress register counts as busy whether or not the beat is written, so the grant starts from registers. The even and the odd SRAMs are shared out separately. In each parity the first lane in turn that asks takes the SRAM of its own pair, and the other SRAM of that parity goes to the next lane in turn that asks for it, so a lane can get its even and odd words from different pairs in one cycle. Reads are granted from registered read-data credits only. Each lane has two read-data entries per parity, and words leave for the link register in arrival order, even before odd within a cycle. One entry per parity was not enough once the credit return took a cycle (lane 0 staging fell from 53 to 31 pages on the workload). When a transfer runs out of words, the next waiting fragment's words are loaded and read in the next cycle. Read data is registered, and then held in the link register above the lane (cycles 2 to 4 of the latency budget). At the line rate the four SRAMs are 87% busy, and at one beat every cycle 100% busy, so the scheduler never leaves a free SRAM idle while a lane with room has a word in it.
 
 Credit return
 ~~~~~~~~~~~~~
 
-``srm_credit`` holds a pool counter per lane and one credit entry per (lane, way), which serves the way's current run and then its next-pass run once the current run's unused credits are back in the pool. A grant adds to the run's unused count and takes from the pool. A fragment that passes its check moves one credit from unused to spent. The pool gets a credit back when a spent fragment's slot is freed (sent to the lane or discarded), and the whole unused count of a run when it releases its end-of-run fragment or is aborted. A null fragment's slot returns nothing. The grant arbiter first gives each run on a way with no unused or spent credit one credit, then lends one credit at a time round robin to runs whose unused and spent credits plus their way's pages in the lane are fewer than ``P``. It lends only while no run waits for its reserve, and never grants to a run that has released its end-of-run fragment, whose credit nobody would spend (found by the message model). Null, failed and duplicate fragments neither spend nor return a credit. The port sends runs that are owed two or more credits first, so a word carries several. A ``WAY_NEXT`` write that replaces a run returns that run's unused credits.
+``srm_credit`` holds a pool counter per lane and one credit entry per (lane, way), which serves the way's current run and then its next-pass run once the current run's unused credits are back in the pool. A grant adds to the run's unused count and takes from the pool. A fragment that passes its check moves one credit from unused to spent. The pool gets a credit back when a spent fragment's slot is freed (sent to the lane or discarded), and the whole unused count of a run when it releases its end-of-run fragment or is aborted. A null fragment's slot returns nothing. The grant arbiter first gives each run on a way with no unused or spent credit one credit, then lends one credit at a time round robin to runs whose unused and spent credits plus their way's pages in the lane are fewer than ``P``. It lends only while no run waits for its reserve, and never grants to a run that has released its end-of-run fragment, whose credit nobody would spend (found by the message model). Null, failed and duplicate fragments neither spend nor return a credit. The port sends runs that are owed two or more credits first, so a word carries several. A ``WAY_NEXT`` write that replaces a run returns that run's unused credits. Returned credits reach the pool one cycle after their event, so the pool can lag low by a cycle but never runs high, and a grant takes from it at once.
 
-Release acknowledgements are kept per sender as a pending bit and the last released sequence number, and merged while the port is busy. A word carries the last released sequence at the time it is sent. The port arbiter alternates between grants and acknowledgements when both wait.
+Release acknowledgements are kept per sender as a pending bit and the last released sequence number, and merged while the port is busy. A word carries the last released sequence at the time it is sent. The port arbiter alternates between grants and acknowledgements when both wait. The sender or run of the next word is chosen one cycle ahead from registered state and held until the word is sent, so a new acknowledgement or a newly owed run is eligible one cycle after it arrives. A held grant choice is dropped when its run's owed credits are dropped.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -172,7 +193,7 @@ Cycle 0 is the last beat in the ingress register.
    * - 7
      - record in the way's head register, eligible
 
-That leaves four cycles of the 11 allowed for stages that timing closure may add. They must be added before the first RTL that passes the testbench is tagged, because later restructuring of the merge loop is compared cycle by cycle with that RTL.
+That leaves four cycles of the 11 allowed for stages that timing closure may add. They must be added before the reference RTL is tagged, because later restructuring of the merge loop is compared cycle by cycle with that RTL. The testbench measures from the last beat's transfer at the port, so its figure includes the skid buffer's cycle. It measured 8 before the tracker was split into decision and action stages and measures 9 since (bench run latency), so the action stage took one of the four spare cycles.
 
 Sizing
 ------
@@ -204,6 +225,8 @@ Sizing
 Each way costs about 3,200 cells, 2,600 of them in its head buffer (six records of 129 bits and their multiplexers). We set ``WAYS`` to 6, which gives a page share ``P`` of 10 and leaves four pages of the 64 unused. The project flow's synthesis, which maps for delay, gives about 13% more cells than this table (35,789 at 8 ways in run trial-place-2).
 
 The top's own logic synthesizes to about 54,800 cells with 14,400 flops, against the 16,000 cells first planned. The function as planned needs them: the steer (20,100 cells with 4,300 flops, most of it the read data path from every window SRAM to every lane, since ASAP7 has no 2:1 multiplexer cell), the reorder window (12,600 with 3,000 flops for the slot table and its read ports), the credit unit (11,200 with the acknowledgement store for 64 senders), the ingress with its skid buffer (3,400), the registers (3,100), the tracker (3,600), the four link registers (1,200) and the pass-through (1,072 flops). We correct the planned size of the top to about 55,000 cells, so the whole block is about 55,000 + 4 x 26,000, or 160,000 cells, before the clock tree and hold buffers.
+
+The RTL changes that brought the top to the period at placement (run top_place_3) raised its own logic to 62,062 cells with 16,566 flops in the project flow's synthesis, 57,795 of them logic cells by the sign-off count. Most of the growth is the steer's second read-data entry per parity and lane (the steer went from 17,962 to 24,632 cells), which the SRAM bandwidth needs once the read-data credit returns a cycle later, then the credit unit's registered port choice and the tracker's action stage. A third entry per lane shared by both parities would save about 1,000 flops and has not been tried. The top therefore misses its cell bar of 48,000 (1.5 times the 32,000 planned), and the whole block is about 62,000 + 4 x 26,000, or 166,000 cells, before the clock tree and hold buffers.
 
 Test and clock gating
 ---------------------

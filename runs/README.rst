@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one implementation run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty, before the clock tree and with ideal clocks. Hold is at the fast corner. Area is standard-cell area without macros. The record of each run is in the file that the first column names.
+Each row is one implementation run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty, before the clock tree and with ideal clocks. Hold is at the fast corner. Area is the placed instance area: standard cells only for the lane, and for the top its own cells with the lanes and SRAMs as blocks. The record of each run is in the file that the first column names.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 52,135 (own logic)
      - 106,697
+   * - top_place_3
+     - top
+     - 6
+     - global placement
+     - -49.9
+     - -0.05
+     - -9.3
+     - not routed
+     - not routed
+     - 62,062 (own logic)
+     - 108,789
