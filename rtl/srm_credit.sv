@@ -94,6 +94,7 @@ module srm_credit
     for (int n = 0; n < LANES; n++) begin
       logic [WAYS-1:0] requests;
       logic [WAYS-1:0] lane_dead;
+      logic [WAYS-1:0] lane_return;
 
       requests = |reserve[n * WAYS +: WAYS] ? reserve[n * WAYS +: WAYS] : lend[n * WAYS +: WAYS];
       grant_choice[n] = WAYS'(round_robin_grant(128'(requests), int'(grant_pointer[n])));
@@ -102,9 +103,10 @@ module srm_credit
       lane_dead = dead[n * WAYS +: WAYS];
       returned[n] = '0;
       rewrite_returned[n] = '0;
-      return_choice[n] = WAYS'(round_robin_grant(128'(lane_dead), 0));
+      lane_return = WAYS'(round_robin_grant(128'(lane_dead), 0));
+      return_choice[n] = lane_return;
       for (int w = 0; w < WAYS; w++) begin
-        if (return_choice[n][w])
+        if (lane_return[w])
           returned[n] = unused[n * WAYS + w];
         if (rewritten[n * WAYS + w])
           rewrite_returned[n] = unused[n * WAYS + w];
@@ -122,9 +124,12 @@ module srm_credit
         pool[n] <= 6'(POOL_CREDITS);
     end else begin
       for (int n = 0; n < LANES; n++) begin
+        logic [WAYS-1:0] lane_grant;
+
+        lane_grant = grant_choice[n];
         if (grant_valid[n])
           for (int w = 0; w < WAYS; w++)
-            if (grant_choice[n][w])
+            if (lane_grant[w])
               grant_pointer[n] <= WAY_BITS'(w + 1);
         returning[n] <= 6'(finish_valid[n]) + 6'(dropped && dropped_lane == 2'(n))
                         + 6'(discard_return && discard_lane == 2'(n)) + 6'(returned[n]) + 6'(rewrite_returned[n]);
@@ -254,12 +259,16 @@ module srm_credit
         logic [CREDIT_BITS-1:0] owed_left;
         logic [CREDIT_BITS-1:0] spent_left;
         logic [CREDIT_BITS:0]   charged_left;
+        logic [WAYS-1:0]        lane_grant;
+        logic [WAYS-1:0]        lane_return;
 
         n = e / WAYS;
         w = WAY_BITS'(e % WAYS);
-        granted = grant_valid[n] & grant_choice[n][w];
+        lane_grant = grant_choice[n];
+        lane_return = return_choice[n];
+        granted = grant_valid[n] & lane_grant[w];
         spend_here = spend_valid & spend_lane == 2'(n) & spend_way == w;
-        returned_here = return_choice[n][w];
+        returned_here = lane_return[w];
         sent = send_grant & owing_choice == ENTRY_BITS'(e);
         moved_here = moved_valid & moved_lane == 2'(n) & moved_way == w;
         leaving = 2'(dropped && dropped_lane == 2'(n) && dropped_way == w)

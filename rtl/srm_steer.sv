@@ -172,12 +172,15 @@ module srm_steer
   // is selected in every lane, and then by lane.
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      way_choice[n] = WAYS'(round_robin_grant(128'(eligible[n]), int'(way_pointer[n])));
+      logic [WAYS-1:0] way_grant;
+
+      way_grant = WAYS'(round_robin_grant(128'(eligible[n]), int'(way_pointer[n])));
+      way_choice[n] = way_grant;
       chosen_way[n] = '0;
       chosen_head[n] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        chosen_way[n] = chosen_way[n] | (way_choice[n][w] ? WAY_BITS'(w) : '0);
-        chosen_head[n] = chosen_head[n] | (way_choice[n][w] ? queue_head[n][w] : '0);
+        chosen_way[n] = chosen_way[n] | (way_grant[w] ? WAY_BITS'(w) : '0);
+        chosen_head[n] = chosen_head[n] | (way_grant[w] ? queue_head[n][w] : '0);
       end
     end
     lane_choice = LANES'(round_robin_grant(128'(wants), int'(lane_pointer)));
@@ -311,6 +314,7 @@ module srm_steer
     logic                          head_next;
     logic                          next_entry_next;
     logic [1:0][7:0]               held_words_next;
+    logic [7:0]                    words_next;
     logic                          pair_next_free;
     logic                          skip;
 
@@ -335,6 +339,7 @@ module srm_steer
     // leaves free in the next cycle, because the words of a short fragment all sit in one pair.
     always_comb begin
       logic [1:0][TRANSFER_BITS-1:0] held_next;
+      logic [1:0]                    held_pair_next;
 
       waiting_next = waiting[n] + 2'(loading) - 2'(from_waiting);
       head_next = head ^ (from_waiting & next_entry == head);
@@ -345,11 +350,13 @@ module srm_steer
         held_words_next[load_entry] = fragment_words(taken_count, taken_pair);
       end
       pair_next_free = write_pair ^ !write_busy;
+      held_pair_next = {held_next[1][TRANSFER_BITS-8], held_next[0][TRANSFER_BITS-8]};
       skip = waiting_next == 2'd2
              & held_next[0][TRANSFER_BITS-9 -: WAY_BITS] != held_next[1][TRANSFER_BITS-9 -: WAY_BITS]
-             & held_next[head_next][TRANSFER_BITS-8] != pair_next_free
-             & held_next[!head_next][TRANSFER_BITS-8] == pair_next_free;
+             & held_pair_next[head_next] != pair_next_free
+             & held_pair_next[!head_next] == pair_next_free;
       next_entry_next = head_next ^ skip;
+      words_next = held_words_next[next_entry_next];
       load_next = done & waiting_next != 2'd0;
     end
 
@@ -367,10 +374,10 @@ module srm_steer
         finish_valid[n] <= finishing[n];
         // The three sources never overlap, because a lane that is done has nothing to clear, and a
         // direct transfer goes only to a lane that is idle with no fragment waiting or arriving.
-        pending_low[n] <= (pending_low[n] & ~grant[n]) | (load_next ? held_words_next[next_entry_next][3:0] : '0)
+        pending_low[n] <= (pending_low[n] & ~grant[n]) | (load_next ? words_next[3:0] : '0)
                           | (take_direct ? direct_words[3:0] : '0);
         pending_high[n] <= (pending_high[n] & ~(grant[n] & ~pending_low[n]))
-                           | (load_next ? held_words_next[next_entry_next][7:4] : '0)
+                           | (load_next ? words_next[7:4] : '0)
                            | (take_direct ? direct_words[7:4] : '0);
         from_waiting <= load_next;
         lane_idle[n] <= done & waiting_next == 2'd0 & !(take_direct & direct_words != 8'd0);
@@ -410,10 +417,8 @@ module srm_steer
     for (int m = 0; m < 4; m++)
       sram_free[m] = !(write_busy & write_pair == 1'(m / 2));
     for (int n = 0; n < LANES; n++) begin
-      for (int m = 0; m < 4; m++) begin
-        upper[n][m] = !pending_low[n][m];
-        request[n][m] = credit[n][m % 2] & sram_free[m] & (pending_low[n][m] | pending_high[n][m]);
-      end
+      upper[n] = ~pending_low[n];
+      request[n] = {2{credit[n]}} & sram_free & (pending_low[n] | pending_high[n]);
     end
   end
 
@@ -505,6 +510,8 @@ module srm_steer
     logic [3:0]                      order;           // parity of each held word, oldest first
     logic [2:0]                      held;
     logic                            send_odd;
+    logic [1:0][255:0]               send_data;       // entry
+    logic [1:0][FIELD_BITS-1:0]      send_fields;
     logic                            move;
 
     always_ff @(posedge clk) begin
@@ -593,8 +600,10 @@ module srm_steer
     assign credit[n] = {credit_count[1] != 2'd0, credit_count[0] != 2'd0};
 
     assign link_valid[n] = move;
-    assign link_data[n] = entry_data[send_odd][read_entry[send_odd]];
-    assign link_fields[n] = entry_fields[send_odd][read_entry[send_odd]];
+    assign send_data = entry_data[send_odd];
+    assign send_fields = entry_fields[send_odd];
+    assign link_data[n] = send_data[read_entry[send_odd]];
+    assign link_fields[n] = send_fields[read_entry[send_odd]];
   end
 
 endmodule
