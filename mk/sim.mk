@@ -39,8 +39,9 @@ four-state:
 	fi
 
 # TRACE COMPARISON
-# The reference is HEAD until the first RTL that passes the testbench is tagged.
-TRACE_REFERENCE ?= HEAD
+# The reference RTL: the first that passed the testbench with the pipeline stages of both levels
+# settled (runs/trace_reference.rst).
+TRACE_REFERENCE ?= ab90584
 TRACE_RUNS ?= workload ties
 SIM_THREADS ?= 2
 
