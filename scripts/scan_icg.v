@@ -1,0 +1,39 @@
+// Yosys's read_liberty leaves out the clock gates, whose latch the Liberty gives as a
+// statetable. This is that table: the enable or the test enable is latched while CLK is low.
+`define SCAN_ICG(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg open; \
+  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE; \
+  assign GCLK = CLK & open; \
+endmodule
+
+`SCAN_ICG(ICGx1_ASAP7_75t_L)
+`SCAN_ICG(ICGx2_ASAP7_75t_L)
+`SCAN_ICG(ICGx2p67DC_ASAP7_75t_L)
+`SCAN_ICG(ICGx3_ASAP7_75t_L)
+`SCAN_ICG(ICGx4_ASAP7_75t_L)
+`SCAN_ICG(ICGx4DC_ASAP7_75t_L)
+`SCAN_ICG(ICGx5_ASAP7_75t_L)
+`SCAN_ICG(ICGx5p33DC_ASAP7_75t_L)
+`SCAN_ICG(ICGx6p67DC_ASAP7_75t_L)
+`SCAN_ICG(ICGx8DC_ASAP7_75t_L)
+`SCAN_ICG(ICGx1_ASAP7_75t_R)
+`SCAN_ICG(ICGx2_ASAP7_75t_R)
+`SCAN_ICG(ICGx2p67DC_ASAP7_75t_R)
+`SCAN_ICG(ICGx3_ASAP7_75t_R)
+`SCAN_ICG(ICGx4_ASAP7_75t_R)
+`SCAN_ICG(ICGx4DC_ASAP7_75t_R)
+`SCAN_ICG(ICGx5_ASAP7_75t_R)
+`SCAN_ICG(ICGx5p33DC_ASAP7_75t_R)
+`SCAN_ICG(ICGx6p67DC_ASAP7_75t_R)
+`SCAN_ICG(ICGx8DC_ASAP7_75t_R)
+`SCAN_ICG(ICGx1_ASAP7_75t_SL)
+`SCAN_ICG(ICGx2_ASAP7_75t_SL)
+`SCAN_ICG(ICGx2p67DC_ASAP7_75t_SL)
+`SCAN_ICG(ICGx3_ASAP7_75t_SL)
+`SCAN_ICG(ICGx4_ASAP7_75t_SL)
+`SCAN_ICG(ICGx4DC_ASAP7_75t_SL)
+`SCAN_ICG(ICGx5_ASAP7_75t_SL)
+`SCAN_ICG(ICGx5p33DC_ASAP7_75t_SL)
+`SCAN_ICG(ICGx6p67DC_ASAP7_75t_SL)
+`SCAN_ICG(ICGx8DC_ASAP7_75t_SL)
