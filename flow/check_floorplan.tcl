@@ -246,12 +246,21 @@ foreach {clock first count} $scan_chains {
     set clocks {}
     set last ""
     set visited [dict create]
+    set groups {}
+    set runs 0
+    set group ""
     while {1} {
       lassign [chain_step $net "scan_out\[$chain\]"] next reaches_out
       if {$next eq "" || [dict exists $visited $next]} break
       dict set visited $next 1
       incr length
       lappend clocks [clock_root $next]
+      set next_group [clock_gate_of $next]
+      if {$runs == 0 || $next_group ne $group} {
+        incr runs
+        lappend groups $next_group
+        set group $next_group
+      }
       set last $next
       set net [[$next findITerm QN] getNet]
     }
@@ -261,6 +270,14 @@ foreach {clock first count} $scan_chains {
       "$length registers on [expr {[llength $clocks] ? $clocks : "no clock"}], ends at scan_out: $reaches_out, tail [expr {$last eq "" ? "none" : [$last getName]}]"
     lappend lengths $length
     incr chained $length
+
+    # The registers behind each clock gate are one run of the chain, so that shift paths join two
+    # branches of the tree only where a group ends. Moving a synchronizer off the tail may split
+    # one group once.
+    set distinct [llength [lsort -unique $groups]]
+    verdict chain_groups/$chain [expr {$runs > 0 && $runs <= $distinct + 1}] \
+      "$runs runs over $distinct clock gate groups"
+
   }
   if {[llength $lengths]} {
     set shortest [tcl::mathfunc::min {*}$lengths]

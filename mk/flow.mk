@@ -26,20 +26,28 @@ TOP_SETUP := $(FLOW_LIB) flow/srm_top/setup.tcl
 LANE_SDC := constraints/srm_lane/func.sdc
 TOP_SDC := constraints/srm_top/func.sdc
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-clock lane-abstract lane-check \
-        top-synth top-floorplan top-pdn top-place top-check lane-picture top-picture
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-clock lane-grt lane-route lane-final lane-gds \
+        lane-views lane-abstract lane-check lane-check-demo top-synth top-floorplan top-pdn top-place top-clock top-grt \
+        top-route top-final top-gds top-check lane-picture top-picture
 
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_1_floorplan.odb
 lane-pdn: $(LANE_DIR)/2_floorplan.odb
 lane-place: $(LANE_DIR)/3_place.odb
 lane-clock: $(LANE_DIR)/4_clock.odb
-lane-abstract: $(LANE_DIR)/srm_lane.lef $(LANE_DIR)/srm_lane_slow.lib $(LANE_DIR)/srm_lane_fast.lib \
-  $(LANE_DIR)/srm_lane_typical.lib
+lane-grt: $(LANE_DIR)/5_1_grt.odb
+lane-route: $(LANE_DIR)/5_2_route.odb
+lane-final: $(LANE_DIR)/6_final.odb
+lane-gds: $(LANE_DIR)/6_final.gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
+top-clock: $(TOP_DIR)/4_clock.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
 
 # LIBERTY FOR YOSYS
 # Yosys reads the slow corner's cell libraries unpacked.
@@ -77,35 +85,111 @@ $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_1_floorplan.odb flow/srm_lane/pdn.tcl
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl $(LANE_SETUP) $(LANE_SDC)
 	$(call stage,srm_lane,flow/lib/place.tcl,3_place)
 
-$(LANE_DIR)/4_clock.odb: $(LANE_DIR)/3_place.odb flow/lib/clock.tcl flow/srm_lane/clock.tcl $(LANE_SETUP) $(LANE_SDC)
+$(LANE_DIR)/4_clock.odb: $(LANE_DIR)/3_place.odb flow/lib/clock.tcl flow/lib/scan.tcl \
+  flow/lib/floorplan.tcl $(LANE_SETUP) $(LANE_SDC)
 	$(call stage,srm_lane,flow/lib/clock.tcl,4_clock)
 
-# The top reads the lane through its abstract and one timing model a corner, each corner in a
-# session of its own.
-$(LANE_DIR)/srm_lane.lef $(LANE_DIR)/srm_lane_slow.lib &: $(LANE_DIR)/3_place.odb flow/lib/abstract.tcl $(LANE_SETUP) $(LANE_SDC)
-	$(call stage,srm_lane,flow/lib/abstract.tcl,abstract_slow,CORNER=slow)
+$(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/4_clock.odb flow/lib/route.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call stage,srm_lane,flow/lib/route.tcl,5_1_grt)
 
-$(LANE_DIR)/srm_lane_fast.lib: $(LANE_DIR)/3_place.odb flow/lib/abstract.tcl $(LANE_SETUP) $(LANE_SDC)
-	$(call stage,srm_lane,flow/lib/abstract.tcl,abstract_fast,CORNER=fast)
+$(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call stage,srm_lane,flow/lib/detail_route.tcl,5_2_route)
 
-$(LANE_DIR)/srm_lane_typical.lib: $(LANE_DIR)/3_place.odb flow/lib/abstract.tcl $(LANE_SETUP) $(LANE_SDC)
-	$(call stage,srm_lane,flow/lib/abstract.tcl,abstract_typical,CORNER=typical)
+$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef &: \
+  $(LANE_DIR)/5_2_route.odb flow/lib/final.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call stage,srm_lane,flow/lib/final.tcl,6_final)
 
-LANE_VIEWS := $(LANE_DIR)/srm_lane.lef $(LANE_DIR)/srm_lane_slow.lib $(LANE_DIR)/srm_lane_fast.lib $(LANE_DIR)/srm_lane_typical.lib
+# GDS
+# $(call gds,block,lefs,gds files)
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds = klayout -zz -r flow/lib/gds.py -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd def=$(FLOW_BUILD)/$(1)/6_final.def \
+  -rd top=$(1) -rd lefs="$(abspath $(2))" -rd gds="$(abspath $(3))" -rd empty='fake(ram|regfile).*' \
+  -rd out=$(FLOW_BUILD)/$(1)/6_final.gds > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 \
+  || (tail -20 $(FLOW_BUILD)/$(1)/logs/6_gds.log; rm -f $(FLOW_BUILD)/$(1)/6_final.gds; false)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def flow/lib/gds.py
+	$(call gds,srm_lane,$(CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef,$(CELL_GDS))
+
+# LANE VIEWS
+# The top reads the routed lane through its abstract, one timing model a corner (each written in
+# a session of its own), its netlist and its parasitics. Views of the placed lane, in place/,
+# let the top's constraints be checked before the lane is routed.
+# $(call views,source stage,view folder,corner)
+views = $(call stage,srm_lane,flow/lib/abstract.tcl,views_$(1)_$(3),VIEW_SOURCE=$(1) VIEW_DIR=$(2) CORNER=$(3))
+
+LANE_VIEW_DIR ?= $(LANE_DIR)
+LANE_VIEWS := $(LANE_VIEW_DIR)/srm_lane.lef $(LANE_VIEW_DIR)/srm_lane_slow.lib $(LANE_VIEW_DIR)/srm_lane_fast.lib \
+  $(LANE_VIEW_DIR)/srm_lane_typical.lib
+LANE_EARLY_VIEWS := $(LANE_DIR)/place/srm_lane.lef $(LANE_DIR)/place/srm_lane_slow.lib \
+  $(LANE_DIR)/place/srm_lane_fast.lib $(LANE_DIR)/place/srm_lane_typical.lib
+
+$(LANE_DIR)/srm_lane.lef $(LANE_DIR)/srm_lane_slow.lib &: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef \
+  flow/lib/abstract.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call views,6_final,$(LANE_DIR),slow)
+
+$(LANE_DIR)/srm_lane_%.lib: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef flow/lib/abstract.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call views,6_final,$(LANE_DIR),$*)
+
+$(LANE_DIR)/place/srm_lane.lef $(LANE_DIR)/place/srm_lane_slow.lib &: $(LANE_DIR)/3_place.odb flow/lib/abstract.tcl \
+  $(LANE_SETUP) $(LANE_SDC)
+	$(call views,3_place,$(LANE_DIR)/place,slow)
+
+$(LANE_DIR)/place/srm_lane_%.lib: $(LANE_DIR)/3_place.odb flow/lib/abstract.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call views,3_place,$(LANE_DIR)/place,$*)
+
+lane-views: $(LANE_DIR)/srm_lane.lef $(LANE_DIR)/srm_lane_slow.lib $(LANE_DIR)/srm_lane_fast.lib \
+  $(LANE_DIR)/srm_lane_typical.lib $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.gds
+lane-abstract: $(LANE_EARLY_VIEWS)
+
+# TOP STAGES
+# The top reads the lane's routed views from LANE_VIEW_DIR.
+top_stage = $(call stage,srm_top,$(1),$(2),HARD_VIEWS=$(LANE_VIEW_DIR))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v $(LANE_VIEWS) flow/srm_top/floorplan.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl $(TOP_SETUP)
-	$(call stage,srm_top,flow/srm_top/floorplan.tcl,2_1_floorplan)
+	$(call top_stage,flow/srm_top/floorplan.tcl,2_1_floorplan)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_1_floorplan.odb flow/srm_top/pdn.tcl $(TOP_SETUP)
-	$(call stage,srm_top,flow/srm_top/pdn.tcl,2_2_pdn)
+	$(call top_stage,flow/srm_top/pdn.tcl,2_2_pdn)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl $(TOP_SETUP) $(TOP_SDC)
-	$(call stage,srm_top,flow/lib/place.tcl,3_place)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(call top_stage,flow/lib/place.tcl,3_place)
+
+$(TOP_DIR)/4_clock.odb: $(TOP_DIR)/3_place.odb flow/lib/clock.tcl flow/srm_top/clock.tcl flow/lib/scan.tcl \
+  flow/lib/floorplan.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(call top_stage,flow/lib/clock.tcl,4_clock)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_clock.odb flow/lib/route.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(call top_stage,flow/lib/route.tcl,5_1_grt)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(call top_stage,flow/lib/detail_route.tcl,5_2_route)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
+  $(TOP_DIR)/5_2_route.odb flow/lib/final.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(call top_stage,flow/lib/final.tcl,6_final)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def flow/lib/gds.py $(LANE_VIEW_DIR)/6_final.gds
+	$(call gds,srm_top,$(CELL_LEFS) $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeregfile_64x64.lef \
+	  $(LANE_VIEW_DIR)/srm_lane.lef,$(CELL_GDS) $(LANE_VIEW_DIR)/6_final.gds)
 
 # FLOORPLAN AND SCAN CHECK
 lane-check: $(LANE_DIR)/3_place.odb
 	BLOCK=srm_lane BUILD_DIR=$(LANE_DIR) ODB=$(LANE_DIR)/3_place.odb \
 	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl
+
+# The check must fail on a copy of the placed lane with known faults.
+lane-check-demo: $(LANE_DIR)/3_place.odb
+	BLOCK=srm_lane ODB=$(LANE_DIR)/3_place.odb OUT=$(LANE_DIR)/check_demo.odb \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan_demo.tcl
+	! BLOCK=srm_lane BUILD_DIR=$(LANE_DIR) ODB=$(LANE_DIR)/check_demo.odb \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl > $(LANE_DIR)/logs/check_demo.log
+	grep '^FAIL' $(LANE_DIR)/logs/check_demo.log
+	grep -q '^FAIL chain_groups/' $(LANE_DIR)/logs/check_demo.log
+	grep -q '^FAIL chain/' $(LANE_DIR)/logs/check_demo.log
+	grep -q '^FAIL orientation/' $(LANE_DIR)/logs/check_demo.log
 
 top-check: $(TOP_DIR)/3_place.odb
 	BLOCK=srm_top BUILD_DIR=$(TOP_DIR) ODB=$(TOP_DIR)/3_place.odb \
@@ -120,9 +204,11 @@ picture = BLOCK=$(1) ODB=$(FLOW_BUILD)/$(1)/$(2).odb DEF=$(FLOW_BUILD)/$(1)/$(2)
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LANE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_128x64.lef
 TOP_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeregfile_64x64.lef $(abspath $(LANE_DIR)/srm_lane.lef)
+  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeregfile_64x64.lef $(abspath $(LANE_VIEW_DIR)/srm_lane.lef)
 
 $(LANE_DIR)/reports/%.png: $(LANE_DIR)/%.odb flow/lib/picture.tcl flow/lib/picture.py
 	$(call picture,srm_lane,$*,$(LANE_LEFS),1200)

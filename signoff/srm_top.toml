@@ -1,6 +1,9 @@
 include = "signoff/srm_top.limits.toml"
 design = "design.json"
 
+[vars]
+lane_views = "build/srm_lane"
+
 [files]
 synth = "build/srm_top/1_synth.v"
 odb = "build/srm_top/6_final.odb"
@@ -44,11 +47,13 @@ model = ["sim/macros/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.sv"]
 
+# The lane's routed views. The early check before the lane is routed reads the placed lane's
+# views instead, with -D lane_views=build/srm_lane/place.
 [[macro]]
 name = "srm_lane"
-lef = "build/srm_lane/srm_lane.lef"
+lef = "$lane_views/srm_lane.lef"
 gds = "build/srm_lane/6_final.gds"
-lib = { slow = "build/srm_lane/srm_lane_slow.lib", typical = "build/srm_lane/srm_lane_typical.lib", fast = "build/srm_lane/srm_lane_fast.lib" }
+lib = { slow = "$lane_views/srm_lane_slow.lib", typical = "$lane_views/srm_lane_typical.lib", fast = "$lane_views/srm_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,27 +1,22 @@
 source flow/lib/openroad.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
 
+set ::slvt_allowed 1
 load_stage 3_place
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set design [ord::get_db_block]
 
 # CLOCK WIRES
-# The tree is routed on M5 and above, whose resistance is well under the platform's estimate
+# The tree's long wires run on M4 to M6, whose resistance is well under the platform's estimate
 # for clock wires, so the builder sizes it for M5.
 set_wire_rc -clock -layer M5
 
-# The clock gate that drives a clock net through buffers, or nothing for the ungated tree.
-proc clock_gate_above {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} break
-    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
-    set net [[$driver findITerm A] getNet]
+# Placement marks nets from a port straight to a macro as don't touch, the clock roots among them.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    [[$design findBTerm [get_full_name $source]] getNet] setDoNotTouch 0
   }
-  return ""
 }
 
 # SRAM CLOCK PINS
@@ -31,8 +26,7 @@ set sram_pins {}
 foreach inst [$design getInsts] {
   if {[[$inst getMaster] getName] ni $block_macros} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" ||
-        [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
       lappend sram_pins $iterm
       $iterm disconnect
     }
@@ -40,27 +34,89 @@ foreach inst [$design getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable \
+  -repair_clock_nets
+
+# BUFFERS ACROSS MACROS
+# Where a branching point falls on an SRAM, the builder moves its buffer to the nearest free edge,
+# which can be the far side from its loads. The net then crosses the SRAM on M6 alone or detours
+# around it, and global routing read 1 ns of slew on such leaves. Each such buffer, with the dummy
+# loads beside it, goes to the middle of its loads where that lies clear of every macro.
+set macro_boxes {}
+set halo [expr {round($macro_halo * 1000)}]
+foreach inst [$design getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+proc crosses_macro {x0 y0 x1 y1} {
+  for {set step 1} {$step < 40} {incr step} {
+    if {[on_macro [expr {$x0 + ($x1 - $x0) * $step / 40.0}] [expr {$y0 + ($y1 - $y0) * $step / 40.0}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+foreach pass {1 2} {
+  foreach inst [$design getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    set dummies {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        lappend loads [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if {![llength $loads]} continue
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / [llength $loads]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads]}]
+    lassign [$inst getLocation] x y
+    if {[on_macro $cx $cy] || ![crosses_macro $x $y $cx $cy]} continue
+    set dx [expr {round($cx) - $x}]
+    set dy [expr {round($cy) - $y}]
+    foreach item [concat [list $inst] $dummies] {
+      lassign [$item getLocation] item_x item_y
+      $item setLocation [expr {$item_x + $dx}] [expr {$item_y + $dy}]
+    }
+    incr moved
+  }
+}
+utl::info FLW 46 "$moved clock buffers moved to the side of the macro where their loads are."
 
 # Each SRAM clock pin joins the ungated leaf net whose driver is nearest to it.
+set leaves {}
+foreach inst [$design getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach load [$net getITerms] {
+    if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+      if {[clock_gate_of [$load getInst]] eq ""} {
+        lappend leaves [list $net {*}[$inst getLocation]]
+      }
+      break
+    }
+  }
+}
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e12
-  foreach inst [$design getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    set leaf 0
-    foreach load [$net getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-        set leaf 1
-        break
-      }
-    }
-    if {!$leaf || [clock_gate_above $net] ne ""} continue
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -70,21 +126,26 @@ foreach iterm $sram_pins {
   utl::info FLW 40 "[[$iterm getInst] getName] clock joins [$best getName]."
 }
 
-# BLOCK BRANCHES
-if {[file exists flow/$block/clock.tcl]} {
-  source flow/$block/clock.tcl
-}
-
-# TIMING REPAIR
+# CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the built tree's mean arrival, so the constraints are read again.
 # Scan enable and test mode are left free here, so that shift paths get hold repair too.
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_clock_nets
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
+report_clock_latency -include_internal_latency > $report_dir/4_clock_latency_built.rpt
+
+# BLOCK CLOCKS
+if {[file exists flow/$block/clock.tcl]} {
+  source flow/$block/clock.tcl
+}
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+
+# LEGALIZATION
 detailed_placement
 check_placement -verbose
 global_connect
@@ -92,4 +153,4 @@ global_connect
 save_stage 4_clock
 report_stage 4_clock
 report_clock_skew > $report_dir/4_clock_skew.rpt
-report_clock_latency > $report_dir/4_clock_latency.rpt
+report_clock_latency -include_internal_latency > $report_dir/4_clock_latency.rpt

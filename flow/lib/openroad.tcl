@@ -9,6 +9,12 @@ set_thread_count $::env(THREADS)
 source flow/$block/setup.tcl
 
 # VIEWS
+# A hardened block's views are its routed ones unless make names others (HARD_VIEWS).
+proc hard_view_dir {hard} {
+  if {[info exists ::env(HARD_VIEWS)]} { return $::env(HARD_VIEWS) }
+  return $::env(FLOW_BUILD)/$hard
+}
+
 proc read_layout_views {} {
   read_lef $::tech_lef
   foreach vt $::flow_vts {
@@ -18,7 +24,7 @@ proc read_layout_views {} {
     read_lef [macro_lef $master]
   }
   foreach hard $::block_hard_views {
-    read_lef $::env(FLOW_BUILD)/$hard/$hard.lef
+    read_lef [hard_view_dir $hard]/$hard.lef
   }
 }
 
@@ -36,7 +42,7 @@ proc read_timing_views {{corners {slow fast}}} {
       read_liberty -corner $corner [macro_lib $master]
     }
     foreach hard $::block_hard_views {
-      read_liberty -corner $corner $::env(FLOW_BUILD)/$hard/${hard}_$corner.lib
+      read_liberty -corner $corner [hard_view_dir $hard]/${hard}_$corner.lib
     }
   }
 }
@@ -62,6 +68,11 @@ proc load_stage {name} {
   read_constraints
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+
+  # SLVT is held back until the clock stage, where repair may use it on the critical paths.
+  if {![info exists ::slvt_allowed]} {
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  }
 }
 
 proc save_stage {name} {
@@ -69,12 +80,23 @@ proc save_stage {name} {
 }
 
 # REPORTS
-proc report_stage {name} {
-  estimate_parasitics -placement
+# Parasitics are estimated from placement or global routing, or were read from a SPEF already.
+proc report_stage {name {parasitics placement}} {
+  if {$parasitics ne "spef"} {
+    estimate_parasitics -$parasitics
+  }
   set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set area [rsz::design_area]
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
   set handle [open $::report_dir/${name}_summary.rpt w]
   puts $handle [format "setup_wns_ps %.1f" [expr {min($slack, 0)}]]
   puts $handle [format "setup_worst_slack_ps %.1f" $slack]
@@ -82,6 +104,9 @@ proc report_stage {name} {
   puts $handle [format "hold_worst_slack_ps %.1f" $hold]
   puts $handle [format "instance_area_um2 %.1f" [expr {$area * 1e12}]]
   puts $handle [format "utilization_pct %.2f" [expr {[rsz::utilization] * 100}]]
+  puts $handle [format "cells %d" $cells]
+  puts $handle [format "slvt_cells %d" $slvt]
+  puts $handle [format "slvt_share_pct %.2f" [expr {100.0 * $slvt / max($cells, 1)}]]
   close $handle
   report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $::report_dir/${name}_setup.rpt

@@ -36,10 +36,18 @@ proc cell_libs {corner vt} {
 
 # CELLS
 set tap_cell TAPCELL_ASAP7_75t_L
+proc fill_cells {vts} {
+  set cells {}
+  foreach vt $vts {
+    lappend cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  return $cells
+}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_delay_cell BUFx2_ASAP7_75t_L
 
 # DFFHQx4 has no scan twin, and the fractional drives block pin access.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDF* ICG*}

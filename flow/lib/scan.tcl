@@ -47,34 +47,101 @@ proc clock_root {inst} {
   }
 }
 
-# Registers of one clock are cut into chains by x, and each chain runs south in the west half of
-# its strip and back north in the east half, so that both of its ends lie near the scan ports on
-# the north edge.
+# The clock gate that a register sits behind, through buffers, or "" on the ungated tree.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Orders the registers of one group in serpentine strips, starting from the strip and the end
+# nearest to x y. Returns the order and the point where it ends.
+proc serpentine {flops x y} {
+  set strip_height 10800
+  set ys [lmap entry $flops {lindex $entry 2}]
+  set xs [lmap entry $flops {lindex $entry 1}]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set strips [dict create]
+  foreach entry $flops {
+    dict lappend strips [expr {([lindex $entry 2] - $y0) / $strip_height}] $entry
+  }
+  set rows [lsort -integer [dict keys $strips]]
+  if {abs($y - $y1) < abs($y - $y0)} { set rows [lreverse $rows] }
+  set eastward [expr {abs($x - $x0) <= abs($x - $x1)}]
+  set order {}
+  foreach row $rows {
+    set strip [lsort -integer -index 1 [dict get $strips $row]]
+    if {!$eastward} { set strip [lreverse $strip] }
+    lappend order {*}$strip
+    set eastward [expr {!$eastward}]
+  }
+  return [list $order {*}[lrange [lindex $order end] 1 2]]
+}
+
+# Registers of one clock are grouped by the clock gate that they sit behind. The groups
+# follow one another nearest first from the scan ports, each in serpentine strips, and the
+# sequence is cut into chains of equal length. A shift path then joins two branches only where
+# one group ends, because shift paths between leaves of different clock gates need large hold
+# repair once the tree is built.
 proc stitch_scan_chains {chains} {
   set block [ord::get_db_block]
   foreach {clock first count} $chains {
-    set flops {}
+    set groups [dict create]
+    set total 0
     foreach inst [$block getInsts] {
       if {![string match SDFH* [[$inst getMaster] getName]]} continue
       if {[clock_root $inst] ne $clock} continue
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      dict lappend groups [clock_gate_of $inst] [list $inst $x $y]
+      incr total
     }
-    if {[llength $flops] < $count} {
-      utl::error FLW 12 "$clock has [llength $flops] scan registers for $count chains"
+    if {$total < $count} {
+      utl::error FLW 12 "$clock has $total scan registers for $count chains"
     }
-    set flops [lsort -integer -index 1 $flops]
-    set size [expr {double([llength $flops]) / $count}]
+
+    set box [[lindex [[$block findBTerm "scan_in\[$first\]"] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sequence {}
+    while {[dict size $groups]} {
+      set nearest ""
+      set nearest_distance 1e18
+      dict for {name flops} $groups {
+        set cx 0.0
+        set cy 0.0
+        foreach entry $flops {
+          set cx [expr {$cx + [lindex $entry 1]}]
+          set cy [expr {$cy + [lindex $entry 2]}]
+        }
+        set distance [expr {abs($cx / [llength $flops] - $x) + abs($cy / [llength $flops] - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $name
+          set nearest_distance $distance
+        }
+      }
+      lassign [serpentine [dict get $groups $nearest] $x $y] order x y
+      lappend sequence {*}$order
+      dict unset groups $nearest
+    }
+
+    set size [expr {double($total) / $count}]
     for {set chain 0} {$chain < $count} {incr chain} {
-      set strip [lrange $flops [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]]
-      set half [expr {[llength $strip] / 2}]
-      set order [concat \
-        [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-        [lsort -integer -index 2 [lrange $strip $half end]]]
+      set order [lrange $sequence [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]]
       set order [avoid_synchronizer_tail $order]
       connect_chain [expr {$first + $chain}] $order
     }
-    utl::info FLW 13 "Stitched [llength $flops] registers on $clock into $count chains from scan_in\[$first\]."
+    utl::info FLW 13 "Stitched $total registers on $clock into $count chains from scan_in\[$first\]."
   }
 }
 
@@ -104,15 +171,30 @@ proc connect_chain {chain order} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties each scan output. Its tie cell goes once the port moves to the chain.
+  # The RTL ties each scan output, through the port's buffer once ports are buffered. The chain
+  # end takes the tie's place, so the port keeps its buffer and its net has one driver.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$port getNet]
-  $port disconnect
-  $port connect $previous
+  set net [$port getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer ne ""} {
+    set input [$buffer findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set tied $net
+    $port disconnect
+    $port connect $previous
+  }
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     foreach iterm [$tied getITerms] {
       set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [llength [[$driver getMaster] getMTerms]] <= 3} {
+      if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
         odb::dbInst_destroy $driver
       }
     }

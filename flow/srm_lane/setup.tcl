@@ -1,6 +1,6 @@
 set block_macros {fakeram_256x128 fakeram7_128x64}
 set block_hard_views {}
-set flow_vts {L}
+set flow_vts {L SL}                        ;# SLVT from the clock stage on
 
 # FLOORPLAN
 set target_utilization 0.52
@@ -13,6 +13,9 @@ set pin_pitch 0.096                       ;# every other M5 track
 # ROUTING
 set min_layer M2
 set max_layer M6
+# Over an SRAM only M5 and M6 are free, and M6 alone carries the crossings between the logic
+# columns and the centre, so it is held back least.
+set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.05}
 
 # PLACEMENT
 set place_density 0.62
@@ -20,3 +23,7 @@ set place_density 0.62
 # SCAN
 set scan_chains {clk 0 4}                 ;# clock, first chain, chains
 set synchronizer_first_stage *u_*sync*stage1*
+
+# CLOCK
+set setup_margin 10                       ;# ps, for the change from estimates to extraction
+set hold_margin 10                        ;# ps, flat timing reads a block's hold a few ps worse

@@ -1,6 +1,6 @@
 set block_macros {fakeram7_256x256 fakeregfile_64x64}
 set block_hard_views {srm_lane}
-set flow_vts {L}
+set flow_vts {L SL}                        ;# SLVT from the clock stage on
 
 # FLOORPLAN
 set die_aspect 2.5                         ;# width over height
@@ -17,6 +17,9 @@ set pin_pitch 0.096                        ;# every other M5 track
 # ROUTING
 set min_layer M2
 set max_layer M7
+# Over a window SRAM only M5 to M7 are free, and M6 alone carries horizontal crossings there, so
+# it is held back least, as in the lane.
+set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.25}
 
 # PLACEMENT
 set place_density 0.55
@@ -24,3 +27,7 @@ set place_density 0.55
 # SCAN
 set scan_chains {clk 16 8 reg_clk 24 1}    ;# clock, first chain, chains
 set synchronizer_first_stage *u_*sync*stage1*
+
+# CLOCK
+set setup_margin 10                        ;# ps, for the change from estimates to extraction
+set hold_margin 10                         ;# ps
