@@ -231,7 +231,7 @@ The RTL changes that brought the top to the period at placement (run top_place_3
 Test and clock gating
 ---------------------
 
-Full scan uses SDFHx1, whose only output is QN, so chains invert. Chains stay in one clock domain, so no lockup latches are needed. Each lane has four chains, the top eight on ``clk`` and one on ``reg_clk``. A synchronizer's first stage never ends a chain. Clock gates are ICGx1 cells behind ``srm_clock_gate``, with the test enable on ``scan_en``. Gated groups are the head buffers by way, the window slot table, the link and ingress data registers by their valid, and the register block. SLVT is at most 25% of cells at each level, used first on the merge loop, and the rest is LVT.
+Full scan uses SDFHx1, whose only output is QN, so chains invert. Chains stay in one clock domain, so no lockup latches are needed. Registers are ordered by clock gate first and by location within a gate's group, so that consecutive registers of a chain share a leaf of the tree and shift paths need little hold repair (about 2,400 buffers in the lane, against more than 8,000 when chains were stitched by location alone). Each lane has four chains, the top eight on ``clk`` and one on ``reg_clk``. A synchronizer's first stage never ends a chain. Clock gates are ICGx1 cells behind ``srm_clock_gate``, with the test enable on ``scan_en``. Gated groups are the head buffers by way, the window slot table, the link and ingress data registers by their valid, and the register block. SLVT is at most 25% of cells at each level, used first on the merge loop, and the rest is LVT.
 
 Floorplan
 ---------
@@ -258,7 +258,11 @@ The lane has M2 rails and M5 and M6 straps at the platform's 5.4 um pitch, and i
 Clock structure
 ---------------
 
-The clock tree is built per level with its wire parasitics taken on M5. The SRAM clock pins are taken off the net before the tree and joined to the nearest ungated leaf after it, because the tree builder otherwise puts them on a macro tree that arrives far earlier than the flops. The lane's egress registers take a buffer of their own from the clock root, so their insertion delay leaves margin for the 550 ps egress budget. The constraints are read again after the tree with the port budgets counted from the mean clock arrival. This stage is not complete: on the lane, hold repair after the tree stopped at its buffer limit, because chains stitched by location cross gated branches. Chains must be ordered by clock gate and then by location.
+The clock tree is built per level from BUFx12 buffers, sized with the wire parasitics of M5, where the tree is routed. The SRAM clock pins are taken off the net before the tree and joined to the nearest ungated leaf after it, because the tree builder otherwise puts them on a macro tree that arrives far earlier than the flops. Tree buffers that the builder leaves on the far side of an SRAM from their loads are moved back beside them, since only M5 and M6 cross an SRAM. The constraints are read again after the tree with the port budgets counted from the mean clock arrival, and setup and hold are repaired at both corners with 10 ps margins. SLVT comes in at this stage, where repair may swap the critical cells.
+
+The egress registers stay on the balanced tree. The plan gave them an early branch for the 550 ps egress budget, but the sign-off limits count port budgets from the mean clock arrival and hold port registers within 5% of the period of that mean. The early branch clocked the egress registers about 225 ps early, which broke the ``egr_tready`` path by 31.9 ps and would break the port register limit.
+
+The top's tree drives the four lane clock pins, its own flops and its SRAMs. Each lane is balanced by the insertion delay that its timing model gives for its clock pin (the middle of its earliest and latest register), and delay buffers in front of a lane's pin then trim it to within a quarter of 5% of the period of the top's mean arrival at both corners.
 
 Late change provisions
 ----------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one implementation run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty, before the clock tree and with ideal clocks. Hold is at the fast corner. Area is the placed instance area: standard cells only for the lane, and for the top its own cells with the lanes and SRAMs as blocks. The record of each run is in the file that the first column names.
+Each row is one implementation run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty, with ideal clocks before the clock tree and propagated clocks after it. Hold is at the fast corner. Area is the placed instance area with the SRAMs included, and at the top with the lanes as blocks. The trace reference for the RTL is recorded in trace_reference.rst. The record of each run is in the file that the first column names.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +94,58 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 62,062 (own logic)
      - 108,789
+   * - lane_clock_1 (clock_1)
+     - lane
+     - 6
+     - clock tree
+     - -31.9
+     - -0.14
+     - +2.5
+     - not routed
+     - not routed
+     - 
+     - 11,566
+   * - lane_clock_1 (clock_2)
+     - lane
+     - 6
+     - clock tree
+     - 0.0
+     - 0
+     - +2.5
+     - not routed
+     - not routed
+     - 
+     - 11,570
+   * - lane_grt_1 (grt_1)
+     - lane
+     - 6
+     - global route
+     - -96.6
+     - -5.22
+     - -281.1
+     - 0 after 17 extra iterations
+     - not routed
+     - 
+     - 11,908
+   * - lane_grt_1 (clock_3)
+     - lane
+     - 6
+     - clock tree
+     - 0.0
+     - 0
+     - +1.3
+     - not routed
+     - not routed
+     - 
+     - 11,596
+   * - lane_grt_1 (grt_2)
+     - lane
+     - 6
+     - global route
+     - 0.0
+     - 0
+     - +6.7
+     - 0 after 7 extra iterations
+     - not routed
+     - 
+     - 11,636
