@@ -46,6 +46,8 @@
       "+test=backpressure",
       "+test=passes",
       "+test=registers",
+      "+test=aborts",
+      "+test=credits",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"

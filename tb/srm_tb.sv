@@ -149,6 +149,10 @@ module srm_tb;
   int         pass_uid;
   int         next_run_number[LANES];
   int         next_sender;
+  int         abort_open;                 // lane whose abort write is under way, -1 for none
+  int         abort_pass_uid;             // its running pass
+  bit         frame_undecided;            // the frame on ingress began while that abort was open
+  int unsigned undecided;                 // passed fragments that count as accepted or null
 
   // TRANSPORT STATE
   srm_transmission in_flight[$];
@@ -163,7 +167,7 @@ module srm_tb;
   int  corrupt_permille;
   int  sender_turn;
   int  resend_turn;
-  bit  hold_first[SENDERS];   // keep sequence 0 back
+  int  hold_below[SENDERS];   // keep sequences below this back
   int  resends;
   int  corrupted;
 
@@ -172,6 +176,8 @@ module srm_tb;
   int  credit_permille;
 
   // STATISTICS
+  int  way_written[int];      // cycle in which the WAY_NEXT write was requested, by run uid
+  int  first_grant[int];      // cycle of the run's first grant word, by run uid
   longint accepted_beats;
   longint accepted_records;
   int  last_ingress_cycle;
@@ -317,9 +323,13 @@ module srm_tb;
   function automatic void reset_model();
     foreach (senders[s]) begin
       senders[s].reset();
-      hold_first[s] = 0;
+      hold_below[s] = 0;
     end
     tracker.reset();
+    abort_open = -1;
+    abort_pass_uid = -1;
+    frame_undecided = 0;
+    undecided = 0;
     in_flight.delete();
     bus_tx = null;
     bus_beat = 0;
@@ -517,6 +527,15 @@ module srm_tb;
     last_ingress_cycle = cycle;
     on_way = run_on_way[header_lane(ing_tuser)][header_run(ing_tuser)];
     result = tracker.beat(ing_tuser, ing_tlast, on_way, window_free == 0);
+
+    // A header of the lane's running pass that meets its abort is accepted before the abort and
+    // null after it, and the bench does not know the cycle in which the write is performed
+    if (result.header)
+      frame_undecided = abort_open == header_lane(ing_tuser) && on_way;
+    if (result.frame_end && result.passed && result.decision == DECIDE_ACCEPT && frame_undecided) begin
+      tracker.fragments--;
+      undecided++;
+    end
     if (trace && result.header)
       $display("trace %0d: header sender %0d seq %0d lane %0d run %0d count %0d eor %0d: %s", cycle,
                header_sender(ing_tuser), header_seq(ing_tuser), header_lane(ing_tuser), header_run(ing_tuser),
@@ -563,6 +582,17 @@ module srm_tb;
   endfunction
 
   // CREDIT RETURN MONITOR
+  // Credits that senders hold for a lane. The pass under abort is left out, because the block
+  // returns its runs' credits before the senders drop them.
+  function automatic int lane_held(int lane);
+    int held = 0;
+    foreach (senders[s])
+      foreach (senders[s].runs[i])
+        if (senders[s].runs[i].lane == lane && senders[s].runs[i].pass_uid != abort_pass_uid)
+          held += senders[s].runs[i].credits;
+    return held;
+  endfunction
+
   function automatic void sample_credits();
     credit_word_t word;
     if (crd_hold && !(crd_valid === 1'b1 && crd_data === crd_previous))
@@ -578,16 +608,20 @@ module srm_tb;
                word.kind.name(), word.sender, word.lane, word.run, word.count, word.seq);
     case (word.kind)
       WORD_GRANT: begin
-        int held = 0;
+        int held;
         if (log_accepts) begin
           grant_cycle_log.push_back(cycle);
           grant_count_log.push_back(word.count);
         end
+        if (senders[word.sender].known.exists(word.lane * 128 + word.run)) begin
+          int uid = senders[word.sender].known[word.lane * 128 + word.run].uid;
+          if (!first_grant.exists(uid))
+            first_grant[uid] = cycle;
+        end
         if (!senders[word.sender].grant(word.lane, word.run, word.count))
           fail($sformatf("grant of %0d to sender %0d for lane %0d run %0d, which it was never given",
                          word.count, word.sender, word.lane, word.run));
-        foreach (senders[s])
-          held += senders[s].lane_credits(word.lane);
+        held = lane_held(word.lane);
         if (held > POOL_CREDITS)
           fail($sformatf("senders hold %0d credits of lane %0d", held, word.lane));
       end
@@ -751,7 +785,7 @@ module srm_tb;
   function automatic srm_transmission transport_fate(srm_fragment frag);
     int beats = beats_for(frag.count());
     srm_transmission tx = new(frag, frag.header(), beats, cycle);
-    if (hold_first[frag.run.sender] && frag.seq == 0) begin
+    if (frag.seq < hold_below[frag.run.sender]) begin
       tx.hold = 1;
       in_flight.push_back(tx);
       return null;
@@ -963,8 +997,10 @@ module srm_tb;
       run_on_way[lane][runs[i].number] = 1;
     end
     pass.predict();
-    foreach (runs[i])
+    foreach (runs[i]) begin
       reg_write(lane_reg(lane, WAY_NEXT + runs[i].way), way_word(runs[i].sender, runs[i].number));
+      way_written[runs[i].uid] = host_req_cycle;
+    end
     if (pass.order.size() > 0)
       passes[lane].push_back(pass);
     if (arm) begin
@@ -1029,7 +1065,27 @@ module srm_tb;
     senders[run.sender].prune();
   endfunction
 
+  task automatic settle_undecided();
+    logic [31:0] accepted;
+    logic [31:0] nulls;
+    int extra;
+    reg_read(REG_FRAGMENTS, accepted);
+    reg_read(REG_NULL_FRAGMENTS, nulls);
+    extra = int'(accepted - tracker.fragments);
+    $display("fragments whose header met an abort: %0d, counted %0d as accepted", undecided, extra);
+    if (extra < 0 || extra > int'(undecided) || nulls != tracker.null_fragments + undecided - extra) begin
+      fail($sformatf("FRAGMENTS %0d and NULL_FRAGMENTS %0d do not split the %0d fragments that met an abort (model %0d and %0d)",
+                     accepted, nulls, undecided, tracker.fragments, tracker.null_fragments));
+    end else begin
+      tracker.fragments += extra;
+      tracker.null_fragments += undecided - extra;
+    end
+    undecided = 0;
+  endtask
+
   task automatic check_counters();
+    if (undecided > 0)
+      settle_undecided();
     reg_expect(REG_FRAGMENTS, tracker.fragments, "FRAGMENTS");
     reg_expect(REG_NULL_FRAGMENTS, tracker.null_fragments, "NULL_FRAGMENTS");
     reg_expect(REG_DROP_DUPLICATE, tracker.drop_duplicate, "DROP_DUPLICATE");
@@ -1397,7 +1453,7 @@ module srm_tb;
       int held = (need > HELD_MAX) ? HELD_MAX : need;
       srm_run null_run = make_run(3, 100 + sender - 40, sender, -1, held + 1, KEYS_RANDOM, CUT_FIXED, 1);
       null_run.needs_credit = 0;
-      hold_first[sender] = 1;
+      hold_below[sender] = 1;
       senders[sender].add_run(null_run);
       need -= held;
       sender++;
@@ -1426,6 +1482,25 @@ module srm_tb;
     logic [31:0] status;
     int free_slots;
     int sender;
+    int start;
+
+    // A sender's first fragment after reset arrives at offset 6, ahead of its first six
+    null_run = make_run(2, 98, 30, -1, SEND_AHEAD, KEYS_RANDOM, CUT_FIXED, 1);
+    null_run.needs_credit = 0;
+    hold_below[30] = SEND_AHEAD - 1;
+    senders[30].add_run(null_run);
+    start = cycle;
+    while (senders[30].next_seq < SEND_AHEAD && cycle - start < 1000)
+      wait_cycles(10);
+    wait_cycles(40);
+    check_counters();
+    hold_below[30] = 0;
+    release_held();
+    while (!senders[30].idle() && cycle - start < 3000)
+      wait_cycles(10);
+    if (!senders[30].idle())
+      fail("sender 30 is not acknowledged through its first seven fragments");
+    check_counters();
 
     // Part A: reordering, duplicates, losses and bad beat counts with room in the window
     resend_timeout = 300;
@@ -1679,6 +1754,224 @@ module srm_tb;
         worst = gap_cycles_log[i];
     end
     $display("FIGURE pass_gap_cycles %0d", worst);
+    audit();
+  endtask
+
+  // TEST: ABORTS
+  task automatic wait_staged(int lane, int pages);
+    logic [31:0] staged;
+    for (int i = 0; i < 100; i++) begin
+      reg_read(lane_reg(lane, STAGED_PAGES), staged);
+      if (staged >= pages)
+        return;
+      wait_cycles(40);
+    end
+    fail($sformatf("lane %0d stages %0d pages, not %0d", lane, staged, pages));
+  endtask
+
+  // The emitted part of an aborted pass is any prefix of its order, ended by egrN_tlast
+  task automatic abort_pass(int lane, srm_pass pass);
+    pass.abort_any = 1;
+    abort_open = lane;
+    abort_pass_uid = pass.uid;
+    reg_write(lane_reg(lane, LANE_CTRL), CTRL_ABORT);
+    foreach (pass.way_run[w])
+      if (pass.way_run[w] != null)
+        stop_run(pass.way_run[w]);
+    abort_open = -1;
+    abort_pass_uid = -1;
+  endtask
+
+  // An aborted pass that had taken no record emits none
+  task automatic close_aborted(int lane, srm_pass pass);
+    wait_cycles(30);
+    if (passes[lane].size() > 0 && passes[lane][0] == pass) begin
+      if (pass.emitted > 0)
+        fail($sformatf("lane %0d pass %0d emitted %0d records after its abort and no egr%0d_tlast",
+                       lane, pass.uid, pass.emitted, lane));
+      void'(passes[lane].pop_front());
+    end
+  endtask
+
+  // Runs of a pass whose senders hold their credits unspent
+  task automatic program_hungry(int lane, int first_sender, output srm_pass pass);
+    srm_run runs[$];
+    for (int w = 0; w < WAYS; w++) begin
+      senders[first_sender + w].paused = 1;
+      runs.push_back(make_run(lane, 40 + w, first_sender + w, w, 32, KEYS_RANDOM, CUT_RANDOM));
+    end
+    program_pass(lane, runs, 1, 1, pass);
+  endtask
+
+  task automatic check_lent_out(int lane, string when);
+    int start = cycle;
+    while (lane_held(lane) < POOL_CREDITS && cycle - start < 600)
+      wait_cycles(10);
+    wait_cycles(100);
+    if (lane_held(lane) != POOL_CREDITS)
+      fail($sformatf("senders hold %0d credits of lane %0d %s, with more asked for than its pool of %0d",
+                     lane_held(lane), lane, when, POOL_CREDITS));
+    reg_expect(REG_POOL + 12'(lane), 0, $sformatf("POOL[%0d] lent out %s", lane, when));
+  endtask
+
+  task automatic test_aborts();
+    srm_pass aborted[LANES];
+    srm_pass pass;
+    srm_pass hungry[LANES];
+    srm_run runs[$];
+
+    // Part A: the last way has no data, so the tree waits on it while every other way fills its
+    // whole page share. The flush then releases them all at once, and the next pass follows.
+    for (int n = 0; n < LANES; n++) begin
+      runs.delete();
+      for (int w = 0; w < WAYS; w++)
+        runs.push_back(make_run(n, 10 + w, WAYS * n + w, w, 16 * (PAGE_SHARE + 4), KEYS_RANDOM, CUT_FULL));
+      runs[WAYS - 1].send_limit = 0;
+      program_pass(n, runs, 1, 0, aborted[n]);
+    end
+    for (int n = 0; n < LANES; n++)
+      wait_staged(n, (WAYS - 1) * PAGE_SHARE);
+    for (int n = 0; n < LANES; n++) begin
+      runs.delete();
+      for (int w = 0; w < WAYS; w++)
+        runs.push_back(make_run(n, 20 + w, 24 + WAYS * n + w, w, 48, KEYS_RANDOM, CUT_RANDOM));
+      program_pass(n, runs, 1, 0, pass);
+    end
+    // The tree took no record while it waited on the last way, so the aborted pass emits none
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_records[n] != 0)
+        fail($sformatf("lane %0d emitted %0d records while its pass waited on way %0d", n, lane_records[n], WAYS - 1));
+      abort_pass(n, aborted[n]);
+      if (passes[n].size() > 0 && passes[n][0] == aborted[n])
+        void'(passes[n].pop_front());
+    end
+    wait_traffic_done(20000, "passes after a full abort");
+    audit();
+
+    // Part B: one-record fragments pass on the lane in almost every cycle when its abort lands.
+    // A fragment discarded in the cycle it passes spends no credit and must return none.
+    for (int n = 0; n < LANES; n++) begin
+      int start;
+      runs.delete();
+      for (int w = 0; w < WAYS; w++)
+        runs.push_back(make_run(n, 30 + w, 48 + w, w, 200, KEYS_RANDOM, CUT_FIXED, 1));
+      program_pass(n, runs, 1, 1, pass);
+      start = lane_records[n];
+      while (lane_records[n] < start + 60 && cycle < 100000)
+        wait_cycles(4 + n);
+      abort_pass(n, pass);
+      close_aborted(n, pass);
+      wait_traffic_done(4000, "stream after its abort");
+    end
+
+    // Credits of every lane are whole again: asked for by more than the pool, all are lent out
+    for (int n = 0; n < LANES; n++)
+      program_hungry(n, WAYS * n, hungry[n]);
+    for (int n = 0; n < LANES; n++)
+      check_lent_out(n, "after aborts in mid-stream");
+    for (int s = 0; s < WAYS * LANES; s++)
+      senders[s].paused = 0;
+    wait_traffic_done(20000, "passes after the aborts");
+    audit();
+  endtask
+
+  // TEST: ABORT WITH EGRESS HELD OFF
+  // Every lane's egress is held off when its pass is aborted, with the next pass armed
+  task automatic test_abort_held();
+    srm_pass aborted[LANES];
+    srm_pass pass;
+    srm_run runs[$];
+
+    for (int n = 0; n < LANES; n++)
+      egress_permille[n] = 0;
+    for (int n = 0; n < LANES; n++) begin
+      runs.delete();
+      for (int w = 0; w < WAYS; w++)
+        runs.push_back(make_run(n, 10 + w, WAYS * n + w, w, 16 * (PAGE_SHARE + 4), KEYS_RANDOM, CUT_FULL));
+      program_pass(n, runs, 1, 0, aborted[n]);
+    end
+    for (int n = 0; n < LANES; n++)
+      wait_staged(n, WAYS * PAGE_SHARE);
+    for (int n = 0; n < LANES; n++) begin
+      runs.delete();
+      for (int w = 0; w < WAYS; w++)
+        runs.push_back(make_run(n, 20 + w, 24 + WAYS * n + w, w, 48, KEYS_RANDOM, CUT_RANDOM));
+      program_pass(n, runs, 1, 0, pass);
+    end
+    for (int n = 0; n < LANES; n++)
+      abort_pass(n, aborted[n]);
+    for (int n = 0; n < LANES; n++)
+      egress_permille[n] = 1000;
+    for (int n = 0; n < LANES; n++)
+      close_aborted(n, aborted[n]);
+    wait_traffic_done(20000, "passes after an abort with egress held off");
+    audit();
+  endtask
+
+  // TEST: CREDITS
+  task automatic test_credits();
+    srm_run runs[$];
+    srm_run stall_run;
+    srm_pass pass_x;
+    srm_pass pass_y;
+    srm_pass pass;
+
+    // Lane 0: a pass stalled on way 0, and the next pass armed on ways 5 down to 1, which have no
+    // current run, so its runs get credits that their senders hold
+    stall_run = make_run(0, 1, 1, 0, 48, KEYS_RANDOM, CUT_FULL);
+    stall_run.send_limit = 1;
+    runs.push_back(stall_run);
+    program_pass(0, runs, 1, 1, pass_x);
+    wait_stalled(0);
+    runs.delete();
+    for (int w = WAYS - 1; w >= 1; w--) begin
+      senders[10 + w].paused = 1;
+      runs.push_back(make_run(0, 10 + w, 10 + w, w, 64, KEYS_RANDOM, CUT_FULL));
+    end
+    program_pass(0, runs, 1, 0, pass_y);
+    check_lent_out(0, "with the next pass armed");
+
+    // WAY_NEXT writes of the same way numbers on the other lanes leave lane 0's credits alone
+    for (int n = 1; n < LANES; n++) begin
+      runs.delete();
+      for (int w = 1; w < WAYS; w++)
+        runs.push_back(make_run(n, 20 + w, 20 + WAYS * n + w, w, 24, KEYS_RANDOM, CUT_RANDOM));
+      program_pass(n, runs, 1, 1, pass);
+    end
+    check_lent_out(0, "after WAY_NEXT writes on the other lanes");
+
+    stall_run.send_limit = 1 << 30;
+    for (int w = 1; w < WAYS; w++)
+      senders[10 + w].paused = 0;
+    wait_traffic_done(20000, "credit passes");
+    audit();
+
+    // Lane 0 streams one-record fragments, so grant words and acknowledgements keep the port
+    // busy, while every way of lane 1 gets its first run. The interface note gives no bound on the
+    // wait for a first grant, so it is only printed.
+    runs.delete();
+    for (int w = 0; w < WAYS; w++)
+      runs.push_back(make_run(0, 50 + w, 30 + w, w, 150, KEYS_RANDOM, CUT_FIXED, 1));
+    program_pass(0, runs, 1, 1, pass_x);
+    while (lane_records[0] < 50 && cycle < 100000)
+      wait_cycles(10);
+    credit_permille = 600;
+    runs.delete();
+    for (int w = 0; w < WAYS; w++)
+      runs.push_back(make_run(1, 60 + w, 40 + w, w, 40, KEYS_RANDOM, CUT_RANDOM));
+    program_pass(1, runs, 1, 1, pass_y);
+    wait_traffic_done(20000, "grants beside a stream");
+    credit_permille = 1000;
+    begin
+      int worst = 0;
+      foreach (runs[i]) begin
+        int waited = first_grant.exists(runs[i].uid) ? first_grant[runs[i].uid] - way_written[runs[i].uid] : -1;
+        $display("lane 1 way %0d: first grant %0d cycles after its WAY_NEXT write was requested", runs[i].way, waited);
+        if (waited > worst)
+          worst = waited;
+      end
+      $display("FIGURE first_grant_cycles %0d", worst);
+    end
     audit();
   endtask
 
@@ -2118,6 +2411,9 @@ module srm_tb;
       "passes":       test_passes();
       "registers":    test_registers();
       "resets":       test_resets();
+      "aborts":       test_aborts();
+      "abort_held":   test_abort_held();
+      "credits":      test_credits();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
