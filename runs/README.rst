@@ -149,3 +149,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 
      - 11,636
+   * - top_clock_1
+     - top
+     - 6
+     - clock tree
+     - -347.5
+     - -396.9
+     - -18.4
+     - not routed
+     - not routed
+     - 
+     - 110,966
