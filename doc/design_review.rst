@@ -142,3 +142,18 @@ The plan was reviewed before any design work by readers who had no part in it an
      - medium
      - Open. The interface forbids the replacement. A guard in the lane would need the run number on each page.
      - not covered
+   * - M7
+     - A fragment hit by an abort in the cycle it passed drained its own slot at once and returned a credit that it had never spent, so the lane's pool grew by one.
+     - medium
+     - A discarded fragment returns a credit only if it spent one, whether its slot drains at once or later.
+     - bench run ``registers`` (aborts in mid-stream with credit checks across lanes)
+   * - M8
+     - Each scan output kept its port buffer driving a net of the port's name after the chain end took the port, so the written netlist had two drivers on every scan output.
+     - medium
+     - The chain end takes the tie's place at the port buffer's input, so the port keeps its buffer and its net one driver.
+     - ``make scan-sim`` (every chain of the lane passes on a placement with the fix)
+   * - M9
+     - The top's clock gates joined the lanes on the tree builder's macro tree, and the register tree was delayed by about 420 ps to meet it, so gated registers were clocked far early (620 ps of skew).
+     - high
+     - Open. The clock gates must join the register tree, and the lanes' pins are trimmed by their own delay buffers.
+     - run top_clock_1
