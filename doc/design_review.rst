@@ -146,7 +146,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - A fragment hit by an abort in the cycle it passed drained its own slot at once and returned a credit that it had never spent, so the lane's pool grew by one.
      - medium
      - A discarded fragment returns a credit only if it spent one, whether its slot drains at once or later.
-     - bench run ``registers`` (aborts in mid-stream with credit checks across lanes)
+     - bench run ``aborts`` (aborts in mid-stream, then the pool of every lane lent out in full)
    * - M8
      - Each scan output kept its port buffer driving a net of the port's name after the chain end took the port, so the written netlist had two drivers on every scan output.
      - medium
