@@ -157,3 +157,8 @@ The plan was reviewed before any design work by readers who had no part in it an
      - high
      - Open. The clock gates must join the register tree, and the lanes' pins are trimmed by their own delay buffers.
      - run top_clock_1
+   * - M10
+     - With every lane's egress held off, all six ways at their full page share and the next pass armed, an abort ends the aborted pass on a record of the next pass. At cycle 5752 egr0 sends four records of the aborted pass without ``egr0_tlast`` and then record 0 of next-pass run 24 with ``egr0_tlast``, and the next pass then lacks that record (all four lanes alike). The tree had popped a record that the stalled egress had not yet taken, the abort cleared the way's head buffer, and the next pass's page was fetched into the head register before the egress took the record.
+     - high
+     - Open. The egress must take the popped record, or the abort must wait for it, so that the aborted pass ends on its own record with ``egrN_tlast``.
+     - bench case ``test=abort_held``, which fails and is left out of the design's runs until the fix (README, open items)
