@@ -42,7 +42,7 @@ The sign-off command's draw on this revision leaves these survivors. We found no
 - The lane head buffer's bypass slot compare stuck at 1 is redundant. A bypass also needs an empty head buffer and a staging write, and a word of a newer page is written only after the fetch page is complete, when the empty way's refill request blocks the write.
 - The tracker's `stored_sender` loaded in every cycle holds the same value as when it is loaded on a header, because its source changes exactly in those cycles, and its users are gated off before the first header.
 - The acknowledgement round robin with `i >= pointer` inverted always serves the lowest pending sender. The interface leaves the order of acknowledgements between senders free, so no bench check can tell, and the bench saw no loss of throughput.
-- The steer's successor gate enable with `target_tail == s` inverted needs a queue through slots above 54. A case for the errors run that fills the lower half of the window with held fragments catches it and passes the bench, and it joins the testbench once the mutant check has run with it.
+- The steer's successor gate enable with `target_tail == s` inverted (slot 55) is a test gap: no run of this revision queues fragments through the upper half of the window. The errors run needs a part that fills the lower half with held fragments first.
 
 ## Use
 
