@@ -47,6 +47,7 @@
       "+test=passes",
       "+test=registers",
       "+test=aborts",
+      "+test=abort_held",
       "+test=credits",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ],

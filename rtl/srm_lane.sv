@@ -308,6 +308,7 @@ module srm_lane #(
     .current_run  (current_run),
     .run_end      (run_end),
     .tree_busy    (pop_pending || end_pending),
+    .pop_held     (pop_pending && !run),
     .pass_end     (pass_end),
     .stalled      (stalled),
     .run_done     (run_done),

@@ -23,6 +23,7 @@ module srm_lane_regs #(
   output logic [WAYS-1:0]      run_end,
   // PASS CONTROL
   input  logic                 tree_busy,
+  input  logic                 pop_held,       // a popped record waits for the egress
   input  logic                 pass_end,
   input  logic                 stalled,
   input  logic [WAYS-1:0]      run_done,
@@ -76,6 +77,8 @@ module srm_lane_regs #(
   logic [WAYS-1:0] held_below;    // the written run is already in WAY_NEXT of a lower way
   logic            armed;
   logic            aborting;
+  logic            abort_wait;    // an abort request waits for a held pop
+  logic            abort_request;
   logic [5:0]      guard;
 
   assign write = request && request_we;
@@ -85,7 +88,11 @@ module srm_lane_regs #(
   assign table_read = request && !request_we && (request_addr == 8'h41 || request_addr == 8'h42);
   // A run that a lower way already holds stays with that way, so its descriptor is kept.
   assign table_assign = way_write && request_addr[3:0] < 4'(WAYS) && request_msb && !(|held_below);
-  assign abort = ctrl_write && request_wdata[1] && running;
+  // The record that the tree popped last is the aborted pass's final record, and it is read from
+  // its way's head buffer when the egress takes it. An abort clears the head buffers, so it waits
+  // while the egress holds that pop off; the tree makes no step in the meantime.
+  assign abort_request = (ctrl_write && request_wdata[1] && running) || abort_wait;
+  assign abort = abort_request && !pop_held;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_decode
     assign next_write[way] = way_write && request_addr[3:0] == 4'(way);
@@ -128,10 +135,13 @@ module srm_lane_regs #(
   // link is not held by the lane: four fragments of eight words and the
   // top's snoop and link pipeline.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       aborting <= 1'b0;
-    else
+      abort_wait <= 1'b0;
+    end else begin
       aborting <= abort || (aborting && (guard != 6'd0 || tag_busy));
+      abort_wait <= abort_request && pop_held;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -262,7 +272,7 @@ module srm_lane_regs #(
   always_comb begin
     read_word = '0;
     case (request_addr)
-      8'h01: read_word = {16'd0, 8'(WAYS), 4'd0, aborting, stalled, armed, running};
+      8'h01: read_word = {16'd0, 8'(WAYS), 4'd0, aborting || abort_wait, stalled, armed, running};
       8'h02: read_word = pass_count;
       8'h03: read_word = record_count;
       8'h04: read_word = {25'd0, staged_pages};
