@@ -1445,7 +1445,7 @@ module srm_tb;
     audit();
   endtask
 
-  // Held null fragments of senders from 40 on, six each, with sequence 0 of each sender kept back
+  // Held null fragments of senders from 40 on, six each, with the first of each run kept back
   task automatic hold_nulls(input int count, inout int sender);
     int need = count;
     int first = sender;
@@ -1453,7 +1453,7 @@ module srm_tb;
       int held = (need > HELD_MAX) ? HELD_MAX : need;
       srm_run null_run = make_run(3, 100 + sender - 40, sender, -1, held + 1, KEYS_RANDOM, CUT_FIXED, 1);
       null_run.needs_credit = 0;
-      hold_below[sender] = 1;
+      hold_below[sender] = senders[sender].next_seq + 1;
       senders[sender].add_run(null_run);
       need -= held;
       sender++;
@@ -1616,6 +1616,22 @@ module srm_tb;
       senders[s].paused = 0;
     resend_timeout = 2000;
     wait_traffic_done(40000, "window-full passes");
+    audit();
+
+    // Part C: held fragments take the lower half of the window, so the queues that build up
+    // behind lane 1's link run through the slots above them
+    sender = 40;
+    hold_nulls(54, sender);
+    runs.delete();
+    runs.push_back(make_run(1, 50, 20, 0, 160, KEYS_RANDOM, CUT_FULL));
+    runs.push_back(make_run(1, 51, 21, 2, 160, KEYS_RANDOM, CUT_FULL));
+    runs.push_back(make_run(1, 52, 22, 4, 96, KEYS_RANDOM, CUT_RANDOM));
+    start_pass(1, runs);
+    start = cycle;
+    while (passes[1].size() > 0 && cycle - start < 20000)
+      wait_cycles(20);
+    release_held();
+    wait_traffic_done(20000, "queues above the held fragments");
     audit();
   endtask
 
