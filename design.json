@@ -48,6 +48,7 @@
       "+test=registers",
       "+test=aborts",
       "+test=credits",
+      "+test=abort_held",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
