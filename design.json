@@ -49,7 +49,6 @@
       "+test=aborts",
       "+test=abort_held",
       "+test=credits",
-      "+test=abort_held",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"

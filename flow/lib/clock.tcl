@@ -33,6 +33,23 @@ foreach inst [$design getInsts] {
   }
 }
 
+# HARD BLOCK CLOCK PINS
+# The builder would also put the hardened blocks' clock pins, with the clock gates, on that macro
+# tree and delay the whole register tree to the blocks' insertion delay, which leaves the gated
+# registers hundreds of picoseconds early. The blocks' pins leave the net too, and the block's own
+# clock script joins them to the built tree at the arrival that their insertion delay calls for.
+set hard_clock_pins {}
+foreach inst [$design getInsts] {
+  if {[[$inst getMaster] getName] ni $block_hard_views} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
+    lappend hard_clock_pins [list $iterm $net]
+    $iterm disconnect
+  }
+}
+
 # TREE
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable \
   -repair_clock_nets

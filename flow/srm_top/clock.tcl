@@ -31,6 +31,131 @@ foreach corner {slow fast} {
   set lane_insertions($corner) [lane_insertion $corner]
 }
 
+# LANE CLOCK BRANCH
+# The lanes' clock pins were left off the built tree (see the common clock script). Their
+# registers come at the pin's arrival plus the lane's insertion, and the lane insertion is most
+# of the top's own, so the pins need an early branch of their own. It starts at a clock buffer
+# under the clock port, runs down to the corridor above the lanes, splits to the middle of each
+# pair of lanes and then to each lane's pin, which gives all four the same length. Buffers stand
+# every 60 um along each segment, moved north off any macro.
+set design [ord::get_db_block]
+set units [$design getDbUnitsPerMicron]
+set feed_master [[ord::get_db] findMaster $clock_buffer]
+set feed_count 0
+set feed_step [expr {60 * $units}]
+
+proc feed_buffer {net x y {step 1000}} {
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
+  for {set nudge 0} {$nudge < 200 && [on_macro $x $y]} {incr nudge} {
+    set y [expr {$y + $step}]
+  }
+  set name lane_clock_feed_$::feed_count
+  incr ::feed_count
+  set buffer [odb::dbInst_create $::design $::feed_master $name]
+  set output [odb::dbNet_create $::design $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# A segment from x0 y0 to x1 y1, vertical first, with a buffer every feed_step and one at the end.
+proc feed_segment {net x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / double($::feed_step))))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / double($stages)}]
+    set vertical [expr {abs($y1 - $y0)}]
+    if {$along <= $vertical} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $vertical)}]
+      set y $y1
+    }
+    set net [feed_buffer $net $x $y]
+  }
+  return $net
+}
+
+set lane_pins {}
+foreach entry $hard_clock_pins {
+  lassign $entry pin old_net
+  lassign [$pin getAvgXY] found x y
+  lappend lane_pins [list $x $pin]
+}
+set lane_pins [lsort -real -index 0 $lane_pins]
+if {[llength $lane_pins] != 4} {
+  utl::error FLW 48 "[llength $lane_pins] lane clock pins found, 4 expected"
+}
+set root_net [[$design findBTerm clk] getNet]
+set port_box [[lindex [[$design findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[[$design getCoreArea] yMax] - 2000}]
+set pin_y [lindex [[lindex $lane_pins 0 1] getAvgXY] 2]
+set split_y [expr {$pin_y + 8000}]
+set pair_x {}
+foreach {left right} [lmap entry $lane_pins {lindex $entry 0}] {
+  lappend pair_x [expr {($left + $right) / 2}]
+}
+set centre_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
+set feed_root [feed_buffer $root_net $port_x $port_y -1000]
+set trunk [feed_segment $feed_root $port_x $port_y $centre_x $split_y]
+foreach pair {0 1} {
+  set middle [feed_segment $trunk $centre_x $split_y [lindex $pair_x $pair] $split_y]
+  foreach entry [lrange $lane_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lassign $entry x pin
+    set end [feed_segment $middle [lindex $pair_x $pair] $split_y $x [expr {$pin_y + 2000}]]
+    $pin connect $end
+  }
+}
+utl::info FLW 47 "The lanes' clock branch has $feed_count buffers."
+global_connect
+estimate_parasitics -placement
+
+# TOP TREE DELAY
+# Where the lanes' registers still come late, the top's own tree is delayed at its root, ahead of
+# every one of its sinks, one delay cell at a time, while the fast corner stays inside the window.
+set delay_master [[ord::get_db] findMaster $clock_delay_cell]
+set top_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "lane_clock_feed_0"} continue
+  lappend top_loads $iterm
+}
+proc late_lane {corner} {
+  set worst -1e12
+  foreach lane [instances_of srm_lane] {
+    set worst [expr {max($worst, [lane_offset $lane $corner])}]
+  }
+  return $worst
+}
+set top_net $root_net
+set window [expr {0.05 * 1111}]
+for {set count 0} {$count < 16} {incr count} {
+  if {[late_lane slow] < $window / 4 || [late_lane fast] < -$window / 4} break
+  set name clock_root_delay_$count
+  set buffer [odb::dbInst_create $design $delay_master $name]
+  set net [odb::dbNet_create $design $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $top_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $top_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {round($port_x) + 3000}] [expr {round($port_y)}]
+  $buffer setPlacementStatus PLACED
+  set top_net $net
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set top_means($corner) [mean_clock_arrival clk $corner]
+  }
+}
+utl::info FLW 49 "The top's tree takes $count delay cells at its root."
+
 # LANE CLOCK TRIM
 # The builder balances a lane by its latest sink, so its registers come early. A lane more than a
 # quarter of the window early at the slow corner gets clock buffers in front of its pin, one at a
