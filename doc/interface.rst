@@ -119,7 +119,7 @@ Each lane has ``WAYS`` ways (6 in this design, see the specification's sizing). 
 - A way whose run has had its last record taken, or that has no run, is out. The pass ends when every way is out. A pass with no run on any way ends at once and emits nothing.
 - While a pass runs, the lane emits the smallest key among the heads of the ways that are not out. Equal keys go to the lower way number. A way that is not out and has no record staged stalls the lane until its next record arrives. The base revision has no other way to leave the merge than the end-of-run fragment or an abort.
 - A run in ``WAY_NEXT`` that has received credits must not be replaced before the pass starts, because its staged pages would be merged as the new run's.
-- ``LANE_CTRL.ABORT`` ends the running pass at once. The record that was last taken from the tree is emitted with ``egrN_tlast`` high, and no record of the aborted runs follows. If no record had been taken in the pass, none is emitted. Fragments of the aborted runs in the window, in transit and staged are discarded, and their credits return to the pool. Fragments of these runs that still arrive are null fragments.
+- ``LANE_CTRL.ABORT`` ends the running pass at once, or, while ``egrN_tready`` holds off the record that the tree took last, in the cycle that the lane can take that record into its egress. The record that was last taken from the tree is emitted with ``egrN_tlast`` high, and no record of the aborted runs follows. If no record had been taken in the pass, none is emitted. Fragments of the aborted runs in the window, in transit and staged are discarded, and their credits return to the pool. Fragments of these runs that still arrive are null fragments.
 
 The reference model (model/) gives the record order of a pass: repeatedly take the smallest (out, key, way) over the heads of the ways, where out is 1 for a way that is out.
 

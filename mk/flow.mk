@@ -27,7 +27,7 @@ LANE_SDC := constraints/srm_lane/func.sdc
 TOP_SDC := constraints/srm_top/func.sdc
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-clock lane-grt lane-route lane-final lane-gds \
-        lane-views lane-abstract lane-check lane-check-demo top-synth top-floorplan top-pdn top-place top-clock top-grt \
+        lane-views lane-abstract lane-clock-views lane-check lane-check-demo top-synth top-floorplan top-pdn top-place top-clock top-grt \
         top-route top-final top-gds top-check lane-picture top-picture
 
 lane-synth: $(LANE_DIR)/1_synth.v
@@ -139,6 +139,20 @@ $(LANE_DIR)/place/srm_lane.lef $(LANE_DIR)/place/srm_lane_slow.lib &: $(LANE_DIR
 
 $(LANE_DIR)/place/srm_lane_%.lib: $(LANE_DIR)/3_place.odb flow/lib/abstract.tcl $(LANE_SETUP) $(LANE_SDC)
 	$(call views,3_place,$(LANE_DIR)/place,$*)
+
+# Views of the lane's clock stage, in clock/, carry its built tree's insertion delay, so that the
+# top's tree can be built and balanced while the lane is still being routed.
+LANE_CLOCK_VIEWS := $(LANE_DIR)/clock/srm_lane.lef $(LANE_DIR)/clock/srm_lane_slow.lib \
+  $(LANE_DIR)/clock/srm_lane_fast.lib $(LANE_DIR)/clock/srm_lane_typical.lib
+
+$(LANE_DIR)/clock/srm_lane.lef $(LANE_DIR)/clock/srm_lane_slow.lib &: $(LANE_DIR)/4_clock.odb flow/lib/abstract.tcl \
+  $(LANE_SETUP) $(LANE_SDC)
+	$(call views,4_clock,$(LANE_DIR)/clock,slow)
+
+$(LANE_DIR)/clock/srm_lane_%.lib: $(LANE_DIR)/4_clock.odb flow/lib/abstract.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call views,4_clock,$(LANE_DIR)/clock,$*)
+
+lane-clock-views: $(LANE_CLOCK_VIEWS)
 
 lane-views: $(LANE_DIR)/srm_lane.lef $(LANE_DIR)/srm_lane_slow.lib $(LANE_DIR)/srm_lane_fast.lib \
   $(LANE_DIR)/srm_lane_typical.lib $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.gds

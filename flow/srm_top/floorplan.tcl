@@ -108,9 +108,35 @@ set ingress_x [expr {$centre - [llength $ingress] * $pin_pitch / 2}]
 set x [place_pin_row $ingress north M5 $ingress_x $pin_pitch]
 set x [place_pin_row {clk rst_n reg_clk reg_rst_n} north M5 [expr {$x + 2.0}] $pin_pitch]
 set x [place_pin_row [concat [ports_matching crd_*]] north M5 [expr {$x + 2.0}] $pin_pitch]
-place_pin_row [concat [ports_matching reg_*]] north M5 [expr {$x + 2.0}] $pin_pitch
-set scan [concat {scan_en test_mode} [ports_matching scan_in*] [ports_matching scan_out*]]
-place_pin_row $scan north M5 [expr {$core_x0 + 20.0}] $pin_pitch
+set north_end [place_pin_row [concat [ports_matching reg_*]] north M5 [expr {$x + 2.0}] $pin_pitch]
+# A lane's chain ends stand on the north edge straight above the lane's own scan pins, so that
+# their wires cross the band and not the die (from the west end, the path to lane 3 missed the
+# functional period by 50 to 62 ps at placement, run top_place_3). The top's own chain ends, scan
+# enable and test mode stay at the west end.
+set lane_scan {}
+set top_scan {}
+foreach name [concat [ports_matching scan_in*] [ports_matching scan_out*]] {
+  set lane_pin ""
+  foreach iterm [[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "srm_lane"} { set lane_pin $iterm }
+  }
+  if {$lane_pin eq ""} {
+    lappend top_scan $name
+  } else {
+    dict lappend lane_scan [[$lane_pin getInst] getName] [list $name [micron [lindex [$lane_pin getAvgXY] 1]]]
+  }
+}
+set x [place_pin_row [concat {scan_en test_mode} $top_scan] north M5 [expr {$core_x0 + 20.0}] $pin_pitch]
+# A group that would fall among the ingress, clock and register pins goes just east of them.
+dict for {lane entries} $lane_scan {
+  set entries [lsort -real -index 1 $entries]
+  set start [lindex $entries 0 1]
+  set end [expr {$start + [llength $entries] * $pin_pitch}]
+  if {$end > $ingress_x - 2.0 && $start < $north_end + 2.0} {
+    set start [expr {$north_end + 2.0}]
+  }
+  place_pin_row [lmap entry $entries {lindex $entry 0}] north M5 $start $pin_pitch
+}
 
 foreach lane $lanes {
   set index [regsub -all {\D} [$lane getName] ""]
