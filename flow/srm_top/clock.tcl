@@ -1,3 +1,139 @@
+# SRAM CLOCK BUFFERS
+# A window SRAM's clock pin loads 25 fF, as much as 25 registers, and the common script hangs it
+# on the nearest leaf net of the register tree, which then came 410 ps after the registers. Each
+# SRAM gets a clock buffer of its own beside its pin instead, driven from the net that feeds that
+# leaf's buffer, so that the SRAM is one buffer below the same branch as the leaf's registers.
+set design [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster $clock_buffer]
+set sram_buffers 0
+foreach inst [$design getInsts] {
+  if {[[$inst getMaster] getName] ni $block_macros} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { lappend pins $iterm }
+  }
+  if {![llength $pins]} continue
+  set leaf [[lindex $pins 0] getNet]
+  set parent ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+  }
+  if {$parent eq "" || $parent eq "NULL"} continue
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set box [$inst getBBox]
+  set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 3000 : [$box xMax] + 1000}]
+  set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock
+  set buffer [odb::dbInst_create $design $sram_master $name]
+  set net [odb::dbNet_create $design $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
+}
+utl::info FLW 50 "$sram_buffers SRAMs take a clock buffer of their own."
+estimate_parasitics -placement
+
+# CLOCK GATE TRIM
+# The builder balances the clock gates against the registers only coarsely: the ingress beat
+# gate, next to the clock port, clocked its 546 registers about 400 ps before the top's mean
+# arrival (run top_clock_2). Each gate whose registers come early by more than half of 5% of the
+# period at the slow corner gets delay cells in front of its clock pin, as many as the
+# difference calls for at the delay of the first one.
+proc gated_registers {gate} {
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_register_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc insert_delay_cells {pin count prefix} {
+  set design [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_delay_cell]
+  lassign [$pin getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $design $master $name]
+    set net [odb::dbNet_create $design $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+set gate_window [expr {0.05 * 1111 / 2}]
+set gate_mean [mean_clock_arrival clk slow]
+set early_gates {}
+foreach inst [$design getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[clock_root $inst] ne "clk"} continue
+  set registers [gated_registers $inst]
+  if {![llength $registers]} continue
+  set arrival [mean_register_arrival $registers]
+  if {$arrival eq ""} continue
+  set early [expr {$gate_mean - $arrival}]
+  if {$early > $gate_window} {
+    lappend early_gates [list $inst $early $registers]
+  }
+}
+set gate_cells 0
+if {[llength $early_gates]} {
+  # The first gate's first cell gives the delay of one.
+  lassign [lindex $early_gates 0] inst early registers
+  set before [mean_register_arrival $registers]
+  insert_delay_cells [$inst findITerm CLK] 1 [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock_delay_first
+  estimate_parasitics -placement
+  set cell_delay [expr {max(10.0, [mean_register_arrival $registers] - $before)}]
+  set first 1
+  foreach entry $early_gates {
+    lassign $entry inst early registers
+    set count [expr {int(round($early / $cell_delay)) - $first}]
+    set first 0
+    if {$count > 0} {
+      insert_delay_cells [$inst findITerm CLK] $count [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock_delay
+      incr gate_cells $count
+    }
+  }
+  incr gate_cells
+  estimate_parasitics -placement
+}
+utl::info FLW 51 [format "%d clock gates were early by more than %.1f ps and take %d delay cells (%.1f ps each)." \
+  [llength $early_gates] $gate_window $gate_cells [expr {[llength $early_gates] ? $cell_delay : 0.0}]]
+
 # LANE BALANCE
 # The tree builder puts the lanes' clock pins on a macro tree of their own and balances it against
 # the register tree with the insertion delay that each lane's timing model gives for its clock pin
@@ -118,7 +254,7 @@ estimate_parasitics -placement
 
 # TOP TREE DELAY
 # Where the lanes' registers still come late, the top's own tree is delayed at its root, ahead of
-# every one of its sinks, one delay cell at a time, while the fast corner stays inside the window.
+# every one of its sinks, while the fast corner stays inside the window.
 set delay_master [[ord::get_db] findMaster $clock_delay_cell]
 set top_loads {}
 foreach iterm [$root_net getITerms] {
@@ -134,26 +270,41 @@ proc late_lane {corner} {
 }
 set top_net $root_net
 set window [expr {0.05 * 1111}]
-for {set count 0} {$count < 16} {incr count} {
-  if {[late_lane slow] < $window / 4 || [late_lane fast] < -$window / 4} break
-  set name clock_root_delay_$count
-  set buffer [odb::dbInst_create $design $delay_master $name]
-  set net [odb::dbNet_create $design $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $top_net
-  [$buffer findITerm Y] connect $net
-  foreach iterm $top_loads {
-    $iterm disconnect
-    $iterm connect $net
+proc delay_top_tree {count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_root_delay_$::root_delays
+    incr ::root_delays
+    set buffer [odb::dbInst_create $::design $::delay_master $name]
+    set net [odb::dbNet_create $::design $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $::top_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $::top_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {round($::port_x) + 3000}] [expr {round($::port_y)}]
+    $buffer setPlacementStatus PLACED
+    set ::top_net $net
   }
-  $buffer setLocation [expr {round($port_x) + 3000}] [expr {round($port_y)}]
-  $buffer setPlacementStatus PLACED
-  set top_net $net
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    set top_means($corner) [mean_clock_arrival clk $corner]
+    set ::top_means($corner) [mean_clock_arrival clk $corner]
   }
 }
+# The first cell gives the delay of one, the rest go in at once, and single cells settle the end.
+set root_delays 0
+set late [late_lane slow]
+if {$late >= $window / 4} {
+  delay_top_tree 1
+  set step [expr {$late - [late_lane slow]}]
+  set more [expr {$step > 1.0 ? int(floor([late_lane slow] / $step)) : 0}]
+  if {$more > 0} { delay_top_tree [expr {min($more, 30)}] }
+  while {$root_delays < 32 && [late_lane slow] >= $window / 4 && [late_lane fast] >= -$window / 4} {
+    delay_top_tree 1
+  }
+}
+set count $root_delays
 utl::info FLW 49 "The top's tree takes $count delay cells at its root."
 
 # LANE CLOCK TRIM

@@ -97,6 +97,18 @@ foreach lane $lanes {
     [lsort -unique $registers]
 }
 
+# REGION GROUPS
+# The placers keep an instance in its region only through a group of that region: with the
+# instances on the region alone, global placement put the pass-through stages at the west edge
+# (run top_clock_2). Each region gets a group of its own instances.
+foreach region [$block getRegions] {
+  set group [odb::dbGroup_create $region [$region getName]]
+  foreach inst [$region getRegionInsts] {
+    $group addInst $inst
+  }
+  utl::info FLW 22 "Group [$region getName] holds [llength [$group getInsts]] instances."
+}
+
 # PINS
 # Ingress is centred on the north edge over the gap between the pairs, with the clocks and
 # resets east of it, then the credit return and the register port. Scan is at the west end.
@@ -117,7 +129,7 @@ set lane_scan {}
 set top_scan {}
 foreach name [concat [ports_matching scan_in*] [ports_matching scan_out*]] {
   set lane_pin ""
-  foreach iterm [[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "srm_lane"} { set lane_pin $iterm }
   }
   if {$lane_pin eq ""} {

@@ -28,7 +28,6 @@ The design is in its first full pass. Both levels meet the period at global plac
 - The lane's detailed routing has not finished in any run yet, so neither level has a routed database, GDS, hand-off views or a sign-off run, and every check that needs them stands in signoff/pending.
 - The top's own logic is over its locked cell bar, by more since the timing changes (specification, sizing).
 - The scan path from `scan_in[15]` to lane 3 is 50 to 62 ps short at placement in the functional mode. Its wire from the north edge to lane 3 takes about 600 ps even with four buffers, so the pins of each lane's chains should stand above that lane.
-- The bench case `test=abort_held` fails (review finding M10): an abort that meets stalled egresses with a popped record ends the aborted pass on a record of the next pass (egr0 at cycle 5752). The case stays in the testbench and is left out of design.json's runs until the RTL is fixed, because the sign-off command scores no mutant while any run fails. Run it with the bench's plusarg `+test=abort_held`.
 - Every bench run in design.json passes, with 100% of lines and branches covered. Mutants pass at their bars with little margin (26 of 30 and 17 of 20 caught). The survivors are listed by `make mutants`, and four of them may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
 - The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the lane at global route already exceeds (56.6% against 55.4%).
 
