@@ -160,3 +160,36 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 
      - 110,966
+   * - top_clock_2
+     - top
+     - 6
+     - clock tree
+     - -286.5
+     - -280.6
+     - -20.5
+     - not routed
+     - not routed
+     - 
+     - 110,409
+   * - lane_route_2
+     - lane
+     - 6
+     - GDS, sign-off run OPEN
+     - -13.4
+     - -0.18
+     - +0.2
+     - 0
+     - 0
+     - 28,999
+     - 11,669
+   * - top_clock_3
+     - top
+     - 6
+     - clock tree
+     - -183.6
+     - -162.8
+     - -35.3
+     - global route stopped
+     - not routed
+     - 
+     - 110,014

@@ -46,6 +46,15 @@ sdc = ["constraints/srm_lane/func.sdc"]
 name = "shift"
 sdc = ["constraints/srm_lane/shift.sdc"]
 
+# The lane is tested where it stands, in the top's bench, whose RTL holds the top's macros too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/macros/fakeram7_256x256.sv"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
@@ -59,3 +68,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplan"
+
+# Bit 3 of the release way is 0 with six ways.
+[[allow]]
+what = "constant_output"
+names = ["rel_page_way[3]"]
+reason = "the way number fits in three bits at WAYS = 6; the port keeps four bits for the sizing range"
+
+# The lane's register fields use bits 12:0 of the write data (bit 31 is taken separately).
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no lane register field lies in bits 30:13; the abandon field (15:8) is reserved and reads zero"

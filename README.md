@@ -2,34 +2,36 @@
 
 Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, in ASAP7 at 900 MHz. It takes fragments of sorted runs from 64 remote senders on a 512-bit AXI4-Stream, puts each sender's fragments back in sequence in a 128-slot reorder window, and steers them to four merge lanes. Each lane merges up to 6 runs with a one-cycle loser tree into one sorted stream of 128-bit records (64-bit key, 64-bit row pointer) to the host DMA engine, one record per cycle, 3.6 G records/s over the four lanes. The lane is hardened once and placed four times under the top level.
 
-<img src="runs/pictures/lane_clock_3.png" width="360" alt="lane after its clock tree (run lane_clock_1, clock_3)">
+<img src="runs/pictures/lane_route_2.png" width="360" alt="final lane with fill (run lane_route_2)">
 
-The design is in its first full pass. Both levels meet the period at global placement, the lane meets setup and hold after its clock tree and at global route, and the top's clock tree does not yet work. Neither level has been routed in detail or signed off. The RTL figures come from commit ab90584 (bench figures from `make test`, which this revision's testbench repeats), and each figure names its run in runs/.
+The design is in its first full pass. The lane is routed to GDS with no DRC violation and has had its first whole sign-off run, which is OPEN: setup misses by 13.4 ps at SS, 88 pins are over the slew limit, one clock pin over the clock slew limit, and the bench-based checks did not build (run lane_route_2). The top meets the period within 5.4 ps at placement and misses by 183.6 ps after its clock tree, where its global routing has not yet converged (run top_clock_3); it has not been routed or signed off. RTL freeze is not declared. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: 0.0 ps WNS and +6.7 ps hold at global route; top: -49.9 ps at global placement, -347.5 ps after its clock tree | lane_grt_1 (grt_2), top_place_3, top_clock_1 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: -13.4 ps setup, +0.2 ps hold at sign-off; top: -5.4 ps at placement, -183.6 ps after its clock tree | lane_route_2, top_clock_3 |
 | egress rate | 3.6 G records/s | 3.6004 | bench run workload |
 | accepted ingress rate | 400 Gb/s | 460.58 (4-beat workload), 460.85 (1-beat stream), 459.69 (3-beat stream) | bench runs workload, lengths |
 | eligible latency | at most 11 cycles | 9 | bench run latency |
-| lane utilization | 52% | 52.0% at floorplan, 53.4% after placement, 56.6% at global route | trial_place_3, lane_grt_1 |
-| outline | about 2.5:1, channels at most 12 um | 712.48 x 284.85 um (2.50:1), channels 8.1 um | top_place_3 |
+| lane utilization | 52% | 52.0% at floorplan, 56.85% final | lane_route_2 |
+| outline | about 2.5:1, channels at most 12 um | 711.40 x 284.31 um (2.50:1), channels 8.1 um | top_clock_3 |
 | lane cells | about 26,000 | 25,415 at 6 ways; 30,508 placed, 35,708 at global route with tree, hold and repair buffers | trial_synthesis, lane_grt_1 |
 | top cells (own logic) | about 16,000 | 62,062 in the flow's synthesis, 57,795 logic cells by the sign-off count against at most 48,000 (planned size corrected, open) | top_place_3 |
-| SLVT share | at most 25% of cells | lane 2.35% at global route, top 1.64% after its clock tree | lane_grt_1, top_clock_1 |
+| SLVT share | at most 25% of cells | lane 2.01% final, top 1.44% after its clock tree | lane_route_2, top_clock_3 |
 | static IR drop | 2% per rail (1% lane, 1% top) | not yet measured | |
-| setup and hold at SS and FF, both modes, after routing | no negative slack | not yet measured | |
+| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: setup -13.4 ps at SS (func), hold +0.2 ps SS, +1.4 ps FF, shift met; top not routed | lane_route_2 |
 
 ## Open items
 
-- The top's clock tree puts its 375 clock gates on the lanes' macro tree and delays its register tree by about 420 ps, so gated registers are clocked far early (620 ps of skew, -347.5 ps after repair, run top_clock_1). The clock gates must join the register tree.
-- The lane's detailed routing has not finished in any run yet, so neither level has a routed database, GDS, hand-off views or a sign-off run, and every check that needs them stands in signoff/pending.
+- The lane's sign-off run is OPEN (run lane_route_2): setup -13.4 ps at SS on 49 endpoints, 88 pins over the 320 ps slew limit, one clock pin at 81.7 ps of slew against 60, `scan_in[3]` without a port buffer, and `cfg_wdata[31]` unread in the final netlist although the register unit reads it (not explained). Its bench-based checks did not build for want of the top's macro models, which are now in its configuration but have not run since. A timing ECO on the routed lane was tried and is not working (its detailed route blew up), so it is not in the flow.
+- The top stops after its clock tree (run top_clock_3): the reset bound `set_max_delay 1111 -from rst_n` also covers the test-mode path to every register while the flow leaves `test_mode` free (-183.6 ps), the steer's successor gate enables miss their clock gating checks by up to about 118 ps, and global routing did not converge. No congestion map, routing, GDS or sign-off run of the top exists yet.
+- The lanes are clocked from a branch of their own and the top's tree is delayed at its root to meet them (review finding M9); this holds the lanes within 27.1 ps of the top's mean arrival, at the cost of about 720 ps of top latency at SS.
+- Flat timing (`make flat-timing`) and the scan shift simulation have not been run on final views of either level, and the die outline below the top's final run is not yet fixed.
 - The top's own logic is over its locked cell bar, by more since the timing changes (specification, sizing).
-- The scan path from `scan_in[15]` to lane 3 is 50 to 62 ps short at placement in the functional mode. Its wire from the north edge to lane 3 takes about 600 ps even with four buffers, so the pins of each lane's chains should stand above that lane.
-- Every bench run in design.json passes, with 100% of lines and branches covered. Mutants pass at their bars with little margin (26 of 30 and 17 of 20 caught). The survivors are listed by `make mutants`, and four of them may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
-- The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the lane at global route already exceeds (56.6% against 55.4%).
+- The lane chain ends now stand on the north edge above their lanes; the path to lane 3 that missed at placement in top_place_3 no longer shows (run top_clock_2).
+- Every bench run in design.json passes, with 100% of lines and branches covered. Mutants pass at their bars (the sign-off command's run on this revision passed both; six survivors, listed below). Four of them may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
+- The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the final lane exceeds (56.85% against 55.4%, run lane_route_2).
 
 ## Mutants
 
@@ -41,7 +43,7 @@ The sign-off command's draw on this revision leaves these survivors. We found no
 - The lane head buffer's bypass slot compare stuck at 1 is redundant. A bypass also needs an empty head buffer and a staging write, and a word of a newer page is written only after the fetch page is complete, when the empty way's refill request blocks the write.
 - The tracker's `stored_sender` loaded in every cycle holds the same value as when it is loaded on a header, because its source changes exactly in those cycles, and its users are gated off before the first header.
 - The acknowledgement round robin with `i >= pointer` inverted always serves the lowest pending sender. The interface leaves the order of acknowledgements between senders free, so no bench check can tell, and the bench saw no loss of throughput.
-- The steer's successor gate enable with `target_tail == s` inverted (slot 55) is a test gap: no run of this revision queues fragments through the upper half of the window. The errors run needs a part that fills the lower half with held fragments first.
+- The steer's successor gate mutant (slot 55) is now caught by the errors run's third part, which queues fragments through the upper half of the window.
 
 ## Use
 
