@@ -232,3 +232,14 @@ $(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.odb flow/lib/picture.tcl flow/lib/picture
 
 lane-picture: $(LANE_DIR)/reports/3_place.png
 top-picture: $(TOP_DIR)/reports/3_place.png
+
+# CONGESTION MAPS
+# Edge use of the global route against the tracks, from the route guides (flow/lib/congestion_map.py).
+adjustments = $(shell sed -n 's/^set layer_adjustments {\(.*\)}.*/\1/p' flow/$(1)/setup.tcl)
+$(FLOW_BUILD)/%/reports/5_1_congestion.png: $(FLOW_BUILD)/%/5_1_grt.odb flow/lib/congestion_map.py
+	set -o pipefail; $(OPENROAD) -python -exit -no_splash flow/lib/congestion_map.py $< $@ $(@D)/5_1_congestion_map.txt \
+	  $(call adjustments,$*) 2>&1 | grep -v '^swig/python detected a memory leak'
+
+lane-congestion: $(LANE_DIR)/reports/5_1_congestion.png
+top-congestion: $(TOP_DIR)/reports/5_1_congestion.png
+.PHONY: lane-congestion top-congestion

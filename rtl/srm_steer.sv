@@ -103,9 +103,11 @@ module srm_steer
   for (genvar s = 0; s < SLOTS; s++) begin : g_successor
     logic [6:0] stored;
 
+    // A busy target way is never open, so a fragment for it always appends: the enable is that of
+    // an append behind a busy tail without the direct path's terms, which are the longest.
     srm_clock_gate u_gate (
       .clk     (clk),
-      .enable  (append & target_busy & target_tail == 7'(s)),
+      .enable  (queue_valid & target_busy & target_tail == 7'(s)),
       .scan_en (scan_en),
       .gclk    (successor_clk[s])
     );

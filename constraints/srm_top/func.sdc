@@ -61,8 +61,11 @@ set_output_delay -min 0 {*}$bus $register_out
 # delay of zero gives each a launching clock only.
 set_input_delay 0 {*}$core [get_ports rst_n]
 set_input_delay 0 {*}$bus [get_ports reg_rst_n]
-# The wire to each synchronizer's first stage is bounded by one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# The wire to each synchronizer's first stage is bounded by one core period. Only those stages:
+# with test_mode high the resets pass around the synchronizers to every register, and those
+# paths, which the flow times with test_mode free, keep the core clock's budget.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] \
+  -to [get_pins {u_reset_sync.stage1*/D u_bridge.u_reset_sync.stage1*/D}]
 # Hold is not checked, because the synchronizer resolves a reset that changes near the edge.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

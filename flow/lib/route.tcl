@@ -10,7 +10,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report_dir/5_1_congestion.rpt -congestion_iterations 50 -verbose
+# A block may bound the router's iterations and go on with overflow left (route_allow_congestion),
+# which detailed routing then meets as violations; the congestion report shows where.
+if {![info exists route_congestion_iterations]} { set route_congestion_iterations 50 }
+set route_args [list -congestion_report_file $report_dir/5_1_congestion.rpt \
+  -congestion_iterations $route_congestion_iterations -verbose]
+if {[info exists route_allow_congestion] && $route_allow_congestion} { lappend route_args -allow_congestion }
+global_route {*}$route_args
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
@@ -19,7 +25,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt -allow_congestion
+} else {
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+}
 
 # ANTENNAS
 # The platform's technology LEF holds no antenna rules, so this only confirms that none apply.

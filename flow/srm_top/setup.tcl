@@ -20,9 +20,13 @@ set max_layer M7
 # Over a window SRAM only M5 to M7 are free, and M6 alone carries horizontal crossings there, so
 # it is held back least, as in the lane.
 set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.25}
+# The first pass to GDS goes on with the overflow that 30 iterations leave (run top_clock_3's
+# routing had not converged after 11 iterations of 50), and the congestion report shows where.
+set route_congestion_iterations 30
+set route_allow_congestion 1
 
 # PLACEMENT
-set place_density 0.55
+set place_density 0.40
 
 # SCAN
 set scan_chains {clk 16 8 reg_clk 24 1}    ;# clock, first chain, chains
