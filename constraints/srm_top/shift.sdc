@@ -70,11 +70,10 @@ set_output_delay -min 0 {*}$bus [get_ports {scan_out[24]}]
 # clock only.
 set_input_delay 0 {*}$core [get_ports rst_n]
 set_input_delay 0 {*}$bus [get_ports reg_rst_n]
-# With test_mode high the resets pass around their synchronizers straight to the registers and
-# are timed as inputs on the shift clocks. The wire to each synchronizer's first stage keeps the
-# bound of one core period that the functional mode gives it.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] \
-  -to [get_pins {u_reset_sync.stage1*/D u_bridge.u_reset_sync.stage1*/D}]
+# With test_mode high the resets pass around their synchronizers straight to the registers. The
+# tester changes them at most once a shift cycle, so one shift period bounds every register they
+# reach.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Hold is not checked, because the tester holds the resets while shifting.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
