@@ -23,6 +23,11 @@ The sign-off run (figures from its report) read setup -13.4 ps at SS in the func
 
 A timing ECO on the routed lane was tried in a scratch folder (extracted parasitics, repair_design, repair_timing with placed cells locked, wires of changed nets removed, incremental global route, detailed route). Repair itself met setup with 21 resized cells and found 154 hold endpoints, but the detailed route that followed ran up over a million violations by 60% of its first iteration and then stopped on a broken connection of ``test_mode``. The script is not in the flow.
 
+Second sign-off run
+-------------------
+
+``signoff run signoff/srm_lane.toml --record -j 2`` at commit 1f202c9 on the same build (the lane's RTL and flow files unchanged; the pending rows of the checks that had not built removed, and an allow entry for ``feed_way[3]``): OPEN, 24 checks passed, slack, clocks and electrical open with the figures above (setup -13.4 ps, 88 slew pins, ``scan_in[3]``, the 81.7 ps clock pin). Its figures are the lane's rows in runs/signoff.csv. The checks that did not build the first time now pass: bench (12 of 12), coverage, mutants (2 of 2, with six survivors of the lane's own draw, listed in the README), gatesim (18 of 18), power (37.52 mW) and ir. structure passes with the new allow entry: this run names ``feed_way[3]`` as unread (bit 3 of the way, which WAYS = 6 does not use, as with ``rel_page_way[3]``) and no longer names ``cfg_wdata[31]``. Both runs read the same netlist file name, but the final stage was written again at 12:12 after the first run (from the same routed database and script); which netlist the first run's structure check read, and why it named ``cfg_wdata[31]``, was not settled. The run took 48 minutes on two cores; drc ran its deck on 45 of the die's 221 windows.
+
 .. image:: pictures/lane_route_2.png
 
-The picture is the final lane with fill. Not checked here: the lane's bench-based checks (above), flat timing across the lane boundary, and the scan shift simulation on this netlist.
+The picture is the final lane with fill. Not checked here: flat timing across the lane boundary.

@@ -75,6 +75,12 @@ what = "constant_output"
 names = ["rel_page_way[3]"]
 reason = "the way number fits in three bits at WAYS = 6; the port keeps four bits for the sizing range"
 
+# Bit 3 of the feed's way is not read with six ways.
+[[allow]]
+what = "unread_input"
+names = ["feed_way[3]"]
+reason = "the way number fits in three bits at WAYS = 6; the port keeps four bits for the sizing range"
+
 # The lane's register fields use bits 12:0 of the write data (bit 31 is taken separately).
 [[allow]]
 what = "unread_input"
