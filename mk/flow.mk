@@ -243,3 +243,17 @@ $(FLOW_BUILD)/%/reports/5_1_congestion.png: $(FLOW_BUILD)/%/5_1_grt.odb flow/lib
 lane-congestion: $(LANE_DIR)/reports/5_1_congestion.png
 top-congestion: $(TOP_DIR)/reports/5_1_congestion.png
 .PHONY: lane-congestion top-congestion
+
+# A diagnostic global route of the clock stage (flow/lib/route_diagnostic.tcl) and its map, in
+# diagnostic/. It is no flow stage, and no later stage reads it.
+$(FLOW_BUILD)/%/diagnostic/5_1_grt.odb: $(FLOW_BUILD)/%/4_clock.odb flow/lib/route_diagnostic.tcl
+	mkdir -p $(@D)
+	BLOCK=$* BUILD_DIR=$(FLOW_BUILD)/$* HARD_VIEWS=$(LANE_VIEW_DIR) DIAGNOSTIC_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash \
+	  flow/lib/route_diagnostic.tcl > $(@D)/grt.log 2>&1 || (tail -20 $(@D)/grt.log; false)
+
+$(FLOW_BUILD)/%/diagnostic/congestion.png: $(FLOW_BUILD)/%/diagnostic/5_1_grt.odb flow/lib/congestion_map.py
+	set -o pipefail; $(OPENROAD) -python -exit -no_splash flow/lib/congestion_map.py $< $@ $(@D)/congestion_map.txt \
+	  $(call adjustments,$*) 2>&1 | grep -v '^swig/python detected a memory leak'
+
+top-route-diagnostic: $(TOP_DIR)/diagnostic/congestion.png
+.PHONY: top-route-diagnostic

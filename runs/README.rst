@@ -174,7 +174,7 @@ Each row is one implementation run that decided something. Slacks are at the slo
    * - lane_route_2
      - lane
      - 6
-     - GDS, sign-off run OPEN
+     - GDS, sign-off runs OPEN (second run: 24 passed, slack, clocks and electrical open)
      - -13.4
      - -0.18
      - +0.2
@@ -193,3 +193,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 
      - 110,014
+   * - top_clock_4
+     - top
+     - 6
+     - clock tree, global route stopped
+     - -88.4
+     - -1.54
+     - -7.3
+     - not converged after 30 iterations and a second round
+     - not routed
+     - 
+     - 110,139

@@ -51,8 +51,12 @@ foreach inst [$design getInsts] {
 }
 
 # TREE
+# A block may keep the non-default rule to the tree's root (clock_ndr), since the global router
+# takes rules off congested clock nets one at a time and begins its iterations again for each.
+set tree_args {}
+if {[info exists clock_ndr]} { lappend tree_args -apply_ndr $clock_ndr }
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets {*}$tree_args
 
 # BUFFERS ACROSS MACROS
 # Where a branching point falls on an SRAM, the builder moves its buffer to the nearest free edge,

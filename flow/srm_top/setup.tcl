@@ -9,8 +9,8 @@ set side_margin 4.32                       ;# die edge to the outer lanes
 set core_margin 1.08
 set min_band 150.0                         ;# top logic above the lanes
 set corridor 30.0                          ;# pass-through corridor above the lanes
-set window_column 40.0                     ;# logic between the two SRAMs of a pair
-set window_gap 80.0                        ;# ingress and tracker between the pairs
+set window_column 64.0                     ;# logic between the two SRAMs of a pair
+set window_gap 110.0                       ;# ingress and tracker between the pairs
 set macro_halo 2.16
 set pin_pitch 0.096                        ;# every other M5 track
 
@@ -33,5 +33,7 @@ set scan_chains {clk 16 8 reg_clk 24 1}    ;# clock, first chain, chains
 set synchronizer_first_stage *u_*sync*stage1*
 
 # CLOCK
+# The router overflowed on the clock rules of the tree's lower levels (run top_clock_4).
+set clock_ndr root_only
 set setup_margin 10                        ;# ps, for the change from estimates to extraction
 set hold_margin 10                         ;# ps
