@@ -245,7 +245,7 @@ The lane core is sized from its netlist at 52% utilization of cells and macros, 
 
 The top is four lanes wide with channels of 8.1 um and margins of 4.32 um, so 712.48 um, and 2.5 times as wide as tall, so 284.85 um, which leaves a band of 157.95 um above the lanes (at least the 150 um that the busiest vertical cut needs).
 
-- The four window SRAMs stand in the band as two face-to-face pairs either side of the centre, with a 40 um logic column inside each pair and 80 um between the pairs, where the register file stands R0 under the ingress pins.
+- The four window SRAMs stand in the band as two face-to-face pairs either side of the centre, with a 64 um logic column inside each pair and 110 um between the pairs, where the register file stands R0 under the ingress pins. The column and the gap were 40 and 80 um until the global route of run top_clock_4 overflowed horizontally over and between the pairs.
 - The pass-through corridor above the lanes is 30 um high, not the 20 um first planned, because its 536 pins need about 26 um of M4 and 34 um of M6 at two-track pitch. Its two register stages are held by placement regions of 40 x 28 um at one third and two thirds of the width.
 - Each lane's link register is held by a region of 60 x 20 um above that lane's feed pins, so the four links have the same latency.
 - The regions find their members by connectivity, not by instance name. Port buffers are moved to their pins after global placement.
