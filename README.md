@@ -30,12 +30,12 @@ The design is in its first full pass. The lane is routed to GDS with no DRC viol
 - Flat timing (`make flat-timing`) and the top's scan shift simulation need the top's final stage and have not run, and the die outline below the top's final run is not yet fixed.
 - The top's own logic is over its locked cell bar, by more since the timing changes (specification, sizing).
 - The lane chain ends now stand on the north edge above their lanes; the path to lane 3 that missed at placement in top_place_3 no longer shows (run top_clock_2).
-- Every bench run in design.json passes, with 100% of lines and branches covered. Mutants pass at their bars at both levels (six survivors at the top and six in the lane's own draw, listed below). Four of them may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
+- Every bench run in design.json passes, with 100% of lines and branches covered. Mutants passed at their bars at both levels (six survivors at the top and six in the lane's own draw, listed below). Four of them may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
 - The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the final lane exceeds (56.85% against 55.4%, run lane_route_2).
 
 ## Mutants
 
-The sign-off command's draw on this revision leaves these survivors. We found no input sequence within the specification that shows the first five at the ports, but no proof has settled them, so they stand as survivors.
+The sign-off command's draw at the top, last read on the revision before the steer's successor gate enable was shortened (CI runs it on every revision), left these survivors. We found no input sequence within the specification that shows the first five at the ports, but no proof has settled them, so they stand as survivors.
 
 - The window's find-first with `free[127]` stuck at 1 differs only when no slot from 0 to 126 is free. The candidate then reads 127 instead of 0 but stays invalid, because its valid bit comes from the whole map, and a header without a valid candidate is dropped as window full.
 - Window SRAM 0's write enable stuck at 1 also writes ingress data into the row that a read cycle reads. The macro returns the stored word, and that word is its slot's last read, since each word of a fragment is read once and the slot's next fragment writes every word it later reads.
