@@ -1121,6 +1121,18 @@ module srm_tb;
       end
   endtask
 
+  // Every run of passes that ended whole, read back once no later use of its number is staged
+  task automatic check_descriptors(int lane, srm_run runs[$]);
+    foreach (runs[i]) begin
+      int length = runs[i].records.size();
+      reg_write(lane_reg(lane, RUN_SELECT), runs[i].number);
+      reg_expect(lane_reg(lane, RUN_RECORDS), (length << 16) | length,
+                 $sformatf("lane %0d RUN_RECORDS of run %0d", lane, runs[i].number));
+      reg_expect(lane_reg(lane, RUN_STATE), 32'h0A, $sformatf("lane %0d RUN_STATE of run %0d", lane, runs[i].number),
+                 32'h0E);
+    end
+  endtask
+
   task automatic core_reset_pulse(int cycles);
     @(posedge clk);
     #(RESET_OFFSET_NS);
@@ -1686,6 +1698,7 @@ module srm_tb;
   // TEST: MULTI-PASS MERGES
   task automatic test_passes();
     srm_run runs[$];
+    srm_run described[$];
     srm_run slow;
     srm_pass pass;
     int worst = 0;
@@ -1770,6 +1783,29 @@ module srm_tb;
         worst = gap_cycles_log[i];
     end
     $display("FIGURE pass_gap_cycles %0d", worst);
+
+    // Lane 0: the last records of a pass come from ways 3, 4 and 5 in a row, so their run ends are
+    // still being written back when the armed pass could start. Each run number differs from 33
+    // in one bit, so every descriptor address bit must keep two live runs apart.
+    runs.delete();
+    runs.push_back(make_run(0, 33, 50, 0, 48, KEYS_LOW, CUT_RANDOM));
+    runs.push_back(make_run(0, 32, 51, 1, 40, KEYS_LOW, CUT_RANDOM));
+    runs.push_back(make_run(0, 35, 52, 2, 24, KEYS_LOW, CUT_RANDOM));
+    runs.push_back(make_run(0, 37, 53, 3, 1, KEYS_ONES, CUT_FULL));
+    runs.push_back(make_run(0, 41, 54, 4, 1, KEYS_ONES, CUT_FULL));
+    runs.push_back(make_run(0, 49, 55, 5, 1, KEYS_ONES, CUT_FULL));
+    senders[50].paused = 1;
+    program_pass(0, runs, 1, 1, pass);
+    described = runs;
+    runs.delete();
+    runs.push_back(make_run(0, 1, 56, 0, 30, KEYS_RANDOM, CUT_RANDOM));
+    runs.push_back(make_run(0, 97, 57, 5, 20, KEYS_RANDOM, CUT_RANDOM));
+    program_pass(0, runs, 1, 1, pass);
+    senders[50].paused = 0;
+    foreach (runs[i])
+      described.push_back(runs[i]);
+    wait_traffic_done(20000, "passes back to back");
+    check_descriptors(0, described);
     audit();
   endtask
 
@@ -2220,6 +2256,59 @@ module srm_tb;
     if (passes[1].size() > 0 && passes[1][0] == pass_x)
       void'(passes[1].pop_front());
     wait_traffic_done(4000, "run on two ways");
+
+    // Lane 0: WAY_NEXT[3] takes run 60 for the next pass while run 60 of the running pass still
+    // stages fragments on that way, and is then written again with the same run. The second write
+    // puts the run on its way again, so its staged count starts from zero.
+    runs.delete();
+    full_run = make_run(0, 60, 20, 3, 40, KEYS_RANDOM, CUT_FULL);
+    full_run.send_limit = 1;
+    runs.push_back(full_run);
+    k = lane_records[0];
+    program_pass(0, runs, 1, 1, pass_x);
+    while (lane_records[0] < k + 15 && cycle < 250000)
+      wait_cycles(10);
+    runs.delete();
+    runs.push_back(make_run(0, 60, 21, 3, 24, KEYS_RANDOM, CUT_RANDOM));
+    runs.push_back(make_run(0, 61, 22, 5, 16, KEYS_RANDOM, CUT_RANDOM));
+    program_pass(0, runs, 0, 1, pass_y);
+    full_run.send_limit = 2;
+    while (lane_records[0] < k + 31 && cycle < 250000)
+      wait_cycles(10);
+    reg_write(lane_reg(0, WAY_NEXT + 3), way_word(21, 60));
+    reg_write(lane_reg(0, RUN_SELECT), 60);
+    reg_expect(lane_reg(0, RUN_RECORDS), 0, "RUN_RECORDS of run 60 written to WAY_NEXT[3] again");
+    full_run.send_limit = 1 << 30;
+    arm_pass(0);
+    wait_traffic_done(8000, "run 60 in the running and the next pass");
+
+    // Lane 0: ABORT while the armed pass's run on way 5 is staged behind the one record of the
+    // running pass's run there, and the tree waits on way 0. The armed pass emits its whole run.
+    runs.delete();
+    k = lane_records[0];
+    stall_run = make_run(0, 62, 23, 0, 32, KEYS_RANDOM, CUT_FULL);
+    stall_run.send_limit = 0;
+    runs.push_back(stall_run);
+    runs.push_back(make_run(0, 63, 24, 5, 1, KEYS_RANDOM, CUT_FULL));
+    program_pass(0, runs, 1, 1, pass_x);
+    wait_stalled(0);
+    next_run = make_run(0, 64, 25, 5, 16, KEYS_RANDOM, CUT_FULL);
+    runs.delete();
+    runs.push_back(next_run);
+    program_pass(0, runs, 1, 1, pass_y);
+    while (next_run.next_frag < next_run.fragments() && cycle < 250000)
+      wait_cycles(10);
+    wait_staged(0, 1);
+    wait_cycles(100);
+
+    // The tree took no record while it waited on way 0, so the aborted pass emits none, and the
+    // armed pass may start before the write's handshake is over
+    if (lane_records[0] != k)
+      fail($sformatf("lane 0 emitted %0d records while its pass waited on way 0", lane_records[0] - k));
+    if (passes[0].size() > 0 && passes[0][0] == pass_x)
+      void'(passes[0].pop_front());
+    abort_pass(0, pass_x);
+    wait_traffic_done(8000, "armed pass after an abort with its run staged on way 5");
     audit();
   endtask
 
