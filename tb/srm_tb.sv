@@ -1121,6 +1121,14 @@ module srm_tb;
       end
   endtask
 
+  task automatic wait_lane_records(int lane, int count);
+    int start = cycle;
+    while (lane_records[lane] < count && cycle - start < 4000)
+      wait_cycles(10);
+    if (lane_records[lane] < count)
+      fail($sformatf("lane %0d emitted %0d records, not %0d", lane, lane_records[lane], count));
+  endtask
+
   // Every run of passes that ended whole, read back once no later use of its number is staged
   task automatic check_descriptors(int lane, srm_run runs[$]);
     foreach (runs[i]) begin
@@ -2266,15 +2274,13 @@ module srm_tb;
     runs.push_back(full_run);
     k = lane_records[0];
     program_pass(0, runs, 1, 1, pass_x);
-    while (lane_records[0] < k + 15 && cycle < 250000)
-      wait_cycles(10);
+    wait_lane_records(0, k + 15);
     runs.delete();
     runs.push_back(make_run(0, 60, 21, 3, 24, KEYS_RANDOM, CUT_RANDOM));
     runs.push_back(make_run(0, 61, 22, 5, 16, KEYS_RANDOM, CUT_RANDOM));
     program_pass(0, runs, 0, 1, pass_y);
     full_run.send_limit = 2;
-    while (lane_records[0] < k + 31 && cycle < 250000)
-      wait_cycles(10);
+    wait_lane_records(0, k + 31);
     reg_write(lane_reg(0, WAY_NEXT + 3), way_word(21, 60));
     reg_write(lane_reg(0, RUN_SELECT), 60);
     reg_expect(lane_reg(0, RUN_RECORDS), 0, "RUN_RECORDS of run 60 written to WAY_NEXT[3] again");
@@ -2296,9 +2302,9 @@ module srm_tb;
     runs.delete();
     runs.push_back(next_run);
     program_pass(0, runs, 1, 1, pass_y);
-    while (next_run.next_frag < next_run.fragments() && cycle < 250000)
-      wait_cycles(10);
     wait_staged(0, 1);
+    if (next_run.next_frag < next_run.fragments())
+      fail("lane 0 run 64 not sent while its pass was armed");
     wait_cycles(100);
 
     // The tree took no record while it waited on way 0, so the aborted pass emits none, and the
