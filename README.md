@@ -45,11 +45,10 @@ The sign-off command's draw at the top, last read on the revision before the ste
 - The acknowledgement round robin with `i >= pointer` inverted always serves the lowest pending sender. The interface leaves the order of acknowledgements between senders free, so no bench check can tell, and the bench saw no loss of throughput.
 - The steer's successor gate mutant (slot 55) is now caught by the errors run's third part, which queues fragments through the upper half of the window.
 
-The lane's own draw (its second sign-off run on lane_route_2, which passed its bars) leaves six more survivors, none of them yet settled by a test or an argument:
+The lane's own draw (its second sign-off run on lane_route_2) left six survivors. Bench parts added since, all on lane 0 in the passes and registers runs, catch four of them with the same draw (29 of 30 and 19 of 20 in control logic, against 26 and 18): the run table RAM's address bit 4 stuck at 0, the register unit's `end_busy` stuck at 0 in the pass start, the way constant in way 3's held-below compare, and way 5's page tag compare stuck at 1. The check for the held-below compare reads the interface note's "staged since it was last put on a way" as restarting when the same run is written again to the same `WAY_NEXT`, which the note does not say in so many words, and the check for `end_busy` depends on run ends still being written back when the armed pass could start. Two remain, which we judge equivalent at the ports but no proof has settled:
 
-- the run table RAM's address bit 4 stuck at 0 (`u_runs.u_ram`)
-- the register unit's `end_busy` stuck at 0 in the pass start, and bit 0 of the way constant inverted in the held-below compare (`u_regs`)
-- way 4's output bit stuck at 0 in the head buffer's candidate valid, way 4's `row_valid` stuck at 1 in its row take, and way 5's page tag compare stuck at 1 in its fetch check (`u_heads`)
+- Way 4's output bit stuck at 0 in the head buffer's candidate valid. The term is read only when way 4 wins the tree, is not popped and the pass is running, and in each such case way 4 is not yet out (a first winner has a run, an out way wins only at the pass end).
+- Way 4's `row_valid` stuck at 1 in its row take. It matters only while the row is empty, where it shifts the row and counts down `row_left`, which the next refill overwrites before anything reads them.
 
 ## Use
 
