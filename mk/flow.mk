@@ -255,5 +255,6 @@ $(FLOW_BUILD)/%/diagnostic/congestion.png: $(FLOW_BUILD)/%/diagnostic/5_1_grt.od
 	set -o pipefail; $(OPENROAD) -python -exit -no_splash flow/lib/congestion_map.py $< $@ $(@D)/congestion_map.txt \
 	  $(call adjustments,$*) 2>&1 | grep -v '^swig/python detected a memory leak'
 
+.PRECIOUS: $(FLOW_BUILD)/%/diagnostic/5_1_grt.odb
 top-route-diagnostic: $(TOP_DIR)/diagnostic/congestion.png
 .PHONY: top-route-diagnostic

@@ -204,3 +204,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 
      - 110,139
+   * - top_clock_5
+     - top
+     - 6
+     - clock tree, global route stopped
+     - -53.2
+     - -0.20
+     - -16.1
+     - 3,299 in a five-iteration diagnostic route (18,100 for top_clock_4's clock stage)
+     - not routed
+     - 
+     - 110,453

@@ -4,29 +4,29 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 
 <img src="runs/pictures/lane_route_2.png" width="360" alt="final lane with fill (run lane_route_2)">
 
-The design is in its first full pass. The lane is routed to GDS with no DRC violation, and its second whole sign-off run is OPEN with 24 checks passed: setup misses by 13.4 ps at SS, 88 pins are over the slew limit and one clock pin over the clock slew limit (run lane_route_2). The top misses the period by 88.4 ps after its clock tree, on the egress ready ports into the lanes, and its global routing has not converged (run top_clock_4); it has not been routed or signed off. RTL freeze is not declared. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
+The design is in its first full pass. The lane is routed to GDS with no DRC violation, and its second whole sign-off run is OPEN with 24 checks passed: setup misses by 13.4 ps at SS, 88 pins are over the slew limit and one clock pin over the clock slew limit (run lane_route_2). The top misses the period by 53.2 ps after its clock tree, only on the egress ready ports into the lanes, and its global routing has not converged (run top_clock_5); it has not been routed or signed off. RTL freeze is not declared. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: -13.4 ps setup, +0.2 ps hold at sign-off; top: -37.1 ps at placement, -88.4 ps after its clock tree | lane_route_2, top_clock_4 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: -13.4 ps setup, +0.2 ps hold at sign-off; top: +0.6 ps at placement, -53.2 ps after its clock tree | lane_route_2, top_clock_5 |
 | egress rate | 3.6 G records/s | 3.6004 | bench run workload |
 | accepted ingress rate | 400 Gb/s | 460.58 (4-beat workload), 460.85 (1-beat stream), 459.69 (3-beat stream) | bench runs workload, lengths |
 | eligible latency | at most 11 cycles | 9 | bench run latency |
 | lane utilization | 52% | 52.0% at floorplan, 56.85% final | lane_route_2 |
-| outline | about 2.5:1, channels at most 12 um | 711.40 x 284.31 um (2.50:1), channels 8.1 um | top_clock_4 |
+| outline | about 2.5:1, channels at most 12 um | 711.40 x 284.31 um (2.50:1), channels 8.1 um | top_clock_5 |
 | lane cells | about 26,000 | 25,415 at 6 ways; 30,508 placed, 35,708 at global route with tree, hold and repair buffers | trial_synthesis, lane_grt_1 |
 | top cells (own logic) | about 16,000 | 62,062 in the flow's synthesis, 57,795 logic cells by the sign-off count against at most 48,000 (planned size corrected, open) | top_place_3 |
-| SLVT share | at most 25% of cells | lane 2.01% final, top 1.81% after its clock tree | lane_route_2, top_clock_4 |
+| SLVT share | at most 25% of cells | lane 2.01% final, top 1.15% after its clock tree | lane_route_2, top_clock_5 |
 | static IR drop | 2% per rail (1% lane, 1% top) | lane: the sign-off command's ir check passes; top not routed | lane_route_2 |
 | setup and hold at SS and FF, both modes, after routing | no negative slack | lane: setup -13.4 ps at SS (func), hold +0.2 ps SS, +1.4 ps FF, shift met; top not routed | lane_route_2 |
 
 ## Open items
 
 - The lane's sign-off run is OPEN (run lane_route_2, second run, recorded in runs/signoff.csv): setup -13.4 ps at SS on 49 endpoints, 88 pins over the 320 ps slew limit, one clock pin at 81.7 ps of slew against 60, and `scan_in[3]` without a port buffer. Its first run named `cfg_wdata[31]` as unread and the second does not, on a final stage that was written again between them; that difference is not explained. A timing ECO on the routed lane was tried and is not working (its detailed route blew up), so it is not in the flow. The scan shift simulation passes on the final lane netlist (4 chains).
-- The top stops after its clock tree (run top_clock_4). Its worst paths are the egress ready inputs into the lanes (-88.4 ps) and the credit ready input (-41.5 ps), where the 5% derates on about 710 ps of clock latency cost about 70 ps. Its global routing did not converge: after 30 iterations it took the rule off one clock net and began again, and it was stopped after 2 h 34 min. No routing, GDS or sign-off run of the top exists yet.
-- The lanes are clocked from a branch of their own and the top's tree is delayed at its root to meet them (review finding M9); this holds the lanes within 2.0 ps of the top's mean arrival, at the cost of about 710 ps of top latency at SS (run top_clock_4).
+- The top stops after its clock tree (run top_clock_5). Only the egress ready inputs into the lanes miss (-53.2 ps): the lane's own path from `egr_tready` takes most of the 550 ps budget, and the 5% derates on about 700 ps of clock latency cost about 70 ps at the top, so the fix belongs in the lane. Global routing has not converged: the router takes the rule off a few clock nets after its 30 iterations and begins again, and it was stopped in its second round. A five-iteration diagnostic route with the clock rules off leaves 3,299 overflow (18,100 before the window SRAMs were moved apart, run top_clock_4), mostly horizontal where the tracker register file stands against the east pair. No routing, GDS or sign-off run of the top exists yet.
+- The lanes are clocked from a branch of their own and the top's tree is delayed at its root to meet them (review finding M9); this holds the lanes near the top's mean arrival, at the cost of about 700 ps of top latency at SS (run top_clock_5, lanes within 8.4 ps).
 - Flat timing (`make flat-timing`) and the top's scan shift simulation need the top's final stage and have not run, and the die outline below the top's final run is not yet fixed.
 - The top's own logic is over its locked cell bar, by more since the timing changes (specification, sizing).
 - The lane chain ends now stand on the north edge above their lanes; the path to lane 3 that missed at placement in top_place_3 no longer shows (run top_clock_2).
