@@ -61,6 +61,7 @@ The lane's own draw (its second sign-off run on lane_route_2) left six survivors
 | `make model` | the protocol models in Murphi (needs Debian's `rumur`), outside CI |
 | `make lane-place lane-check lane-check-demo` | the lane through global placement, the floorplan and scan check, and that check failing on planted faults |
 | `make lane-gds lane-views`, `make top-gds` | each level to GDS, and the lane's routed hand-off views |
+| `make top-congestion`, `make top-route-diagnostic` | the congestion map of the top's global route, and a five-iteration diagnostic route of its clock stage with its map |
 | `make targets`, `make scan-sim`, `make flat-timing` | the targets that the sign-off command does not judge, a shift through every scan chain, and timing across the lane boundary |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and every check above, outside CI |
 
