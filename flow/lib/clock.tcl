@@ -117,6 +117,73 @@ foreach pass {1 2} {
 }
 utl::info FLW 46 "$moved clock buffers moved to the side of the macro where their loads are."
 
+# STRAY SINKS
+# Sink clustering can leave a register on a leaf whose buffer stands 40 to 66 um away, a few um
+# from another leaf of the same clock gate (run lane_route_4: 47 such sinks in the lane, one of
+# them at 108 ps of slew at TT in sign-off). Each sink farther than stray_distance from its
+# leaf's buffer moves to the leaf of the same source whose buffer is nearest, where that is less
+# than half as far. Leaves of one source stand at one level of its balanced tree, so the sink's
+# clock is the same gated clock, at about the same arrival.
+set stray_distance [expr {35 * [$design getDbUnitsPerMicron]}]
+proc tree_buffer {inst} { return [regexp {^(clkbuf|delaybuf|clkload)_?} [$inst getName]] }
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc clock_source {net} {
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![tree_buffer $driver]} { return [$net getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves_by_source [dict create]
+foreach inst [$design getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![tree_buffer [$iterm getInst]]} {
+      dict lappend leaves_by_source [clock_source $net] [list $net {*}[$inst getLocation]]
+      break
+    }
+  }
+}
+set strays 0
+dict for {source leaves} $leaves_by_source {
+  set moves {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [tree_buffer [$iterm getInst]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $stray_distance} continue
+      set best ""
+      set best_distance $distance
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne "" && 2 * $best_distance < $distance} {
+        lappend moves [list $iterm $best]
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm net
+    $iterm disconnect
+    $iterm connect $net
+    incr strays
+  }
+}
+utl::info FLW 51 "$strays stray clock sinks moved to the nearest leaf of their clock source."
+
 # Each SRAM clock pin joins the ungated leaf net whose driver is nearest to it.
 set leaves {}
 foreach inst [$design getInsts] {
