@@ -182,7 +182,7 @@ dict for {source leaves} $leaves_by_source {
     incr strays
   }
 }
-utl::info FLW 51 "$strays stray clock sinks moved to the nearest leaf of their clock source."
+utl::info FLW 54 "$strays stray clock sinks moved to the nearest leaf of their clock source."
 
 # Each SRAM clock pin joins the ungated leaf net whose driver is nearest to it.
 set leaves {}
