@@ -40,20 +40,15 @@ if {[llength $direct]} {
 buffer_ports
 
 # GLOBAL PLACEMENT
-# The pins are placed with the floorplan, so the placer weighs their nets too. In its skip-io
-# mode, which leaves them out, the placer runs none of its timing-driven or routability-driven
-# iterations whatever the flags ask (the logs up to run top_clock_7 hold no timing-driven
-# iteration). A block places in that mode only where its setup sets place_skip_io. Otherwise
-# placement is timing-driven. Routability-driven placement inflated the top's cells by 269% and
-# spread them over the whole band: wirelength rose by half, setup after placement fell from
-# -29.7 to -651.3 ps, and the overflow of the diagnostic global route rose from 970 to 5,880
-# (run top_place_5), so it is not used.
-if {[info exists place_skip_io] && $place_skip_io} {
-  global_placement -skip_io -density $place_density -timing_driven -routability_driven \
-    -pad_left 1 -pad_right 1
-} else {
-  global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
-}
+# In its skip-io mode, which leaves the pins' nets out, the placer runs none of its timing-driven
+# or routability-driven iterations, whatever the flags ask (no log holds a timing-driven
+# iteration). Both were tried at the top (run top_place_5). Timing-driven placement left, after
+# the clock tree, hold repair with 19 buffers in a row on ingress inputs, setup at -132.6 ps
+# against -80.0 and 4,241 overflow in the diagnostic global route against 2,254.
+# Routability-driven placement spread the logic over the whole band and missed setup by 651 ps
+# at placement. The flow keeps the skip-io mode.
+global_placement -skip_io -density $place_density -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
 
 # PORT BUFFERS TO THEIR PINS
 # The placer may leave a port's buffer anywhere between its pin and its register, since both

@@ -19,10 +19,6 @@ set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.05}
 
 # PLACEMENT
 set place_density 0.62
-# The lane is placed in the placer's skip-io mode, which is neither timing- nor routability-driven
-# (see the placement stage). Its layout meets timing and routes clean so (runs lane_route_4 and
-# lane_route_5); it has not been placed in the timing-driven mode.
-set place_skip_io 1
 
 # SCAN
 set scan_chains {clk 0 4}                 ;# clock, first chain, chains
