@@ -281,3 +281,36 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 0
      - 28,853
      - 11,698
+   * - top_place_5
+     - top
+     - 6
+     - global placement outside skip-io mode (two variants), the timing-driven one on through the clock tree
+     - placement -651.3 (routability and timing) and -29.7 (timing); clock -132.6
+     - -268.9 and -0.12; clock -3.40
+     - +1.0 and -7.6; clock -3.3
+     - 5,880 and 970 in five-iteration diagnostic routes; clock 4,241
+     - not routed
+     - 
+     - 
+   * - lane_route_5
+     - lane
+     - 6
+     - GDS after a threshold ECO; sign-off run cut off by a machine shutdown (electrical failed 7 of 13, clocks passed)
+     - 0.0 (+8.1)
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 
+     - 
+   * - top_clock_8
+     - top
+     - 6
+     - clock tree
+     - -80.0
+     - -0.20
+     - -14.0
+     - 2,254 in a five-iteration diagnostic route
+     - not routed
+     - 
+     - 
