@@ -142,6 +142,90 @@ proc stitch_scan_chains {chains} {
       connect_chain [expr {$first + $chain}] $order
     }
     utl::info FLW 13 "Stitched $total registers on $clock into $count chains from scan_in\[$first\]."
+    if {[info exists ::scan_pins_at_chain_ends] && $::scan_pins_at_chain_ends} {
+      for {set chain $first} {$chain < $first + $count} {incr chain} {
+        move_scan_pins $chain
+      }
+    }
+  }
+}
+
+# SCAN PINS AT THE CHAIN ENDS
+# The chains are cut from one sequence that runs across the die, so most of them start and end
+# far from scan ports that stand together. Their ports are timed at the edge's budget in the
+# functional mode too, and from ports at the west end the top's chains missed it by up to 80 ps
+# after the clock tree (scan_out[22] from a register above lane 3, run top_clock_8). Where a block
+# sets scan_pins_at_chain_ends, each chain's ports move along the north edge, on M5, to the free
+# place nearest above its first and its last register, with their port buffers.
+proc move_scan_pins {chain} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set moving [list $input $output]
+
+  # Registers at the two ends of the chain, behind the ports' buffers.
+  set first ""
+  set net [$input getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { set first [$iterm getInst] }
+  }
+  set last ""
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set last [$iterm getInst]
+    if {[string match BUF* [[$last getMaster] getName]]} {
+      foreach driver [[[$last findITerm A] getNet] getITerms] {
+        if {[$driver isOutputSignal]} { set last [$driver getInst] }
+      }
+    }
+  }
+  if {$first eq "" || $last eq ""} {
+    utl::error FLW 15 "chain $chain has no register at one of its ends"
+  }
+
+  # Pins already on the north edge, in DBU along x.
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {$bterm in $moving} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMax] == [$die yMax]} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
+    }
+  }
+  set pitch 96
+  set width [[[ord::get_db_tech] findLayer M5] getWidth]
+  foreach bterm $moving inst [list $first $last] {
+    lassign [$inst getLocation] want_x want_y
+    set want_x [expr {min(max($want_x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set base [expr {(($want_x - 12) / 48) * 48 + 12}]
+    set x $base
+    for {set step 0} {$step < 2000} {incr step} {
+      set x [expr {$base + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pitch}]
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $x) < $pitch} { set clear 0; break }
+      }
+      if {$clear} break
+    }
+    lappend taken $x
+    place_pin -pin_name [$bterm getName] -layer M5 -location [list [expr {$x / 1000.0}] \
+      [expr {[$die yMax] / 1000.0}]] -pin_size [list [expr {$width / 1000.0}] 0.192] \
+      -force_to_die_boundary
+    # The port's buffer follows its pin.
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {[string match BUF* [[$buffer getMaster] getName]]} {
+        $buffer setLocation [expr {min(max($x, [$core xMin] + 1000), [$core xMax] - 1000)}] \
+          [expr {[$core yMax] - 1000}]
+      }
+    }
   }
 }
 

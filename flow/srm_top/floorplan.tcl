@@ -125,8 +125,9 @@ set x [place_pin_row [concat [ports_matching crd_*]] north M5 [expr {$x + 2.0}] 
 set north_end [place_pin_row [concat [ports_matching reg_*]] north M5 [expr {$x + 2.0}] $pin_pitch]
 # A lane's chain ends stand on the north edge straight above the lane's own scan pins, so that
 # their wires cross the band and not the die (from the west end, the path to lane 3 missed the
-# functional period by 50 to 62 ps at placement, run top_place_3). The top's own chain ends, scan
-# enable and test mode stay at the west end.
+# functional period by 50 to 62 ps at placement, run top_place_3). Scan enable and test mode stay
+# at the west end, and the top's own chain ends start there: once the chains are stitched, each
+# chain's ports move above its end registers (scan_pins_at_chain_ends).
 set lane_scan {}
 set top_scan {}
 foreach name [concat [ports_matching scan_in*] [ports_matching scan_out*]] {

@@ -30,6 +30,7 @@ set place_density 0.40
 
 # SCAN
 set scan_chains {clk 16 8 reg_clk 24 1}    ;# clock, first chain, chains
+set scan_pins_at_chain_ends 1               ;# each chain's ports above its end registers
 set synchronizer_first_stage *u_*sync*stage1*
 
 # CLOCK
