@@ -314,3 +314,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 
      - 
+   * - top_clock_9
+     - top
+     - 6
+     - clock tree (and a variant with the credit pins over the east pair's column)
+     - 0.0 (+7.8); variant 0.0 (+5.1)
+     - 0
+     - -13.6; variant -6.4
+     - 2,111 in a five-iteration diagnostic route
+     - not routed
+     - 
+     - 110,486
