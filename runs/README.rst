@@ -325,3 +325,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 
      - 110,486
+   * - lane_route_6
+     - lane
+     - 6
+     - GDS after a threshold ECO (lane_route_5 built again); sign-off run FAIL on electrical (six input nets over the slew limit)
+     - 0.0 (+8.1)
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 28,853
+     - 11,678

@@ -2,38 +2,38 @@
 
 Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, in ASAP7 at 900 MHz. It takes fragments of sorted runs from 64 remote senders on a 512-bit AXI4-Stream, puts each sender's fragments back in sequence in a 128-slot reorder window, and steers them to four merge lanes. Each lane merges up to 6 runs with a one-cycle loser tree into one sorted stream of 128-bit records (64-bit key, 64-bit row pointer) to the host DMA engine, one record per cycle, 3.6 G records/s over the four lanes. The lane is hardened once and placed four times under the top level.
 
-<img src="runs/pictures/lane_route_4.png" width="360" alt="final lane with fill (run lane_route_4)">
+<img src="runs/pictures/lane_route_6.png" width="360" alt="final lane with fill (run lane_route_6)">
 
-The design is in its first full pass, on RTL frozen at commit 856edd2 (the lane's egress output queue, the last RTL change); every later change is physical. The lane is routed to GDS with a clock buffer beside each SRAM and a threshold-swap ECO on the routed database (run lane_route_4). In its sign-off run setup (+6.2 ps), hold (+0.4 ps), routing, DRC, LVS and electrical pass, one clock pin is over the clock slew limit, and the checks that read the netlist stopped on a net that had its buffer's name, which the flow has since changed. The top meets setup on the egress ports since the queue and misses by 31.3 ps after its clock tree on the credit port. Its global route ends with 760 overflow (run top_clock_7), and it has not been routed or signed off. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
+The design is in its first full pass, on RTL frozen at commit 856edd2 (the lane's egress output queue, the last RTL change); every later change is physical. The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf and a threshold-swap ECO on the routed database (run lane_route_6). In its sign-off run setup, hold, clocks, routing, LVS and the netlist checks pass, and electrical fails on six feed input nets over the slew limit. The top meets setup after its clock tree with its scan ports at their chains' ends (+7.8 ps, run top_clock_9), with 12,303 hold buffers and 2,111 overflow in a diagnostic global route; it has not been routed or signed off. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +6.2 ps setup, +0.4 ps hold after the threshold ECO (the sign-off slack check passes); top: -31.3 ps after its clock tree | lane_route_4, top_clock_7 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +8.1 ps setup after the threshold ECO (the sign-off slack check passes); top: +7.8 ps after its clock tree | lane_route_6, top_clock_9 |
 | egress rate | 3.6 G records/s | 3.6004 | bench run workload |
 | accepted ingress rate | 400 Gb/s | 460.58 (4-beat workload), 460.85 (1-beat stream), 459.69 (3-beat stream) | bench runs workload, lengths |
 | eligible latency | at most 11 cycles | 9 | bench run latency |
-| lane utilization | 52% | 52.0% at floorplan, 53.38% placed, 57.05% final | lane_route_4 |
-| outline | about 2.5:1, channels at most 12 um | 710.75 x 284.04 um (2.50:1), channels 8.1 um | top_clock_7 |
-| lane cells | about 26,000 | 25,415 at 6 ways; 28,858 in the flow's synthesis, 30,154 placed, 36,235 final with tree, hold and repair buffers (41,003 before the SRAM clock buffers) | trial_synthesis, lane_route_4, lane_route_3 |
+| lane utilization | 52% | 52.0% at floorplan, 56.95% final | lane_route_6 |
+| outline | about 2.5:1, channels at most 12 um | 710.75 x 284.04 um (2.50:1), channels 8.1 um | top_clock_9 |
+| lane cells | about 26,000 | 25,415 at 6 ways; 28,853 in the flow's synthesis, 36,004 final with tree, hold and repair buffers | trial_synthesis, lane_route_4, lane_route_6 |
 | top cells (own logic) | about 16,000 | 62,062 in the flow's synthesis, 57,795 logic cells by the sign-off count against at most 48,000 (planned size corrected, open) | top_place_3 |
-| SLVT share | at most 25% of cells | lane 3.12% final, top 1.29% after its clock tree | lane_route_4, top_clock_7 |
+| SLVT share | at most 25% of cells | lane 2.92% final, top 1.05% after its clock tree | lane_route_6, top_clock_9 |
 | static IR drop | 2% per rail (1% lane, 1% top) | lane: the sign-off command's ir check passes (lane_route_3; it stopped on the netlist read in lane_route_4); top not routed | lane_route_3 |
-| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: every slack item passes in both modes at every corner, setup +6.2 ps, hold +0.4 ps; top not routed | lane_route_4 |
+| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: every slack item passes in both modes at every corner; top not routed | lane_route_6 |
 
 ## Open items
 
-- The lane's sign-off run on lane_route_4 passes setup, hold, routing, DRC, LVS, electrical, bench, coverage and the rest that it could run. One register clock pin of the egress queue's gated clock is at 108.3 ps of slew at TT against 60. The checks that read the netlist (rtl, structure, crossings, equiv, power, ir and gatesim) stopped with an error, and parasitics failed on five nets, because each SRAM clock buffer drove a net of its own name, which a Verilog netlist cannot hold. The flow now names those nets apart, and the lane has not been built since. Each miss stands in signoff/pending.
+- The lane's sign-off run on lane_route_6 fails electrical only on the slew limit: six feed input nets, each a BUFx2 port buffer driving about 100 um of routed wire (407.1 ps at SS against 320 at worst); repair at global route saw them under the limit, and the threshold ECO cannot mend them. The clock pin over the clock slew limit in lane_route_4 is gone since stray clock sinks move to their nearest leaf, and the netlist checks read the netlist since the SRAM clock buffers' nets are named apart. Each miss stands in signoff/pending.
 - The lane before the SRAM clock buffers (run lane_route_3) clocked its SRAMs about 130 ps after their registers, which cost 8,213 hold buffers and a 61.5 ps setup miss before the ECO. Its second sign-off run, after the ECO's extraction was moved to a session of its own, passes routing, LVS and slack.
 - The ECO stage on a routed database swaps threshold flavours only. An ECO that adds buffers and routes the changed nets again ran up over 700,000 violations in its first detailed-route iteration twice (runs lane_route_2 and lane_route_3), so a hold miss that needs a buffer still needs a new detailed route.
-- The top was built on the views of lane_route_3 at its clock stage, so that it could start while the lane was routed, and must be built again on lane_route_4's. Its setup misses by 31.3 ps after its clock tree, mostly on the credit port, where `crd_ready` runs through the grant choice into `crd_data` and the `owed` counters (run top_clock_7). Its global route ended its 30 iterations with 760 overflow after 2 h 48 min, and the repair after it was stopped after 35 minutes in its first pass (run top_clock_7). No detailed route, GDS or sign-off run of the top exists yet, so flat timing (`make flat-timing`) and the top's scan shift simulation have not run. The lane's scan shift simulation passes on lane_route_3's final netlist (4 chains) and has not run on lane_route_4's.
-- The tracker register file in the middle of the gap between the window pairs raised the top's overflow from about 1,300 to over 16,000, and a placement density of 0.30 raised it too (run top_place_4). The remaining congestion is between the west pair's inner SRAM and the tracker and just east of the east pair's inner SRAM (run top_clock_7).
+- The top is built on the lane's clock-stage views (lane_route_6's clock stage). Its setup meets after the tree (+7.8 ps) since its scan ports move to their chains' end registers (-80.0 ps before, scan_out[22] across the die, run top_clock_8). Hold repair after the tree inserted 12,303 buffers (19,652 in a variant placement): with them taken out, 3,804 endpoints miss hold by 157 ns in all, mostly because SRAMs 1 and 2 are clocked about 150 ps after the registers that write them and the registers behind lane 3's link gate come 185 ps after the steer registers that feed them (run top_clock_9). A step that moves a late clock gate's or SRAM buffer's clock input up the tree, one buffer at a time, was started on a variant placement and stopped unfinished; its log had found over a hundred gates 78 to 132 ps after the mean, among them the credit unit's acknowledgement stores. It is not in the flow. The top's global route of top_clock_7 ended with 760 overflow after 2 h 48 min. No detailed route, GDS or sign-off run of the top exists yet, so flat timing (`make flat-timing`) and the top's scan shift simulation have not run. The lane's scan shift simulation passes on lane_route_3's final netlist (4 chains) and has not run since.
+- The tracker register file in the middle of the gap between the window pairs raised the top's overflow from about 1,300 to over 16,000, and a placement density of 0.30 raised it too (run top_place_4). The remaining congestion lies in the gap between the pairs under the ingress pins, which stand every other M5 track over 49 um, and at the inner SRAMs' feet (run top_clock_9).
 - One of the top's M7 straps overlaps the west edge of lane 2 by 8 nm, and the grid generator leaves that strap without vias to the lane's M6 supply pins (46 PDN-0110 warnings at x = 360.39 um). Every other strap over the lanes connects.
 - The lanes are clocked from a branch of their own and the top's tree is delayed at its root to meet them (review finding M9); this holds the lanes near the top's mean arrival, at the cost of about 800 ps of top latency at SS, which the derates turn into about 80 ps of loss on every port path at the top (run top_clock_7).
 - The top's own logic is over its locked cell bar, by more since the timing changes (specification, sizing).
 - Every bench run in design.json passes, and the coverage check reads 99.4% of lines and 99.4% of branches (CI, this revision). The trace comparison (`make trace`) passes on the frozen RTL: every output port matches the reference RTL cycle by cycle on the workload (its egress queue included) and the tie-heavy cases. Mutants passed at their bars at both levels (six survivors at the top and two in the lane's own draw, listed below). Four of the top's may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
-- The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the final lane exceeds (57.05%, run lane_route_4).
+- The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the final lane exceeds (56.95%, run lane_route_6).
 
 ## Mutants
 
