@@ -29,3 +29,11 @@ Sign-off: ``signoff run signoff/srm_lane.toml --record -j 8``. Electrical fails 
 Each of these nets is driven by a feed input's port buffer (BUFx2, for example ``input262`` at (76, 122) um, on the lane's north edge) and runs about 100 um down to its AO21 and a hold buffer at (129, 42) um, with 36 to 39 fF of routed wire. The flow's own final report lists the same six pins. Repair at global route, with its 20% slew margin, saw them under the limit; a larger port buffer, or the feed logic placed nearer its pins, would take them under it. The threshold-only ECO cannot.
 
 Passed: lock, size, structure, design, grid, equiv, parasitics, slack (36 of 36), corners, crossings, lvs, placement, and the rest listed in the sign-off table of runs/README.rst where the run finished them.
+
+Scan shift simulation on this build's final netlist (``make scan-sim-lane THREADS=4``)::
+
+    scan srm_lane chain 0: length 1841, inverting, PASS, 1859 bits
+    scan srm_lane chain 1: length 1842, non-inverting, PASS, 1858 bits
+    scan srm_lane chain 2: length 1841, inverting, PASS, 1859 bits
+    scan srm_lane chain 3: length 1841, inverting, PASS, 1859 bits
+    scan srm_lane: PASS, 4 chains, 3700 cycles, build 65 s, simulation 0 s
