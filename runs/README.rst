@@ -328,7 +328,7 @@ Each row is one implementation run that decided something. Slacks are at the slo
    * - lane_route_6
      - lane
      - 6
-     - GDS after a threshold ECO (lane_route_5 built again); sign-off run FAIL on electrical (six input nets over the slew limit)
+     - GDS after a threshold ECO (lane_route_5 built again); sign-off run FAIL (26 passed, electrical failed on six input nets over the slew limit)
      - 0.0 (+8.1)
      - 0
      - -0.8

@@ -28,7 +28,16 @@ Sign-off: ``signoff run signoff/srm_lane.toml --record -j 8``. Electrical fails 
 
 Each of these nets is driven by a feed input's port buffer (BUFx2, for example ``input262`` at (76, 122) um, on the lane's north edge) and runs about 100 um down to its AO21 and a hold buffer at (129, 42) um, with 36 to 39 fF of routed wire. The flow's own final report lists the same six pins. Repair at global route, with its 20% slew margin, saw them under the limit; a larger port buffer, or the feed logic placed nearer its pins, would take them under it. The threshold-only ECO cannot.
 
-Passed: lock, size, structure, design, grid, equiv, parasitics, slack (36 of 36), corners, crossings, lvs, placement, and the rest listed in the sign-off table of runs/README.rst where the run finished them.
+The whole run took 31 minutes (1,837 s to the last check):
+
+::
+
+    SIGNOFF FAIL srm_lane (not signed off): 26 passed; failed: electrical; not applicable: frozen,
+    antenna, rebuilt, levels, goals, faults, record
+    setup_slack_ns=0.008087 hold_slack_ns=0.000728 power_mw=37.674 cell_area_um2=5620.1
+    wire_length_um=4.0001e+05
+
+Passed: lock, size, structure, design, grid, equiv, parasitics, slack (36 of 36), corners, crossings, lvs, placement, rtl, exceptions, constrained, clocks (10 of 10), sdc, bench, routing, coverage, macros, gatesim (18 of 18), drc, power, mutants and ir. With the electrical row now in signoff/pending, the same build would read OPEN. The rtl check notes that 5 of its 22,943 compare points rest on 20,000 random cycles, not a proof; the ir check ran with ideal supplies on the 23 M6 pin shapes of each rail, and power and IR drop of the two SRAM types are estimates from their Liberty.
 
 Scan shift simulation on this build's final netlist (``make scan-sim-lane THREADS=4``)::
 

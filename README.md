@@ -4,13 +4,13 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 
 <img src="runs/pictures/lane_route_6.png" width="360" alt="final lane with fill (run lane_route_6)">
 
-The design is in its first full pass, on RTL frozen at commit 856edd2 (the lane's egress output queue, the last RTL change); every later change is physical. The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf and a threshold-swap ECO on the routed database (run lane_route_6). In its sign-off run setup, hold, clocks, routing, LVS and the netlist checks pass, and electrical fails on six feed input nets over the slew limit. The top meets setup after its clock tree with its scan ports at their chains' ends (+7.8 ps, run top_clock_9), with 12,303 hold buffers and 2,111 overflow in a diagnostic global route; it has not been routed or signed off. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
+The design is in its first full pass, on RTL frozen at commit 856edd2 (the lane's egress output queue, the last RTL change); every later change is physical. The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf and a threshold-swap ECO on the routed database (run lane_route_6). Its sign-off run passes 26 checks (setup +8.1 ps, hold +0.7 ps, clocks, routing, DRC, LVS, IR, gate-level simulation and the netlist checks among them) and fails electrical on six feed input nets over the slew limit, which stands in signoff/pending. The top meets setup after its clock tree with its scan ports at their chains' ends (+7.8 ps, run top_clock_9), with 12,303 hold buffers and 2,111 overflow in a diagnostic global route; it has not been routed or signed off. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +8.1 ps setup after the threshold ECO (the sign-off slack check passes); top: +7.8 ps after its clock tree | lane_route_6, top_clock_9 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +8.1 ps setup, +0.7 ps hold at sign-off after the threshold ECO; top: +7.8 ps after its clock tree | lane_route_6, top_clock_9 |
 | egress rate | 3.6 G records/s | 3.6004 | bench run workload |
 | accepted ingress rate | 400 Gb/s | 460.58 (4-beat workload), 460.85 (1-beat stream), 459.69 (3-beat stream) | bench runs workload, lengths |
 | eligible latency | at most 11 cycles | 9 | bench run latency |
@@ -19,8 +19,8 @@ The design is in its first full pass, on RTL frozen at commit 856edd2 (the lane'
 | lane cells | about 26,000 | 25,415 at 6 ways; 28,853 in the flow's synthesis, 36,004 final with tree, hold and repair buffers | trial_synthesis, lane_route_4, lane_route_6 |
 | top cells (own logic) | about 16,000 | 62,062 in the flow's synthesis, 57,795 logic cells by the sign-off count against at most 48,000 (planned size corrected, open) | top_place_3 |
 | SLVT share | at most 25% of cells | lane 2.92% final, top 1.05% after its clock tree | lane_route_6, top_clock_9 |
-| static IR drop | 2% per rail (1% lane, 1% top) | lane: the sign-off command's ir check passes (lane_route_3; it stopped on the netlist read in lane_route_4); top not routed | lane_route_3 |
-| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: every slack item passes in both modes at every corner; top not routed | lane_route_6 |
+| static IR drop | 2% per rail (1% lane, 1% top) | lane: the sign-off command's ir check passes, with ideal supplies on the M6 pins; top not routed | lane_route_6 |
+| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: every slack item passes in both modes at every corner, setup +8.1 ps, hold +0.7 ps; top not routed | lane_route_6 |
 
 ## Open items
 
