@@ -19,18 +19,33 @@ if {[info exists route_allow_congestion] && $route_allow_congestion} { lappend r
 global_route {*}$route_args
 
 # REPAIR ON ROUTED ESTIMATES
-estimate_parasitics -global_routing
-# Detailed routing added up to 12% to the slew of long nets over their global-route estimate
-# (lane_route_2), so repair keeps a fifth below the limit.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-if {[info exists route_allow_congestion] && $route_allow_congestion} {
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt -allow_congestion
+# A block may leave repair out here (route_repair 0): at the top's size the first pass of
+# repair_design on global-route parasitics had not ended after 35 minutes (run top_clock_7).
+if {![info exists route_repair]} { set route_repair 1 }
+if {$route_repair} {
+  set incremental_args [list -congestion_report_file $report_dir/5_1_congestion_repair.rpt]
+  if {[info exists route_allow_congestion] && $route_allow_congestion} { lappend incremental_args -allow_congestion }
+  estimate_parasitics -global_routing
+  # Detailed routing added up to 12% to the slew of long nets over their global-route estimate
+  # (lane_route_2), so repair keeps a fifth below the limit.
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$incremental_args
+  # Hold buffers and their legalisation change the wires of the nets that they join, and six
+  # feed input nets came out of this stage over the slew limit (lane_route_6): repair on the
+  # routes once more. The buffers that this puts on long wires speed up the paths along them
+  # (up to 25 ps of hold into the staging SRAMs), so hold is repaired again after it.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$incremental_args
 } else {
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+  utl::warn FLW 57 "No repair on global-route parasitics in this block (route_repair 0)."
 }
 
 # ANTENNAS

@@ -20,10 +20,14 @@ set max_layer M7
 # Over a window SRAM only M5 to M7 are free, and M6 alone carries horizontal crossings there, so
 # it is held back least, as in the lane.
 set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.25}
-# The first pass to GDS goes on with the overflow that 30 iterations leave (run top_clock_3's
-# routing had not converged after 11 iterations of 50), and the congestion report shows where.
-set route_congestion_iterations 30
+# The first pass to GDS goes on with the overflow that 12 iterations leave (30 took 2 h 48 min
+# and left 760 in run top_clock_7), and the congestion report shows where. Repair on global-route
+# parasitics is left out at this size (run top_clock_7); setup and hold were repaired after the
+# tree, and the threshold ECO works on the extracted wires.
+set route_congestion_iterations 12
 set route_allow_congestion 1
+set route_repair 0
+set droute_end_iter 40
 
 # PLACEMENT
 set place_density 0.40
