@@ -336,3 +336,36 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 0
      - 28,853
      - 11,678
+   * - top_clock_10
+     - top
+     - 6
+     - clock tree, variant with late gates moved up the tree (stopped in setup repair)
+     - -171.7 before repair
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - 
+   * - top_route_1
+     - top
+     - 6
+     - GDS after a threshold ECO (no repair on global-route parasitics); sign-off run below
+     - -232.2
+     - -37.9
+     - -125.3
+     - 668
+     - 22
+     - 62,062 (own logic)
+     - 110,486
+   * - lane_route_7
+     - lane
+     - 6
+     - GDS (slew and hold repaired again after the hold buffers); sign-off run OPEN (26 passed, electrical open on one feed input net over the slew limit)
+     - 0.0 (+0.9)
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 28,853
+     - 11,682

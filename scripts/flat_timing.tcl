@@ -68,6 +68,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 proc leaf_loads {pin} {
   set count 0
   foreach net [get_nets -quiet -of_objects $pin] {
+    # A pin on no net reads as NULL here, and has no loads.
+    if {$net eq "NULL"} continue
     set iterator [$net connected_pin_iterator]
     while {[$iterator has_next]} {
       set other [$iterator next]

@@ -1,0 +1,31 @@
+Top route 1: the top's first routed build
+=========================================
+
+The clock stage of top_clock_9 (built on the lane's clock-stage views) taken through the flow's global route, detailed route, threshold ECO, final stage and GDS at commit 84faeab, on the routed views of lane_route_6 for the routing stages and of lane_route_7 from the ECO on: ``make top-route THREADS=8``, ``make top-final THREADS=2`` and ``make top-gds``, each with ``-o`` for the stages before it. The global-route stage saved its database and reports and then stopped on an error (``invalid command name "The"``) when its script was edited while it ran; the detailed route started from that database. The global route runs 12 congestion iterations and goes on with the overflow left; no repair runs on global-route parasitics at the top (its first pass had not ended after 35 minutes in top_clock_7).
+
+::
+
+    stage                setup WNS     TNS          hold        cells    util     SLVT
+    clock                0.0 (+7.8)    0            -13.6 ps    89,770   55.32%   1.05%
+    global route         -286.0 ps     -104.0 ns    -124.7 ps   89,770   55.32%   1.05%
+    extracted, routed    -383.6 ps     -163.1 ns    -132.0 ps
+    ECO (threshold)      -232.2 ps     -37.9 ns     -125.3 ps   89,770   55.32%   3.78%
+
+    global route: 35 min, 668 overflow (M2 169, M4 318, M6 170), 2,297,392 um
+    detailed route: 37,874 violations after iteration 0, then 6,796, 5,478, 595, 325 ... 61 at
+    iteration 15, 24 at iteration 27, 22 after the 40th and last; 3 h 42 min at eight threads,
+    18.1 GB peak
+    ECO: 2,462 cells to SLVT for setup (592 taken back for hold), 12 to LVT for hold
+    final stage: 2,086 pins over the 320 ps slew limit at SS, up to 1,009 ps (_59956_/A1)
+
+.. image:: pictures/top_route_1.png
+
+.. image:: pictures/top_route_1_congestion.png
+
+The congestion map of the global route (``make top-congestion``): edges over 100% of their tracks number 6,421 on M3 and 6,633 on M4, with peaks of 146% on M4 and 130% on M6. They lie in the middle third of the band, in the gap between the window pairs under the ingress pins and round the inner SRAMs, and in a column at the east pair's inner SRAM; the band's two ends are nearly empty.
+
+The 22 routing violations left are 15 M5 spacings to VDD and 7 M4 shorts between neighbouring nets. All but one lie at y = 125.9 to 126.0 um, on the lanes' north edge, where the feed pins of the four lanes stand (``feed0_data[15]``, ``feed3_data[34]`` and ``feed3_data[35]``, among others); the other is an M3 spacing to VSS at (455.0, 146.9) um.
+
+Without repair on the routes, the setup and slew misses are those of long unbuffered wires: at global route the worst path (``u_tracker.match_action`` to ``u_tracker.pending_state[5]``, -286.0 ps) had a NAND2x1 driving 27.7 fF at a slew of 366.5 ps. After the ECO the worst path runs from ``u_ingress.read_pointer`` to ``beat_user[24]`` (-232.2 ps), launched at 922.1 ps and captured at 716.7 ps. The worst hold miss is ``u_reorder.entry[279]`` to ``u_reorder.slot_discard[114]`` (-125.3 ps at FF).
+
+Not done here: repair on global-route parasitics at the top, which this build shows it needs, and an ECO that buffers and routes again.

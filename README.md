@@ -2,38 +2,38 @@
 
 Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, in ASAP7 at 900 MHz. It takes fragments of sorted runs from 64 remote senders on a 512-bit AXI4-Stream, puts each sender's fragments back in sequence in a 128-slot reorder window, and steers them to four merge lanes. Each lane merges up to 6 runs with a one-cycle loser tree into one sorted stream of 128-bit records (64-bit key, 64-bit row pointer) to the host DMA engine, one record per cycle, 3.6 G records/s over the four lanes. The lane is hardened once and placed four times under the top level.
 
-<img src="runs/pictures/lane_route_6.png" width="360" alt="final lane with fill (run lane_route_6)">
+<img src="runs/pictures/lane_route_7.png" width="360" alt="final lane with fill (run lane_route_7)">
 
-The design is in its first full pass, on RTL frozen at commit 856edd2 (the lane's egress output queue, the last RTL change); every later change is physical. The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf and a threshold-swap ECO on the routed database (run lane_route_6). Its sign-off run passes 26 checks (setup +8.1 ps, hold +0.7 ps, clocks, routing, DRC, LVS, IR, gate-level simulation and the netlist checks among them) and fails electrical on six feed input nets over the slew limit, which stands in signoff/pending. The top meets setup after its clock tree with its scan ports at their chains' ends (+7.8 ps, run top_clock_9), with 12,303 hold buffers and 2,111 overflow in a diagnostic global route; it has not been routed or signed off. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
+The design is in its first full pass, on RTL frozen at commit 856edd2 (the lane's egress output queue, the last RTL change); every later change is physical. The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf, slew and hold repaired again after the hold buffers and a threshold-swap ECO stage on the routed database (run lane_route_7). Its sign-off run reads OPEN: 26 checks pass (setup +0.9 ps, hold +4.3 ps, clocks, routing, DRC, LVS, IR, gate-level simulation and the netlist checks among them) and electrical is open on one feed input net 20 ps over the slew limit at SS, which stands in signoff/pending. The top has been routed to GDS once (run top_route_1), without repair on global-route parasitics: -232.2 ps setup and -125.3 ps hold extracted after the threshold ECO, 2,086 pins over the slew limit and 22 routing violations left at the lanes' north edge. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +8.1 ps setup, +0.7 ps hold at sign-off after the threshold ECO; top: +7.8 ps after its clock tree | lane_route_6, top_clock_9 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +0.9 ps setup, +4.3 ps hold at sign-off; top: +7.8 ps after its clock tree, -232.2 ps extracted after routing and the threshold ECO (missed) | lane_route_7, top_clock_9, top_route_1 |
 | egress rate | 3.6 G records/s | 3.6004 | bench run workload |
 | accepted ingress rate | 400 Gb/s | 460.58 (4-beat workload), 460.85 (1-beat stream), 459.69 (3-beat stream) | bench runs workload, lengths |
 | eligible latency | at most 11 cycles | 9 | bench run latency |
-| lane utilization | 52% | 52.0% at floorplan, 56.95% final | lane_route_6 |
+| lane utilization | 52% | 52.0% at floorplan, 56.97% final | lane_route_7 |
 | outline | about 2.5:1, channels at most 12 um | 710.75 x 284.04 um (2.50:1), channels 8.1 um | top_clock_9 |
-| lane cells | about 26,000 | 25,415 at 6 ways; 28,853 in the flow's synthesis, 36,004 final with tree, hold and repair buffers | trial_synthesis, lane_route_4, lane_route_6 |
+| lane cells | about 26,000 | 25,415 at 6 ways; 28,853 in the flow's synthesis, 36,033 final with tree, hold and repair buffers | trial_synthesis, lane_route_4, lane_route_7 |
 | top cells (own logic) | about 16,000 | 62,062 in the flow's synthesis, 57,795 logic cells by the sign-off count against at most 48,000 (planned size corrected, open) | top_place_3 |
-| SLVT share | at most 25% of cells | lane 2.92% final, top 1.05% after its clock tree | lane_route_6, top_clock_9 |
-| static IR drop | 2% per rail (1% lane, 1% top) | lane: the sign-off command's ir check passes, with ideal supplies on the M6 pins; top not routed | lane_route_6 |
-| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: every slack item passes in both modes at every corner, setup +8.1 ps, hold +0.7 ps; top not routed | lane_route_6 |
+| SLVT share | at most 25% of cells | lane 2.83% final, top 3.78% final | lane_route_7, top_route_1 |
+| static IR drop | 2% per rail (1% lane, 1% top) | lane: the sign-off command's ir check passes, with ideal supplies on the M6 pins; top: its sign-off run had not finished at this revision | lane_route_7 |
+| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: every slack item passes in both modes at every corner, setup +0.9 ps, hold +4.3 ps; top: -232.2 ps setup, -125.3 ps hold in the flow's final report (missed) | lane_route_7, top_route_1 |
 
 ## Open items
 
-- The lane's sign-off run on lane_route_6 fails electrical only on the slew limit: six feed input nets, each a BUFx2 port buffer driving about 100 um of routed wire (407.1 ps at SS against 320 at worst); repair at global route saw them under the limit, and the threshold ECO cannot mend them. The clock pin over the clock slew limit in lane_route_4 is gone since stray clock sinks move to their nearest leaf, and the netlist checks read the netlist since the SRAM clock buffers' nets are named apart. Each miss stands in signoff/pending.
+- The lane's sign-off run on lane_route_7 is open on electrical only: one feed input net (`net142`, port buffer `input143`, a BUFx2 on the north edge, to logic 100 um south) reads 340.5 ps at SS against 320. Its routed wire came out a third longer than its global route (32.8 against 24.6 fF), beyond the 20% margin of repair; lane_route_6 had six such nets before slew and hold were repaired again after the hold buffers. The threshold ECO cannot mend it; a larger margin on long nets at global route would, with another detailed route. The clock pin over the clock slew limit in lane_route_4 is gone since stray clock sinks move to their nearest leaf, and the netlist checks read the netlist since the SRAM clock buffers' nets are named apart. Each miss stands in signoff/pending.
 - The lane before the SRAM clock buffers (run lane_route_3) clocked its SRAMs about 130 ps after their registers, which cost 8,213 hold buffers and a 61.5 ps setup miss before the ECO. Its second sign-off run, after the ECO's extraction was moved to a session of its own, passes routing, LVS and slack.
 - The ECO stage on a routed database swaps threshold flavours only. An ECO that adds buffers and routes the changed nets again ran up over 700,000 violations in its first detailed-route iteration twice (runs lane_route_2 and lane_route_3), so a hold miss that needs a buffer still needs a new detailed route.
-- The top is built on the lane's clock-stage views (lane_route_6's clock stage). Its setup meets after the tree (+7.8 ps) since its scan ports move to their chains' end registers (-80.0 ps before, scan_out[22] across the die, run top_clock_8). Hold repair after the tree inserted 12,303 buffers (19,652 in a variant placement): with them taken out, 3,804 endpoints miss hold by 157 ns in all, mostly because SRAMs 1 and 2 are clocked about 150 ps after the registers that write them and the registers behind lane 3's link gate come 185 ps after the steer registers that feed them (run top_clock_9). A step that moves a late clock gate's or SRAM buffer's clock input up the tree, one buffer at a time, was started on a variant placement and stopped unfinished; its log had found over a hundred gates 78 to 132 ps after the mean, among them the credit unit's acknowledgement stores. It is not in the flow. The top's global route of top_clock_7 ended with 760 overflow after 2 h 48 min. No detailed route, GDS or sign-off run of the top exists yet, so flat timing (`make flat-timing`) and the top's scan shift simulation have not run. The lane's scan shift simulation (`make scan-sim-lane`) passes on lane_route_6's final netlist: 4 chains of 1,841 and 1,842 registers (7,365 in all), each shifted through in 3,700 cycles.
+- The top is built on the lane's clock-stage views (lane_route_6's clock stage). Its setup meets after the tree (+7.8 ps) since its scan ports move to their chains' end registers (-80.0 ps before, scan_out[22] across the die, run top_clock_8). Hold repair after the tree inserted 12,303 buffers (19,652 in a variant placement): with them taken out, 3,804 endpoints miss hold by 157 ns in all, mostly because SRAMs 1 and 2 are clocked about 150 ps after the registers that write them and the registers behind lane 3's link gate come 185 ps after the steer registers that feed them (run top_clock_9). A step that moves a late clock gate's or SRAM buffer's clock input up the tree, one buffer at a time, was started on a variant placement and stopped unfinished; its log had found over a hundred gates 78 to 132 ps after the mean, among them the credit unit's acknowledgement stores. It is not in the flow. On the variant, moving late gates up one buffer at a time brought the reorder slot gates to the mean but left the credit unit's acknowledgement gates about 100 ps late, since the tree builder's latency balancing put seven delay buffers ahead of their branch (run top_clock_10). The top's first routed build (run top_route_1) shows that the top needs repair on global-route parasitics: without it, 2,086 pins are over the slew limit (up to 1.0 ns) and setup misses by 232.2 ps after the threshold ECO; 22 routing violations are left where the lanes' feed pins stand. Its sign-off run, flat timing (`make flat-timing`) and the top's scan shift simulation had not finished at this revision. The lane's scan shift simulation (`make scan-sim-lane`) passes on lane_route_6's final netlist: 4 chains of 1,841 and 1,842 registers (7,365 in all), each shifted through in 3,700 cycles.
 - The tracker register file in the middle of the gap between the window pairs raised the top's overflow from about 1,300 to over 16,000, and a placement density of 0.30 raised it too (run top_place_4). The remaining congestion lies in the gap between the pairs under the ingress pins, which stand every other M5 track over 49 um, and at the inner SRAMs' feet (run top_clock_9).
 - One of the top's M7 straps overlaps the west edge of lane 2 by 8 nm, and the grid generator leaves that strap without vias to the lane's M6 supply pins (46 PDN-0110 warnings at x = 360.39 um). Every other strap over the lanes connects.
 - The lanes are clocked from a branch of their own and the top's tree is delayed at its root to meet them (review finding M9); this holds the lanes near the top's mean arrival, at the cost of about 800 ps of top latency at SS, which the derates turn into about 80 ps of loss on every port path at the top (run top_clock_7).
 - The top's own logic is over its locked cell bar, by more since the timing changes (specification, sizing).
 - Every bench run in design.json passes, and the coverage check reads 99.4% of lines and 99.4% of branches (CI, this revision). The trace comparison (`make trace`) passes on the frozen RTL: every output port matches the reference RTL cycle by cycle on the workload (its egress queue included) and the tie-heavy cases. Mutants passed at their bars at both levels (six survivors at the top and two in the lane's own draw, listed below). Four of the top's may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
-- The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the final lane exceeds (56.95%, run lane_route_6).
+- The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the final lane exceeds (56.97%, run lane_route_7).
 
 ## Mutants
 
