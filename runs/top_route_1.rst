@@ -28,4 +28,22 @@ The 22 routing violations left are 15 M5 spacings to VDD and 7 M4 shorts between
 
 Without repair on the routes, the setup and slew misses are those of long unbuffered wires: at global route the worst path (``u_tracker.match_action`` to ``u_tracker.pending_state[5]``, -286.0 ps) had a NAND2x1 driving 27.7 fF at a slew of 366.5 ps. After the ECO the worst path runs from ``u_ingress.read_pointer`` to ``beat_user[24]`` (-232.2 ps), launched at 922.1 ps and captured at 716.7 ps. The worst hold miss is ``u_reorder.entry[279]`` to ``u_reorder.slot_discard[114]`` (-125.3 ps at FF).
 
+Flat timing across the hierarchy (``make flat-timing THREADS=2``: both final netlists linked, each level's SPEF, the lane's under each of the four copies, one session per mode and corner) fails in all four sessions, with every loaded driver annotated:
+
+::
+
+    mode   corner   setup WNS    TNS         hold WNS    TNS
+    func   slow     -232.2 ps    -37.8 ns    -129.8 ps   -40.7 ns
+    func   fast     +99.7 ps     0           -125.3 ps   -53.7 ns
+    shift  slow     +141.4 ps    0           -100.0 ps   -3.0 ns
+    shift  fast     +502.5 ps    0           -112.4 ps   -7.0 ns
+
+    worst across the lane boundary (func):
+    into lanes, hold    -6.3 ps (fast)   egr2_tready to u_lane2/u_egress.queue_full
+    out of lanes, hold  -63.6 ps (slow), -29.7 ps (fast)   u_lane3/cfg_rdata[12] to u_regs.lane_data[108]
+    into lanes, setup   +115.1 ps (slow)   feed3_tag to u_lane3/u_regs.aborting
+    out of lanes, setup +62.8 ps (slow)   u_lane2/u_egress.entry_data[253] to scan_out[9]
+
+Its first try stopped on a driver pin on no net (``invalid command name "NULL"``) while reading the annotation report; the script now counts such a pin as having no loads.
+
 Not done here: repair on global-route parasitics at the top, which this build shows it needs, and an ECO that buffers and routes again.

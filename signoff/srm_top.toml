@@ -60,3 +60,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplan"
+
+# CLOCK-DOMAIN CROSSINGS
+# The register port is a four-phase handshake on reg_clk (architecture, clocks and ports): the
+# request and the core's acknowledge each cross through a two-flop synchroniser, address, write
+# enable and write data are held by the port from the request until its acknowledge, and the
+# core's read data is held from the access's end until the next access.
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_bridge.u_request_sync.stage1"]
+reason = "the port's request, held high until the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_ack"]
+reason = "the core's acknowledge, back to reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+reason = "core reset, asynchronous at the pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_bridge.u_reset_sync.stage1"]
+reason = "register port reset, asynchronous at the pin"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_we", "reg_wdata"]
+reason = "held by the port from the request until the acknowledge; the core takes them on the access start that follows from the request's synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_data"]
+to = ["reg_rdata"]
+reason = "held by the core from the access's end; reg_rdata's clock gate opens on the acknowledge's synchroniser"
