@@ -46,4 +46,6 @@ Flat timing across the hierarchy (``make flat-timing THREADS=2``: both final net
 
 Its first try stopped on a driver pin on no net (``invalid command name "NULL"``) while reading the annotation report; the script now counts such a pin as having no loads.
 
+Scan shift simulation on this build's final netlists (``make scan-sim THREADS=2``): the lane's four chains pass on lane_route_7's netlist, and the top's 25 chains pass through the four lanes' netlists, 46,026 registers in all (the lanes' 16 chains of 1,841 and 1,842, the top's 8 chains of 2,066 and 2,067 on ``clk`` and one of 37 on ``reg_clk``), in 4,150 cycles (build 805 s, simulation 1 s).
+
 Not done here: repair on global-route parasitics at the top, which this build shows it needs, and an ECO that buffers and routes again.
