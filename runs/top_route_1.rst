@@ -48,4 +48,22 @@ Its first try stopped on a driver pin on no net (``invalid command name "NULL"``
 
 Scan shift simulation on this build's final netlists (``make scan-sim THREADS=2``): the lane's four chains pass on lane_route_7's netlist, and the top's 25 chains pass through the four lanes' netlists, 46,026 registers in all (the lanes' 16 chains of 1,841 and 1,842, the top's 8 chains of 2,066 and 2,067 on ``clk`` and one of 37 on ``reg_clk``), in 4,150 cycles (build 805 s, simulation 1 s).
 
+Sign-off: ``signoff run signoff/srm_top.toml --record -j 8``, started at 20:39 beside the lane's sign-off, had not ended when this record was written (1 h 50 min in, timing sessions still running). Of the checks that had ended:
+
+::
+
+    PASS  lock, design, bench (16 of 16), coverage, mutants
+    pass, failing only on a pending row to remove: structure, antenna (the kit has no rules),
+          equiv, gatesim (24 of 25), placement, grid, drc (3 of 4, on 418 of the die's 2,088 windows, which the check draws)
+    OPEN  size (own logic over its bar), lvs (the 7 shorts of the routing violations)
+    OPEN  crossings: 3,037 crossings between clk and reg_clk with no entry; the entries for the
+          register bridge are now listed, and a run of that check alone
+          (``--only crossings --out build/signoff/crossings-top``) passes 8 of 9 items, failing
+          only on its pending row, which is removed
+    OPEN  rtl: 4 of 16,650 registers' next states differ from the RTL: feed0_word[0] to
+          feed3_word[0]; the check's points list them as unmatched, with the steer's
+          entry_fields[60] and [81] of each read port only in the RTL
+
+The rtl miss is not explained: those four registers match no RTL register, which points at a merge of equal registers in synthesis, but neither a proof nor a bench run has settled whether the netlist differs from the RTL at the ports.
+
 Not done here: repair on global-route parasitics at the top, which this build shows it needs, and an ECO that buffers and routes again.
