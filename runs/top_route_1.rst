@@ -48,7 +48,7 @@ Its first try stopped on a driver pin on no net (``invalid command name "NULL"``
 
 Scan shift simulation on this build's final netlists (``make scan-sim THREADS=2``): the lane's four chains pass on lane_route_7's netlist, and the top's 25 chains pass through the four lanes' netlists, 46,026 registers in all (the lanes' 16 chains of 1,841 and 1,842, the top's 8 chains of 2,066 and 2,067 on ``clk`` and one of 37 on ``reg_clk``), in 4,150 cycles (build 805 s, simulation 1 s).
 
-Sign-off: ``signoff run signoff/srm_top.toml --record -j 8``, started at 20:39 beside the lane's sign-off, had not ended when this record was written (1 h 50 min in, timing sessions still running). Of the checks that had ended:
+Sign-off: ``signoff run signoff/srm_top.toml --record -j 8``, started at 20:39 beside the lane's sign-off, had not ended when this record was written (2 h in; clocks, power, ir, routing, macros, sdc, constrained, exceptions and record not yet read). Of the checks that had ended:
 
 ::
 
@@ -63,6 +63,17 @@ Sign-off: ``signoff run signoff/srm_top.toml --record -j 8``, started at 20:39 b
     OPEN  rtl: 4 of 16,650 registers' next states differ from the RTL: feed0_word[0] to
           feed3_word[0]; the check's points list them as unmatched, with the steer's
           entry_fields[60] and [81] of each read port only in the RTL
+
+Later in the same run (at 7,126 s):
+
+::
+
+    pass, failing only on a pending row to remove: parasitics, corners
+    OPEN  electrical (6 of 13): 2,086 pins over the slew limit at SS, 1,150 at TT, 1,000 at FF,
+          worst _59956_/A1 1.009 ns
+    OPEN  slack (28 of 36): setup -232.2 ps at SS (545 of 35,881 endpoints, 37.91 ns in all),
+          -11.3 ps at TT; hold -112.0 ps at SS, -118.9 ps at TT, -125.3 ps at FF (1,770
+          endpoints, 46.81 ns), the same in the shift mode
 
 The rtl miss is not explained: those four registers match no RTL register, which points at a merge of equal registers in synthesis, but neither a proof nor a bench run has settled whether the netlist differs from the RTL at the ports.
 

@@ -27,7 +27,7 @@ The design is in its first full pass, on RTL frozen at commit 856edd2 (the lane'
 - The lane's sign-off run on lane_route_7 is open on electrical only: one feed input net (`net142`, port buffer `input143`, a BUFx2 on the north edge, to logic 100 um south) reads 340.5 ps at SS against 320. Its routed wire came out a third longer than its global route (32.8 against 24.6 fF), beyond the 20% margin of repair; lane_route_6 had six such nets before slew and hold were repaired again after the hold buffers. The threshold ECO cannot mend it; a larger margin on long nets at global route would, with another detailed route. The clock pin over the clock slew limit in lane_route_4 is gone since stray clock sinks move to their nearest leaf, and the netlist checks read the netlist since the SRAM clock buffers' nets are named apart. Each miss stands in signoff/pending.
 - The lane before the SRAM clock buffers (run lane_route_3) clocked its SRAMs about 130 ps after their registers, which cost 8,213 hold buffers and a 61.5 ps setup miss before the ECO. Its second sign-off run, after the ECO's extraction was moved to a session of its own, passes routing, LVS and slack.
 - The ECO stage on a routed database swaps threshold flavours only. An ECO that adds buffers and routes the changed nets again ran up over 700,000 violations in its first detailed-route iteration twice (runs lane_route_2 and lane_route_3), so a hold miss that needs a buffer still needs a new detailed route.
-- The top is built on the lane's clock-stage views (lane_route_6's clock stage). Its setup meets after the tree (+7.8 ps) since its scan ports move to their chains' end registers (-80.0 ps before, scan_out[22] across the die, run top_clock_8). Hold repair after the tree inserted 12,303 buffers (19,652 in a variant placement): with them taken out, 3,804 endpoints miss hold by 157 ns in all, mostly because SRAMs 1 and 2 are clocked about 150 ps after the registers that write them and the registers behind lane 3's link gate come 185 ps after the steer registers that feed them (run top_clock_9). A step that moves a late clock gate's or SRAM buffer's clock input up the tree, one buffer at a time, was started on a variant placement and stopped unfinished; its log had found over a hundred gates 78 to 132 ps after the mean, among them the credit unit's acknowledgement stores. It is not in the flow. On the variant, moving late gates up one buffer at a time brought the reorder slot gates to the mean but left the credit unit's acknowledgement gates about 100 ps late, since the tree builder's latency balancing put seven delay buffers ahead of their branch (run top_clock_10). The top's first routed build (run top_route_1) shows that the top needs repair on global-route parasitics: without it, 2,086 pins are over the slew limit (up to 1.0 ns) and setup misses by 232.2 ps after the threshold ECO; 22 routing violations are left where the lanes' feed pins stand. Flat timing (`make flat-timing`) fails on that build in both modes and both corners (func slow: setup -232.2 ps, hold -129.8 ps; the worst hold across the lane boundary -63.6 ps, from lane 3's `cfg_rdata[12]` into `u_regs.lane_data[108]`). The top's sign-off run had not finished at this revision; of its checks that had, lock, design, bench, coverage, mutants, structure, equiv, gatesim, placement, grid, drc (on the 418 windows that it drew) and crossings (with the register bridge's crossings now listed, in a run of that check alone) pass, lvs is open on the 7 shorts, and rtl is open on 4 registers (`feed0_word[0]` to `feed3_word[0]`) whose next states differ from the RTL, not yet explained (run top_route_1). The scan shift simulation (`make scan-sim`) passes at both levels on the final netlists of lane_route_7 and top_route_1: the lane's 4 chains of 1,841 and 1,842 registers (7,365 in all) in 3,700 cycles, and the top's 25 chains through the four lanes (46,026 registers) in 4,150 cycles.
+- The top is built on the lane's clock-stage views (lane_route_6's clock stage). Its setup meets after the tree (+7.8 ps) since its scan ports move to their chains' end registers (-80.0 ps before, scan_out[22] across the die, run top_clock_8). Hold repair after the tree inserted 12,303 buffers (19,652 in a variant placement): with them taken out, 3,804 endpoints miss hold by 157 ns in all, mostly because SRAMs 1 and 2 are clocked about 150 ps after the registers that write them and the registers behind lane 3's link gate come 185 ps after the steer registers that feed them (run top_clock_9). A step that moves a late clock gate's or SRAM buffer's clock input up the tree, one buffer at a time, was started on a variant placement and stopped unfinished; its log had found over a hundred gates 78 to 132 ps after the mean, among them the credit unit's acknowledgement stores. It is not in the flow. On the variant, moving late gates up one buffer at a time brought the reorder slot gates to the mean but left the credit unit's acknowledgement gates about 100 ps late, since the tree builder's latency balancing put seven delay buffers ahead of their branch (run top_clock_10). The top's first routed build (run top_route_1) shows that the top needs repair on global-route parasitics: without it, 2,086 pins are over the slew limit (up to 1.0 ns) and setup misses by 232.2 ps after the threshold ECO; 22 routing violations are left where the lanes' feed pins stand. Flat timing (`make flat-timing`) fails on that build in both modes and both corners (func slow: setup -232.2 ps, hold -129.8 ps; the worst hold across the lane boundary -63.6 ps, from lane 3's `cfg_rdata[12]` into `u_regs.lane_data[108]`). The top's sign-off run had not finished at this revision; of its checks that had, lock, design, bench, coverage, mutants, structure, equiv, gatesim, placement, grid, drc (on the 418 windows that it drew) and crossings (with the register bridge's crossings now listed, in a run of that check alone) pass, parasitics and corners pass too, slack is open (setup -232.2 ps at SS, hold -125.3 ps at FF) and electrical open (2,086 pins over the slew limit at SS), lvs is open on the 7 shorts, and rtl is open on 4 registers (`feed0_word[0]` to `feed3_word[0]`) whose next states differ from the RTL, not yet explained (run top_route_1). The scan shift simulation (`make scan-sim`) passes at both levels on the final netlists of lane_route_7 and top_route_1: the lane's 4 chains of 1,841 and 1,842 registers (7,365 in all) in 3,700 cycles, and the top's 25 chains through the four lanes (46,026 registers) in 4,150 cycles.
 - The tracker register file in the middle of the gap between the window pairs raised the top's overflow from about 1,300 to over 16,000, and a placement density of 0.30 raised it too (run top_place_4). The remaining congestion lies in the gap between the pairs under the ingress pins, which stand every other M5 track over 49 um, and at the inner SRAMs' feet (run top_clock_9).
 - One of the top's M7 straps overlaps the west edge of lane 2 by 8 nm, and the grid generator leaves that strap without vias to the lane's M6 supply pins (46 PDN-0110 warnings at x = 360.39 um). Every other strap over the lanes connects.
 - The lanes are clocked from a branch of their own and the top's tree is delayed at its root to meet them (review finding M9); this holds the lanes near the top's mean arrival, at the cost of about 800 ps of top latency at SS, which the derates turn into about 80 ps of loss on every port path at the top (run top_clock_7).
