@@ -28,7 +28,7 @@ TOP_SDC := constraints/srm_top/func.sdc
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-clock lane-grt lane-route lane-eco lane-final lane-gds \
         lane-views lane-abstract lane-clock-views lane-check lane-check-demo top-synth top-floorplan top-pdn top-place top-clock top-grt top-repair \
-        top-route top-eco top-final top-gds top-check lane-picture top-picture
+        top-route top-route-repair top-eco top-final top-gds top-check lane-picture top-picture
 
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_1_floorplan.odb
@@ -46,6 +46,7 @@ top-pdn: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-clock: $(TOP_DIR)/4_clock.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route-repair: $(TOP_DIR)/5_2_repair.odb
 top-repair: $(TOP_DIR)/5_1_repair.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
@@ -195,6 +196,14 @@ $(TOP_DIR)/5_1_repair.odb: $(TOP_DIR)/5_1_grt.odb flow/lib/route_repair.tcl $(TO
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(TOP_SETUP) $(TOP_SDC)
 	$(call top_stage,flow/lib/detail_route.tcl,5_2_route)
+
+# Repair on the routed top (flow/lib/route_eco.tcl): slew and hold on the extracted wires, with
+# only the changed nets routed again. No later stage reads it: on top_route_1 its detailed route
+# had 21,192 violations at 40% of its first iteration and stopped on a pin with no access point
+# (run top_eco_1).
+$(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/5_2_route.odb flow/lib/route_eco.tcl flow/lib/extract.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(call stage,srm_top,flow/lib/extract.tcl,5_2_repair_extract,HARD_VIEWS=$(LANE_VIEW_DIR) EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$(TOP_DIR)/5_2_route.spef)
+	$(call stage,srm_top,flow/lib/route_eco.tcl,5_2_repair,HARD_VIEWS=$(LANE_VIEW_DIR) ECO_SPEF=$(TOP_DIR)/5_2_route.spef)
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(TOP_SETUP) $(TOP_SDC)
 	$(call stage,srm_top,flow/lib/extract.tcl,5_3_eco_extract,HARD_VIEWS=$(LANE_VIEW_DIR) EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$(TOP_DIR)/5_3_eco_before.spef)

@@ -37,6 +37,7 @@ set route_allow_congestion 1
 set route_repair 0
 set route_repair_rounds 2                 ;# for make top-repair
 set droute_end_iter 40
+set eco_congestion_iterations 2            ;# repair on the routed top (flow/lib/route_eco.tcl)
 
 # PLACEMENT
 set place_density 0.40
