@@ -58,6 +58,107 @@ proc insert_delay_cells {pin count prefix} {
 }
 
 set gate_window [expr {0.05 * 1111 / 2}]
+
+# LATE CLOCK GATES
+# A few gates come far later than the rest: at the clock stage of top_route_1 the registers behind
+# lane 3's link gate came 186 ps after the top's mean arrival, two steer entry gates 150 and 100
+# ps after it, and the detailed route widened that to 190 to 240 ps. The builder hangs such a gate
+# on a leaf of a deep branch, and the branch above it can stand behind the builder's own delay
+# buffers, so moving the gate one level up leaves it late (run top_clock_10). Each gate later
+# than the window takes its clock instead from the ungated net of clk, anywhere in the tree,
+# whose driver's output comes early enough by the gate's lateness and which stands nearest it;
+# a move that brings the gate's registers no nearer the mean is taken back. The trim below then
+# delays any gate that this leaves early. On top_route_3's placement this halved the spread of the
+# gates' mean arrivals (52.2 to 26.0 ps) and took 8,864 hold buffers against 9,916, but its global
+# route read -507.4 ps setup and -147.1 ps hold against -352.7 and -79.1 (run top_clock_11), so it
+# is off (late_gate_taps 0 in the top's setup).
+proc tap_root {inst} {
+  # The clock port above a tree buffer when no gate lies between them, else "".
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+if {$late_gate_taps} {
+  set late_taps {}
+  foreach inst [$design getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+    if {[tap_root $inst] ne "clk"} continue
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    lassign [$inst getLocation] x y
+    lappend late_taps [list [[$inst findITerm Y] getNet] $x $y $arrival]
+  }
+  set late_mean [mean_clock_arrival clk slow]
+  set late_found 0
+  set units_per_um [$design getDbUnitsPerMicron]
+  set late_moves {}
+  set tap_uses [dict create]
+  foreach inst [$design getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[clock_root $inst] ne "clk"} continue
+    set registers [gated_registers $inst]
+    if {![llength $registers]} continue
+    set before [mean_register_arrival $registers]
+    if {$before eq ""} continue
+    set late [expr {$before - $late_mean}]
+    if {$late <= $gate_window} continue
+    incr late_found
+    set pin [$inst findITerm CLK]
+    set old_net [$pin getNet]
+    set target [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $late}]
+    lassign [$pin getAvgXY] found px py
+    # Score: how far the tap comes before the target, 0.3 ps per um of distance to the gate, and
+    # 10 ps for each gate already moved onto that net, whose load slows it.
+    set best ""
+    set best_score 1e12
+    foreach tap $late_taps {
+      lassign $tap net x y arrival
+      if {$net eq $old_net || $arrival > $target} continue
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($units_per_um)}]
+      if {$distance > 150} continue
+      set uses [expr {[dict exists $tap_uses [$net getName]] ? [dict get $tap_uses [$net getName]] : 0}]
+      set score [expr {($target - $arrival) + 0.3 * $distance + 10.0 * $uses}]
+      if {$score < $best_score} {
+        set best $net
+        set best_score $score
+      }
+    }
+    if {$best eq ""} continue
+    dict incr tap_uses [$best getName]
+    lappend late_moves [list $inst $pin $old_net $best $registers $late]
+  }
+  # All moves at once, then each one that left its registers no nearer the mean is taken back.
+  foreach move $late_moves {
+    lassign $move inst pin old_net best
+    $pin disconnect
+    $pin connect $best
+  }
+  estimate_parasitics -placement
+  set late_moved 0
+  set late_mean_after [mean_clock_arrival clk slow]
+  foreach move $late_moves {
+    lassign $move inst pin old_net best registers late
+    set after [expr {[mean_register_arrival $registers] - $late_mean_after}]
+    if {abs($after) >= abs($late)} {
+      $pin disconnect
+      $pin connect $old_net
+    } else {
+      incr late_moved
+      utl::info FLW 71 [format "%s: clock from %s, registers %.1f ps from the mean, %.1f ps after it before the move." \
+        [$inst getName] [$best getName] $after $late]
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 72 "$late_found clock gates were late by more than [format %.1f $gate_window] ps, $late_moved of them take their clock higher in the tree."
+}
 set gate_mean [mean_clock_arrival clk slow]
 set early_gates {}
 foreach inst [$design getInsts] {

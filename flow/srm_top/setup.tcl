@@ -55,3 +55,4 @@ set synchronizer_first_stage *u_*sync*stage1*
 set clock_ndr none
 set setup_margin 10                        ;# ps, for the change from estimates to extraction
 set hold_margin 10                         ;# ps
+set late_gate_taps 0                       ;# late clock gates to an earlier tap (run top_clock_11)
