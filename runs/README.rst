@@ -435,3 +435,36 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 36,274 after iteration 3
      - 61,923 (own logic)
      - 111,120
+   * - top_eco_1
+     - top
+     - 6
+     - repair on top_route_1's routed database and a detailed route of the 18,134 changed nets (stopped at 40% of its first iteration on DRT-1231)
+     - -383.6 before repair
+     - -172.8 before repair
+     - +10.0 on estimates after 7,655 hold buffers
+     - 
+     - 21,192 at 40% of iteration 0
+     - 61,923 (own logic)
+     - 
+   * - top_clock_11
+     - top
+     - 6
+     - clock tree with late clock gates tapped higher in the tree, and its global route (not adopted)
+     - +0.3 (clock), -507.4 (global route)
+     - 0, -152.3
+     - -3.0, -147.1
+     - 486
+     - not routed
+     - 61,923 (own logic)
+     - 110,298 (clock stage)
+   * - top_route_5
+     - top
+     - 6
+     - top_route_3's global route through detailed route, threshold ECO, final stage and GDS
+     - -338.2
+     - -57.8
+     - -135.3
+     - 560
+     - 2
+     - 61,923 (own logic)
+     - 110,376
