@@ -33,4 +33,23 @@ Setup is worse than top_route_1's and hold better. The worst setup paths all sta
 
 The congestion map of this global route is top_route_3's.
 
-Not done here: repair on the routed parasitics (top_eco_1 shows what it costs at this size), flat timing and the scan shift simulation on this build.
+Sign-off
+--------
+
+Three runs of the sign-off command on this build, each by ``--only`` in a folder of its own (``-j 4``, ``-j 2`` and ``-j 6``, started together), read before this record was written:
+
+::
+
+    PASS  power (4 of 4, 1,909 s), grid (7 of 7, 2,880 s)
+    OPEN  slack (28 of 36, 3,631 s): setup -338.2 ps at SS (598 of 35,881 endpoints, 59.64 ns in
+          all, pick_slot[1] to u_steer.taken_successor[5]), -58.5 ps at TT; hold -85.2 ps at SS
+          (u_reorder.g_sram[2] rd_out[116] to u_steer.g_read[2].entry_data[372]), -74.3 ps at TT,
+          -75.8 ps at FF (1,623 endpoints, 28.07 ns; u_ingress.entry[752] to the scan input of
+          u_ingress.entry[757]), the same in the shift mode
+    OPEN  electrical (1 of 13, 3,629 s): 2,980 pins over the 320 ps slew limit at SS, 1,810 at
+          TT, 1,567 at FF (worst _59364_/A1, 1.303 ns); u_steer.g_successor[76].stored[2] QN at
+          48.47 fF against 46.08, in both modes
+
+The ir check's analysis log for VDD (``ir/VDD.log`` in its folder) reads a worst drop of 6.59 mV, 0.94%, against the top's 1% (top_route_1: 1.51% on VDD); the check itself had not given its verdict, and VSS had not been analysed, when this record was written. routing, lvs, placement, macros, parasitics and clocks had not ended either, and drc, flat timing and the scan shift simulation were not run on this build.
+
+Not done here: repair on the routed parasitics (top_eco_1 shows what it costs at this size), and a whole sign-off run.
