@@ -50,6 +50,16 @@ Three runs of the sign-off command on this build, each by ``--only`` in a folder
           TT, 1,567 at FF (worst _59364_/A1, 1.303 ns); u_steer.g_successor[76].stored[2] QN at
           48.47 fF against 46.08, in both modes
 
-The ir check's analysis log for VDD (``ir/VDD.log`` in its folder) reads a worst drop of 6.59 mV, 0.94%, against the top's 1% (top_route_1: 1.51% on VDD); the check itself had not given its verdict, and VSS had not been analysed, when this record was written. routing, lvs, placement, macros, parasitics and clocks had not ended either, and drc, flat timing and the scan shift simulation were not run on this build.
+Later in the same runs:
+
+::
+
+    PASS  placement (4 of 4, 3,951 s)
+    OPEN  ir (1 of 2, 4,017 s): VDD passes (6.59 mV, 0.94%, in its analysis log); VSS 2.25%
+          against the top's 1%, 15.7 mV at wire10165 (279.13, 196.56) um, at the foot of window
+          SRAM 1's east side (top_route_1: VDD 1.51%, VSS 1.55%); power 94.3 mW in the check's
+          figures, with ideal supplies on the 131 VDD and 132 VSS pin shapes on M7
+
+The denser M7 and register-file M5 straps brought VDD under the limit, while VSS got worse and peaks at the inner SRAM's foot; why the two rails differ there was not looked into. routing, lvs, macros, parasitics and clocks had not ended when this record was written, and drc, flat timing and the scan shift simulation were not run on this build.
 
 Not done here: repair on the routed parasitics (top_eco_1 shows what it costs at this size), and a whole sign-off run.
