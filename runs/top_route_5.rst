@@ -56,10 +56,10 @@ Later in the same runs:
 
     PASS  placement (4 of 4, 3,951 s)
     OPEN  ir (1 of 2, 4,017 s): VDD passes (6.59 mV, 0.94%, in its analysis log); VSS 2.25%
-          against the top's 1%, 15.7 mV at wire10165 (279.13, 196.56) um, at the foot of window
-          SRAM 1's east side (top_route_1: VDD 1.51%, VSS 1.55%); power 94.3 mW in the check's
+          against the top's 1%, 15.7 mV at wire10165 (279.13, 196.56) um, just below window SRAM
+          1's south edge (top_route_1: VDD 1.51%, VSS 1.55%); power 94.3 mW in the check's
           figures, with ideal supplies on the 131 VDD and 132 VSS pin shapes on M7
 
-The denser M7 and register-file M5 straps brought VDD under the limit, while VSS got worse and peaks at the inner SRAM's foot; why the two rails differ there was not looked into. routing, lvs, macros, parasitics and clocks had not ended when this record was written, and drc, flat timing and the scan shift simulation were not run on this build.
+The denser M7 and register-file M5 straps brought VDD under the limit, while VSS got worse and peaks just below that inner SRAM; why the two rails differ there was not looked into. routing, lvs, macros, parasitics and clocks had not ended when this record was written, and drc, flat timing and the scan shift simulation were not run on this build.
 
 Not done here: repair on the routed parasitics (top_eco_1 shows what it costs at this size), and a whole sign-off run.
