@@ -60,6 +60,6 @@ Later in the same runs:
           1's south edge (top_route_1: VDD 1.51%, VSS 1.55%); power 94.3 mW in the check's
           figures, with ideal supplies on the 131 VDD and 132 VSS pin shapes on M7
 
-The denser M7 and register-file M5 straps brought VDD under the limit, while VSS got worse and peaks just below that inner SRAM; why the two rails differ there was not looked into. routing, lvs, macros, parasitics and clocks had not ended when this record was written, and drc, flat timing and the scan shift simulation were not run on this build.
+With the denser M7 and register-file M5 straps VDD is under the limit, while VSS is worse than in top_route_1 and peaks just below window SRAM 1; why the two rails differ there was not looked into. routing, lvs, macros, parasitics and clocks had not ended when this record was written, and drc, flat timing and the scan shift simulation were not run on this build.
 
 Not done here: repair on the routed parasitics (top_eco_1 shows what it costs at this size), and a whole sign-off run.
