@@ -468,3 +468,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 2
      - 61,923 (own logic)
      - 110,376
+   * - lane_route_8
+     - lane
+     - 6
+     - GDS: lane_eco_1 built again from synthesis after its build folder was lost; every stage as before, sign-off PASS (27 passed)
+     - 0.0 (+0.9)
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 28,853
+     - 11,682

@@ -4,7 +4,7 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 
 <img src="runs/pictures/lane_route_7.png" width="360" alt="final lane with fill (run lane_route_7)">
 
-The design is in its first full pass, on RTL frozen at commit d120bca. The first freeze was at 856edd2 (the lane's egress output queue); the one change since makes the steer take a word's parity field from the entry that it leaves instead of a stored constant, which synthesis had removed and the top's rtl check could not match (run top_route_1). The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf, slew and hold repaired again after the hold buffers (run lane_route_7), and an ECO stage on the routed database that swaps threshold flavours for setup, hold and slew (run lane_eco_1). **The lane's sign-off run reads SIGNOFF PASS**: all 27 checks that apply pass, setup +0.9 ps, hold +4.3 ps (run lane_eco_1). The top has been routed to GDS once (run top_route_1), without repair on global-route parasitics: -232.2 ps setup and -125.3 ps hold extracted after the threshold ECO, 2,086 pins over the slew limit and 22 routing violations left at the lanes' north edge; it is not signed off. Two later builds of the top with buffered egress ports, a moved pass-through stage and a denser grid have reached global route (runs top_route_2 and top_route_3). A third, repaired on the global route's parasitics read back from a SPEF, was stopped in detailed routing, which did not converge on the congestion that its 8,120 buffers added (run top_route_4). top_route_3's own global route is now routed to GDS (run top_route_5): 2 routing violations left at two SRAM edges, -338.2 ps setup and -135.3 ps hold at the final stage after the threshold ECO, and 2,981 pins over the slew limit; it is not signed off. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
+The design is in its first full pass, on RTL frozen at commit d120bca. The first freeze was at 856edd2 (the lane's egress output queue); the one change since makes the steer take a word's parity field from the entry that it leaves instead of a stored constant, which synthesis had removed and the top's rtl check could not match (run top_route_1). The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf, slew and hold repaired again after the hold buffers (run lane_route_7), and an ECO stage on the routed database that swaps threshold flavours for setup, hold and slew (run lane_eco_1). **The lane's sign-off run reads SIGNOFF PASS**: all 27 checks that apply pass, setup +0.9 ps, hold +4.3 ps (run lane_eco_1), and the lane built again from synthesis on a new machine came out the same in every stage and passes again (run lane_route_8). The top has been routed to GDS once (run top_route_1), without repair on global-route parasitics: -232.2 ps setup and -125.3 ps hold extracted after the threshold ECO, 2,086 pins over the slew limit and 22 routing violations left at the lanes' north edge; it is not signed off. Two later builds of the top with buffered egress ports, a moved pass-through stage and a denser grid have reached global route (runs top_route_2 and top_route_3). A third, repaired on the global route's parasitics read back from a SPEF, was stopped in detailed routing, which did not converge on the congestion that its 8,120 buffers added (run top_route_4). top_route_3's own global route is now routed to GDS (run top_route_5): 2 routing violations left at two SRAM edges, -338.2 ps setup and -135.3 ps hold at the final stage after the threshold ECO, and 2,981 pins over the slew limit; it is not signed off. Bench figures come from `make test` on this revision, and each figure names its run in runs/.
 
 ## Targets
 
@@ -24,7 +24,7 @@ The design is in its first full pass, on RTL frozen at commit d120bca. The first
 
 ## Open items
 
-- The lane is signed off (SIGNOFF PASS, run lane_eco_1). Its last miss, one feed input net (`net142`, behind the port buffer `input143`, 340.5 ps of slew at SS against 320 in lane_route_7), was mended by the ECO stage's slew step, which put that buffer at SLVT (318.4 ps); the margin left is 1.6 ps. The net's routed wire came out a third longer than its global route (32.8 against 24.6 fF), beyond the 20% margin of repair; a larger margin on long nets at global route would leave more room in the lane's next route.
+- The lane is signed off (SIGNOFF PASS, run lane_eco_1, built again as lane_route_8). Its last miss, one feed input net (`net142`, behind the port buffer `input143`, 340.5 ps of slew at SS against 320 in lane_route_7), was mended by the ECO stage's slew step, which put that buffer at SLVT (318.4 ps); the margin left is 1.6 ps. The net's routed wire came out a third longer than its global route (32.8 against 24.6 fF), beyond the 20% margin of repair; a larger margin on long nets at global route would leave more room in the lane's next route.
 - The lane before the SRAM clock buffers (run lane_route_3) clocked its SRAMs about 130 ps after their registers, which cost 8,213 hold buffers and a 61.5 ps setup miss before the ECO. Its second sign-off run, after the ECO's extraction was moved to a session of its own, passes routing, LVS and slack.
 - The ECO stage on a routed database swaps threshold flavours only. An ECO that adds buffers and routes the changed nets again ran up over 700,000 violations in its first detailed-route iteration twice (runs lane_route_2 and lane_route_3), so a hold miss that needs a buffer still needs a new detailed route.
 - The top's first routed build (run top_route_1) was built on the lane's clock-stage views. Its setup met after the tree (+7.8 ps, run top_clock_9), with 12,303 hold buffers that the tree's skew called for (SRAMs 1 and 2 clocked about 150 ps after their writers, the registers behind lane 3's link gate 185 ps after the steer). Routed without repair on global-route parasitics, it missed setup by 232.2 ps and hold by 125.3 ps after the threshold ECO, with 2,086 pins over the slew limit and 22 routing violations where the lanes' feed pins stand under the top's M5 VDD straps, which began 0.21 um above the lanes' edge. Congestion detoured its clock nets: 86 of those over 30 um of pin half-perimeter came out at more than twice that length, and the worst hold path's capture clock ran through a net whose wire alone took 77.7 ps. Flat timing (`make flat-timing`) fails on it in both modes and both corners (func slow: setup -232.2 ps, hold -129.8 ps; the worst hold across the lane boundary -63.6 ps, from lane 3's `cfg_rdata[12]` into `u_regs.lane_data[108]`). Of its sign-off checks: lock, design, bench, coverage, mutants, structure, equiv, gatesim, placement, grid, drc (on the 418 windows that it drew), crossings (in a run of that check alone), parasitics, corners, power, macros, sdc, constrained and exceptions pass, levels passes on its GDS streamed again with the signed-off lane's layout, and rtl passes against the current RTL (in a run of that check alone); slack is open (setup -232.2 ps at SS, hold -125.3 ps at FF), electrical open (2,086 pins over the slew limit, and 524 egress ports wired straight to a lane pin with no buffer), lvs open on the 7 shorts, ir open (1.51% on VDD and 1.55% on VSS against the top's 1%, worst at the tracker's register file, up to 1.23% at the lanes), clocks open (port skew 179.5 ps at SS against 55.6, lane 3's link registers late; 461 register clock pins over the 60 ps clock slew limit at TT, up to 153.2 ps) and size open. Routing is open on the 22 routing violations; record was not run. The scan shift simulation (`make scan-sim`) passes at both levels on the final netlists of lane_route_7 and top_route_1: the lane's 4 chains of 1,841 and 1,842 registers (7,365 in all) in 3,700 cycles, and the top's 25 chains through the four lanes (46,026 registers) in 4,150 cycles.
