@@ -1,5 +1,8 @@
 include = "signoff/srm_top.limits.toml"
 design = "design.json"
+# The top is timed, extracted and checked with the four lanes as blocks, about 88,000 cells of
+# its own: each tool of a check gets twice its usual time before it counts as timed out.
+patience = 2
 
 [vars]
 lane_views = "build/srm_lane"
