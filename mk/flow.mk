@@ -240,9 +240,11 @@ top-check: $(TOP_DIR)/3_place.odb
 
 # LAYOUT PICTURES
 # $(call picture,block,stage,lefs)
-picture = BLOCK=$(1) ODB=$(FLOW_BUILD)/$(1)/$(2).odb DEF=$(FLOW_BUILD)/$(1)/$(2).def \
+# The picture's DEF goes to reports/: written over the final stage's own DEF, it made the GDS
+# look out of date to make, which would then stream it again.
+picture = BLOCK=$(1) ODB=$(FLOW_BUILD)/$(1)/$(2).odb DEF=$(FLOW_BUILD)/$(1)/reports/$(2).def \
   $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl > /dev/null && \
-  klayout -zz -r flow/lib/picture.py -rd def=$(FLOW_BUILD)/$(1)/$(2).def -rd lefs="$(3)" \
+  klayout -zz -r flow/lib/picture.py -rd def=$(FLOW_BUILD)/$(1)/reports/$(2).def -rd lefs="$(3)" \
   -rd png=$(FLOW_BUILD)/$(1)/reports/$(2).png -rd width=1600 -rd height=$(4)
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
