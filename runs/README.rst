@@ -479,3 +479,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 0
      - 28,853
      - 11,682
+   * - top_route_6
+     - top
+     - 6
+     - built again from synthesis on the lane's clock-stage views, to global route, with a second clock stage and global route on the routed views; detailed route of both running when recorded
+     - -512.3 (-526.5)
+     - -118.3 (-105.6)
+     - -195.0 (-195.1)
+     - 558 (602)
+     - not yet routed
+     - 61,923 (own logic)
+     - 110,444 (110,439)

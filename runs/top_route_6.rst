@@ -1,0 +1,81 @@
+Top route 6: the top built again from synthesis on the lane's clock-stage views
+===============================================================================
+
+The build folders of top_route_5 and lane_eco_1 were lost with their machine. The lane was built again (lane_route_8), and so that the top's stages could run beside the lane's detailed route, the top was built from synthesis at commit 3720f98 on the views of the lane's clock stage (``build/srm_lane/clock``), as top_route_1 was, in a build folder of its own:
+
+::
+
+    make top-synth THREADS=4
+    make top-grt LANE_VIEW_DIR=build/srm_lane/clock THREADS=6
+    make top-route LANE_VIEW_DIR=build/srm_lane/clock THREADS=12
+
+The flow is top_route_3's: the top's flow files differ from commit 70e01f3 only by the step for late clock gates, which is off, and by stages that no later stage reads. Against top_route_3:
+
+::
+
+    stage          setup WNS    TNS          hold       cells    util     SLVT
+    synthesis                                            61,923 (own logic, as top_route_3)
+    placement      -3.1 ps      -14.6 ps     -16.1 ps   71,455   54.31%   0       (as top_route_3)
+    clock          -9.7 ps      -19.8 ps     -1.1 ps    88,403   55.29%   0.99%   (+2.6, 0, -6.8, 87,413)
+    global route   -512.3 ps    -118.3 ns    -195.0 ps  88,403   55.29%   0.99%   (-352.7, -117.2 ns, -79.1)
+
+    clock stage: 1,939 slew buffers in 550 nets, 10,937 hold buffers (9,916 in top_route_3);
+      11 delay cells at the top tree's root, 26 on 18 early clock gates, 19 buffers on the
+      lanes' branch; lane registers within 28.3 ps of the top's mean arrival
+    global route: 23 min, 558 overflow (M2 41, M3 5, M4 158, M5 9, M6 337, M7 8), 2,338,959 um
+    stage times: floorplan and grid 7 min, placement 2 min, clock stage 18 min
+
+.. image:: pictures/top_route_6_congestion.png
+
+The congestion map of this global route (flow/lib/congestion_map.py on its database, run by hand with the flow's layer adjustments) has 6,201 M3 edges and 7,243 M4 edges over 100% of their tracks and a peak of 130% on M6, against top_route_3's 6,022, 7,007 and 130%: the same two logic columns between the SRAMs of each window pair carry it.
+
+The lane's insertion delay
+--------------------------
+
+The clock stage writes the lanes' clock pins against the top's mean arrival (``reports/4_clock_lanes.rpt``). With the clock-stage views that this build read, and with the routed views of lane_route_8 (the second clock stage below):
+
+::
+
+    views         corner   lane insertion   lane pin arrival   top mean arrival
+    clock stage   slow     331.4 ps         405.8 ps           727.8 ps
+    clock stage   fast     226.7 ps         225.1 ps           423.5 ps
+    routed        slow     283.8 ps         405.3 ps           675.7 ps
+    routed        fast     181.3 ps         224.8 ps           394.3 ps
+
+The routed lane's tree is 47.6 ps faster at SS and 45.4 ps at FF than its clock-stage estimate, and the top's tree on the clock-stage views is balanced for the slower lane: at sign-off, which reads the routed views, the lanes' registers are clocked about 48 ps earlier against the top's than this build's tree assumes. That takes about 48 ps of hold from every path from the top into a lane and from a lane into the top.
+
+A second clock stage on the routed views
+----------------------------------------
+
+The same placement, taken through the clock stage and global route again on lane_route_8's routed views in a folder of its own (``make top-grt THREADS=6``), came out alike:
+
+::
+
+    clock          -9.6 ps      -19.5 ps     -6.8 ps    88,333   55.29%   0.98%
+    global route   -526.5 ps    -105.6 ns    -195.1 ps  88,333   55.29%   0.98%
+
+    clock stage: 1,937 slew buffers, 10,872 hold buffers, 8 delay cells at the root; lane
+      registers within 13.4 ps of the top's mean arrival
+    global route: 602 overflow (M2 33, M3 2, M4 166, M5 16, M6 378, M7 7), 2,326,729 um
+
+Neither clock stage came out as top_route_3's, although synthesis and placement did, to the cell, and the flow's clock stage is unchanged since. lane_route_8 repeats lane_eco_1's stage summaries and sign-off figures; whether its views equal lane_eco_1's byte for byte cannot be checked, as those were lost. What else differs is not known. Both global routes lose 150 to 175 ps of setup and over 100 ps of hold against top_route_3's.
+
+The build folder
+----------------
+
+While the detailed route ran, a call of ``make top-congestion`` without the view folder made the floorplan, grid and placement databases of this folder again on the routed views, and was stopped in the clock stage. The three databases came out with the same sizes and summaries; the clock-stage and global-route databases that the detailed route reads are this build's own, and their dates were set after the new placement so that make takes them as current. The clock stage's log in the folder is that of the stopped run; the clock-stage figures above were read from this build's log before.
+
+Detailed route
+--------------
+
+Violations after each iteration and its time, at twelve threads, when this record was written:
+
+::
+
+    39,632 (10 min 36 s), 7,257 (10:25), 5,611 (7:16), 643 (4:45), 409 (2:20), 381 (1:57),
+    356 (1:32), 355 (1:08), 352 (8:13), 320 (8:00), 292 (5:05), 189 (9:21), 175 (11:43),
+    126 (25:12)
+
+From the ninth iteration on, each one ran on one or two cores' worth of CPU for 5 to 25 minutes, as in top_route_5. The second build's global route above is in detailed route beside it, at twelve threads.
+
+Not done here: the ECO, final stage and GDS of this build and its sign-off run, which wait for the detailed route.
