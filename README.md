@@ -33,7 +33,7 @@ The design is in its first full pass, on RTL frozen at commit d120bca. The first
 - The second routed build (run top_route_5, top_route_3's global route through 40 detailed-route iterations in 3 h 44 min at twelve threads) leaves 2 routing violations, both on M4 at an SRAM's east edge; the 22 at the lanes' north edge are gone with the M5 straps' new start. Extracted, it reads -487.0 ps setup and -94.2 ps hold (top_route_1: -383.6 and -132.0), and after the threshold ECO -338.2 ps setup, -135.3 ps hold at the final stage, 2,981 pins over the slew limit. Its worst setup paths run from the reorder window's `pick_slot` registers through a chain of BUFx2 fanout buffers on long wires (up to 359.7 ps a stage) to the steer's `taken_*` registers: a larger buffer there changes pins and needs those nets routed again.
 - Repair on the routed top with a route of only the changed nets (`make top-route-repair`, run top_eco_1) is not yet usable: on top_route_1 it added 8,722 buffers, changed 18,134 nets, and its detailed route had 21,192 violations at 40% of the first iteration when it stopped on DRT-1231 (a scan-enable pin with no access point). An ECO of the few hundred nets on the worst setup paths is the smaller next step.
 - On top_route_5 the sign-off command's slack and electrical checks read setup -338.2 ps at SS and hold -85.2 ps at SS, -75.8 ps at FF, with 2,980 slew misses at SS; power and grid pass. Its ir check passes VDD (0.94%, against 1.51% on top_route_1) and fails VSS (2.25% against the top's 1%, 15.7 mV just below window SRAM 1's south edge); routing, lvs and clocks had not ended when this revision was written (run top_route_5).
-- The top's builds do not repeat at the clock stage: from synthesis and placement equal to top_route_3's to the cell, the tree came out with 10,937 and 10,872 hold buffers against 9,916, and its global routes read -512.3 and -526.5 ps setup and -195 ps hold against -352.7 and -79.1 (run top_route_6); the cause is not known. The lane's clock-stage views give it 331.4 ps of insertion delay at SS and its routed views 283.8 ps (226.7 and 181.3 ps at FF), so a top built on the clock-stage views has its tree balanced for a lane about 48 ps slower than the one that sign-off reads, which takes about that much hold from every path across the lane boundary (run top_route_6). The top's detailed route alone takes three to four hours, most of it in iterations that run on one or two cores (runs top_route_5 and top_route_6), and its whole sign-off run about two more, so the top cannot be built from synthesis and signed off within one working day of the machine unless its build folder is kept.
+- The top's builds do not repeat at the clock stage: from synthesis and placement equal to top_route_3's to the cell, the tree came out with 10,937 and 10,872 hold buffers against 9,916, and its global routes read -512.3 and -526.5 ps setup and -195 ps hold against -352.7 and -79.1 (run top_route_6); the cause is not known. The lane's clock-stage views give it 331.4 ps of insertion delay at SS and its routed views 283.8 ps (226.7 and 181.3 ps at FF), so a top built on the clock-stage views has its tree balanced for a lane about 48 ps slower than the one that sign-off reads, which takes about that much hold from every path across the lane boundary (run top_route_6). The top's detailed route alone takes three to four hours, most of it in iterations that run on one or two cores (runs top_route_5 and top_route_6), and its whole sign-off run about two more, so a build of the top from synthesis to the end of its sign-off run takes seven to eight hours.
 - The top's clock gates are balanced only coarsely: in top_route_3's tree the gates' mean register arrivals spread by 52.2 ps (standard deviation weighted by registers, `flow/lib/clock_groups.tcl` and `scripts/clock_groups.py`), with most steer successor gates 100 to 200 ps late. Tapping late gates higher in the tree halved that spread and took a tenth fewer hold buffers, but its global route read -507.4 ps setup and -147.1 ps hold against -352.7 and -79.1 (run top_clock_11), so it stays off (`late_gate_taps 0`).
 - The tracker register file in the middle of the gap between the window pairs raised the top's overflow from about 1,300 to over 16,000, and a placement density of 0.30 raised it too (run top_place_4). The remaining congestion lies in the gap between the pairs under the ingress pins, which stand every other M5 track over 49 um, and at the inner SRAMs' feet (run top_clock_9).
 - One of the top's M7 straps overlaps the west edge of lane 2 by 8 nm, and the grid generator leaves that strap without vias to the lane's M6 supply pins (46 PDN-0110 warnings at x = 360.39 um). Every other strap over the lanes connects.
