@@ -68,14 +68,14 @@ While the detailed route ran, a call of ``make top-congestion`` without the view
 Detailed route
 --------------
 
-Violations after each iteration and its time, at twelve threads, when this record was written:
+``make top-route LANE_VIEW_DIR=build/srm_lane/clock THREADS=12``: 3 h 15 min at twelve threads (9 h 21 min of CPU), 17.9 GB peak, 2,088,075 um of wire and 1,328,825 vias. Violations after each iteration:
 
 ::
 
-    39,632 (10 min 36 s), 7,257 (10:25), 5,611 (7:16), 643 (4:45), 409 (2:20), 381 (1:57),
-    356 (1:32), 355 (1:08), 352 (8:13), 320 (8:00), 292 (5:05), 189 (9:21), 175 (11:43),
-    126 (25:12)
+    39,632, 7,257, 5,611, 643, 409, 381, 356, 355, 352, 320, 292, 189, 175, 126, 102, 101, 31,
+    111, 69, 23, 18, 18, 3, 3, 2, 2, 2, and 1 from the 28th to the 40th and last
 
-From the ninth iteration on, each one ran on one or two cores' worth of CPU for 5 to 25 minutes, as in top_route_5. The second build's global route above is in detailed route beside it, at twelve threads.
+    iterations 1 to 4: 10 min 36 s, 10:25, 7:16, 4:45; 9 to 17: 8:13, 8:00, 5:05, 9:21, 11:43,
+    25:12, 18:31, 32:24, 12:20, on one or two cores' worth of CPU; from the 18th on, seconds each
 
-Not done here: the ECO, final stage and GDS of this build and its sign-off run, which wait for the detailed route.
+The one violation left is an M2 spacing between window SRAM 1 and its own ``rdata[238]`` pin wire at (267.11, 231.70) um, on the SRAM's east edge, as top_route_5's two were. The second build's global route above was routed beside it, at twelve threads.
