@@ -482,11 +482,11 @@ Each row is one implementation run that decided something. Slacks are at the slo
    * - top_route_6
      - top
      - 6
-     - built again from synthesis on the lane's clock-stage views, to global route, with a second clock stage and global route on the routed views; detailed route of both running when recorded
-     - -512.3 (-526.5)
-     - -118.3 (-105.6)
-     - -195.0 (-195.1)
+     - built again from synthesis on the lane's clock-stage views through detailed route, threshold ECO, final stage and GDS (global route of a second clock stage on the routed views in brackets; its detailed route was stopped)
+     - -549.0 (-526.5 at global route)
+     - -58.8 (-105.6)
+     - -155.3 (-195.1)
      - 558 (602)
-     - not yet routed
+     - 1
      - 61,923 (own logic)
      - 110,444 (110,439)

@@ -79,3 +79,29 @@ Detailed route
     25:12, 18:31, 32:24, 12:20, on one or two cores' worth of CPU; from the 18th on, seconds each
 
 The one violation left is an M2 spacing between window SRAM 1 and its own ``rdata[238]`` pin wire at (267.11, 231.70) um, on the SRAM's east edge, as top_route_5's two were. The second build's global route above was routed beside it, at twelve threads.
+
+ECO, final stage and GDS
+------------------------
+
+``make top-gds LANE_VIEW_DIR=build/srm_lane/clock THREADS=8`` (the extraction in a session of its own, the threshold ECO, the final stage and GDS with lane_route_8's layout, 7 minutes in all):
+
+::
+
+    stage                 setup WNS    TNS          hold        cells    util     SLVT
+    extracted, routed     -795.7 ps    -163.9 ns    -166.0 ps   88,403   55.29%   0.99%
+    ECO (threshold)       -549.0 ps    -58.8 ns     -155.3 ps   88,403   55.29%   4.77%
+    final stage           -549.0 ps    -58.8 ns     -155.3 ps
+
+    top_route_5:          -487.0 ps extracted, -338.2 ps after its ECO, -135.3 ps hold
+
+    [INFO FLW-0052] Threshold pass 0: setup -609.1 ps, hold -166.0 ps.
+    [INFO FLW-0052] Threshold pass 2: setup -548.7 ps, hold -166.0 ps.   (passes 3 to 5 the same)
+    [INFO FLW-0053] 2674 cells to SLVT for setup (277 taken back for hold), 1 to LVT for hold.
+    [INFO FLW-0062] 3635 pins over the slew limit, 710 drivers tried at SLVT, 669 kept; 3080 pins over after.
+    final stage: 3,083 pins over the 320 ps slew limit at SS, up to 1,444 ps (_59392_/A1); among
+      them the D pins of the steer's successor registers (u_steer.g_successor[122].stored[5],
+      948 ps)
+
+.. image:: pictures/top_route_6.png
+
+This build's routed top is 308 ps worse in extracted setup than top_route_5's and 211 ps worse after the ECO, in line with its global route (-512.3 against -352.7 ps). The layout picture draws the filled band in black.
