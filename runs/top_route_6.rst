@@ -78,7 +78,7 @@ Detailed route
     iterations 1 to 4: 10 min 36 s, 10:25, 7:16, 4:45; 9 to 17: 8:13, 8:00, 5:05, 9:21, 11:43,
     25:12, 18:31, 32:24, 12:20, on one or two cores' worth of CPU; from the 18th on, seconds each
 
-The one violation left is an M2 spacing between window SRAM 1 and its own ``rdata[238]`` pin wire at (267.11, 231.70) um, on the SRAM's east edge, as top_route_5's two were. The second build's global route above was routed beside it, at twelve threads.
+The one violation left is an M2 spacing between window SRAM 1 and its own ``rdata[238]`` pin wire at (267.11, 231.70) um, on the SRAM's east edge, as top_route_5's two were. The second clock stage's global route above went into detailed route beside it, at twelve threads, and was stopped after 13 iterations (114 violations left) so that its 15 GB were free for this build's sign-off run; nothing reads it.
 
 ECO, final stage and GDS
 ------------------------
