@@ -105,3 +105,5 @@ ECO, final stage and GDS
 .. image:: pictures/top_route_6.png
 
 This build's routed top is 308 ps worse in extracted setup than top_route_5's and 211 ps worse after the ECO, in line with its global route (-512.3 against -352.7 ps). The layout picture draws the filled band in black.
+
+Scan shift simulation on this build's final netlists (``make scan-sim THREADS=2``, beside the sign-off run): the lane's 4 chains pass on lane_route_8's netlist (3,700 cycles, build 53 s), and the top's 25 chains pass through the four lanes' netlists (4,150 cycles, build 603 s, simulation 1 s).
