@@ -107,3 +107,20 @@ ECO, final stage and GDS
 This build's routed top is 308 ps worse in extracted setup than top_route_5's and 211 ps worse after the ECO, in line with its global route (-512.3 against -352.7 ps). The layout picture draws the filled band in black.
 
 Scan shift simulation on this build's final netlists (``make scan-sim THREADS=2``, beside the sign-off run): the lane's 4 chains pass on lane_route_8's netlist (3,700 cycles, build 53 s), and the top's 25 chains pass through the four lanes' netlists (4,150 cycles, build 603 s, simulation 1 s).
+
+Flat timing across the lane boundary (``make flat-timing THREADS=1``, the top's and lane_route_8's final netlists and parasitics, one session a mode and corner, beside the sign-off run):
+
+::
+
+    flat func slow: FAIL, setup worst slack -549.0 ps TNS -58795.2 ps, hold worst slack -170.2 ps
+    flat func slow: into lanes setup 117.6 ps (scan_in[7] to u_lane1/u_heads.g_way[5].head_record[32] SI),
+      hold 46.3 ps (egr2_tready to u_lane2/u_egress.queue_full)
+    flat func slow: out of lanes setup 41.9 ps (u_lane2/egr_tvalid to egr2_tdata[120]),
+      hold -73.8 ps (u_lane0/cfg_rdata[2] to u_regs.lane_data[2])
+    flat func fast: FAIL, setup worst slack -35.0 ps TNS -96.4 ps, hold worst slack -122.1 ps;
+      into lanes hold -13.9 ps, out of lanes hold -15.5 ps (the same two paths)
+    flat shift slow: FAIL, setup 154.7 ps, hold -106.9 ps; out of lanes hold -73.8 ps
+    flat shift fast: FAIL, setup 507.7 ps, hold -120.6 ps; into lanes hold -16.6 ps, out of lanes hold -15.5 ps
+    0 loaded drivers without parasitics in each session
+
+On top_route_5, built on the routed views, the same two boundary paths read +23.2 ps (into the lanes) and +8.5 ps (out of them) of hold at the slow corner; here the path out of lane 0's register port misses by 73.8 ps, about what the lane's 48 ps faster routed tree and this build's slower top tree take from it (the lane's insertion delay, above).
