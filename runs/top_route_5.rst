@@ -60,6 +60,6 @@ Later in the same runs:
           1's south edge (top_route_1: VDD 1.51%, VSS 1.55%); power 94.3 mW in the check's
           figures, with ideal supplies on the 131 VDD and 132 VSS pin shapes on M7
 
-With the denser M7 and register-file M5 straps VDD is under the limit, while VSS is worse than in top_route_1 and peaks just below window SRAM 1; why the two rails differ there was not looked into. routing, lvs, macros, parasitics and clocks had not ended when this record was written, and drc, flat timing and the scan shift simulation were not run on this build.
+With the denser M7 and register-file M5 straps VDD is under the limit, while VSS is worse than in top_route_1 and peaks just below window SRAM 1; why the two rails differ there was not looked into. routing, lvs, macros, parasitics and clocks had not ended when this record was written, and drc, flat timing and the scan shift simulation were not run on this build. Flat timing was run on it later (``make flat-timing THREADS=1``); of its four sessions only func slow ended before the build folder was lost with its machine: setup -338.2 ps (TNS -58,058.6 ps), hold -87.9 ps (TNS -30,887.3 ps), 0 loaded drivers without parasitics; into the lanes setup +147.0 ps (scan_in[11] to u_lane2/u_heads.g_way[5].head_record[32] SI) and hold +23.2 ps (egr3_tready to u_lane3/u_egress.queue_full), out of the lanes setup -6.5 ps (u_lane2/u_egress.entry_data[253] to scan_out[9]) and hold +8.5 ps (u_lane0/cfg_rdata[2] to u_regs.lane_data[2]).
 
 Not done here: repair on the routed parasitics (top_eco_1 shows what it costs at this size), and a whole sign-off run.

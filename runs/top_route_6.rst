@@ -123,4 +123,4 @@ Flat timing across the lane boundary (``make flat-timing THREADS=1``, the top's 
     flat shift fast: FAIL, setup 507.7 ps, hold -120.6 ps; into lanes hold -16.6 ps, out of lanes hold -15.5 ps
     0 loaded drivers without parasitics in each session
 
-On top_route_5, built on the routed views, the same two boundary paths read +23.2 ps (into the lanes) and +8.5 ps (out of them) of hold at the slow corner; here the path out of lane 0's register port misses by 73.8 ps, about what the lane's 48 ps faster routed tree and this build's slower top tree take from it (the lane's insertion delay, above).
+On top_route_5, built on the routed views, the boundary hold paths read +23.2 ps into the lanes and +8.5 ps out of them (the latter the same path) at the slow corner, the only session of its flat timing that ended; here the path out of lane 0's register port misses by 73.8 ps, about what the lane's 48 ps faster routed tree and this build's slower top tree take from it (the lane's insertion delay, above).
