@@ -124,3 +124,33 @@ Flat timing across the lane boundary (``make flat-timing THREADS=1``, the top's 
     0 loaded drivers without parasitics in each session
 
 On top_route_5, built on the routed views, the boundary hold paths read +23.2 ps into the lanes and +8.5 ps out of them (the latter the same path) at the slow corner, the only session of its flat timing that ended; here the path out of lane 0's register port misses by 73.8 ps, about what the lane's 48 ps faster routed tree and this build's slower top tree take from it (the lane's insertion delay, above).
+
+Sign-off
+--------
+
+The whole run, on this build with lane_route_8's routed views: ``signoff run signoff/srm_top.toml --record --out build/signoff/srm_top -j 10``, started right after the GDS, with the scan shift simulation and flat timing beside it. The checks that had ended when this record was written:
+
+::
+
+    PASS  lock (2 of 2), design (14 of 14), structure (6 of 6), equiv (6 of 6), bench (16 of 16),
+          coverage (3 of 3), rtl (6 of 6, 464 s), crossings (8 of 8, 707 s), gatesim (24 of 24,
+          750 s), mutants (2 of 2, 998 s), placement (4 of 4, 1,545 s), drc (3 of 3, 2,414 s; the
+          deck ran on 418 of the die's 2,088 windows), parasitics (3 of 3), corners (11 of 11)
+    OPEN  size (1 of 2): 57,607 cells (at most 48,000), buffers and ties aside
+    FAIL  lvs (7 of 8, 1,721 s): every item passes but the pending row, which nothing fails
+          under any more ("remove the row"); the row is removed
+    OPEN  electrical (1 of 13, 2,844 s): slew/func/SS 3,080 pins over, worst _59392_/A1 1.444 ns
+          (at most 0.32), 1,937 at TT, 1,668 at FF; capacitance 3 pins over, worst _91994_/Y
+          51.52 fF (at most 46.08); the same in the shift mode
+    OPEN  slack (27 of 36, 2,847 s):
+          setup/func/SS -0.549 ns, pick_slot[4] to u_steer.taken_successor[0], 607 of 35,881
+            endpoints, 62.81 ns in all
+          setup/func/TT -0.201 ns (86 endpoints); setup/func/FF -0.035 ns, window SRAM 3's
+            rd_out[221] to u_steer.g_read[0].entry_data[989] (4 endpoints)
+          hold/func/SS -0.107 ns, u_reorder.slot_discard[42] to the scan input of
+            slot_discard[108] (837 endpoints); TT -0.116 ns; FF -0.122 ns, u_reorder.entry[59] to
+            slot_discard[125] (1,918 endpoints, 65.39 ns in all); hold the same in the shift mode
+    note: paths that touch fakeram7_256x256 and fakeregfile_64x64 are estimates, since
+          their timing views are typical only
+
+lvs passes on this build, where top_route_1 had 7 shorts at the lanes' north edge. The setup miss at the fast corner comes from an SRAM output whose timing view is typical only.
