@@ -153,4 +153,15 @@ The whole run, on this build with lane_route_8's routed views: ``signoff run sig
     note: paths that touch fakeram7_256x256 and fakeregfile_64x64 are estimates, since
           their timing views are typical only
 
+Later in the same run:
+
+::
+
+    PASS  grid (7 of 7, 4,733 s), constrained (19 of 19, 6,130 s), exceptions (3 of 3), sdc
+          (21 of 21)
+    OPEN  clocks (11 of 16, 6,130 s): port skew 143.4 ps at SS against 55.6
+          (u_steer.g_read[1].entry_data[142] clocked at 939.4 ps, mean 796.0; 355 of 2,408 port
+          registers over), 109.7 ps at TT, 100.9 ps at FF; 608 of 16,566 register clock pins over
+          60 ps of clock slew at TT, up to 164.9 ps at u_reorder.entry[1126], in both modes
+
 lvs passes on this build, where top_route_1 had 7 shorts at the lanes' north edge. The setup miss at the fast corner comes from an SRAM output whose timing view is typical only.
