@@ -164,4 +164,15 @@ Later in the same run:
           registers over), 109.7 ps at TT, 100.9 ps at FF; 608 of 16,566 register clock pins over
           60 ps of clock slew at TT, up to 164.9 ps at u_reorder.entry[1126], in both modes
 
+And later (the last read before this record was written, at about 8,000 s):
+
+::
+
+    PASS  power (4 of 4, 6,406 s), macros (15 of 15, 7,694 s)
+    OPEN  ir (1 of 2, 7,593 s): VDD passes (6.31 mV, 0.90%, in its analysis log); VSS 2.21%
+          against the top's 1%, 15.5 mV at wire10163 (279.13, 196.56) um, just below window SRAM
+          1's south edge, as in top_route_5 (2.25%)
+
+routing was then checking the layout tile by tile, and levels, goals, faults and record had not run. Since the run had not ended, runs/signoff.csv holds no figures of the top yet.
+
 lvs passes on this build, where top_route_1 had 7 shorts at the lanes' north edge. The setup miss at the fast corner comes from an SRAM output whose timing view is typical only.
