@@ -4,7 +4,7 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 
 <img src="runs/pictures/lane_route_7.png" width="360" alt="final lane with fill (run lane_route_7)">
 
-The design is in its first full pass, on RTL frozen at commit d120bca. The first freeze was at 856edd2 (the lane's egress output queue); the one change since makes the steer take a word's parity field from the entry that it leaves instead of a stored constant, which synthesis had removed and the top's rtl check could not match (run top_route_1). The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf, slew and hold repaired again after the hold buffers (run lane_route_7), and an ECO stage on the routed database that swaps threshold flavours for setup, hold and slew (run lane_eco_1). **The lane's sign-off run reads SIGNOFF PASS**: all 27 checks that apply pass, setup +0.9 ps, hold +4.3 ps (run lane_eco_1), and the lane built again from synthesis on a new machine came out the same in every stage and passes again (run lane_route_8). The top has been routed to GDS once (run top_route_1), without repair on global-route parasitics: -232.2 ps setup and -125.3 ps hold extracted after the threshold ECO, 2,086 pins over the slew limit and 22 routing violations left at the lanes' north edge; it is not signed off. Two later builds of the top with buffered egress ports, a moved pass-through stage and a denser grid have reached global route (runs top_route_2 and top_route_3). A third, repaired on the global route's parasitics read back from a SPEF, was stopped in detailed routing, which did not converge on the congestion that its 8,120 buffers added (run top_route_4). top_route_3's own global route is now routed to GDS (run top_route_5): 2 routing violations left at two SRAM edges, -338.2 ps setup and -135.3 ps hold at the final stage after the threshold ECO, and 2,981 pins over the slew limit; it is not signed off. That build's folder was lost with its machine. The top built again from synthesis on the same flow (run top_route_6, on the lane's clock-stage views, and a second clock stage on its routed views) reads -512.3 and -526.5 ps setup at global route, against top_route_3's -352.7 ps. The first of them is routed to GDS: 1 routing violation at window SRAM 1's east edge, -549.0 ps setup and -155.3 ps hold at the final stage after the threshold ECO, and 3,083 pins over the slew limit; it is not signed off. Its whole sign-off run passes lock, design, structure, equiv, bench, coverage, rtl, crossings, gatesim, mutants, placement and drc (on 418 windows), passes lvs but for the pending row that it no longer needed (now removed), grid, parasitics, corners, constrained, exceptions and sdc, and holds size, slack (setup -549.0 ps at SS, hold -122.1 ps at FF), electrical (3,080 slew misses at SS) and clocks (port skew 143.4 ps at SS) open; power and macros pass, ir holds VSS at 2.21% against 1% (VDD 0.90%), and routing, levels and record had not ended when this revision was written, so no whole sign-off run of the top has ended yet. The scan shift simulation passes at both levels on it, and flat timing fails in both modes and corners (run top_route_6). Bench figures come from `make test` on this revision, and each figure names its run in runs/.
+The design is in its first full pass, on RTL frozen at commit d120bca. The first freeze was at 856edd2 (the lane's egress output queue); the one change since makes the steer take a word's parity field from the entry that it leaves instead of a stored constant, which synthesis had removed and the top's rtl check could not match (run top_route_1). The lane is routed to GDS with a clock buffer beside each SRAM, stray clock sinks moved to their nearest leaf, slew and hold repaired again after the hold buffers (run lane_route_7), and an ECO stage on the routed database that swaps threshold flavours for setup, hold and slew (run lane_eco_1). **The lane's sign-off run reads SIGNOFF PASS**: all 27 checks that apply pass, setup +0.9 ps, hold +4.3 ps (run lane_eco_1), and the lane built again from synthesis on a new machine came out the same in every stage and passes again (run lane_route_8). The top has been routed to GDS once (run top_route_1), without repair on global-route parasitics: -232.2 ps setup and -125.3 ps hold extracted after the threshold ECO, 2,086 pins over the slew limit and 22 routing violations left at the lanes' north edge; it is not signed off. Two later builds of the top with buffered egress ports, a moved pass-through stage and a denser grid have reached global route (runs top_route_2 and top_route_3). A third, repaired on the global route's parasitics read back from a SPEF, was stopped in detailed routing, which did not converge on the congestion that its 8,120 buffers added (run top_route_4). top_route_3's own global route is now routed to GDS (run top_route_5): 2 routing violations left at two SRAM edges, -338.2 ps setup and -135.3 ps hold at the final stage after the threshold ECO, and 2,981 pins over the slew limit; it is not signed off. That build's folder was lost with its machine. The top built again from synthesis on the same flow (run top_route_6, on the lane's clock-stage views, and a second clock stage on its routed views) reads -512.3 and -526.5 ps setup at global route, against top_route_3's -352.7 ps. The first of them is routed to GDS: 1 routing violation at window SRAM 1's east edge, -549.0 ps setup and -155.3 ps hold at the final stage after the threshold ECO, and 3,083 pins over the slew limit; it is not signed off. Its whole sign-off run passes lock, design, structure, equiv, bench, coverage, rtl, crossings, gatesim, mutants, placement and drc (on 418 windows), passes lvs but for the pending row that it no longer needed (now removed), grid, parasitics, corners, constrained, exceptions and sdc, and holds size, slack (setup -549.0 ps at SS, hold -122.1 ps at FF), electrical (3,080 slew misses at SS) and clocks (port skew 143.4 ps at SS) open; power and macros pass, ir holds VSS at 2.21% against 1% (VDD 0.90%), and routing is open on its 1 violation. The whole run ended SIGNOFF FAIL only on the pending rows of lvs and record that it no longer needed (both removed), with size, routing, ir, slack, clocks and electrical open; its figures are in runs/signoff.csv. The scan shift simulation passes at both levels on it, and flat timing fails in both modes and corners (run top_route_6). Bench figures come from `make test` on this revision, and each figure names its run in runs/.
 
 ## Targets
 
