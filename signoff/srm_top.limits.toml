@@ -79,3 +79,7 @@ min = 400.0
 [[goal]]
 figure = "bench_eligible_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 201900.0
