@@ -53,6 +53,29 @@ top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
+# THREAD COUNTS
+# Every stage runs at a thread count of its own, whatever THREADS the caller gives, so that one
+# commit builds one database. Target-specific values reach a stage's prerequisites too, so each
+# stage sets its own.
+STAGE_THREADS := 8
+LANE_ROUTE_THREADS := 7
+TOP_ROUTE_THREADS := 12
+VIEW_THREADS := 4
+
+$(LANE_DIR)/2_1_floorplan.odb $(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/3_place.odb $(LANE_DIR)/4_clock.odb \
+  $(LANE_DIR)/5_1_grt.odb $(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v \
+  $(LANE_DIR)/6_final.spef \
+  $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/4_clock.odb \
+  $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_repair.odb $(TOP_DIR)/5_2_repair.odb $(TOP_DIR)/5_3_eco.odb \
+  $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: \
+  override THREADS := $(STAGE_THREADS)
+$(LANE_DIR)/5_2_route.odb: override THREADS := $(LANE_ROUTE_THREADS)
+$(TOP_DIR)/5_2_route.odb: override THREADS := $(TOP_ROUTE_THREADS)
+$(LANE_DIR)/srm_lane.lef $(LANE_DIR)/srm_lane_slow.lib $(LANE_DIR)/srm_lane_fast.lib $(LANE_DIR)/srm_lane_typical.lib \
+  $(LANE_DIR)/place/srm_lane.lef $(LANE_DIR)/place/srm_lane_slow.lib $(LANE_DIR)/place/srm_lane_fast.lib \
+  $(LANE_DIR)/place/srm_lane_typical.lib $(LANE_DIR)/clock/srm_lane.lef $(LANE_DIR)/clock/srm_lane_slow.lib \
+  $(LANE_DIR)/clock/srm_lane_fast.lib $(LANE_DIR)/clock/srm_lane_typical.lib: override THREADS := $(VIEW_THREADS)
+
 # LIBERTY FOR YOSYS
 # Yosys reads the slow corner's cell libraries unpacked.
 $(LIB_DIR)/.unpacked:

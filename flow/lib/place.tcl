@@ -48,6 +48,31 @@ foreach bterm [$design getBTerms] {
   }
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# The placer pulls a clock gate toward the logic of its enable, and the tree then builds the gated
+# subtree from wherever the gate stands, away from the rest of the tree's leaves. A block may move
+# each gate to the median point of the registers that it clocks (gates_at_registers), and
+# legalization then finds it a site there.
+if {[info exists gates_at_registers] && $gates_at_registers} {
+  set gates_moved 0
+  foreach inst [$design getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set middle [expr {[llength $xs] / 2}]
+    $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    incr gates_moved
+  }
+  utl::info FLW 80 "$gates_moved clock gates moved to the median point of their registers."
+}
+
 # SCAN CHAINS
 # Chains are stitched once the registers have locations, before repair sizes their nets.
 stitch_scan_chains $scan_chains
@@ -60,8 +85,9 @@ repair_design -max_wire_length 200
 repair_timing -setup -skip_last_gasp
 
 # LEGALIZATION
+# No optimize_mirroring: from one placement it flipped a different few registers in each of two
+# runs at the same thread count, and every later stage follows such a flip (run top_repeat_1).
 detailed_placement
-optimize_mirroring
 global_connect
 
 # CHECKS
