@@ -10,7 +10,9 @@ set design [ord::get_db_block]
 # CLOCK WIRES
 # The tree's long wires run on M4 to M6, whose resistance is well under the platform's estimate
 # for clock wires, so the builder sizes it for M5.
-set_wire_rc -clock -layer M5
+if {![info exists clock_wire_rc]} {
+  set_wire_rc -clock -layer M5
+}
 
 # Placement marks nets from a port straight to a macro as don't touch, the clock roots among them.
 foreach clock [all_clocks] {

@@ -1,5 +1,34 @@
 source flow/lib/openroad.tcl
 
+# READINESS
+# A block that sets route_ready_slack starts detailed routing only from a global route without
+# overflow and with setup no worse than that slack. DETAIL_ROUTE_UNREADY=1 lets a diagnostic run
+# through, and the log says so.
+if {[info exists route_ready_slack]} {
+  # The router's final congestion table ends with the total overflow.
+  set handle [open $build_dir/logs/5_1_grt.log]
+  set overflow ""
+  foreach line [split [read $handle] "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)} $line found overflow
+  }
+  close $handle
+  if {$overflow eq ""} {
+    utl::error FLW 83 "No congestion table in $build_dir/logs/5_1_grt.log."
+  }
+  set handle [open $report_dir/5_1_grt_summary.rpt]
+  regexp {setup_worst_slack_ps (\S+)} [read $handle] found grt_slack
+  close $handle
+  if {$overflow > 0 || $grt_slack < $route_ready_slack} {
+    set message [format "Global route not ready: overflow %d, setup %.1f ps against %.1f ps." \
+      $overflow $grt_slack $route_ready_slack]
+    if {[info exists ::env(DETAIL_ROUTE_UNREADY)] && $::env(DETAIL_ROUTE_UNREADY)} {
+      utl::warn FLW 81 "$message Detailed routing goes on (DETAIL_ROUTE_UNREADY)."
+    } else {
+      utl::error FLW 82 $message
+    }
+  }
+}
+
 set ::slvt_allowed 1
 set ::clock_tree_built 1
 load_stage 5_1_grt

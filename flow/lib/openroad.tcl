@@ -66,12 +66,26 @@ proc load_stage {name} {
   read_timing_views
   read_db $::build_dir/$name.odb
   read_constraints
-  source $::platform_dir/setRC.tcl
+  set_block_wire_rc
   set_dont_use $::dont_use_cells
 
   # SLVT is held back until the clock stage, where repair may use it on the critical paths.
   if {![info exists ::slvt_allowed]} {
     set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  }
+}
+
+# The platform's wire RC, or per-um values that a block sets from a correlation of its placement
+# estimate with its extraction (signal_wire_rc and clock_wire_rc: ohm and fF per um).
+proc set_block_wire_rc {} {
+  source $::platform_dir/setRC.tcl
+  if {[info exists ::signal_wire_rc]} {
+    lassign $::signal_wire_rc resistance capacitance
+    set_wire_rc -signal -resistance [expr {$resistance / 1000.0}] -capacitance $capacitance
+  }
+  if {[info exists ::clock_wire_rc]} {
+    lassign $::clock_wire_rc resistance capacitance
+    set_wire_rc -clock -resistance [expr {$resistance / 1000.0}] -capacitance $capacitance
   }
 }
 

@@ -37,10 +37,12 @@ set route_allow_congestion 1
 set route_repair 0
 set route_repair_rounds 2                 ;# for make top-repair
 set droute_end_iter 40
+set route_ready_slack -55.5                  ;# ps, 5% of the period, at global route
 set eco_congestion_iterations 2            ;# repair on the routed top (flow/lib/route_eco.tcl)
 
 # PLACEMENT
 set place_density 0.40
+set gates_at_registers 1                    ;# each clock gate at the median point of its registers
 
 # SCAN
 set scan_chains {clk 16 8 reg_clk 24 1}    ;# clock, first chain, chains
