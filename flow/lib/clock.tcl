@@ -10,7 +10,7 @@ set design [ord::get_db_block]
 # CLOCK WIRES
 # The tree's long wires run on M4 to M6, whose resistance is well under the platform's estimate
 # for clock wires, so the builder sizes it for M5.
-if {![info exists clock_wire_rc]} {
+if {![info exists wire_rc_clock]} {
   set_wire_rc -clock -layer M5
 }
 

@@ -75,17 +75,17 @@ proc load_stage {name} {
   }
 }
 
-# The platform's wire RC, or per-um values that a block sets from a correlation of its placement
-# estimate with its extraction (signal_wire_rc and clock_wire_rc: ohm and fF per um).
+# The platform's wire RC, or per-um figures that a block sets from a correlation of its placement
+# estimate with its extraction (wire_rc_signal and wire_rc_clock: kohm and fF per um).
 proc set_block_wire_rc {} {
   source $::platform_dir/setRC.tcl
-  if {[info exists ::signal_wire_rc]} {
-    lassign $::signal_wire_rc resistance capacitance
-    set_wire_rc -signal -resistance [expr {$resistance / 1000.0}] -capacitance $capacitance
+  if {[info exists ::wire_rc_signal]} {
+    lassign $::wire_rc_signal resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
   }
-  if {[info exists ::clock_wire_rc]} {
-    lassign $::clock_wire_rc resistance capacitance
-    set_wire_rc -clock -resistance [expr {$resistance / 1000.0}] -capacitance $capacitance
+  if {[info exists ::wire_rc_clock]} {
+    lassign $::wire_rc_clock resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
   }
 }
 
