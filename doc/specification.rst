@@ -90,7 +90,7 @@ A sender whose entry was never written since reset reads as all zero, by a valid
 
 The action stage works only from registers, so the units that act on a fragment (window drain, steer, credit return) see it one cycle after its last beat. The new entry is held as pending and written only when the last beat has passed its count check, so only one entry is ever pending. A read in the same cycle as a write returns the old entry. A header of the same sender takes the entry through a bypass without a stall, in this order: the entry that the action stage writes in the same cycle, the entry written in the cycle before, the register file, and zero for a sender never written. The window check is made on each of these sources and the verdicts are selected, which keeps the 64-bit entry multiplexer off the path to the accept. Only the low three bits of the distance to ``E`` are subtracted, and the high bits are compared for equality with the sequence or the sequence less one. A fragment that fails the check writes no entry and frees its slot. Only the ingress pipeline writes the register file.
 
-A fragment at offset 0 is released when its entry is written, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. Up to seven slots can be released by one fragment. The window drains them at one slot per cycle from a release group register, with the fragment's own slot in the same cycle when the group is empty, and a spare register takes one whole release that arrives behind a longer group. The skid head moves into the ingress register only if, after the cycle and counting the release of the fragment in the action stage, the spare is empty and at most one slot of the group is left. ``ing_tready`` therefore falls only after a fragment that releases held ones.
+A fragment at offset 0 is released when its entry is written, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. The run length of held fragments, ``E`` plus the run length (the acknowledged sequence, ``stored_acknowledge``) and ``E`` plus the run length plus one (the new ``E`` in ``pending_state[15:0]``) are computed on each source entry, like the verdicts, and selected by the same registered selects. The zero source gives constants. The selects are exclusive and one of them is always set, so the selected result equals the result on the selected entry in every cycle, and the 64-bit entry multiplexer leaves the path to these 32 bits (about 150 cells for the two added copies). Up to seven slots can be released by one fragment. The window drains them at one slot per cycle from a release group register, with the fragment's own slot in the same cycle when the group is empty, and a spare register takes one whole release that arrives behind a longer group. The skid head moves into the ingress register only if, after the cycle and counting the release of the fragment in the action stage, the spare is empty and at most one slot of the group is left. ``ing_tready`` therefore falls only after a fragment that releases held ones.
 
 A header matches a way on sender and run together. A current run counts only until its end-of-run release, current runs are checked before next-pass runs, and the lower way wins a tie.
 
@@ -103,12 +103,55 @@ Reorder window
 
 The slot table is in flops and is written by the tracker's action stage. An entry holds lane, way, run, record count, end of run, start pair, pass tag, a null bit and a discard bit. The free list is a 128-bit map. Two candidate slots are kept off the map, so that a header finds a slot in the cycle right after the previous header took one. A header takes the second candidate when the action stage shows that the previous header took the first, or when the first is invalid, and a candidate is reloaded by a find-first whenever one was taken or is missing. The find-first is built from groups of eight slots and quarters of four groups, so it stays a shallow tree. A null fragment takes a slot but writes no data, and its slot goes back to the free list when it is released. On an abort of lane n, every slot of lane n with the lane's current pass tag is marked discard, whether it is held or queued.
 
+The steer's pick read takes a slot's count, pair, run, end of run, tag and discard bit (21 bits) as an AND-OR over the 128 slots with the steer's one-hot ``pick_select`` (see steer), not as a multiplexer on ``pick_slot``, so each select bit drives only its own slot's 28 table bits, its successor included. The drain's lookup read (``entry[lookup_slot]``, nine bits) keeps its encoded select, a 3:1 choice of registers by registered counts. The slot table, its discard and null bits, the steer's next-slot table and ``pick_select`` are placed as one group (see floorplan).
+
 Steer
 ~~~~~
 
 ``srm_steer`` keeps one queue per (lane, way) as linked lists through a 128-entry next-slot table, in release order. Because a run in ``WAY_NEXT`` gets credits only after the current run of its way has released its end-of-run fragment, a way's queue never holds a later run's fragment ahead of an earlier run's.
 
+A pick takes three cycles: it is chosen (cycle C, ``pick_slot`` loaded), reads the slot table and the next-slot table (cycle R, ``taken_*`` loaded), and takes effect (cycle T, the queue head moves to the successor). Every 128-way read and write starts from registers that stand with the tables:
+
+.. list-table:: Pick and next-slot registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loaded
+     - read
+   * - ``pick_select``
+     - 128
+     - cycle C, in every cycle, as the one-hot form of ``pick_slot``'s next value (slot 0 when no lane is chosen)
+     - cycle R, AND-OR read of both tables
+   * - ``successor_write_valid``
+     - 1, reset to 0
+     - in the cycle of an append behind a busy tail (``queue_valid`` and the target way busy)
+     - one cycle later: write select and bypasses
+   * - ``successor_write_tail``
+     - 7
+     - same cycle, the target way's tail
+     - one cycle later
+   * - ``successor_write_slot``
+     - 7
+     - same cycle, ``queue_slot``
+     - one cycle later
+   * - ``successor[s]``
+     - 128 x 7, not gated
+     - one cycle after the append, when ``successor_write_valid`` and ``successor_write_tail`` = s, from ``successor_write_slot``
+     - cycle R
+
+``pick_slot`` stays as the encoded slot for ``taken_slot``, the bypass compares and the free list, and no longer drives a table. Because ``pick_select`` is exactly the one-hot form of ``pick_slot`` in every cycle, the AND-OR reads return ``entry[pick_slot]``, ``slot_discard[pick_slot]`` and ``successor[pick_slot]`` as before. ``pick_select`` is decoded in cycle C from the lane's chosen head after the lane choice (predecoders of bits 6:4 and 3:0 and an AND per slot). This lengthens cycle C, whose end at ``pick_slot`` is not critical, by the decode and the predecoded lines, which stay short because the 128 registers stand with the tables.
+
+The next-slot table is written one cycle after the append that the reference RTL wrote in the same cycle. Its registers are clocked without a gate and hold through a multiplexer whose select is decoded from ``successor_write_valid`` and ``successor_write_tail``, so neither the drain's ``queue_slot`` multiplexer nor its abort match and tail select reaches the 896 table registers or their clock. Two bypasses give every read the value that the reference RTL reads:
+
+- Cycle R. When ``successor_write_valid`` is set and ``successor_write_tail`` equals ``pick_slot``, ``taken_successor`` loads ``successor_write_slot`` instead of the table. This is the append of the cycle before, which the reference table already held.
+- Cycle T. When ``successor_write_valid`` is set and ``successor_write_tail`` equals ``taken_slot``, the queue head loads ``successor_write_slot`` instead of ``taken_successor`` (unless ``single`` gives ``queue_slot`` as today). This is the append in cycle R, which the reference RTL took through its bypass in cycle R. That bypass, with its 24:1 tail select and lane and way compares, is removed. A slot is in at most one queue, and the tail of a busy queue is in that queue, so the tail compare alone finds the same appends as the reference's lane, way and tail compare.
+
+A tail gets one successor in its life in a queue, and a slot freed in cycle T is allocated again at the earliest three cycles later, so the delayed write never meets another write of the same slot or a new life of it. The queue heads, tails and busy bits, and with them every pick, transfer and credit event, are therefore the same in every cycle as in the reference RTL. The AND-OR reads are about the size of the multiplexers that they replace. The change adds 143 flops, 1,024 hold multiplexer cells (an AO22 a bit and an inverter a slot) and about 340 decode and bypass cells, and takes away 128 clock gates, about 1,380 cells in all.
+
 For each lane the steer picks the next fragment round robin among the ways whose queue is not empty and whose pages in the lane are fewer than ``P``. The top counts pages per (lane, way), up when a fragment is picked and down on each ``rel_page_valid``. A discarded slot is freed without a transfer: a held one when it is released, and a queued one at the head of its queue. A slot marked discard after it was picked is still sent, and the lane drops it by its tag. Each lane has up to two picked fragments waiting behind the one in transfer, and a fragment that passes with nothing queued ahead of it goes straight to its lane's link register when the lane and its way's queue are idle, which keeps the latency budget. Each cycle the SRAMs that the writer leaves free are given to lanes that have a word of their current fragment in them. The pair of a beat in the ingress register counts as busy whether or not the beat is written, so the grant starts from registers. The even and the odd SRAMs are shared out separately. In each parity the first lane in turn that asks takes the SRAM of its own pair, and the other SRAM of that parity goes to the next lane in turn that asks for it, so a lane can get its even and odd words from different pairs in one cycle. Reads are granted from registered read-data credits only. Each lane has two read-data entries per parity, and words leave for the link register in arrival order, even before odd within a cycle. One entry per parity was not enough once the credit return took a cycle (lane 0 staging fell from 53 to 31 pages on the workload). When a transfer runs out of words, the next waiting fragment's words are loaded and read in the next cycle. Read data is registered, and then held in the link register above the lane (cycles 2 to 4 of the latency budget). At the line rate the four SRAMs are 87% busy, and at one beat every cycle 100% busy, so the scheduler never leaves a free SRAM idle while a lane with room has a word in it.
+
+The read-data entries (4,432 flops, two of 277 bits per parity and lane) are the steer's largest structure, and they stay as they are. A third entry per lane shared by both parities would save 1,108 flops and their multiplexers, but a parity's credit would then also depend on the other parity's entries, so the grants differ whenever both parities hold two words, which a link register held for two cycles allows. The grants set the order of reads, the cycle of ``finish_valid`` and with it the credit pool and ``crd_data``. The path from the window SRAMs' read data to the entries keeps its cycle too, since a register stage on it would move every link word by a cycle. Its only change is the clock gating rule below, which keeps the entries' gates at their registers.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -126,6 +169,26 @@ Register bridge and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``srm_reg_bridge`` synchronizes ``reg_req`` into ``clk`` and the core's acknowledge back into ``reg_clk``, with the address, write flag and data held stable by the handshake. ``srm_regs`` decodes the global registers and forwards lane accesses on the lane's ``cfg_*`` bus. It also keeps the top's copy of each lane's ``WAY_NEXT`` and ``WAY_CURRENT`` (snooping the writes and ``rel_pass``), which the tracker matches against headers.
+
+A snooped lane write acts one cycle after the lane's acknowledge. The decode of that write is made in the acknowledge cycle and registered, so the events leave ``srm_regs`` as flops:
+
+.. list-table:: Snooped write events
+   :header-rows: 1
+
+   * - register
+     - loaded in the acknowledge cycle from
+     - read by
+   * - ``abort_valid``
+     - ``lane_done``, ``cfg_we``, ``cfg_addr`` = 0 and ``cfg_wdata[1]``
+     - tracker, drain abort match, ``WAY_CURRENT`` copy
+   * - ``abort_table_valid``, ``abort_table_lane``
+     - the same as ``abort_valid``, and ``waiting_lane``
+     - the 128 discard marks of the slot table
+   * - ``rewrite_entry`` (one bit a lane and way, 24)
+     - ``lane_done``, ``cfg_we``, ``cfg_addr`` = 16 + w, ``waiting_lane`` = n and the next value of ``armed[n]``
+     - the credit unit's ``rewritten`` (with ``!owner_current``), the ``WAY_NEXT`` copy's write
+
+``cfg_addr``, ``cfg_wdata`` and ``waiting_lane`` are loaded only at ``access_start``, which cannot come in an acknowledge cycle (the bridge starts the next access only after the request has fallen), so they hold the same values one cycle later, and each register equals the reference RTL's combinational event in every cycle in which that event is set. ``abort_lane`` (``waiting_lane``) and ``abort_tag`` stay as they are. The table's copy keeps the discard marks' fanout off the drain, tracker and credit paths, and is kept apart through synthesis (keep attribute). This takes the address compare off every abort and rewrite path into the credit counts, the page counts and the queues, for 28 flops and about 20 cells, and the credit unit's 24 rewrite compares become ANDs.
 
 Lane
 ----
@@ -228,10 +291,137 @@ The top's own logic synthesizes to about 54,800 cells with 14,400 flops, against
 
 The RTL changes that brought the top to the period at placement (run top_place_3) raised its own logic to 62,062 cells with 16,566 flops in the project flow's synthesis, 57,795 of them logic cells by the sign-off count. Most of the growth is the steer's second read-data entry per parity and lane (the steer went from 17,962 to 24,632 cells), which the SRAM bandwidth needs once the read-data credit returns a cycle later, then the credit unit's registered port choice and the tracker's action stage. A third entry per lane shared by both parities would save about 1,000 flops and has not been tried. The top therefore misses its cell bar of 48,000 (1.5 times the 32,000 planned), and the whole block is about 62,000 + 4 x 26,000, or 166,000 cells, before the clock tree and hold buffers.
 
+The restructuring for the routed period (pick select, next-slot write, snooped write events, tracker release arithmetic and the clock gating rule) adds to that count:
+
+.. list-table:: Estimated change of the top's own logic
+   :header-rows: 1
+
+   * - change
+     - flops
+     - cells
+   * - ``pick_select`` and its decode
+     - +128
+     - +280
+   * - next-slot table written a cycle later, not gated
+     - +15
+     - +1,100 (1,024 hold multiplexer cells, write decode, bypasses, 128 gates fewer)
+   * - snooped write events registered
+     - +28
+     - +50
+   * - tracker release arithmetic by source
+     - 0
+     - +150
+   * - ``WAY_NEXT`` copy not gated
+     - 0
+     - +310 (24 gates fewer)
+   * - total
+     - +171
+     - about +1,890
+
+The top's own logic is then about 64,000 cells with about 16,740 flops and 223 clock gates in the project flow's synthesis, and about 59,700 logic cells by the sign-off count, against the bar of 48,000. The hold buffers of the clock tree are not part of these estimates.
+
 Test and clock gating
 ---------------------
 
-Full scan uses SDFHx1, whose only output is QN, so chains invert. Chains stay in one clock domain, so no lockup latches are needed. Registers are ordered by clock gate first and by location within a gate's group, so that consecutive registers of a chain share a leaf of the tree and shift paths need little hold repair (about 2,400 buffers in the lane, against more than 8,000 when chains were stitched by location alone). Each lane has four chains, the top eight on ``clk`` and one on ``reg_clk``. A synchronizer's first stage never ends a chain. Clock gates are ICGx1 cells behind ``srm_clock_gate``, with the test enable on ``scan_en``. Gated groups are the head buffers by way, the window slot table, the link and ingress data registers by their valid, and the register block. SLVT is at most 25% of cells at each level, used first on the merge loop, and the rest is LVT.
+Full scan uses SDFHx1, whose only output is QN, so chains invert. Chains stay in one clock domain, so no lockup latches are needed. Registers are ordered by clock gate first and by location within a gate's group, so that consecutive registers of a chain share a leaf of the tree and shift paths need little hold repair (about 2,400 buffers in the lane, against more than 8,000 when chains were stitched by location alone). Each lane has four chains, the top eight on ``clk`` and one on ``reg_clk``. A synchronizer's first stage never ends a chain. Clock gates are ICGx1 cells behind ``srm_clock_gate``, with the test enable on ``scan_en``. SLVT is at most 25% of cells at each level, used first on the merge loop, and the rest is LVT.
+
+In the lane the head buffers are gated by way, as signed off. At the top a register group is gated only when all of these hold:
+
+- It has at least 16 register bits loaded by one enable. Below that the hold multiplexers that replace the gate cost at most 16 cells, and the group does not pay for a clock subtree of its own, which the tree builder balances against the ungated leaves only coarsely.
+- Its enable is a register, a decode of registers, or a port's valid with registers, with no arbitration, adder or 128-way structure in front of it, because the gate samples its enable earlier than its registers sample their data.
+- Its registers stand together, and its gate is placed among them after placement and drives them directly or through a subtree of its own.
+
+Every other group is clocked from the ungated tree and holds through a multiplexer whose select is a register or a decode of registers. The top's gate groups under this rule:
+
+.. list-table:: Clock gate groups of the top
+   :header-rows: 1
+
+   * - module
+     - group
+     - gates
+     - bits a gate
+     - enable
+     - under the rule
+   * - ``srm_ingress``
+     - skid entries
+     - 2
+     - 550
+     - ``ing_tvalid``, ``ing_tready`` and the write pointer
+     - kept
+   * - ``srm_ingress``
+     - ingress register
+     - 1
+     - 545
+     - ``move``
+     - kept
+   * - ``srm_reorder``
+     - slot table entries
+     - 128
+     - 20
+     - ``allocate`` and the action stage's slot
+     - kept
+   * - ``srm_steer``
+     - next-slot table
+     - 128
+     - 7
+     - append behind a busy tail, through the drain
+     - removed (width, enable)
+   * - ``srm_steer``
+     - read-data entries
+     - 16
+     - 277
+     - ``arriving`` and the write entry
+     - kept
+   * - ``srm_credit``
+     - acknowledgement store
+     - 64
+     - 16
+     - action stage release and sender
+     - kept
+   * - ``srm_link``
+     - link register
+     - 4
+     - 277
+     - ``in_valid``
+     - kept
+   * - ``srm_regs``
+     - lane request
+     - 1
+     - 43
+     - ``access_start`` and the held address
+     - kept
+   * - ``srm_regs``
+     - scratch
+     - 1
+     - 32
+     - write decode, reset
+     - kept
+   * - ``srm_regs``
+     - read data
+     - 1
+     - 32
+     - ``access_done``
+     - kept
+   * - ``srm_regs``
+     - ``WAY_CURRENT`` copy
+     - 4
+     - 78
+     - ``pass_delayed``
+     - kept
+   * - ``srm_regs``
+     - ``WAY_NEXT`` copy
+     - 24
+     - 13
+     - ``rewrite_entry``
+     - removed (width)
+   * - ``srm_reg_bridge``
+     - read capture (``reg_clk``)
+     - 1
+     - 32
+     - acknowledge seen
+     - kept
+
+That leaves 223 of the 375 gates. The ``WAY_NEXT`` copy holds through 312 multiplexer cells selected by ``rewrite_entry`` (about 310 cells more, 24 gates fewer). It loads in exactly the cycles in which its gate was enabled, so its values are unchanged in every cycle. The next-slot table is written one cycle later than before, as the steer describes.
 
 Floorplan
 ---------
@@ -248,7 +438,8 @@ The top is four lanes wide with channels of 8.1 um and margins of 4.32 um, so 71
 - The four window SRAMs stand in the band as two face-to-face pairs either side of the centre, with a 64 um logic column inside each pair and 110 um between the pairs, where the register file stands R0 under the ingress pins. The column and the gap were 40 and 80 um until the global route of run top_clock_4 overflowed horizontally over and between the pairs.
 - The pass-through corridor above the lanes is 30 um high, not the 20 um first planned, because its 536 pins need about 26 um of M4 and 34 um of M6 at two-track pitch. Its two register stages are held by placement regions of 40 x 28 um at one third and two thirds of the width.
 - Each lane's link register is held by a region of 60 x 20 um above that lane's feed pins, so the four links have the same latency.
-- The regions find their members by connectivity, not by instance name. Port buffers are moved to their pins after global placement.
+- The slot table with its discard and null bits, the steer's next-slot table and ``pick_select`` (about 3,840 flops) are held by one region of about 3,000 um2 (about 1,600 um2 of cells at 55%) in the middle of the band under the gap between the pairs, so that every 128-way read and write decode stays inside it. The drain and the steer's queues are placed beside it.
+- The regions find their members by connectivity, not by instance name. Port buffers are moved to their pins after global placement, and so is each clock gate of the top, to the middle of its registers, before the clock tree.
 
 Power grid
 ----------
