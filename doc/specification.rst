@@ -101,9 +101,15 @@ Reorder window
 
 ``srm_reorder`` holds 128 slots of 256 bytes in four 256x256 SRAMs. Each slot keeps a start pair bit ``p``, and word ``j`` (256 bits, ``j`` = 0 to 7) of slot ``s`` is in SRAM ``(j + 2p) mod 4`` at row ``2s + j / 4``. A beat writes one SRAM pair, and the writer chooses ``p`` so that a fragment's first beat uses the pair that the previous beat did not. Every pair then takes every other beat for any mix of fragment lengths, and the other pair is free for reads.
 
-The slot table is in flops and is written by the tracker's action stage. An entry holds lane, way, run, record count, end of run, start pair, pass tag, a null bit and a discard bit. The free list is a 128-bit map. Two candidate slots are kept off the map, so that a header finds a slot in the cycle right after the previous header took one. A header takes the second candidate when the action stage shows that the previous header took the first, or when the first is invalid, and a candidate is reloaded by a find-first whenever one was taken or is missing. The find-first is built from groups of eight slots and quarters of four groups, so it stays a shallow tree. A null fragment takes a slot but writes no data, and its slot goes back to the free list when it is released. On an abort of lane n, every slot of lane n with the lane's current pass tag is marked discard, whether it is held or queued.
+The slot table is in flops and is written by the tracker's action stage. An entry holds lane, way, run, record count, end of run, start pair, pass tag, a null bit and a discard bit. The free list is a 128-bit map. Two candidate slots are kept off the map, so that a header finds a slot in the cycle right after the previous header took one. A header takes the second candidate when the action stage shows that the previous header took the first, or when the first is invalid, and a candidate is reloaded by a find-first whenever one was taken or is missing. The find-first is built from groups of eight slots and quarters of four groups, so it stays a shallow tree. A null fragment takes a slot but writes no data, and its slot goes back to the free list when it is released. On an abort of lane n, every slot of lane n with the lane's current pass tag is marked discard, whether it is held or queued. The marks read the registered one-hot copy of the abort and the lane's tag (see register bridge and registers), so each compares only registers and its own slot's bits.
 
-The steer's pick read takes a slot's count, pair, run, end of run, tag and discard bit (21 bits) as an AND-OR over the 128 slots with the steer's one-hot ``pick_select`` (see steer), not as a multiplexer on ``pick_slot``, so each select bit drives only its own slot's 28 table bits, its successor included. The drain's lookup read (``entry[lookup_slot]``, nine bits) keeps its encoded select, a 3:1 choice of registers by registered counts. The slot table, its discard and null bits, the steer's next-slot table and ``pick_select`` are placed as one group (see floorplan).
+The steer's pick read takes a slot's count, pair, run, end of run, tag and discard bit (16 bits) as an AND-OR over the 128 slots with the steer's one-hot ``pick_select`` (see steer), not as a multiplexer on ``pick_slot``, so each select bit drives only its own slot's 23 table bits, its successor included.
+
+The free map's release decode starts from registers as well. The failed, dropped and finished slots are registers already. The drain's free is decoded from the group's first slot (``group_slots[0]``) and from the action stage's slot (``fragment_slot``) separately, not from the drain's ``queue_slot`` multiplexer, and each decode is qualified by a 1-bit term of registers: ``group_busy`` and the group's null, discard or abort hit for the first, and ``!group_busy``, ``release_valid`` and the fragment's null or discard bit for the second. The free bit cannot instead be set a cycle later, because that moves the candidate reloads and with them the drops counted in ``DROP_FULL`` and the free count in ``STATUS``.
+
+The drain's lookup read (``entry[lookup_slot]`` and the slot's null and discard bits, nine bits) is the one 128-way read that keeps an encoded select, a 3:1 choice of ``release_slots[0]``, ``spare_slots[0]`` and ``group_slots[1]`` by a decode of the registered counts. We keep it as an exception to the rule that every 128-way read starts from registers. Its select is one multiplexer level behind registers, it ends at the nine group field registers beside the table, and reading each of the three candidates from its register would add two more 9-bit 128:1 reads, about 2,400 cells. Its slack in a placement of this revision is still to be measured. If it misses, the three candidates are read from their registers and selected after the read.
+
+The slot table, its discard and null bits, the steer's next-slot table and ``pick_select`` are placed as one group (see floorplan).
 
 Steer
 ~~~~~
@@ -176,19 +182,29 @@ A snooped lane write acts one cycle after the lane's acknowledge. The decode of 
    :header-rows: 1
 
    * - register
+     - bits
      - loaded in the acknowledge cycle from
      - read by
    * - ``abort_valid``
-     - ``lane_done``, ``cfg_we``, ``cfg_addr`` = 0 and ``cfg_wdata[1]``
+     - 1, reset to 0
+     - ``lane_done``, ``cfg_we``, and the next ``cfg_addr`` = 0 and ``cfg_wdata[1]``
      - tracker, drain abort match, ``WAY_CURRENT`` copy
-   * - ``abort_table_valid``, ``abort_table_lane``
-     - the same as ``abort_valid``, and ``waiting_lane``
+   * - ``abort_table_hit``
+     - 4 (one a lane), reset to 0
+     - the same as ``abort_valid``, and the next ``waiting_lane`` = n
      - the 128 discard marks of the slot table
-   * - ``rewrite_entry`` (one bit a lane and way, 24)
-     - ``lane_done``, ``cfg_we``, ``cfg_addr`` = 16 + w, ``waiting_lane`` = n and the next value of ``armed[n]``
+   * - ``abort_table_tag``
+     - 1, reset to 0
+     - ``lane_tag ^ pass_delayed`` of the next ``waiting_lane``, which is that lane's tag in the next cycle
+     - the 128 discard marks of the slot table
+   * - ``rewrite_entry``
+     - 24 (one a lane and way), reset to 0
+     - ``lane_done``, ``cfg_we``, the next ``cfg_addr`` = 16 + w and ``waiting_lane`` = n, and the next value of ``armed[n]``
      - the credit unit's ``rewritten`` (with ``!owner_current``), the ``WAY_NEXT`` copy's write
 
-``cfg_addr``, ``cfg_wdata`` and ``waiting_lane`` are loaded only at ``access_start``, which cannot come in an acknowledge cycle (the bridge starts the next access only after the request has fallen), so they hold the same values one cycle later, and each register equals the reference RTL's combinational event in every cycle in which that event is set. ``abort_lane`` (``waiting_lane``) and ``abort_tag`` stay as they are. The table's copy keeps the discard marks' fanout off the drain, tracker and credit paths, and is kept apart through synthesis (keep attribute). This takes the address compare off every abort and rewrite path into the credit counts, the page counts and the queues, for 28 flops and about 20 cells, and the credit unit's 24 rewrite compares become ANDs.
+The next ``cfg_addr``, ``cfg_wdata[1]`` and ``waiting_lane`` are the values that these registers hold in the cycle after the acknowledge: ``access_address``, ``access_data`` and the access's lane when a lane access starts in the same cycle (``access_start`` with a lane address), and their own values otherwise (11 AO22 cells). An access can start in an acknowledge cycle. If the host drops ``reg_req`` during a register port reset while a lane access still waits, the core clears ``seen`` and takes the next request as a new access, whose ``access_start`` can fall in the cycle of the waiting access's ``lane_done``. The reference RTL then decodes the old access's write flag with the new access's address and data, and the events above do the same, so each equals the reference RTL's combinational event in every cycle. The ``WAY_NEXT`` copy loads ``cfg_wdata`` itself in the cycle after the acknowledge, as before, so its data needs no such decode. ``abort_lane`` (``waiting_lane``) and ``abort_tag`` stay as they are.
+
+A slot of lane n is marked discard when ``abort_table_hit[n]`` is set and the slot's tag equals ``abort_table_tag``, so the marks compare registers with their own bits, and their fanout of 128 stays off the drain, tracker and credit paths. A second copy of ``abort_valid`` would not do this, since synthesis merges flops with the same input and reset whatever keep attribute they carry, and the one-hot copy also takes the lane compare off the marks. The events take the address compare off every abort and rewrite path into the credit counts, the page counts and the queues, for 30 flops and about 35 cells, and the credit unit's 24 rewrite compares become ANDs.
 
 Lane
 ----
@@ -291,7 +307,7 @@ The top's own logic synthesizes to about 54,800 cells with 14,400 flops, against
 
 The RTL changes that brought the top to the period at placement (run top_place_3) raised its own logic to 62,062 cells with 16,566 flops in the project flow's synthesis, 57,795 of them logic cells by the sign-off count. Most of the growth is the steer's second read-data entry per parity and lane (the steer went from 17,962 to 24,632 cells), which the SRAM bandwidth needs once the read-data credit returns a cycle later, then the credit unit's registered port choice and the tracker's action stage. A third entry per lane shared by both parities would save about 1,000 flops and has not been tried. The top therefore misses its cell bar of 48,000 (1.5 times the 32,000 planned), and the whole block is about 62,000 + 4 x 26,000, or 166,000 cells, before the clock tree and hold buffers.
 
-The restructuring for the routed period (pick select, next-slot write, snooped write events, tracker release arithmetic and the clock gating rule) adds to that count:
+The restructuring for the routed period (pick select, next-slot write, snooped write events, the free map's release decode, tracker release arithmetic and the clock gating rule) was estimated to add to that count:
 
 .. list-table:: Estimated change of the top's own logic
    :header-rows: 1
@@ -301,13 +317,16 @@ The restructuring for the routed period (pick select, next-slot write, snooped w
      - cells
    * - ``pick_select`` and its decode
      - +128
-     - +280
+     - +260 (each select bit drives 23 table bits)
    * - next-slot table written a cycle later, not gated
      - +15
      - +1,100 (1,024 hold multiplexer cells, write decode, bypasses, 128 gates fewer)
    * - snooped write events registered
-     - +28
-     - +50
+     - +30
+     - +35
+   * - free map's release decode by source
+     - 0
+     - +150
    * - tracker release arithmetic by source
      - 0
      - +150
@@ -315,10 +334,10 @@ The restructuring for the routed period (pick select, next-slot write, snooped w
      - 0
      - +310 (24 gates fewer)
    * - total
-     - +171
-     - about +1,890
+     - +173
+     - about +2,000
 
-The top's own logic is then about 64,000 cells with about 16,740 flops and 223 clock gates in the project flow's synthesis, and about 59,700 logic cells by the sign-off count, against the bar of 48,000. The hold buffers of the clock tree are not part of these estimates.
+The top's own logic is then about 64,000 cells with about 16,740 flops and 223 clock gates in the project flow's synthesis. The hold buffers of the clock tree are not part of these estimates.
 
 Test and clock gating
 ---------------------
@@ -352,7 +371,7 @@ Every other group is clocked from the ungated tree and holds through a multiplex
      - ingress register
      - 1
      - 545
-     - ``move``
+     - ``move``, with ``advance`` decoded from registers (below)
      - kept
    * - ``srm_reorder``
      - slot table entries
@@ -423,6 +442,13 @@ Every other group is clocked from the ungated tree and holds through a multiplex
 
 That leaves 223 of the 375 gates. The ``WAY_NEXT`` copy holds through 312 multiplexer cells selected by ``rewrite_entry`` (about 310 cells more, 24 gates fewer). It loads in exactly the cycles in which its gate was enabled, so its values are unchanged in every cycle. The next-slot table is written one cycle later than before, as the steer describes.
 
+The ingress register's enable ``move`` is ``head_valid`` and the window's ``advance``, which was written as the drain's next counts (``spare_count_next`` = 0 and ``group_count_next`` at most 1), and those hold the adders ``release_held + 1`` and ``group_count - 1``. It is now written as the equal decode of the registers ``release_valid``, ``release_held``, ``group_count`` and ``spare_count``:
+
+- With a release: ``spare_count`` = 0, and ``release_held`` at most 1 with an empty group or ``release_held`` = 0 with one slot in the group.
+- Without a release: ``spare_count`` = 0 with an empty group, ``spare_count`` at most 1 with one slot in the group, and ``spare_count`` = 0 with two.
+
+``release_held`` is at most 6, so ``release_held + 1`` never wraps to 0.
+
 Floorplan
 ---------
 
@@ -438,7 +464,7 @@ The top is four lanes wide with channels of 8.1 um and margins of 4.32 um, so 71
 - The four window SRAMs stand in the band as two face-to-face pairs either side of the centre, with a 64 um logic column inside each pair and 110 um between the pairs, where the register file stands R0 under the ingress pins. The column and the gap were 40 and 80 um until the global route of run top_clock_4 overflowed horizontally over and between the pairs.
 - The pass-through corridor above the lanes is 30 um high, not the 20 um first planned, because its 536 pins need about 26 um of M4 and 34 um of M6 at two-track pitch. Its two register stages are held by placement regions of 40 x 28 um at one third and two thirds of the width.
 - Each lane's link register is held by a region of 60 x 20 um above that lane's feed pins, so the four links have the same latency.
-- The slot table with its discard and null bits, the steer's next-slot table and ``pick_select`` (about 3,840 flops) are held by one region of about 3,000 um2 (about 1,600 um2 of cells at 55%) in the middle of the band under the gap between the pairs, so that every 128-way read and write decode stays inside it. The drain and the steer's queues are placed beside it.
+- The slot table with its discard and null bits, the steer's next-slot table and ``pick_select`` (3,840 flops) are held by one region of about 3,800 um2 in the middle of the band under the gap between the pairs, so that every 128-way read and write decode stays inside it. Its cells take about 2,100 um2, 55% of the region: 1,400 um2 of SDFHx1 flops, and the rest in the next-slot table's hold multiplexers, the slot gates, at least 1,472 AO22 cells of AND-OR reads with their OR trees, the discard and null logic, the decodes and the lookup read. The drain and the steer's queues are placed beside it.
 - The regions find their members by connectivity, not by instance name. Port buffers are moved to their pins after global placement, and so is each clock gate of the top, to the middle of its registers, before the clock tree.
 
 Power grid
