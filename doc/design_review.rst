@@ -162,3 +162,55 @@ The plan was reviewed before any design work by readers who had no part in it an
      - high
      - Fixed. An abort request now waits in the lane's register unit while a popped record is held off by the egress (``pop_held``), and takes effect in the cycle that the egress takes the record; the tree makes no step meanwhile. The aborted pass then ends on its own record with ``egrN_tlast``. The status register shows the wait as an abort in progress.
      - bench case ``test=abort_held``, now one of the design's runs, passes on every lane; every other run passes with unchanged figures
+
+The restructuring of the top for its routed period (specification, steer, register bridge and registers, and test and clock gating) had the same review, an independent reading of the change against the specification. It worked cases through the change cycle by cycle and recomputed its counts. Each fault below changed the plan as given, and the last column names the bench run, trace comparison or implementation run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The host drops ``reg_req`` during a register port reset while a lane access waits, so the core clears ``seen`` and takes the next request as a new access. A write of lane 0's ``WAY_NEXT[0]`` (0x110, 0x8000_0289) waits behind the lane's run table sweep, and a read of lane 2's ``LANE_STATUS`` with ``reg_wdata`` = 0x8000_0289 starts in the cycle of the write's ``lane_done``. Events decoded in that cycle from the held ``cfg_*`` loaded lane 0's way 0 copy with the read's data and granted that run a reserve credit on ``crd_data``, which the reference RTL does not. With a write of 0x2 to lane 1's ``LANE_CTRL`` instead, the reference RTL aborts lane 1 and the plan did not.
+     - high
+     - The events are decoded from the values that ``cfg_addr``, ``cfg_wdata[1]`` and ``waiting_lane`` hold in the next cycle, the new access's when one starts in the acknowledge cycle, so they equal the reference RTL's events in every cycle. The argument that no access starts in an acknowledge cycle is withdrawn.
+     - trace comparison on bench run ``regreset`` (a register port reset in the middle of a lane access)
+   * - X2
+     - A copy of ``abort_valid`` for the discard marks, kept apart by a keep attribute, is merged back into ``abort_valid`` by synthesis, since the two flops have the same input and reset, and the 128 marks return to the drain, tracker and credit paths. A copy of ``waiting_lane`` loaded every cycle would merge with the drain's ``abort_seen_lane`` the same way.
+     - medium
+     - The copy is one-hot by lane (``abort_table_hit``, four flops), a function of its own, which also takes the lane compare off the marks.
+     - the flow's synthesis of this revision (the four flops stand apart from ``abort_valid``)
+   * - X3
+     - The free map's release decode still took the drain's ``queue_slot`` multiplexer and its free term, with the abort lane and tag compares, to the 128 free bits. The drain's lookup read kept its encoded 3:1 select. Setting a free bit a cycle later would move the candidate reloads, and with them ``DROP_FULL`` and ``STATUS``.
+     - medium
+     - The drain's free is decoded from ``group_slots[0]`` and ``fragment_slot`` separately, each qualified by a 1-bit term of registers. The lookup read stays as a stated exception, because reading its three candidates from registers would add about 2,400 cells. Its slack is still to be measured.
+     - trace comparison (``workload``, ``ties``), bench runs ``errors`` and ``aborts``, and the next placement of the top for the lookup read
+   * - X4
+     - The region for the slot tables was too small. Its 3,840 flops take 1,400 um2, 88% of the stated 1,600 um2 of cells, and with the hold multiplexers, gates and AND-OR reads its cells come to about 2,000 um2, 68 to 72% of the 3,000 um2 region.
+     - low
+     - A region of about 3,800 um2, for about 2,100 um2 of cells at 55%.
+     - floorplan of the next build of the top
+   * - X5
+     - The pick read was counted as 21 bits, each select bit driving 28, but lane and way are not read. It is 16 bits, and 23 with the successor.
+     - low
+     - Text and cell estimate corrected.
+     - the flow's synthesis of this revision (specification, sizing)
+   * - X6
+     - The discard marks still compared each slot's tag with ``abort_tag``, a 4:1 select of ``lane_tag`` by ``waiting_lane``.
+     - low
+     - ``abort_table_tag`` is registered in the acknowledge cycle from ``lane_tag ^ pass_delayed`` of the next ``waiting_lane``.
+     - trace comparison, bench runs ``aborts`` and ``registers`` (abort)
+   * - X7
+     - The ingress register's gate was kept under the clock gating rule, but its enable ``advance`` came from the drain's next counts, which hold the adders ``release_held + 1`` and ``group_count - 1``.
+     - low
+     - ``advance`` is written as the equal decode of ``release_valid``, ``release_held``, ``group_count`` and ``spare_count``.
+     - trace comparison (``workload``, ``ties``, with ``ing_tready``), bench run ``lengths``
+   * - X8
+     - The snooped event registers had no reset value in the plan.
+     - low
+     - ``abort_valid``, ``abort_table_hit``, ``abort_table_tag`` and ``rewrite_entry`` reset to 0.
+     - ``make four-state``, bench run ``resets``
