@@ -337,7 +337,7 @@ The restructuring for the routed period (pick select, next-slot write, snooped w
      - +173
      - about +2,000
 
-The top's own logic is then about 64,000 cells with about 16,740 flops and 223 clock gates in the project flow's synthesis. The hold buffers of the clock tree are not part of these estimates.
+The flow's synthesis of this revision gives the top's own logic 63,315 cells with 16,739 flops and 223 clock gates, against 61,923 cells, 16,566 flops and 375 clock gates in the synthesis of run top_route_6. That is 1,392 cells and 173 flops more, about 600 cells fewer than the estimate. The hold buffers of the clock tree are not part of these figures.
 
 Test and clock gating
 ---------------------

@@ -12,9 +12,7 @@ module srm_credit
   input  logic [WAYS-1:0]       next_valid [LANES],
   input  logic [WAYS-1:0]       next_ended [LANES],
   input  logic [WAYS-1:0][12:0] next_run [LANES],
-  input  logic                  rewrite_valid,
-  input  logic [1:0]            rewrite_lane,
-  input  logic [WAY_BITS-1:0]   rewrite_way,
+  input  logic [WAYS-1:0]       rewrite_entry [LANES],
 
   input  logic                           spend_valid,
   input  logic [1:0]                     spend_lane,
@@ -72,7 +70,7 @@ module srm_credit
         live[e] = owner_current[e] ? current_live : next_valid[n][w] & !next_ended[n][w];
         reserve[e] = live[e] & charged[e] == '0;
         lend[e] = live[e] & (CREDIT_BITS + 2)'(charged[e]) + (CREDIT_BITS + 2)'(pages[n][w]) < (CREDIT_BITS + 2)'(PAGE_SHARE);
-        rewritten[e] = rewrite_valid & rewrite_lane == 2'(n) & rewrite_way == WAY_BITS'(w) & !owner_current[e];
+        rewritten[e] = rewrite_entry[n][w] & !owner_current[e];
         dead[e] = !live[e] & unused[e] != '0 & !rewritten[e];
       end
     end

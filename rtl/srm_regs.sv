@@ -39,9 +39,9 @@ module srm_regs
   output logic                  abort_valid,
   output logic [1:0]            abort_lane,
   output logic                  abort_tag,
-  output logic                  rewrite_valid,
-  output logic [1:0]            rewrite_lane,
-  output logic [WAY_BITS-1:0]   rewrite_way
+  output logic [LANES-1:0]      abort_table_hit,       // abort_valid by lane, for the discard marks
+  output logic                  abort_table_tag,
+  output logic [WAYS-1:0]       rewrite_entry [LANES]  // WAY_NEXT write while the lane is not armed
 );
 
   // ACCESS DECODE
@@ -164,34 +164,52 @@ module srm_regs
 
   // SNOOPED LANE WRITES
   // A lane write is applied here one cycle after its acknowledge, and a pass start one cycle after
-  // it arrives, so both keep the order in which the lane gave them.
+  // it arrives, so both keep the order in which the lane gave them. The events are decoded in the
+  // acknowledge cycle and leave as registers. They decode the bus values of the next cycle. An
+  // access can start in the acknowledge cycle and load the bus on the same edge, when the request
+  // fell during a register port reset while a lane access still waited.
   logic                snoop;
   logic [LANES-1:0]    pass_delayed;
   logic [LANES-1:0]    armed;
+  logic [LANES-1:0]    armed_next;
   logic                control_write;
-  logic                way_write;
-  logic [WAY_BITS-1:0] written_way;
+  logic                write_done;
+  logic [7:0]          address_next;
+  logic                abort_bit_next;
+  logic [1:0]          lane_next;
+  logic                abort_next;
+
+  assign write_done = lane_done & cfg_we;
+  assign address_next = access_start & lane_access ? access_address[7:0] : cfg_addr;
+  assign abort_bit_next = access_start & lane_access ? access_data[1] : cfg_wdata[1];
+  assign lane_next = access_start & lane_access ? access_lane : waiting_lane;
+  assign abort_next = write_done & address_next == 8'h00 & abort_bit_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snoop <= 1'b0;
       pass_delayed <= '0;
+      abort_valid <= 1'b0;
+      abort_table_hit <= '0;
+      abort_table_tag <= 1'b0;
+      for (int n = 0; n < LANES; n++)
+        rewrite_entry[n] <= '0;
     end else begin
-      snoop <= lane_done & cfg_we;
+      snoop <= write_done;
       pass_delayed <= pass_start;
+      abort_valid <= abort_next;
+      for (int n = 0; n < LANES; n++)
+        abort_table_hit[n] <= abort_next & lane_next == 2'(n);
+      abort_table_tag <= lane_tag[lane_next] ^ pass_delayed[lane_next];
+      for (int n = 0; n < LANES; n++)
+        for (int w = 0; w < WAYS; w++)
+          rewrite_entry[n][w] <= write_done & address_next == 8'(16 + w) & lane_next == 2'(n) & !armed_next[n];
     end
   end
 
   assign control_write = snoop & cfg_addr == 8'h00;
-  assign way_write = snoop & cfg_addr >= 8'h10 & cfg_addr < 8'(16 + WAYS);
-  assign written_way = WAY_BITS'(cfg_addr - 8'h10);
-
-  assign abort_valid = control_write & cfg_wdata[1];
   assign abort_lane = waiting_lane;
   assign abort_tag = lane_tag[waiting_lane];
-  assign rewrite_valid = way_write & !armed[waiting_lane];
-  assign rewrite_lane = waiting_lane;
-  assign rewrite_way = written_way;
 
   // WAY COPY
   for (genvar n = 0; n < LANES; n++) begin : g_copy
@@ -218,28 +236,20 @@ module srm_regs
     assign current_run[n] = current_stored;
 
     for (genvar w = 0; w < WAYS; w++) begin : g_way
-      logic write;
-      logic next_clk;
       logic ended_here;
       logic ended_current;
       logic ended_next;
 
-      assign write = rewrite_valid & on_lane & written_way == WAY_BITS'(w);
       assign ended_here = ended_valid & ended_lane == 2'(n) & ended_way == WAY_BITS'(w);
       assign ended_current = ended_here & ended_tag == lane_tag[n];
       assign ended_next = ended_here & ended_tag != lane_tag[n];
 
-      srm_clock_gate u_next_gate (
-        .clk     (clk),
-        .enable  (write),
-        .scan_en (scan_en),
-        .gclk    (next_clk)
-      );
-
+      // Too narrow for a clock gate of its own
       logic [12:0] next_stored;
 
-      always_ff @(posedge next_clk) begin
-        next_stored <= {cfg_wdata[12:7], cfg_wdata[6:0]};
+      always_ff @(posedge clk) begin
+        if (rewrite_entry[n][w])
+          next_stored <= {cfg_wdata[12:7], cfg_wdata[6:0]};
       end
 
       assign next_run[n][w] = next_stored;
@@ -259,11 +269,11 @@ module srm_regs
             current_ended[n][w] <= next_ended[n][w] | ended_next;
           else
             current_ended[n][w] <= current_ended[n][w] | ended_current;
-          if (write)
+          if (rewrite_entry[n][w])
             next_valid[n][w] <= cfg_wdata[31];
           else if (pass)
             next_valid[n][w] <= 1'b0;
-          if (write || pass)
+          if (rewrite_entry[n][w] || pass)
             next_ended[n][w] <= 1'b0;
           else
             next_ended[n][w] <= next_ended[n][w] | ended_next;
@@ -271,15 +281,14 @@ module srm_regs
       end
     end
 
+    assign armed_next[n] = !pass & (armed[n] | (control_write & on_lane & cfg_wdata[0]));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         armed[n] <= 1'b0;
         lane_tag[n] <= 1'b0;
       end else begin
-        if (pass)
-          armed[n] <= 1'b0;
-        else if (control_write && on_lane && cfg_wdata[0])
-          armed[n] <= 1'b1;
+        armed[n] <= armed_next[n];
         lane_tag[n] <= lane_tag[n] ^ pass;
       end
     end

@@ -35,9 +35,11 @@ module srm_reorder
   output logic [6:0]          candidate_slot,
   output logic                advance,
 
-  input  logic       abort_valid,
-  input  logic [1:0] abort_lane,
-  input  logic       abort_tag,
+  input  logic             abort_valid,
+  input  logic [1:0]       abort_lane,
+  input  logic             abort_tag,
+  input  logic [LANES-1:0] abort_table_hit,     // one-hot copy of the abort for the discard marks
+  input  logic             abort_table_tag,
 
   // released fragments for the steer
   output logic                queue_valid,
@@ -55,7 +57,7 @@ module srm_reorder
   output logic [WAY_BITS-1:0] discard_way,
 
   // steer picks and finished transfers
-  input  logic [6:0]            pick_slot,
+  input  logic [SLOTS-1:0]      pick_select,     // one-hot
   output logic [4:0]            pick_count,
   output logic                  pick_pair,
   output logic [6:0]            pick_run,
@@ -150,7 +152,7 @@ module srm_reorder
     always_ff @(posedge clk) begin
       if (allocate && fragment_slot == 7'(s))
         slot_discard[s] <= fragment_discard;
-      else if (abort_valid && lane == abort_lane && tag == abort_tag)
+      else if (abort_table_hit[lane] && tag == abort_table_tag)
         slot_discard[s] <= 1'b1;
       if (passed && fragment_slot == 7'(s))
         slot_null[s] <= fragment_null | fragment_discard;
@@ -158,12 +160,22 @@ module srm_reorder
   end
 
   // PICK READ
-  assign pick_count = entry[pick_slot][7:3];
-  assign pick_run = entry[pick_slot][14:8];
-  assign pick_end = entry[pick_slot][2];
-  assign pick_tag = entry[pick_slot][1];
-  assign pick_pair = entry[pick_slot][0];
-  assign pick_discard = slot_discard[pick_slot];
+  // An AND-OR over the slots with the steer's one-hot select, so each select bit drives only the
+  // fields of its own slot.
+  logic [15:0] picked;
+
+  always_comb begin
+    picked = '0;
+    for (int s = 0; s < SLOTS; s++)
+      picked = picked | ({16{pick_select[s]}} & {entry[s][14:0], slot_discard[s]});
+  end
+
+  assign pick_run = picked[15:9];
+  assign pick_count = picked[8:4];
+  assign pick_end = picked[3];
+  assign pick_tag = picked[2];
+  assign pick_pair = picked[1];
+  assign pick_discard = picked[0];
 
   // RELEASE DRAIN
   // The group register holds the slots still to drain, its first slot's table fields read one
@@ -297,8 +309,20 @@ module srm_reorder
 
   // The beat that enters the ingress register may release in the cycle after next, and the
   // beat now in it in the next cycle, which the group takes when at most one slot is left. The
-  // spare then takes the later one.
-  assign advance = spare_count_next == 3'd0 & group_count_next <= 3'd1;
+  // spare then takes the later one. This is spare_count_next == 0 and group_count_next <= 1,
+  // decoded from the registers without the adders, because it enables the ingress register's
+  // clock gate. release_held is at most 6, so release_held + 1 never wraps to 0.
+  always_comb begin
+    if (release_valid)
+      advance = spare_count == 3'd0 & (group_count == 3'd0 ? release_held <= 3'd1
+                                                           : group_count == 3'd1 & release_held == 3'd0);
+    else if (group_count == 3'd0)
+      advance = spare_count == 3'd0;
+    else if (group_count == 3'd1)
+      advance = spare_count <= 3'd1;
+    else
+      advance = group_count == 3'd2 & spare_count == 3'd0;
+  end
 
   // FREE LIST
   // Two candidates are kept off the free map. A header takes the first, or the second when the
@@ -370,10 +394,18 @@ module srm_reorder
   assign candidate_slot = second ? candidates[1] : candidates[0];
   assign load = second | !candidates_valid[1];
 
+  // The drain's free is split by its source, so each slot decodes a register and a term of
+  // registers, and the drain's multiplexers stay off the map.
+  logic group_free;
+  logic own_free;
+
+  assign group_free = group_busy & (group_null | group_discard | group_hit);
+  assign own_free = !group_busy & release_valid & (fragment_null | fragment_discard);
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      released[s] = (failed && fragment_slot == 7'(s))
-                    || (drain_free && queue_slot == 7'(s))
+      released[s] = (fragment_slot == 7'(s) && (failed || own_free))
+                    || (group_free && group_slots[0] == 7'(s))
                     || (dropped && dropped_slot == 7'(s));
       for (int n = 0; n < LANES; n++)
         if (finish_valid[n] && finish_slot[n] == 7'(s))

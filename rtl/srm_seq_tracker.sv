@@ -297,23 +297,60 @@ module srm_seq_tracker
   end
 
   // NEW ENTRY
+  // The run of held fragments behind E and E moved past it are worked out on each source entry,
+  // like the verdicts, and selected by the same selects, which keeps the state multiplexer off
+  // the paths to the acknowledged sequence and the new E.
   logic [2:0]      run_length;
   logic [6:1][7:0] held_next;
   logic [63:0]     state_next;
   logic [15:0]     released_through;
   logic [15:0]     expected_next;
 
-  always_comb begin
-    logic run;
+  // {run length, E + run length, E + run length + 1}, with the carry into the high bits taken
+  // from an incrementer written as a prefix AND
+  function automatic logic [34:0] release_sums(input logic [63:0] entry);
+    logic        run;
+    logic [2:0]  length;
+    logic [12:0] all_ones;
+    logic [12:0] high_plus_one;
+    logic [3:0]  low_through;
+    logic [3:0]  low_next;
 
     run = 1'b1;
-    run_length = 3'd0;
+    length = 3'd0;
     for (int k = 1; k <= 6; k++) begin
-      run = run & held_valid[k];
+      run = run & entry[8 * k + 15];
       if (run)
-        run_length = 3'(k);
+        length = 3'(k);
     end
-  end
+
+    all_ones = entry[15:3];
+    for (int span = 1; span < 13; span *= 2)
+      for (int i = 12; i >= span; i--)
+        all_ones[i] = all_ones[i] & all_ones[i - span];
+    high_plus_one[0] = !entry[3];
+    for (int i = 1; i < 13; i++)
+      high_plus_one[i] = entry[3 + i] ^ all_ones[i - 1];
+
+    low_through = {1'b0, entry[2:0]} + {1'b0, length};
+    low_next = {1'b0, entry[2:0]} + {1'b0, length} + 4'd1;
+    release_sums = {length, low_through[3] ? high_plus_one : entry[15:3], low_through[2:0],
+                    low_next[3] ? high_plus_one : entry[15:3], low_next[2:0]};
+  endfunction
+
+  logic [34:0] sums_pending;
+  logic [34:0] sums_written;
+  logic [34:0] sums_file;
+  logic [34:0] sums_zero;
+
+  assign sums_pending = release_sums(pending_state);
+  assign sums_written = release_sums(written_state);
+  assign sums_file = release_sums(state_read);
+  assign sums_zero = release_sums('0);
+  assign {run_length, released_through, expected_next} = ({35{select_pending}} & sums_pending)
+                                                         | ({35{select_written}} & sums_written)
+                                                         | ({35{select_file}} & sums_file)
+                                                         | ({35{select_zero}} & sums_zero);
 
   always_comb begin
     for (int k = 1; k <= 6; k++) begin
@@ -327,28 +364,6 @@ module srm_seq_tracker
         for (int source = 2; source <= 6; source++)
           if (source == k + 1 + int'(run_length))
             held_next[k] = {held_valid[source], held_slot[source]};
-  end
-
-  // E + run length and E + run length + 1, with the carry into the high bits taken from an
-  // incrementer written as a prefix AND.
-  always_comb begin
-    logic [12:0] all_ones;
-    logic [12:0] high_plus_one;
-    logic [3:0]  low_through;
-    logic [3:0]  low_next;
-
-    all_ones = expected[15:3];
-    for (int span = 1; span < 13; span *= 2)
-      for (int i = 12; i >= span; i--)
-        all_ones[i] = all_ones[i] & all_ones[i - span];
-    high_plus_one[0] = !expected[3];
-    for (int i = 1; i < 13; i++)
-      high_plus_one[i] = expected[3 + i] ^ all_ones[i - 1];
-
-    low_through = {1'b0, expected[2:0]} + {1'b0, run_length};
-    low_next = {1'b0, expected[2:0]} + {1'b0, run_length} + 4'd1;
-    released_through = {low_through[3] ? high_plus_one : expected[15:3], low_through[2:0]};
-    expected_next = {low_next[3] ? high_plus_one : expected[15:3], low_next[2:0]};
   end
 
   assign state_next[15:0] = offset == 3'd0 ? expected_next : expected;

@@ -19,7 +19,7 @@ module srm_steer
   input  logic [4:0]          queue_count,
 
   // slot table read at a pick
-  output logic [6:0]            pick_slot,
+  output logic [SLOTS-1:0]      pick_select,     // one-hot, the slot read in this cycle
   input  logic [4:0]            pick_count,
   input  logic                  pick_pair,
   input  logic [6:0]            pick_run,
@@ -56,13 +56,15 @@ module srm_steer
 );
 
   // QUEUES
-  // A pick is chosen in one cycle, reads the slot table in the next and takes effect in the third.
+  // A pick is chosen in one cycle, reads the slot table and the next-slot table in the next and
+  // takes effect in the third.
   logic [WAYS-1:0]      queue_busy [LANES];
   logic [WAYS-1:0][6:0] queue_head [LANES];
   logic [WAYS-1:0][6:0] queue_tail [LANES];
   logic [6:0]           successor [SLOTS];
-  logic [SLOTS-1:0]     successor_clk;
+  logic [6:0]           successor_read;
   logic                 pick_valid;
+  logic [6:0]           pick_slot;
   logic [1:0]           pick_lane;
   logic [WAY_BITS-1:0]  pick_way;
   logic                 taken_valid;
@@ -70,6 +72,7 @@ module srm_steer
   logic [WAY_BITS-1:0]  taken_way;
   logic [6:0]           taken_slot;
   logic [6:0]           taken_successor;
+  logic [6:0]           taken_follower;
   logic [4:0]           taken_count;
   logic                 taken_pair;
   logic [6:0]           taken_run;
@@ -100,30 +103,47 @@ module srm_steer
   assign append = queue_valid & !direct;
   assign single = queue_tail[taken_lane][taken_way] == taken_slot;
 
+  // NEXT-SLOT TABLE
+  // An append behind a busy tail is written one cycle later from registers, so the drain's
+  // multiplexers and abort match stay off the table. A busy target way is never open, so a
+  // fragment for it always appends, and the direct path's terms are left out.
+  logic       successor_write_valid;
+  logic [6:0] successor_write_tail;
+  logic [6:0] successor_write_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      successor_write_valid <= 1'b0;
+    else
+      successor_write_valid <= queue_valid & target_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    successor_write_tail <= target_tail;
+    successor_write_slot <= queue_slot;
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_successor
     logic [6:0] stored;
 
-    // A busy target way is never open, so a fragment for it always appends: the enable is that of
-    // an append behind a busy tail without the direct path's terms, which are the longest.
-    srm_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (queue_valid & target_busy & target_tail == 7'(s)),
-      .scan_en (scan_en),
-      .gclk    (successor_clk[s])
-    );
-
-    always_ff @(posedge successor_clk[s]) begin
-      stored <= queue_slot;
+    always_ff @(posedge clk) begin
+      if (successor_write_valid && successor_write_tail == 7'(s))
+        stored <= successor_write_slot;
     end
 
     assign successor[s] = stored;
   end
 
+  // An append is not in the table for two cycles. A read finds the append of the cycle before in
+  // the write registers (below), and the take finds there the append of the read cycle.
+  assign taken_follower = successor_write_valid && successor_write_tail == taken_slot ? successor_write_slot
+                                                                                      : taken_successor;
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
       for (int w = 0; w < WAYS; w++) begin
         if (taken_valid && taken_lane == 2'(n) && taken_way == WAY_BITS'(w))
-          queue_head[n][w] <= single ? queue_slot : taken_successor;
+          queue_head[n][w] <= single ? queue_slot : taken_follower;
         else if (append && queue_lane == 2'(n) && queue_way == WAY_BITS'(w) && !queue_busy[n][w])
           queue_head[n][w] <= queue_slot;
         if (append && queue_lane == 2'(n) && queue_way == WAY_BITS'(w))
@@ -157,6 +177,10 @@ module srm_steer
   logic [LANES-1:0][6:0]          chosen_head;
   logic [LANES-1:0]               lane_choice;     // one-hot
   logic [1:0]                     chosen_lane;
+  logic [WAY_BITS-1:0]            picked_way;
+  logic [6:0]                     picked_head;     // next pick_slot
+  logic [7:0]                     select_high;
+  logic [15:0]                    select_low;
 
   // Queues with a pick in flight wait, because their heads and page counts are not yet updated.
   always_comb begin
@@ -208,28 +232,46 @@ module srm_steer
     end
   end
 
-  always_ff @(posedge clk) begin
-    pick_lane <= chosen_lane;
-    pick_way <= '0;
-    pick_slot <= '0;
+  always_comb begin
+    picked_way = '0;
+    picked_head = '0;
     for (int n = 0; n < LANES; n++) begin
-      if (lane_choice[n]) begin
-        pick_way <= chosen_way[n];
-        pick_slot <= chosen_head[n];
-      end
+      picked_way = picked_way | (lane_choice[n] ? chosen_way[n] : '0);
+      picked_head = picked_head | (lane_choice[n] ? chosen_head[n] : '0);
     end
   end
 
-  // An append behind the slot being read writes its successor on the same edge, so the new slot is
-  // taken directly.
+  // Predecoded lines of the chosen head, an AND per slot
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      select_high[i] = picked_head[6:4] == 3'(i);
+    for (int i = 0; i < 16; i++)
+      select_low[i] = picked_head[3:0] == 4'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    pick_lane <= chosen_lane;
+    pick_way <= picked_way;
+    pick_slot <= picked_head;
+    for (int s = 0; s < SLOTS; s++)
+      pick_select[s] <= select_high[s / 16] & select_low[s % 16];
+  end
+
+  // Read with the one-hot select, as the slot table is
+  always_comb begin
+    successor_read = '0;
+    for (int s = 0; s < SLOTS; s++)
+      successor_read = successor_read | ({7{pick_select[s]}} & successor[s]);
+  end
+
   always_ff @(posedge clk) begin
     taken_lane <= pick_lane;
     taken_way <= pick_way;
     taken_slot <= pick_slot;
-    if (append && target_busy && queue_lane == pick_lane && queue_way == pick_way && target_tail == pick_slot)
-      taken_successor <= queue_slot;
+    if (successor_write_valid && successor_write_tail == pick_slot)
+      taken_successor <= successor_write_slot;
     else
-      taken_successor <= successor[pick_slot];
+      taken_successor <= successor_read;
     taken_count <= pick_count;
     taken_pair <= pick_pair;
     taken_run <= pick_run;

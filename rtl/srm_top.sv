@@ -136,6 +136,8 @@ module srm_top
   logic                  abort_valid;
   logic [1:0]            abort_lane;
   logic                  abort_tag;
+  logic [LANES-1:0]      abort_table_hit;
+  logic                  abort_table_tag;
   logic [6:0]            fragment_slot;
   logic [1:0]            fragment_lane;
   logic [WAY_BITS-1:0]   fragment_way;
@@ -219,7 +221,7 @@ module srm_top
   logic                  discard_return;
   logic [1:0]            discard_lane;
   logic [WAY_BITS-1:0]   discard_way;
-  logic [6:0]            pick_slot;
+  logic [SLOTS-1:0]      pick_select;
   logic [4:0]            pick_count;
   logic                  pick_pair;
   logic [6:0]            pick_run;
@@ -270,6 +272,8 @@ module srm_top
     .abort_valid      (abort_valid),
     .abort_lane       (abort_lane),
     .abort_tag        (abort_tag),
+    .abort_table_hit  (abort_table_hit),
+    .abort_table_tag  (abort_table_tag),
     .queue_valid      (queue_valid),
     .queue_slot       (queue_slot),
     .queue_lane       (queue_lane),
@@ -283,7 +287,7 @@ module srm_top
     .discard_return   (discard_return),
     .discard_lane     (discard_lane),
     .discard_way      (discard_way),
-    .pick_slot        (pick_slot),
+    .pick_select      (pick_select),
     .pick_count       (pick_count),
     .pick_pair        (pick_pair),
     .pick_run         (pick_run),
@@ -329,7 +333,7 @@ module srm_top
     .queue_pair       (queue_pair),
     .queue_run        (queue_run),
     .queue_count      (queue_count),
-    .pick_slot        (pick_slot),
+    .pick_select      (pick_select),
     .pick_count       (pick_count),
     .pick_pair        (pick_pair),
     .pick_run         (pick_run),
@@ -360,9 +364,7 @@ module srm_top
   );
 
   // CREDIT RETURN
-  logic                  rewrite_valid;
-  logic [1:0]            rewrite_lane;
-  logic [WAY_BITS-1:0]   rewrite_way;
+  logic [WAYS-1:0]       rewrite_entry [LANES];
   logic [LANES-1:0][5:0] pool;
 
   srm_credit u_credit (
@@ -375,9 +377,7 @@ module srm_top
     .next_valid           (next_valid),
     .next_ended           (next_ended),
     .next_run             (next_run),
-    .rewrite_valid        (rewrite_valid),
-    .rewrite_lane         (rewrite_lane),
-    .rewrite_way          (rewrite_way),
+    .rewrite_entry        (rewrite_entry),
     .spend_valid          (spend_valid),
     .spend_lane           (fragment_lane),
     .spend_way            (fragment_way),
@@ -428,42 +428,42 @@ module srm_top
   );
 
   srm_regs u_regs (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .access_start   (access_start),
-    .access_write   (reg_we),
-    .access_address (reg_addr),
-    .access_data    (reg_wdata),
-    .access_done    (access_done),
-    .read_data      (access_data),
-    .cfg_valid      (cfg_valid),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack),
-    .cfg_rdata      (cfg_rdata),
-    .events         (events),
-    .free_count     (free_count),
-    .pool           (pool),
-    .pass_start     (pass_start),
-    .ended_valid    (queue_valid & queue_end),
-    .ended_lane     (queue_lane),
-    .ended_way      (queue_way),
-    .ended_tag      (queue_tag),
-    .current_valid  (current_valid),
-    .current_ended  (current_ended),
-    .current_run    (current_run),
-    .next_valid     (next_valid),
-    .next_ended     (next_ended),
-    .next_run       (next_run),
-    .lane_tag       (lane_tag),
-    .abort_valid    (abort_valid),
-    .abort_lane     (abort_lane),
-    .abort_tag      (abort_tag),
-    .rewrite_valid  (rewrite_valid),
-    .rewrite_lane   (rewrite_lane),
-    .rewrite_way    (rewrite_way)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .access_start    (access_start),
+    .access_write    (reg_we),
+    .access_address  (reg_addr),
+    .access_data     (reg_wdata),
+    .access_done     (access_done),
+    .read_data       (access_data),
+    .cfg_valid       (cfg_valid),
+    .cfg_we          (cfg_we),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .events          (events),
+    .free_count      (free_count),
+    .pool            (pool),
+    .pass_start      (pass_start),
+    .ended_valid     (queue_valid & queue_end),
+    .ended_lane      (queue_lane),
+    .ended_way       (queue_way),
+    .ended_tag       (queue_tag),
+    .current_valid   (current_valid),
+    .current_ended   (current_ended),
+    .current_run     (current_run),
+    .next_valid      (next_valid),
+    .next_ended      (next_ended),
+    .next_run        (next_run),
+    .lane_tag        (lane_tag),
+    .abort_valid     (abort_valid),
+    .abort_lane      (abort_lane),
+    .abort_tag       (abort_tag),
+    .abort_table_hit (abort_table_hit),
+    .abort_table_tag (abort_table_tag),
+    .rewrite_entry   (rewrite_entry)
   );
 
   // LINKS AND LANES
