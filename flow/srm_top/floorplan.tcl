@@ -64,6 +64,30 @@ set tracker_height [micron [[$tracker getMaster] getHeight]]
 place_fixed $tracker [expr {$east_x - 2 * $macro_halo - $tracker_width}] \
   [expr {$core_y1 - 20.0 - $tracker_height}] R0
 
+# PIN EDGES
+# Each window SRAM's pin edge keeps a strip free of placed logic (a soft blockage, which
+# legalization may still use for hold buffers), so that its 530-odd pins can leave the edge on
+# M4 and turn up to M5 before the column's cells take the tracks.
+if {$pin_room > 0} {
+  foreach sram $window {
+    set box [$sram getBBox]
+    set y0 [expr {[micron [$box yMin]] - $macro_halo}]
+    set y1 [micron [$box yMax]]
+    if {[$sram getOrient] eq "MY"} {
+      set x0 [expr {[micron [$box xMax]] + $macro_halo}]
+      set x1 [expr {$x0 + $pin_room}]
+    } else {
+      set x1 [expr {[micron [$box xMin]] - $macro_halo}]
+      set x0 [expr {$x1 - $pin_room}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+    utl::info FLW 23 [format "Pin edge of %s kept free from %.1f to %.1f um." [$sram getName] $x0 $x1]
+  }
+}
+
 # CORRIDOR
 set corridor_y0 [expr {$lane_top + $macro_halo}]
 set corridor_y1 [expr {$lane_top + $corridor}]
@@ -86,6 +110,24 @@ foreach lane $lanes {
   place_region $name [list [expr {$x - 30}] $corridor_y1 [expr {$x + 30}] [expr {$corridor_y1 + 20}]] \
     [lsort -unique $registers]
 }
+
+# SLOT TABLES
+# The window's slot table, the steer's next-slot table and the pick select that reads both stand
+# as one group in the middle of the band, between the read entries of lanes 1 and 2 and up into
+# the gap between the window pairs, so that every 128-way read and write stays inside it.
+set slot_prefixes {u_reorder.g_slot u_reorder.slot_discard u_reorder.slot_null u_steer.g_successor u_steer.pick_select}
+set slot_registers {}
+foreach inst [$block getInsts] {
+  foreach prefix $slot_prefixes {
+    if {[string first $prefix [$inst getName]] == 0} {
+      lappend slot_registers $inst
+      break
+    }
+  }
+}
+set slot_x0 [expr {$centre - 42}]
+set slot_x1 [expr {$centre + 42}]
+place_region slots [list $slot_x0 $corridor_y1 $slot_x1 [expr {$window_y + 6}]] $slot_registers
 
 # PASS-THROUGH STAGES
 # The first stage takes the bus from the west pins and the second drives the east pins. Each
