@@ -490,3 +490,47 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 1
      - 61,923 (own logic)
      - 110,444 (110,439)
+   * - top_repeat_1
+     - top
+     - 6
+     - top_route_6's placement through three clock stages (four and six threads), and its floorplan placed five times: the clock stage repeats, placement with optimize_mirroring flips a few registers each run
+     - -9.6 (clock)
+     - -0.02
+     - -6.8
+     - 
+     - 
+     - 61,923 (own logic)
+     - 110,439 (clock stage)
+   * - top_calibration_1
+     - top
+     - 6
+     - no build: top_route_6's placement estimate, global route and extraction correlated net by net; fitted per-um wire RC reads -95.7 ps at the clock stage against -9.7
+     - -95.7 (clock, fitted)
+     - -14.9
+     - 
+     - 
+     - 
+     - 61,923 (own logic)
+     - 
+   * - top_grid_1
+     - top
+     - 6
+     - no build: the grid rebuilt on top_route_6's placement with mid-row macro grid halos, estimated drop 0.89% VDD and 0.91% VSS (2.21% before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 61,923 (own logic)
+     - 
+   * - top_grt_2
+     - top
+     - 6
+     - global route with each lane's read entries over the lane (not adopted)
+     - -1,257.1
+     - -206.8
+     - -380.6
+     - 33,466
+     - not routed
+     - 61,923 (own logic)
+     - 110,628 (clock stage)
