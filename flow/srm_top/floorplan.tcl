@@ -112,10 +112,11 @@ foreach lane $lanes {
 }
 
 # SLOT TABLES
-# The window's slot table, the steer's next-slot table and the pick select that reads both stand
-# as one group in the middle of the band, between the read entries of lanes 1 and 2 and up into
-# the gap between the window pairs, so that every 128-way read and write stays inside it.
-set slot_prefixes {u_reorder.g_slot u_reorder.slot_discard u_reorder.slot_null u_steer.g_successor u_steer.pick_select}
+# The window's slot table and free map, the steer's next-slot table and the pick select that reads
+# both stand as one group in the middle of the band, below and up into the gap between the window
+# pairs, so that every 128-way read and write stays inside it. Registers are found by name.
+set slot_prefixes {u_reorder.entry u_reorder.g_slot u_reorder.slot_discard u_reorder.slot_null u_reorder.free u_steer.g_successor
+  pick_select}
 set slot_registers {}
 foreach inst [$block getInsts] {
   foreach prefix $slot_prefixes {
