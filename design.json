@@ -47,9 +47,9 @@
       "+test=passes",
       "+test=registers",
       "+test=aborts",
-      "+test=abort_held",
       "+test=credits",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=regreset"
     ],
     "timescale": "1ns/1ps"
   },

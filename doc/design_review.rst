@@ -161,4 +161,4 @@ The plan was reviewed before any design work by readers who had no part in it an
      - With every lane's egress held off, all six ways at their full page share and the next pass armed, an abort ends the aborted pass on a record of the next pass. At cycle 5752 egr0 sends four records of the aborted pass without ``egr0_tlast`` and then record 0 of next-pass run 24 with ``egr0_tlast``, and the next pass then lacks that record (all four lanes alike). The tree had popped a record that the stalled egress had not yet taken, the abort cleared the way's head buffer, and the next pass's page was fetched into the head register before the egress took the record.
      - high
      - Fixed. An abort request now waits in the lane's register unit while a popped record is held off by the egress (``pop_held``), and takes effect in the cycle that the egress takes the record; the tree makes no step meanwhile. The aborted pass then ends on its own record with ``egrN_tlast``. The status register shows the wait as an abort in progress.
-     - bench case ``test=abort_held``, now one of the design's runs, passes on every lane; every other run passes with unchanged figures
+     - bench case ``test=abort_held``, now the last part of the design's run ``test=aborts``, passes on every lane; every other run passes with unchanged figures

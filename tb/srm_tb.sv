@@ -215,6 +215,7 @@ module srm_tb;
   real  reg_quiet_time;       // reg_clk edge from which a core reset quiets reg_ack
   int   reg_fall_edge;
   int   reg_rise_edge;
+  real  clk_edge_time;
 
   // PORT HISTORY
   logic [535:0] ptx_delay [2];
@@ -394,6 +395,7 @@ module srm_tb;
   // SAMPLING AT THE CLOCK EDGE
   always @(posedge clk) begin
     cycle++;
+    clk_edge_time = $realtime;
     sample_reset();
     sample_ptx();
     sample_ingress();
@@ -409,6 +411,16 @@ module srm_tb;
     reg_cycle++;
     sample_reg_reset();
   end
+
+  // Four-phase order: reg_ack rises only on a request that is still high
+  bit ack_watch = 1'b0;
+  int ack_rises;
+  always @(posedge reg_ack)
+    if (ack_watch) begin
+      ack_rises++;
+      if (reg_req !== 1'b1)
+        fail("reg_ack rose while reg_req was low");
+    end
 
   // PORT TRACE
   bit port_trace;
@@ -2491,6 +2503,146 @@ module srm_tb;
     audit();
   endtask
 
+  // TEST: REGISTER PORT RESET WHILE A LANE HOLDS A WRITE
+  // A lane holds a WAY_NEXT write behind its run-table sweep after a core reset. The register port
+  // is reset meanwhile and the host drops reg_req, then starts a new access right after the reset,
+  // so that the new access reaches the core near the cycle in which the held write completes.
+  // The new request goes 4 to 8 reg_clk edges after the port reset for the read, and 5 to 7 for
+  // the write, and each edge is swept over the 9 clk cycles of one reg_clk cycle
+  localparam int REGRESET_FIRST[2] = '{4, 5};
+  localparam int REGRESET_GAPS[2]  = '{5, 3};
+  localparam int NO_GRANT = 1 << 30;
+  localparam real REGRESET_CLK_PHASE_NS = 0.5;    // reg_clk edge after the clk edge
+
+  // Fragments of runs on no way, so ingress and the credit port keep busy while lane 0 merges
+  function automatic void null_traffic(int phase);
+    for (int n = 1; n < LANES; n += 2) begin
+      int sender = 56 + n;
+      srm_run run = make_run(n, 100 + phase % 20, sender, -1, 48 + rand_below(64), KEYS_RANDOM, CUT_RANDOM);
+      run.needs_credit = 0;
+      senders[sender].add_run(run);
+    end
+  endfunction
+
+  // variant 0 reads LANE_STATUS of lane 2, variant 1 writes ABORT and ARM to its LANE_CTRL
+  task automatic regreset_phase(int variant, int phase, output int grant_after);
+    int gap = REGRESET_FIRST[variant] + phase / 9;
+    int offset = 8 - phase % 9;             // clk cycles that delay the held write's completion
+    int sender = phase % 48;
+    int number = (7 * phase + variant) % 128;
+    logic [31:0] value;
+    srm_run run;
+    srm_pass pass;
+    int uid;
+    int request_cycle;
+
+    // reg_clk drifts against clk by 1 ps a cycle, so each phase starts it at the same clk phase
+    host_busy = 1;
+    @(posedge reg_clk);
+    reg_shift_ns = REGRESET_CLK_PHASE_NS - ($realtime - clk_edge_time);
+    if (reg_shift_ns < 0.0)
+      reg_shift_ns += period_ns;
+    @(posedge reg_clk);
+    fork
+      begin
+        repeat (offset) @(posedge clk);
+        core_reset_pulse(CORE_RESET_CYCLES);
+      end
+      begin
+        // Requested while the core is in reset, so it is performed as the core leaves it
+        repeat (2) @(posedge reg_clk);
+        #(DRIVE_NS);
+        run = make_run(0, number, sender, 0, 32 + rand_below(64), KEYS_RANDOM, CUT_RANDOM);
+        uid = run.uid;
+        pass = new(pass_uid, 0);
+        pass_uid++;
+        pass.way_run[0] = run;
+        run.pass_uid = pass.uid;
+        senders[sender].add_run(run);
+        run_on_way[0][number] = 1;
+        pass.predict();
+        passes[0].push_back(pass);
+        null_traffic(phase);
+        ack_rises = 0;
+        ack_watch = 1;
+        reg_we = 1'b1;
+        reg_addr = lane_reg(0, WAY_NEXT);
+        reg_wdata = way_word(sender, number);
+        reg_req = 1'b1;
+
+        @(posedge reg_clk);
+        #(1.3);
+        reg_rst_n = 1'b0;
+        repeat (3) @(posedge reg_clk);
+        #(DRIVE_NS);
+        reg_req = 1'b0;
+        reg_we = rand64() % 2 == 0;
+        reg_addr = 12'(rand64());
+        reg_wdata = 32'(rand64());
+        repeat (REG_RESET_CYCLES - 3) @(posedge reg_clk);
+        #(1.3);
+        reg_rst_n = 1'b1;
+        repeat (gap - 1) @(posedge reg_clk);
+      end
+    join
+    host_busy = 0;
+
+    // The new access is performed once, with its own data and one acknowledge
+    if (variant == 0) begin
+      reg_read(lane_reg(2, LANE_STATUS), value);
+      if (value !== LANE_STATUS_IDLE)
+        fail($sformatf("lane 2 LANE_STATUS reads %08h after the port reset (phase %0d), expected %08h",
+                       value, phase, LANE_STATUS_IDLE));
+    end else begin
+      reg_write(lane_reg(2, LANE_CTRL), CTRL_ABORT | CTRL_ARM);
+      passes_programmed[2]++;
+    end
+    request_cycle = host_req_cycle;
+    ack_watch = 0;
+    if (ack_rises != 1)
+      fail($sformatf("reg_ack rose %0d times for one request after the port reset (phase %0d)", ack_rises, phase));
+
+    // The held write took effect once: its run has its credit and merges as lane 0's next pass
+    arm_pass(0);
+    pass.armed_cycle = cycle;
+    if (variant == 1)
+      reg_expect(lane_reg(2, PASS_COUNT), 1, "lane 2 PASS_COUNT after ABORT and ARM with no pass running");
+    wait_traffic_done(1500, $sformatf("lane 0 pass of the held write (phase %0d)", phase));
+    if (!first_grant.exists(uid)) begin
+      fail($sformatf("no grant for lane 0 run %0d of the held write (phase %0d)", number, phase));
+      grant_after = NO_GRANT;
+    end else begin
+      grant_after = first_grant[uid] - request_cycle;
+    end
+    $display("regreset variant %0d phase %0d: request %0d reg_clk cycles after the port reset, core reset %0d clk cycles after a reg_clk edge, %s",
+             variant, phase, gap, offset,
+             first_grant.exists(uid) ? $sformatf("grant %0d cycles after the request", grant_after) : "no grant");
+  endtask
+
+  task automatic test_regreset();
+    int grant_after;
+    int earliest[2];
+    int latest[2];
+    credit_permille = 1000;
+    for (int variant = 0; variant < 2; variant++) begin
+      earliest[variant] = 1 << 30;
+      latest[variant] = -(1 << 30);
+      for (int phase = 0; phase < 9 * REGRESET_GAPS[variant]; phase++) begin
+        regreset_phase(variant, phase, grant_after);
+        if (grant_after == NO_GRANT)
+          continue;
+        if (grant_after < earliest[variant])
+          earliest[variant] = grant_after;
+        if (grant_after > latest[variant])
+          latest[variant] = grant_after;
+      end
+    end
+    for (int variant = 0; variant < 2; variant++)
+      $display("regreset variant %0d: %0d phases, reserve grant from %0d to %0d cycles after the new request",
+               variant, 9 * REGRESET_GAPS[variant], earliest[variant], latest[variant]);
+    audit();
+  endtask
+
   // RUN SEQUENCE
   initial begin
     wait (bench_ready);
@@ -2522,7 +2674,11 @@ module srm_tb;
       "passes":       test_passes();
       "registers":    test_registers();
       "resets":       test_resets();
-      "aborts":       test_aborts();
+      "regreset":     test_regreset();
+      "aborts": begin
+        test_aborts();
+        test_abort_held();
+      end
       "abort_held":   test_abort_held();
       "credits":      test_credits();
       default:        fail($sformatf("unknown test %s", test_name));
