@@ -64,30 +64,6 @@ set tracker_height [micron [[$tracker getMaster] getHeight]]
 place_fixed $tracker [expr {$east_x - 2 * $macro_halo - $tracker_width}] \
   [expr {$core_y1 - 20.0 - $tracker_height}] R0
 
-# PIN EDGES
-# Each window SRAM's pin edge keeps a strip free of placed logic (a soft blockage, which
-# legalization may still use for hold buffers), so that its 530-odd pins can leave the edge on
-# M4 and turn up to M5 before the column's cells take the tracks.
-if {$pin_room > 0} {
-  foreach sram $window {
-    set box [$sram getBBox]
-    set y0 [expr {[micron [$box yMin]] - $macro_halo}]
-    set y1 [micron [$box yMax]]
-    if {[$sram getOrient] eq "MY"} {
-      set x0 [expr {[micron [$box xMax]] + $macro_halo}]
-      set x1 [expr {$x0 + $pin_room}]
-    } else {
-      set x1 [expr {[micron [$box xMin]] - $macro_halo}]
-      set x0 [expr {$x1 - $pin_room}]
-    }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $blockage setSoft
-    utl::info FLW 23 [format "Pin edge of %s kept free from %.1f to %.1f um." [$sram getName] $x0 $x1]
-  }
-}
-
 # CORRIDOR
 set corridor_y0 [expr {$lane_top + $macro_halo}]
 set corridor_y1 [expr {$lane_top + $corridor}]

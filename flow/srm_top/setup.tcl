@@ -16,7 +16,6 @@ set corridor 30.0                          ;# pass-through corridor above the la
 set window_column 64.0                     ;# logic between the two SRAMs of a pair
 set window_gap 110.0                       ;# ingress and tracker between the pairs
 set macro_halo 2.16
-set pin_room 0.0                           ;# um kept free at each window SRAM's pin edge
 set pin_pitch 0.096                        ;# every other M5 track
 
 # ROUTING
