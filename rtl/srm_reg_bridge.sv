@@ -11,6 +11,7 @@ module srm_reg_bridge (
   input  logic        clk,
   input  logic        rst_n,            // core reset, retimed
   output logic        access_start,
+  input  logic        access_busy,      // a lane access is under way
   input  logic        access_done,
   input  logic [31:0] access_data       // held from access_done until the next access
 );
@@ -28,15 +29,17 @@ module srm_reg_bridge (
 
   // One access for each rising edge of the request. A core reset clears seen, so a request that is
   // still high is performed again after it.
-  assign access_start = request & !seen;
+  // A request that fell during a register port reset can leave its lane access under way. The next
+  // request then waits until that access is done, and the old access's done raises no acknowledge.
+  assign access_start = request & !seen & !access_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen <= 1'b0;
       core_ack <= 1'b0;
     end else begin
-      seen <= request;
-      core_ack <= request & (core_ack | access_done);
+      seen <= request & (seen | access_start);
+      core_ack <= request & (core_ack | (access_done & (seen | access_start)));
     end
   end
 

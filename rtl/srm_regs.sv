@@ -7,6 +7,7 @@ module srm_regs
   input  logic scan_en,
 
   input  logic        access_start,
+  output logic        access_busy,
   input  logic        access_write,
   input  logic [11:0] access_address,
   input  logic [31:0] access_data,
@@ -57,6 +58,7 @@ module srm_regs
   assign lane_access = access_address[11:8] != 4'd0 && access_address[11:8] <= 4'(LANES);
   assign access_lane = 2'(access_address[9:8] - 2'd1);
   assign lane_done = waiting & ack_seen[waiting_lane];
+  assign access_busy = waiting;
   assign access_done = (access_start & !lane_access) | lane_done;
 
   // LANE REGISTER BUS
@@ -165,25 +167,18 @@ module srm_regs
   // SNOOPED LANE WRITES
   // A lane write is applied here one cycle after its acknowledge, and a pass start one cycle after
   // it arrives, so both keep the order in which the lane gave them. The events are decoded in the
-  // acknowledge cycle and leave as registers. They decode the bus values of the next cycle. An
-  // access can start in the acknowledge cycle and load the bus on the same edge, when the request
-  // fell during a register port reset while a lane access still waited.
+  // acknowledge cycle and leave as registers. No access starts while one waits, so the bus still
+  // holds the acknowledged write in the cycle after.
   logic                snoop;
   logic [LANES-1:0]    pass_delayed;
   logic [LANES-1:0]    armed;
   logic [LANES-1:0]    armed_next;
   logic                control_write;
   logic                write_done;
-  logic [7:0]          address_next;
-  logic                abort_bit_next;
-  logic [1:0]          lane_next;
   logic                abort_next;
 
   assign write_done = lane_done & cfg_we;
-  assign address_next = access_start & lane_access ? access_address[7:0] : cfg_addr;
-  assign abort_bit_next = access_start & lane_access ? access_data[1] : cfg_wdata[1];
-  assign lane_next = access_start & lane_access ? access_lane : waiting_lane;
-  assign abort_next = write_done & address_next == 8'h00 & abort_bit_next;
+  assign abort_next = write_done & cfg_addr == 8'h00 & cfg_wdata[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,11 +194,11 @@ module srm_regs
       pass_delayed <= pass_start;
       abort_valid <= abort_next;
       for (int n = 0; n < LANES; n++)
-        abort_table_hit[n] <= abort_next & lane_next == 2'(n);
-      abort_table_tag <= lane_tag[lane_next] ^ pass_delayed[lane_next];
+        abort_table_hit[n] <= abort_next & waiting_lane == 2'(n);
+      abort_table_tag <= lane_tag[waiting_lane] ^ pass_delayed[waiting_lane];
       for (int n = 0; n < LANES; n++)
         for (int w = 0; w < WAYS; w++)
-          rewrite_entry[n][w] <= write_done & address_next == 8'(16 + w) & lane_next == 2'(n) & !armed_next[n];
+          rewrite_entry[n][w] <= write_done & cfg_addr == 8'(16 + w) & waiting_lane == 2'(n) & !armed_next[n];
     end
   end
 

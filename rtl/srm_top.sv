@@ -403,6 +403,7 @@ module srm_top
 
   // REGISTERS
   logic                   access_start;
+  logic                   access_busy;
   logic                   access_done;
   logic [31:0]            access_data;
   logic [LANES-1:0]       cfg_valid;
@@ -423,6 +424,7 @@ module srm_top
     .clk          (clk),
     .rst_n        (core_rst_n),
     .access_start (access_start),
+    .access_busy  (access_busy),
     .access_done  (access_done),
     .access_data  (access_data)
   );
@@ -432,6 +434,7 @@ module srm_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .access_start    (access_start),
+    .access_busy     (access_busy),
     .access_write    (reg_we),
     .access_address  (reg_addr),
     .access_data     (reg_wdata),
