@@ -308,7 +308,7 @@ Resets
      - both
      - both
 
-A register request made while the core is in reset waits, and is performed after the core leaves reset. A request whose ``reg_ack`` was lost to a core reset is performed again after it. A reset of the register port alone leaves the core running. If ``reg_req`` is still high when it ends, the access that was under way completes once, without being repeated. The pass-through bus is not reset.
+A register request made while the core is in reset waits, and is performed after the core leaves reset. A request whose ``reg_ack`` was lost to a core reset is performed again after it. A reset of the register port alone leaves the core running. If ``reg_req`` is still high when it ends, the access that was under way completes once, without being repeated. If the host drops ``reg_req`` during the reset, the access that was under way still completes and takes full effect, without an acknowledge, and a request made after the reset is performed once, after that access has completed. The pass-through bus is not reset.
 
 Test
 ----

@@ -176,6 +176,8 @@ Register bridge and registers
 
 ``srm_reg_bridge`` synchronizes ``reg_req`` into ``clk`` and the core's acknowledge back into ``reg_clk``, with the address, write flag and data held stable by the handshake. ``srm_regs`` decodes the global registers and forwards lane accesses on the lane's ``cfg_*`` bus. It also keeps the top's copy of each lane's ``WAY_NEXT`` and ``WAY_CURRENT`` (snooping the writes and ``rel_pass``), which the tracker matches against headers.
 
+The core performs one access at a time. A lane access is under way from its ``access_start`` until ``srm_regs`` takes the lane's acknowledge (``waiting``), and the bridge starts no access while one is under way (``access_busy``). In normal use the four-phase handshake keeps accesses apart, since ``reg_ack`` rises only after the access is done. A register port reset can break that: the host may drop ``reg_req`` during the reset while a lane access still waits, for example a ``WAY_NEXT`` write held behind the lane's run table sweep after a core reset, and then raise it for a new access. The new request then waits in the bridge and starts at the earliest in the cycle after the held access's acknowledge, which is the cycle in which the held write's snooped effects are applied. It is then performed once. The bridge sets ``seen`` only when an access starts, and raises its acknowledge only for an access done while its own request is high and has started (``seen`` or ``access_start``), so the held access completes without an acknowledge. The reference RTL has no such wait. There the new access could start before the held one was acknowledged or in its acknowledge cycle, lane 0's acknowledge was then never taken, and the top's copy of ``WAY_NEXT`` was never written, so the run got no credit. This is the one intended difference at the ports from the reference RTL.
+
 A snooped lane write acts one cycle after the lane's acknowledge. The decode of that write is made in the acknowledge cycle and registered, so the events leave ``srm_regs`` as flops:
 
 .. list-table:: Snooped write events
@@ -187,22 +189,22 @@ A snooped lane write acts one cycle after the lane's acknowledge. The decode of 
      - read by
    * - ``abort_valid``
      - 1, reset to 0
-     - ``lane_done``, ``cfg_we``, and the next ``cfg_addr`` = 0 and ``cfg_wdata[1]``
+     - ``lane_done``, ``cfg_we``, ``cfg_addr`` = 0 and ``cfg_wdata[1]``
      - tracker, drain abort match, ``WAY_CURRENT`` copy
    * - ``abort_table_hit``
      - 4 (one a lane), reset to 0
-     - the same as ``abort_valid``, and the next ``waiting_lane`` = n
+     - the same as ``abort_valid``, and ``waiting_lane`` = n
      - the 128 discard marks of the slot table
    * - ``abort_table_tag``
      - 1, reset to 0
-     - ``lane_tag ^ pass_delayed`` of the next ``waiting_lane``, which is that lane's tag in the next cycle
+     - ``lane_tag ^ pass_delayed`` of ``waiting_lane``, which is that lane's tag in the next cycle
      - the 128 discard marks of the slot table
    * - ``rewrite_entry``
      - 24 (one a lane and way), reset to 0
-     - ``lane_done``, ``cfg_we``, the next ``cfg_addr`` = 16 + w and ``waiting_lane`` = n, and the next value of ``armed[n]``
+     - ``lane_done``, ``cfg_we``, ``cfg_addr`` = 16 + w and ``waiting_lane`` = n, and the next value of ``armed[n]``
      - the credit unit's ``rewritten`` (with ``!owner_current``), the ``WAY_NEXT`` copy's write
 
-The next ``cfg_addr``, ``cfg_wdata[1]`` and ``waiting_lane`` are the values that these registers hold in the cycle after the acknowledge: ``access_address``, ``access_data`` and the access's lane when a lane access starts in the same cycle (``access_start`` with a lane address), and their own values otherwise (11 AO22 cells). An access can start in an acknowledge cycle. If the host drops ``reg_req`` during a register port reset while a lane access still waits, the core clears ``seen`` and takes the next request as a new access, whose ``access_start`` can fall in the cycle of the waiting access's ``lane_done``. The reference RTL then decodes the old access's write flag with the new access's address and data, and the events above do the same, so each equals the reference RTL's combinational event in every cycle. The ``WAY_NEXT`` copy loads ``cfg_wdata`` itself in the cycle after the acknowledge, as before, so its data needs no such decode. ``abort_lane`` (``waiting_lane``) and ``abort_tag`` stay as they are.
+Because no access starts while a lane access waits, ``cfg_addr``, ``cfg_wdata`` and ``waiting_lane`` are never loaded in an acknowledge cycle and hold the acknowledged access in the cycle after it. The events decoded from them in the acknowledge cycle therefore equal the combinational events of the next cycle, which the reference RTL decodes from the same registers. The ``WAY_NEXT`` copy loads ``cfg_wdata`` itself in the cycle after the acknowledge, as before. ``abort_lane`` (``waiting_lane``) and ``abort_tag`` stay as they are.
 
 A slot of lane n is marked discard when ``abort_table_hit[n]`` is set and the slot's tag equals ``abort_table_tag``, so the marks compare registers with their own bits, and their fanout of 128 stays off the drain, tracker and credit paths. A second copy of ``abort_valid`` would not do this, since synthesis merges flops with the same input and reset whatever keep attribute they carry, and the one-hot copy also takes the lane compare off the marks. The events take the address compare off every abort and rewrite path into the credit counts, the page counts and the queues, for 30 flops and about 35 cells, and the credit unit's 24 rewrite compares become ANDs.
 
@@ -240,7 +242,7 @@ Page release and egress
 
 Each way owns a fixed range of ``P`` pages. ``srm_page_release`` keeps one release pointer per way and releases a way's pages in fill order, as soon as the head buffer has read the last record of a page, and on a flush. It reports each release on ``rel_page_valid``. The flush of a way, which an abort applies to every way, releases all its staged pages of the current tag and discards link words of that tag that still arrive.
 
-``srm_egress`` holds the record that the tree took last until the next one is taken or the pass has ended, and then moves it to a two-entry output queue with ``egr_tlast`` set when it ends the pass. This makes ``egr_tlast`` exact even when a pass ends by abort. Eligible to ``egr_tvalid`` is 4 cycles: tree decision, pop, hold, output queue. The port shows the queue's head entry through a 2:1 multiplexer, so ``egr_tready`` reaches only the queue's valid, full and pointer registers and never the 128 data registers, and ``egr_tdata`` holds the last record while the queue is empty. The queue behaves at the ports exactly like the output register and skid register that it replaced, as the trace comparison shows.
+``srm_egress`` holds the record that the tree took last until the next one is taken or the pass has ended, and then moves it to a two-entry output queue with ``egr_tlast`` set when it ends the pass. This makes ``egr_tlast`` exact even when a pass ends by abort. Eligible to ``egr_tvalid`` is 4 cycles: tree decision, pop, hold, output queue. The port shows the queue's head entry through a 2:1 multiplexer, so ``egr_tready`` reaches only the queue's valid, full and pointer registers and never the 128 data registers, and ``egr_tdata`` holds the last record while the queue is empty. The queue behaves at the ports exactly like the output register and skid register that it replaced whenever ``egr_tvalid`` is high, and while it is low everywhere but from a core reset to the lane's first record after it. A core reset clears ``read_select``, so the empty queue then shows entry 1, which need not hold the last record, where the replaced output register, which has no reset, kept the last record. The interface gives ``egr_tdata`` no value while ``egr_tvalid`` is low, and the runs of the trace comparison have no core reset after their first record.
 
 Lane registers
 ~~~~~~~~~~~~~~
