@@ -178,7 +178,7 @@ The restructuring of the top for its routed period (specification, steer, regist
      - The host drops ``reg_req`` during a register port reset while a lane access waits, so the core clears ``seen`` and takes the next request as a new access. A write of lane 0's ``WAY_NEXT[0]`` (0x110, 0x8000_0289) waits behind the lane's run table sweep, and a read of lane 2's ``LANE_STATUS`` with ``reg_wdata`` = 0x8000_0289 starts in the cycle of the write's ``lane_done``. Events decoded in that cycle from the held ``cfg_*`` loaded lane 0's way 0 copy with the read's data and granted that run a reserve credit on ``crd_data``, which the reference RTL does not. With a write of 0x2 to lane 1's ``LANE_CTRL`` instead, the reference RTL aborts lane 1 and the plan did not.
      - high
      - The events are decoded from the values that ``cfg_addr``, ``cfg_wdata[1]`` and ``waiting_lane`` hold in the next cycle, the new access's when one starts in the acknowledge cycle, so they equal the reference RTL's events in every cycle. The argument that no access starts in an acknowledge cycle is withdrawn.
-     - trace comparison on bench run ``regreset`` (a register port reset in the middle of a lane access)
+     - bench run ``regreset`` (a register port reset in the middle of a lane access). The decode of the next values was taken out again with the fix of X9, under which no access starts in an acknowledge cycle.
    * - X2
      - A copy of ``abort_valid`` for the discard marks, kept apart by a keep attribute, is merged back into ``abort_valid`` by synthesis, since the two flops have the same input and reset, and the 128 marks return to the drain, tracker and credit paths. A copy of ``waiting_lane`` loaded every cycle would merge with the drain's ``abort_seen_lane`` the same way.
      - medium
@@ -214,3 +214,8 @@ The restructuring of the top for its routed period (specification, steer, regist
      - low
      - ``abort_valid``, ``abort_table_hit``, ``abort_table_tag`` and ``rewrite_entry`` reset to 0.
      - ``make four-state``, bench run ``resets``
+   * - X9
+     - Found by bench run ``regreset``, on the restructured RTL and the reference RTL alike. A write of lane 0's ``WAY_NEXT`` waits behind the lane's run table sweep after a core reset, the register port is reset meanwhile and the host drops ``reg_req``, then reads lane 2's ``LANE_STATUS`` or writes ``ABORT`` and ``ARM`` to its ``LANE_CTRL``. When the new access reaches the core before the held write's acknowledge or in its cycle, ``srm_regs`` starts it while still waiting on lane 0, lane 0's acknowledge is never taken, the top's copy of ``WAY_NEXT`` is never written, the run gets no reserve credit on ``crd_data``, and lane 0's pass waits for ever on its empty way (25 of 45 phases of the read and 16 of 27 of the write).
+     - high
+     - The bridge starts no access while a lane access is under way (``access_busy``), sets ``seen`` only when an access starts, and acknowledges only an access done while its own request has started. The new access starts at the earliest in the cycle after the held write's acknowledge, when its snooped effects are applied, and is performed once. The held access completes without an acknowledge. The snooped events decode ``cfg_addr``, ``cfg_wdata`` and ``waiting_lane`` directly.
+     - bench run ``regreset`` (all 72 phases give the held run its grant and lane 0's pass ends)

@@ -42,7 +42,7 @@ four-state:
 # The reference RTL: the first that passed the testbench with the pipeline stages of both levels
 # settled (runs/trace_reference.rst).
 TRACE_REFERENCE ?= ab90584
-TRACE_RUNS ?= workload ties regreset
+TRACE_RUNS ?= workload ties
 SIM_THREADS ?= 2
 
 TRACE_BUILD ?= build/trace
