@@ -176,7 +176,7 @@ Register bridge and registers
 
 ``srm_reg_bridge`` synchronizes ``reg_req`` into ``clk`` and the core's acknowledge back into ``reg_clk``, with the address, write flag and data held stable by the handshake. ``srm_regs`` decodes the global registers and forwards lane accesses on the lane's ``cfg_*`` bus. It also keeps the top's copy of each lane's ``WAY_NEXT`` and ``WAY_CURRENT`` (snooping the writes and ``rel_pass``), which the tracker matches against headers.
 
-The core performs one access at a time. A lane access is under way from its ``access_start`` until ``srm_regs`` takes the lane's acknowledge (``waiting``), and the bridge starts no access while one is under way (``access_busy``). In normal use the four-phase handshake keeps accesses apart, since ``reg_ack`` rises only after the access is done. A register port reset can break that: the host may drop ``reg_req`` during the reset while a lane access still waits, for example a ``WAY_NEXT`` write held behind the lane's run table sweep after a core reset, and then raise it for a new access. The new request then waits in the bridge and starts at the earliest in the cycle after the held access's acknowledge, which is the cycle in which the held write's snooped effects are applied. It is then performed once. The bridge sets ``seen`` only when an access starts, and raises its acknowledge only for an access done while its own request is high and has started (``seen`` or ``access_start``), so the held access completes without an acknowledge. The reference RTL has no such wait. There the new access could start before the held one was acknowledged or in its acknowledge cycle, lane 0's acknowledge was then never taken, and the top's copy of ``WAY_NEXT`` was never written, so the run got no credit. This is the one intended difference at the ports from the reference RTL.
+The core performs one access at a time. A lane access is under way from its ``access_start`` until ``srm_regs`` takes the lane's acknowledge (``waiting``), and the bridge starts no access while one is under way (``access_busy``). In normal use the four-phase handshake keeps accesses apart, since ``reg_ack`` rises only after the access is done. A register port reset can break that: the host may drop ``reg_req`` during the reset while a lane access still waits, for example a ``WAY_NEXT`` write held behind the lane's run table sweep after a core reset, and then raise it for a new access. The new request then waits in the bridge and starts at the earliest in the cycle after the held access's acknowledge, which is the cycle in which the held write's snooped effects are applied. It is then performed once. The bridge sets ``seen`` only when an access starts, and raises its acknowledge only for an access done while its own request is high and has started (``seen`` or ``access_start``), so the held access completes without an acknowledge. The reference RTL has no such wait. There the new access could start before the held one was acknowledged or in its acknowledge cycle, the held lane's acknowledge was then never taken, and the top's copy of ``WAY_NEXT`` was never written, so the run got no credit. This is the one intended difference at the ports from the reference RTL.
 
 A snooped lane write acts one cycle after the lane's acknowledge. The decode of that write is made in the acknowledge cycle and registered, so the events leave ``srm_regs`` as flops:
 

@@ -39,7 +39,7 @@ The design is in its first full pass, on RTL frozen at commit d120bca. The first
 - One of the top's M7 straps overlaps the west edge of lane 2 by 8 nm, and the grid generator leaves that strap without vias to the lane's M6 supply pins (46 PDN-0110 warnings at x = 360.39 um). Every other strap over the lanes connects.
 - The lanes are clocked from a branch of their own and the top's tree is delayed at its root to meet them (review finding M9); this holds the lanes near the top's mean arrival, at the cost of about 800 ps of top latency at SS, which the derates turn into about 80 ps of loss on every port path at the top (run top_clock_7).
 - The top's own logic is over its locked cell bar, by more since the timing changes (specification, sizing).
-- Every bench run in design.json passes but regreset, which fails on the register port reset under a held lane write (signoff/pending), and the coverage check reads 99.4% of lines and 99.4% of branches (CI, this revision). The trace comparison (`make trace`) passes on the frozen RTL on the workload (its egress queue included) and the tie-heavy cases: every output port matches the reference RTL cycle by cycle. It fails on regreset, whose bench run fails on both RTLs, and whose traces part in a core reset after a pass has ended, where the egress queue shows its other entry on `egr0_tdata` with `egr0_tvalid` low and the reference's output register keeps the last record. Mutants passed at their bars at both levels (six survivors at the top and two in the lane's own draw, listed below). Four of the top's may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
+- Every bench run in design.json passes, regreset included since the register bridge holds a new access while a lane access is under way (review finding X9), and the coverage check reads 99.4% of lines and 99.4% of branches (CI, this revision). The trace comparison (`make trace`) passes on the workload (its egress queue included) and the tie-heavy cases: every output port matches the reference RTL cycle by cycle. Bench run regreset is not compared, because the reference RTL fails its checks, and the register bridge's wait is the one intended difference from the reference RTL (runs, trace reference). The egress queue differs from the reference's output register only in `egrN_tdata` while `egrN_tvalid` is low, from a core reset to the lane's first record after it. Mutants passed at their bars at both levels (six survivors at the top and two in the lane's own draw, listed below). Four of the top's may be equivalent at the ports (a window SRAM's write enable stuck at 1 writes only the row being read for the last time, and the register file's write clock inverted is hidden by the write bypasses), which no proof has settled.
 - The specification's 52% lane utilization is a floorplan figure, and the final figure is higher by the tree, hold and repair buffers. `make targets` holds it to 52% plus the 15% growth that the sizing allows on the cells' share, which the final lane exceeds (56.97%, run lane_route_7).
 
 ## Mutants
