@@ -26,7 +26,7 @@ TOP_SETUP := $(FLOW_LIB) flow/srm_top/setup.tcl
 LANE_SDC := constraints/srm_lane/func.sdc
 TOP_SDC := constraints/srm_top/func.sdc
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-clock lane-grt lane-route lane-eco lane-final lane-gds \
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-clock lane-grt lane-route lane-repair lane-eco lane-final lane-gds \
         lane-views lane-abstract lane-clock-views lane-check lane-check-demo top-synth top-floorplan top-pdn top-place top-clock top-grt top-repair \
         top-route top-route-repair top-eco top-final top-gds top-check lane-picture top-picture
 
@@ -37,6 +37,7 @@ lane-place: $(LANE_DIR)/3_place.odb
 lane-clock: $(LANE_DIR)/4_clock.odb
 lane-grt: $(LANE_DIR)/5_1_grt.odb
 lane-route: $(LANE_DIR)/5_2_route.odb
+lane-repair: $(LANE_DIR)/5_2_repair.odb
 lane-eco: $(LANE_DIR)/5_3_eco.odb
 lane-final: $(LANE_DIR)/6_final.odb
 lane-gds: $(LANE_DIR)/6_final.gds
@@ -69,7 +70,7 @@ $(LANE_DIR)/2_1_floorplan.odb $(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/3_place.od
   $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_repair.odb $(TOP_DIR)/5_2_repair.odb $(TOP_DIR)/5_3_eco.odb \
   $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: \
   override THREADS := $(STAGE_THREADS)
-$(LANE_DIR)/5_2_route.odb: override THREADS := $(LANE_ROUTE_THREADS)
+$(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_repair.odb: override THREADS := $(LANE_ROUTE_THREADS)
 $(TOP_DIR)/5_2_route.odb: override THREADS := $(TOP_ROUTE_THREADS)
 $(LANE_DIR)/srm_lane.lef $(LANE_DIR)/srm_lane_slow.lib $(LANE_DIR)/srm_lane_fast.lib $(LANE_DIR)/srm_lane_typical.lib \
   $(LANE_DIR)/place/srm_lane.lef $(LANE_DIR)/place/srm_lane_slow.lib $(LANE_DIR)/place/srm_lane_fast.lib \
@@ -122,11 +123,16 @@ $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/4_clock.odb flow/lib/route.tcl $(LANE_SETUP
 $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(LANE_SETUP) $(LANE_SDC)
 	$(call stage,srm_lane,flow/lib/detail_route.tcl,5_2_route)
 
-# The last timing misses are repaired on the routed database, with extracted parasitics
-# (flow/lib/eco.tcl).
-$(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/5_2_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(LANE_SETUP) $(LANE_SDC)
-	$(call stage,srm_lane,flow/lib/extract.tcl,5_3_eco_extract,EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$(LANE_DIR)/5_3_eco_before.spef)
-	$(call stage,srm_lane,flow/lib/eco.tcl,5_3_eco)
+# Hold and slew are repaired on the routed lane's extracted wires with buffers, and only the
+# changed nets are routed again (flow/lib/route_eco.tcl). The last timing misses are then
+# repaired by threshold swaps on the extracted result (flow/lib/eco.tcl).
+$(LANE_DIR)/5_2_repair.odb: $(LANE_DIR)/5_2_route.odb flow/lib/route_eco.tcl flow/lib/extract.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call stage,srm_lane,flow/lib/extract.tcl,5_2_repair_extract,EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$(LANE_DIR)/5_2_route.spef)
+	$(call stage,srm_lane,flow/lib/route_eco.tcl,5_2_repair,ECO_SPEF=$(LANE_DIR)/5_2_route.spef)
+
+$(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/5_2_repair.odb flow/lib/eco.tcl flow/lib/extract.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call stage,srm_lane,flow/lib/extract.tcl,5_3_eco_extract,EXTRACT_STAGE=5_2_repair EXTRACT_SPEF=$(LANE_DIR)/5_3_eco_before.spef)
+	$(call stage,srm_lane,flow/lib/eco.tcl,5_3_eco,ECO_SOURCE=5_2_repair)
 
 $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef &: \
   $(LANE_DIR)/5_3_eco.odb flow/lib/final.tcl $(LANE_SETUP) $(LANE_SDC)

@@ -2,7 +2,11 @@ source flow/lib/openroad.tcl
 
 set ::slvt_allowed 1
 set ::clock_tree_built 1
-load_stage 5_2_route
+# The routed database, or the lane's database after hold buffers and a route of the changed nets
+# (ECO_SOURCE=5_2_repair).
+set source_stage 5_2_route
+if {[info exists ::env(ECO_SOURCE)]} { set source_stage $::env(ECO_SOURCE) }
+load_stage $source_stage
 set design [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -11,6 +15,11 @@ set design [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco_before.spef
 }
+# Port budgets count from a register near the tree's mean arrival, which the constraints choose
+# when they are read, so they are read again on the extracted wires, as sign-off reads them. On
+# the estimate's wires they chose another register and read the lane's feed input hold 23 ps
+# better than sign-off (lane_route_9).
+read_constraints
 report_stage 5_3_eco_before spef
 
 # THRESHOLD SWAP

@@ -27,6 +27,11 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# Port budgets count from a register near the tree's mean arrival, which the constraints choose
+# when they are read, so they are read again on the extracted wires, as sign-off reads them. On
+# the estimate's wires they chose another register and read the lane's feed input hold 23 ps
+# better than sign-off (lane_route_9).
+read_constraints
 report_stage 6_final spef
 report_clock_skew > $report_dir/6_final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt

@@ -2,10 +2,11 @@ source flow/lib/openroad.tcl
 
 # Repair on the routed database: slew and hold are repaired on the extracted wires, the new and
 # resized cells are legalised with every other cell locked, the wires of each net that they change
-# are removed, and only those nets are routed again, globally and then in detail. On top_route_1
-# (run top_eco_1) its 8,722 buffers changed 18,134 nets, whose detailed route had 21,192
-# violations at 40% of its first iteration and stopped there on DRT-1231 (a scan-enable pin with no
-# access point), so no later stage reads this one yet.
+# are removed, and only those nets are routed again, globally and then in detail. The lane's ECO
+# stage reads it: there a few hundred nets change. At the top, on top_route_1 (run top_eco_1), its
+# 8,722 buffers changed 18,134 nets, whose detailed route had 21,192 violations at 40% of its
+# first iteration and stopped there on DRT-1231 (a scan-enable pin with no access point), so no
+# later stage of the top reads it.
 set ::slvt_allowed 1
 set ::clock_tree_built 1
 load_stage 5_2_route
@@ -24,6 +25,12 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# Port budgets count from a register near the tree's mean arrival, which the constraints choose
+# when they are read, so they are read again on the extracted wires, as sign-off reads them. On
+# the estimate's wires they chose another register and read the lane's feed input hold 23 ps
+# better than sign-off (lane_route_9).
+read_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_stage 5_2_repair_before spef
 
 # CELLS AND NETS BEFORE
