@@ -131,7 +131,37 @@ check_placement -verbose
 global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/5_2_repair_congestion.rpt
 if {![info exists droute_end_iter]} { set droute_end_iter 64 }
-detailed_route -droute_end_iter $droute_end_iter -output_drc $report_dir/5_2_repair_drc.rpt -verbose 1
+# A pin next to a new cell can lose its last access point, on a net that the repair did not touch
+# (DRT-1231 on a register's SE pin in the lane, lane_route_9), and the router then stops. That
+# net's wire is removed as well, the net is routed again globally, and the detailed route starts
+# over, at most four times.
+proc route_changed_nets {} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -droute_end_iter $::droute_end_iter -output_drc $::report_dir/5_2_repair_drc.rpt \
+    -verbose 1} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {!$failed} { return "" }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log found pin]} {
+    error $message
+  }
+  return $pin
+}
+for {set attempt 1} {1} {incr attempt} {
+  set pin [route_changed_nets]
+  if {$pin eq ""} break
+  if {$attempt == 4} {
+    utl::error FLW 86 "Detailed route stopped again on a pin without access point: $pin."
+  }
+  regexp {^(.*)/([^/]+)$} $pin found inst_name mterm_name
+  set net [[[$design findInst $inst_name] findITerm $mterm_name] getNet]
+  utl::warn FLW 85 "Pin $pin has no access point; net [$net getName] is routed again (attempt $attempt)."
+  global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
+}
 check_antennas -report_file $report_dir/5_2_repair_antennas.rpt
 
 save_stage 5_2_repair
