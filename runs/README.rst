@@ -534,3 +534,25 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 61,923 (own logic)
      - 110,628 (clock stage)
+   * - top_grt_3
+     - top
+     - 6
+     - restructured top RTL with its slot tables in one region (not adopted)
+     - -209.4
+     - -84.8
+     - -160.4
+     - 17,441
+     - not routed
+     - 63,315 (own logic)
+     - 111,782 (global route)
+   * - top_grt_4
+     - top
+     - 6
+     - restructured top RTL without table regions, fitted and platform wire RC (platform adopted; fitted in brackets)
+     - -258.7 (-278.9)
+     - -151.7 (-181.3)
+     - -260.0 (-255.2)
+     - 145 (115)
+     - not routed
+     - 63,004 (own logic)
+     - 110,551 (111,427)

@@ -87,25 +87,6 @@ foreach lane $lanes {
     [lsort -unique $registers]
 }
 
-# SLOT TABLES
-# The window's slot table and free map, the steer's next-slot table and the pick select that reads
-# both stand as one group in the middle of the band, below and up into the gap between the window
-# pairs, so that every 128-way read and write stays inside it. Registers are found by name.
-set slot_prefixes {u_reorder.entry u_reorder.g_slot u_reorder.slot_discard u_reorder.slot_null u_reorder.free u_steer.g_successor
-  pick_select}
-set slot_registers {}
-foreach inst [$block getInsts] {
-  foreach prefix $slot_prefixes {
-    if {[string first $prefix [$inst getName]] == 0} {
-      lappend slot_registers $inst
-      break
-    }
-  }
-}
-set slot_x0 [expr {$centre - 42}]
-set slot_x1 [expr {$centre + 42}]
-place_region slots [list $slot_x0 $corridor_y1 $slot_x1 [expr {$window_y + 6}]] $slot_registers
-
 # PASS-THROUGH STAGES
 # The first stage takes the bus from the west pins and the second drives the east pins. Each
 # stands in the corridor above the lanes, at about one third and two thirds of the width.

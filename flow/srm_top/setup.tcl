@@ -43,14 +43,10 @@ set eco_congestion_iterations 2            ;# repair on the routed top (flow/lib
 # PLACEMENT
 set place_density 0.40
 set gates_at_registers 1                    ;# each clock gate at the median point of its registers
-# Per-um wire RC of the placement estimate (kohm, fF), the median over nets above 30 um of the
-# extraction of top_route_6's detailed route against its estimate (run top_calibration_1). The
-# platform's figures read those nets' capacitance 15 to 20% low. Only the clock nets that reach
-# no register take the clock figures, so they also replace the clock stage's M5. Nets with pins
-# on both sides of a window SRAM still route up to twice their estimate, which no per-um figure
-# follows.
-set wire_rc_signal {0.0314 0.2119}
-set wire_rc_clock {0.0230 0.2407}
+# The placement estimate keeps the platform's wire RC. Figures fitted to top_route_6's extraction
+# (run top_calibration_1) read the clock stage 43 ps worse and the global route 20 ps worse, with
+# 4,000 more cells, and still read the clock stage 245 ps above the global route, against 268 ps
+# with the platform's (run top_grt_4): the detours over the inner SRAMs set the difference.
 
 # SCAN
 set scan_chains {clk 16 8 reg_clk 24 1}    ;# clock, first chain, chains
