@@ -70,7 +70,7 @@ The block sends 32-bit words on ``crd_data`` with ``crd_valid``, which stays hig
 
 A grant gives the sender ``count`` credits for the run. An acknowledgement says that every sequence number of that sender up to and including the given one has been released, so acknowledgements of one sender only move forward. Acknowledgements of one sender may be merged, so not every sequence number is acknowledged on its own. The order of grants and acknowledgements between senders is free.
 
-Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends or is aborted without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. The one exception follows an abort: the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. Such a fragment can find the window full. It is then dropped and resent like any other, and every run still completes. A fragment sent without a credit breaks the protocol, and the credit counts of its lane are then undefined until the next reset. Every run on a way is given one credit as soon as the pool allows, so a way that waits for data always has a credit. A run that has released its end-of-run fragment gets no further credit. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
+Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends, is aborted or, in the functional change revision, is abandoned without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. The one exception follows an abort: the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. Such a fragment can find the window full. It is then dropped and resent like any other, and every run still completes. A fragment sent without a credit breaks the protocol, and the credit counts of its lane are then undefined until the next reset. Every run on a way is given one credit as soon as the pool allows, so a way that waits for data always has a credit. A run that has released its end-of-run fragment gets no further credit. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
 
 Ingress and the reorder window
 ------------------------------
@@ -117,7 +117,7 @@ Each lane has ``WAYS`` ways (6 in this design, see the specification's sizing). 
 - At the start of a pass, ``WAY_NEXT`` moves to ``WAY_CURRENT`` and ``WAY_NEXT`` becomes invalid.
 - A run in ``WAY_NEXT`` of a way gets credits once that way's current run has released its end-of-run fragment, or the way has no current run, or the running pass was aborted. Its fragments are staged ahead of the pass and merged once it starts.
 - A way whose run has had its last record taken, or that has no run, is out. The pass ends when every way is out. A pass with no run on any way ends at once and emits nothing.
-- While a pass runs, the lane emits the smallest key among the heads of the ways that are not out. Equal keys go to the lower way number. A way that is not out and has no record staged stalls the lane until its next record arrives. The base revision has no other way to leave the merge than the end-of-run fragment or an abort.
+- While a pass runs, the lane emits the smallest key among the heads of the ways that are not out. Equal keys go to the lower way number. A way that is not out and has no record staged stalls the lane until its next record arrives. The base revision has no other way to leave the merge than the end-of-run fragment or an abort. The functional change revision adds the abandon of one run (see abandon).
 - A run in ``WAY_NEXT`` that has received credits must not be replaced before the pass starts, because its staged pages would be merged as the new run's.
 - ``LANE_CTRL.ABORT`` ends the running pass at once, or, while ``egrN_tready`` holds off the record that the tree took last, in the cycle that the lane can take that record into its egress. The record that was last taken from the tree is emitted with ``egrN_tlast`` high, and no record of the aborted runs follows. If no record had been taken in the pass, none is emitted. Fragments of the aborted runs in the window, in transit and staged are discarded, and their credits return to the pool. Fragments of these runs that still arrive are null fragments.
 
@@ -223,12 +223,12 @@ Lane n's registers are at 0x100 + 0x100 n + offset, n = 0 to 3.
      - ``LANE_CTRL``
      - W
      - 0
-     - bit 0 ``ARM``, bit 1 ``ABORT``; writing 1 acts once, and the bits read as zero. Bits 15:8 are reserved for the abandon field (bit 15 request, bits 11:8 way) and read as zero.
+     - bit 0 ``ARM``, bit 1 ``ABORT``; writing 1 acts once, and the bits read as zero. Bits 15:8 hold the abandon field of the functional change revision (see abandon). They read as zero in both revisions, and the base revision ignores them.
    * - 0x01
      - ``LANE_STATUS``
      - RO
      - ``WAYS`` << 8
-     - bit 0 pass running, bit 1 next pass armed, bit 2 stalled on an empty way, bit 3 abort in progress, bits 15:8 ``WAYS``
+     - bit 0 pass running, bit 1 next pass armed, bit 2 stalled on an empty way, bit 3 abort in progress, bit 4 abandon waiting (functional change revision, zero in the base revision), bits 15:8 ``WAYS``
    * - 0x02
      - ``PASS_COUNT``
      - RO
@@ -282,6 +282,84 @@ Where requests meet
 - A run number that is on a way of the running pass and also in ``WAY_NEXT`` belongs to the running pass until that run has released its end-of-run fragment, and to the next pass after that.
 - Two copies of one fragment: the first that passes its beat check is kept, and the later ones are duplicates.
 - Grants and acknowledgements compete for the credit-return port in an order that is free.
+
+Abandon
+-------
+
+This section gives the functional change revision. The base revision reads bits 15:8 of ``LANE_CTRL`` and bit 4 of ``LANE_STATUS`` as zero and ignores writes to them, and a run that stops arriving stalls its lane until its end-of-run fragment or an abort. With bit 15 of every ``LANE_CTRL`` write zero, the change revision is the same as the base revision at every port, cycle by cycle.
+
+An abandon takes the run of one way out of the running pass of a lane, and the pass goes on without it.
+
+.. list-table:: Abandon field of ``LANE_CTRL`` (functional change revision)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15
+     - ``ABANDON``
+     - writing 1 abandons the run on way ``ABANDON_WAY`` of the running pass, once
+   * - 14:12
+     - reserved
+     - ignored
+   * - 11:8
+     - ``ABANDON_WAY``
+     - way number, 0 to ``WAYS`` - 1
+
+The field reads as zero, like the rest of ``LANE_CTRL``. The host may write it at any time, alone or in one write with ``ARM`` or ``ABORT``. Bits 11:8 have no meaning while bit 15 is zero.
+
+An abandon acts on a way of the running pass that is not out, that is whose run has not had its last record taken and was not abandoned before. It takes effect before ``reg_ack`` rises for the write, unless a record that the tree has taken waits for ``egrN_tready`` (see the table below). Then:
+
+- No further record of the run is taken. The run's records on ``egrN`` are its first m records, and the pass as a whole is the reference model's merge of its runs with the abandoned run cut to those m records. ``RUN_RECORDS`` bits 31:16 of the run read m.
+- The lane rebuilds its merge from the heads of the k ways still in the pass. With a record staged on each of them and ``egrN_tready`` high, the stream on ``egrN`` has a gap of k + 1 cycles there. A way without a staged record stalls the rebuild as it stalls the merge, and ``LANE_STATUS`` bit 2 shows it.
+- If the abandoned way was the last one not out, the pass ends. The record that the tree took last is emitted with ``egrN_tlast`` high, and ``PASS_COUNT`` counts the pass. If no record had been taken in the pass, none is emitted.
+- The run's fragments in the window, in transit and staged are discarded, and none of their records reaches ``egrN``. Fragments of the run that arrive later are null fragments (``NULL_FRAGMENTS``), released in sequence like any other, so the sender's other runs go on. The sender is not told. Its discarded fragments are acknowledged as released and are not resent.
+- The run gets no further credit. Its unused credits return to the pool within a few cycles of the write, before ``reg_ack`` rises, and its spent credits as its fragments leave the window. The exception that follows an abort, credits back in the pool while a sender still holds them, follows an abandon too.
+- The run in ``WAY_NEXT`` of the way gets credits from then on, as for a way with no current run, and is staged ahead of the next pass.
+- ``WAY_CURRENT`` of the way reads valid with bit 30 (out) set. ``RUN_STATE`` of the run reads bit 3 (ended) set and bits 0 and 2 clear, unless the run is also in a ``WAY_NEXT``. ``RUN_RECORDS`` bits 15:0 also count records of the run that reach the lane after the abandon and are discarded there, and ``RUN_STATE`` bit 1 is set if its end-of-run fragment was among them.
+- An armed pass starts only once the discard is complete (see lane boundary), at the earliest 48 cycles after the abandon took effect.
+
+The host must not put an abandoned run on a way again, because its discarded fragments are not resent.
+
+.. list-table:: Where an abandon meets another event (functional change revision)
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - the tree takes the run's last record in the cycle that the abandon takes effect
+     - The record is emitted and the run is complete (m is the whole run). The rebuild gap follows as above.
+   * - the run's end-of-run fragment reaches the window, the link or the lane about the time of the abandon
+     - It is discarded like the run's other fragments, and its records are not emitted. ``RUN_STATE`` bit 1 is set if it was staged.
+   * - a way that is already out (its run complete or abandoned), or has no run
+     - No effect. The ports behave as without the write.
+   * - the last way that is not out
+     - The pass ends as above, with ``egrN_tlast`` on the record taken last. An armed pass starts after the discard.
+   * - no pass running (ended or aborted), or a pass that ends or that the lane starts in the cycle in which it performs the write
+     - No effect, on the ended pass and on the next one. In the cycle that a pass ends every way is out, and an abandon never carries over to a later pass.
+   * - ``ABORT`` in the same write
+     - The abort acts as it does alone, and the abandon adds nothing.
+   * - an abort written earlier
+     - If the abort still waits for the egress, the abandon waits with it and both take effect in one cycle as the abort alone. Otherwise no pass is running and the abandon has no effect.
+   * - an abort written later
+     - The abort ends the pass as usual. The abandoned run stays as the abandon left it (``RUN_RECORDS`` bits 31:16 read m).
+   * - ``egrN_tready`` low while a record that the tree took waits for the egress
+     - The abandon waits, with ``LANE_STATUS`` bit 4 set and bit 30 of the way's ``WAY_CURRENT`` still clear, and the tree takes no record meanwhile. The waiting record is emitted, and the abandon takes effect in the cycle that the lane takes that record into its egress, as an abort does. The discard of the run's fragments in the window, its credits and its null fragments do not wait.
+   * - ``egrN_tready`` low with no such record waiting
+     - The abandon takes effect at once, and the rebuild waits for the egress.
+   * - ``ABANDON_WAY`` at or above ``WAYS``
+     - No effect, in the lane and in the top. ``ARM`` and ``ABORT`` in the same write act.
+   * - two abandons one after the other
+     - Each acts as it does alone, in write order. A second abandon of the same way has no effect. Abandons that wait for the egress take effect in one cycle. If together they leave no way that is not out, the pass ends.
+   * - an abandon while the merge is rebuilt, after an earlier abandon or at the start of the pass
+     - The rebuild starts again from the current heads without the newly abandoned way, and the gap counts from the later abandon.
+   * - fragments of the run in the window, held or queued
+     - Discarded in the window and never sent to the lane. Their slots become free (``STATUS``) and their credits return.
+   * - fragments of the run on the link or already picked for it
+     - Sent, staged on the abandoned way and discarded there.
+   * - fragments of the run staged in the lane
+     - Their pages are released in fill order, and the records that the way holds for the tree are dropped.
+   * - credits of the run
+     - Pool: returned as above, so with every run ended or abandoned and the window empty, ``POOL`` reads 32. Reserve: the run loses its reserve credit and its lending at once, and the run in ``WAY_NEXT`` of the way gets its reserve credit once the abandoned run's spent credits are back. Credit return port: no grant word for the abandoned run starts on ``crd_data`` after ``reg_ack`` has risen for the write, and a word already on the port stays until ``crd_ready``. A sender that still holds credits of the run may spend them on null fragments.
 
 Resets
 ------
@@ -529,5 +607,6 @@ Link rules:
 - Every fragment sent over the link is answered by exactly one ``rel_page_valid`` of its way, when its page has been read into the head buffer or discarded. Pages of one way are released in the order they were filled.
 - The pass tag of a lane starts at 0 and toggles at each pass start (``rel_pass``). A run in ``WAY_CURRENT`` has the current tag, and one in ``WAY_NEXT`` the other.
 - After an abort the top finishes any fragment that it has begun on the link, and puts no word of the aborted tag on the link more than 48 cycles (counting only cycles with ``feed_ready`` high) after the lane acknowledged the abort write. The lane discards words of that tag for that long, and until none is left inside it.
+- In the functional change revision, after the lane has acknowledged an abandon of way w, the top finishes any fragment of way w that it has begun on the link, and puts no word of way w with the running pass's tag on the link more than 48 cycles (counting only cycles with ``feed_ready`` high) later. The lane stages such words and discards them, and starts no pass until 48 such cycles after the abandon took effect and until no word or page of the running pass's tag is left inside it.
 - The lane raises ``cfg_ack`` for a write no later than any ``rel_pass`` that the write causes.
 - ``cfg_valid`` is a one-cycle request. The lane answers with a one-cycle ``cfg_ack`` (and ``cfg_rdata`` for a read) at least one cycle later, and the top waits for it before the next request. ``cfg_addr`` is the lane register offset.

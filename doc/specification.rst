@@ -484,6 +484,230 @@ The top's tree drives the four lane clock pins, its own flops, its clock gates a
 Late change provisions
 ----------------------
 
-Bits 15:8 of each lane's ``LANE_CTRL`` are reserved for the abandon field of the functional change (bit 15 request, bits 11:8 way). The change will OR the abandon into the way's out flag, drive the way's flush path that an abort uses today, and then rebuild the tree from the current heads with the pass-start sequence, since a way that is stored as a loser on another way's path would otherwise stay in the tree and a later key could overtake the heads of other ways. The rebuild must start only while no pop is pending. The egress hold stage already lets an abandon that ends the pass set ``egrN_tlast`` on the record taken last.
-
 The first RTL that passes the testbench with ``WAYS`` and every pipeline stage settled by the trial placements of both levels is the reference for later restructuring of the merge loop, which must leave every output port's trace identical to it, cycle by cycle, on the sustained workload and the tie-heavy cases. That reference is commit ab90584, the first RTL that met the period at placement at both levels, and ``make trace`` compares against it (runs, trace reference).
+
+Abandon
+~~~~~~~
+
+The functional change held out of the base revision lets the host abandon the run of one way in a running pass (interface note, abandon). It is built as RTL and bench patches in eco/, which make applies to a copy of the base revision, and as a script on each level's routed database. In the base revision the lane captures none of bits 15:8 of ``LANE_CTRL`` (``cfg_wdata[15]`` is an unread input), while the top already forwards all 32 bits of ``cfg_wdata``, so the field reaches every lane's pins today. The plan's estimate of about 40 cells counted only the out flag and the flush. The change below also rebuilds the tree, waits for a held pop and holds back the next pass, and it needs a change at the top.
+
+Lane
+^^^^
+
+``srm_lane_regs`` takes ``cfg_wdata[15]``, whose pin has no load in the base netlist, through a new port buffer into one new flop of the request register, beside ``request_wdata``, which holds bits 12:0 already. A ``LANE_CTRL`` write with bit 15 set hits way w when bits 11:8 equal w, so a way number at or above ``WAYS`` hits no way and bits 14:12 are not read.
+
+An abandon of way w takes effect in a cycle A in which no popped record waits for the egress (``pop_held`` clear), the rule that finding M10 gave the abort, while the pass runs, way w is not out and no abort takes effect:
+
+``effect[w] = (hit[w] | pending[w]) & !pop_held & running & !out[w] & !abort``
+
+A hit that meets ``pop_held`` sets the way's ``pending`` bit, one per way, so abandons written while the egress holds a record off wait together. The pending bits clear in the first cycle without ``pop_held``, whether they take effect or not. ``LANE_STATUS`` bit 4 is the OR of the pending bits. While ``pop_held`` is set the tree makes no step, so no pass can end and no run can finish in the meantime, and an abort waits for the same cycle and wins.
+
+In cycle A:
+
+- The out flag of way w is set at the end of the cycle, ORed with ``run_done``. The way then loses every compare, no longer stalls the tree (the head buffer shows an out way as a valid candidate), and fetches only pages of the other tag, as after a run end.
+- ``clear[w]`` is raised, ORed with the abort's ``abort & ~out``. The head buffer of way w drops its head, next and row records, a refill that lands in cycle A is dropped, and no refill is requested. A way that is not out holds only records of the running tag, so nothing of the next pass is lost. ``clear`` also raises ``run_end``, so the run table writes the run's end (ended bit and records emitted) as for an abort.
+- The tree makes no step. The hold joins the abort term of the step enable and leaves the pass-end flag alone. A record that the tree popped in cycle A is taken by the egress in that cycle, since ``pop_held`` is clear, so ``pop_pending`` is 0 in cycle A + 1.
+
+The out flag alone is not enough (finding R1). At 6 ways with heads 20, 10, 30, 40, 5 and 50 on ways 0 to 5, way 4 wins with 5, and the root holds way 1 with 10, which stands for ways 0 to 3. If way 1 is abandoned and way 4's next key is 45, the replay of way 4 meets way 1's stored entry at the root. Taken as stored, it wins and a record of the abandoned run is emitted. Read as out, 45 wins and is emitted before 20, 30 and 40. So the tree is rebuilt from the current heads with the pass-start sequence, which then emits 20, 30, 40, 45 and 50.
+
+A register ``rebuild``, set in cycle A by any effect, drives the tree's ``start`` in cycle A + 1, ORed with ``pass_start``, and the tree's ``start_out`` then comes from the out flags instead of ``~next_valid``. The two starts never fall in one cycle, because ``rebuild`` follows a cycle in which the pass ran and no step could end it. The start loads a placeholder into every node whose two halves both hold a way that is not out, and the lowest such way into the winner register. The placeholders are then replayed one per cycle, so the tree is built again in k steps for k ways. The rebuild starts in cycle A + 1 rather than A because only then is no pop pending, and ``start_out`` then comes from the out register. The tree makes no step in cycle A + 1 either. The last step before the abandon is at A - 1 or earlier and the k-th step of the sequence, at A + 1 + k, takes the next record, which gives the gap of k + 1 cycles that the interface note states. An abandon in the middle of the sequence starts it again, which is safe because the start loads every node and the winner register. The rebuild leaves ``running``, the tag, ``rel_pass``, the way registers and the run table's emitted counts alone, since those belong to ``pass_start``.
+
+If no way is left, the start finds no way to replay and loads way 0, which is out, and the first step of the sequence ends the pass, as a pass with no run ends. ``end_pending`` reaches the egress, whose hold stage then emits the record taken last with ``egr_tlast`` (finding R5). If the hold stage is empty, because the pass took no record, nothing is emitted.
+
+The flush and the page release are unchanged. ``srm_page_release`` discards the staged pages of the running tag of every out way (its ``flush`` is ``out``), one per cycle as each page is complete, in fill order, and reports each on ``rel_page_valid``. This is the path that the abort uses for every way. Words of the abandoned run that still arrive, which the top picked before its discard marks, are staged with the running tag on the out way and discarded the same way, and the run table counts their records in the run's staged count. After the discard the way's head buffer fetches the pages of its next-pass run, as after a run end.
+
+A register ``abandon_discard`` is set by any effect and cleared by ``pass_start``, and an effect loads the abort's discard counter ``guard`` with 47. ``pass_start`` also waits while ``abandon_discard`` is set and ``guard`` is not zero or ``tag_busy`` is set. Words of the abandoned run that the top picked before its marks can reach the link for 48 link cycles, and a pass start in that time would toggle the tag and stage them as pages of the next run on that way (finding R3). At a pass end after an abandon, only words and pages of the abandoned run can hold ``tag_busy``, because every other way has emptied. ``LANE_STATUS`` bit 3 stays the abort's.
+
+With bit 15 never written, ``hit``, ``pending``, ``effect``, ``rebuild`` and ``abandon_discard`` stay 0, and every changed term reduces to the base revision's.
+
+Top
+^^^
+
+The abandon cannot stay within the lane, for three reasons:
+
+- Credits. ``srm_credit`` keeps one entry per lane and way, which serves the way's current run and then its next-pass run once the current run's unused credits are back. The top's ``WAY_CURRENT`` copy keeps the current run live until its end-of-run fragment is released, which an abandoned run may never do. Left live, it keeps its reserve credit until the pass ends and is lent credits that nobody spends on a merge, and the way's ``WAY_NEXT`` run gets none. At the pass start its unused and spent counts pass to the new run on that way. If the abandoned run holds P = 10 unused credits of a sender that has stopped, the new run starts with 10 charged credits, so it gets no reserve (charged is not zero) and no loan (10 plus its pages is not below P). The stopped sender never spends them, because its later fragments are null, and the way stalls the next pass for good.
+- Window. Fragments of the run held in the window, waiting for an earlier sequence of their sender, or queued, are released into the queue of their lane and way with the running pass's tag at any later time. After the pass start that tag is the next pass's, so the lane stages them as pages of the next run on that way. The way then stalls on a page that it cannot fetch, or, once its run is out, fetches them as records of the following pass (finding R3). The lane cannot tell them from the next run's fragments by way and tag.
+- Header match. The tracker keeps matching the run's later fragments to the way, so they take slots and credits and cross the link only to be discarded.
+
+The lane has no way to report the abandon, since its only outputs to the top are page releases and pass starts and its pins are frozen. The top already snoops every lane write and applies ``ABORT`` from it (register bridge and registers), so it applies the abandon there too, as an abort restricted to one way:
+
+- ``srm_regs`` decodes the abandon in the acknowledge cycle from the next cycle's values of ``cfg_addr``, ``cfg_wdata[15]``, ``cfg_wdata[11:8]`` and ``waiting_lane``, as it decodes the abort (finding X1), with bits 11:8 compared in full against ``WAYS``. It registers ``abandon_valid``, ``abandon_way`` and a one-hot copy by lane for the discard marks. The tag is the abort's ``abort_table_tag``, which is loaded in every cycle for the same lane.
+- The ``WAY_CURRENT`` copy clears the valid bit of that lane and way, with the pass start taking priority as for the abort. The credit unit then finds no live current run on the way. The unused credits return at once, the spent ones as their slots are freed, and the entry passes to the ``WAY_NEXT`` run. The tracker no longer matches the run, so its later fragments are null fragments.
+- The slot table marks every slot of that lane, way and tag for discard, which is the abort's mark with a way compare. The drain's check of the lookup cycle (``abort_seen``) and the tracker's hits on the header and on the fragment in progress take the same way compare. A held slot is then freed when it is released and a queued one at the head of its queue, and their credits return, as after an abort.
+
+These events have the abort's timing, so they keep the lane's order against pass starts. A write that the lane performs in cycle R acts at the top at the end of cycle R + 3, and a pass start of the lane in cycle P at the end of cycle P + 3. An abandon that the lane ignores because it starts an armed pass in the cycle of the write meets that pass start in one cycle at the top, where the pass start wins in the ``WAY_CURRENT`` copy, and its marks name the tag of the pass that has ended, of which no slot of that way is left unmarked. An abandon of a way that is out, or has no run, changes nothing at the top either. Its run has released its end-of-run fragment, was abandoned already or does not exist, so the ``WAY_CURRENT`` copy no longer counts it and no slot of that way with the running tag is left unmarked. While the lane waits for the egress, the top does not wait. This is harmless, because the tree takes no record meanwhile, and the next run's fragments are staged behind the run's pages with the other tag.
+
+No port of the top and no pin of the lane changes.
+
+Size and registers
+^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Estimated size of the change at 6 ways
+   :header-rows: 1
+
+   * - level
+     - part
+     - flops
+     - other cells
+   * - lane
+     - bit 15 port buffer and capture
+     - 1
+     - 2
+   * - lane
+     - way decode and hit
+     - 0
+     - 16
+   * - lane
+     - pending bits and effect
+     - 6
+     - 26
+   * - lane
+     - out flag and ``clear``
+     - 0
+     - 12
+   * - lane
+     - ``rebuild``, start, ``start_out`` select and step hold
+     - 1
+     - 11
+   * - lane
+     - pass start wait and ``guard`` load
+     - 1
+     - 6
+   * - lane
+     - ``LANE_STATUS`` bit 4
+     - 0
+     - 3
+   * - lane
+     - fanout and hold repair
+     - 0
+     - about 25
+   * - lane
+     - total
+     - 9
+     - about 100, so about 110 cells with the flops
+   * - top
+     - snoop decode and events
+     - 8
+     - 20
+   * - top
+     - ``WAY_CURRENT`` copy
+     - 0
+     - 40
+   * - top
+     - discard marks, a way compare for each of 128 slots
+     - 0
+     - 770
+   * - top
+     - drain and tracker way compares
+     - 4
+     - 30
+   * - top
+     - buffers for the new broadcast nets
+     - 0
+     - 40
+   * - top
+     - total
+     - 12
+     - about 900
+
+The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The lane's ECO stage today only swaps threshold flavours, and an ECO that added buffers and routed the changed nets again failed in detailed routing twice (runs lane_route_2 and lane_route_3), so the incremental route of the change is still to be shown. The top's part is about 900 cells, most of them in the discard marks inside the slot table's region, which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
+
+.. list-table:: New registers
+   :header-rows: 1
+
+   * - register
+     - module
+     - bits
+     - reset
+     - clock leaf and scan chain
+   * - ``request_abandon``
+     - ``srm_lane_regs``
+     - 1
+     - none, qualified by ``request``
+     - the ungated leaf of the request register, on its chain
+   * - ``pending``
+     - ``srm_lane_regs``
+     - ``WAYS``
+     - 0
+     - the ungated leaf of ``out``, on its chain
+   * - ``rebuild``
+     - ``srm_lane_regs``
+     - 1
+     - 0
+     - the ungated leaf of ``out``, on its chain
+   * - ``abandon_discard``
+     - ``srm_lane_regs``
+     - 1
+     - 0
+     - the ungated leaf of ``aborting``, on its chain
+   * - ``abandon_valid``, ``abandon_table_hit``
+     - ``srm_regs``
+     - 1, 4
+     - 0
+     - the ungated leaf of ``abort_valid``, on its chain
+   * - ``abandon_way``
+     - ``srm_regs``
+     - 3
+     - none, qualified by ``abandon_valid``
+     - the ungated leaf of ``abort_table_tag``, on its chain
+   * - ``abandon_seen``, ``abandon_seen_way``
+     - ``srm_reorder``
+     - 1, 3
+     - 0, none
+     - the ungated leaf of ``abort_seen``, on its chain
+
+Every new flop is a scan flop on an existing ungated leaf beside the flops that it works with, and it is stitched into that leaf's chain, so no chain changes its clock domain and the scan shift simulation must pass on the change's netlists. The change's sign-off configuration removes ``cfg_wdata[15]`` from the lane's unread inputs and keeps the base revision's limits with a ``[frozen]`` table. Before its RTL is written, the message model takes an abandon event (a run leaves its way in the running pass, its slots are marked and its credits return) with the same checks, and the reference model cuts an abandoned run at the records taken before the abandon.
+
+Bench cases
+^^^^^^^^^^^
+
+The change's bench adds these directed runs. The first three fail on the base RTL with the field written, where the abandoned run still stalls or still merges, and pass with the change. ``abandon_loser``, ``abandon_window`` and ``abandon_credits`` also fail on the partial change named in their rows.
+
+.. list-table:: Bench runs of the abandon
+   :header-rows: 1
+
+   * - run
+     - case
+     - passes when
+   * - ``abandon_loser`` (R1)
+     - Lane 0 with heads 20, 10, 30, 40, 5 and 50 on ways 0 to 5, and way 4's next fragment (keys from 45) held back, so the tree stalls on way 4 with way 1 at the root. Way 1 is abandoned, then way 4's fragment is sent. Fails with the out flag alone.
+     - After 5 come 20, 30, 40, 45 and 50 and the rest in merge order, with no record of way 1's run, and ``RUN_RECORDS`` bits 31:16 of that run read 0.
+   * - ``abandon_window`` (R3)
+     - Way 2's run of sender 3 with fragment 3 withheld, so fragments 4 to 6 wait in the window. Way 2 is abandoned, the next pass is armed with another run on way 2, and pass 1 ends. Fragment 3 is then sent, and a third pass puts a third run on way 2. Fails without the top's discard marks.
+     - Passes 2 and 3 hold exactly their own runs' records in merge order and end with ``egr0_tlast``. Fragment 3 counts as a null fragment. ``POOL[0]`` reads 32 and ``STATUS`` 128 at the end.
+   * - ``abandon_last`` (R5)
+     - Two runs on lane 0. Way 0's run completes, and way 1's last fragments are withheld, so the tree stalls with the record taken last held in the egress. Way 1 is abandoned, once with ``egr0_tready`` high and once low, and a next pass is armed.
+     - That record leaves with ``egr0_tlast`` high and nothing of the pass follows it. ``PASS_COUNT`` rises by one, ``LANE_STATUS`` bit 0 clears, and the armed pass then runs complete.
+   * - ``abandon_end``
+     - The write swept over the cycles around the tree taking the run's last record, and around its end-of-run fragment reaching the window and the lane.
+     - Each outcome is the complete run or the run cut at m with the rest discarded, the pass matches the reference merge with that cut, and ``RUN_STATE`` reads ended.
+   * - ``abandon_out``
+     - An abandon of a way whose run has completed, of a way abandoned before and of a way with no run.
+     - The port traces equal those of the same stimulus without the write.
+   * - ``abandon_idle``
+     - An abandon with no pass running, after an end and after an abort, with ``ARM`` in the same write, and swept over the cycle in which an armed pass starts.
+     - No run of the next pass is abandoned, and every pass runs complete.
+   * - ``abandon_abort``
+     - ``ABORT`` and ``ABANDON`` in one write, an abandon while an abort waits for the egress, and an abort after an abandon.
+     - The first two match the same abort alone, port by port. After the third the abandoned run's ``RUN_RECORDS`` bits 31:16 still read m.
+   * - ``abandon_held``
+     - ``egr0_tready`` low while a popped record waits for the egress, then high, and low with no record waiting.
+     - While it waits, ``LANE_STATUS`` bit 4 reads 1 and the way's ``WAY_CURRENT`` bit 30 reads 0. The waiting record is emitted, and no later record of the run is.
+   * - ``abandon_range``
+     - ``ABANDON_WAY`` of 6 to 15 with bit 15, alone and with ``ARM``, and bits 14:12 set with a valid way.
+     - The traces equal those without the abandon bits, and bits 14:12 change nothing.
+   * - ``abandon_twice``
+     - Two abandons of different ways one after the other, two of one way, two while the egress holds a record off, and two that leave no way.
+     - Each outcome as the interface note gives it, with the merge order checked against the reference.
+   * - ``abandon_rebuild``
+     - An abandon while the rebuild stalls on an empty way, of that way too, and one during the pass-start sequence.
+     - The merge order is right, and with every head staged the gap on ``egr0`` is k + 1 cycles.
+   * - ``abandon_fragments``
+     - An abandoned run with fragments held and queued in the window, one on the link, staged pages, and a sender that goes on sending after the abandon.
+     - None of their records is emitted, the later ones count in ``NULL_FRAGMENTS``, and ``STAGED_PAGES``, ``STATUS`` and ``POOL`` return to 0, 128 and 32.
+   * - ``abandon_credits``
+     - An abandoned run that holds its full share P of unused credits from a sender that has stopped, with a ``WAY_NEXT`` run on its way. Fails without the top's change to the ``WAY_CURRENT`` copy.
+     - ``POOL`` takes the credits back before ``reg_ack`` rises, the ``WAY_NEXT`` run is granted credits while the pass runs, no grant word for the abandoned run starts after ``reg_ack``, and the next pass on that way runs complete.
+   * - ``abandon_none``
+     - Every base bench run on the change's RTL, and ``make trace`` of the change against the base revision on the workload and tie-heavy runs, with no abandon written.
+     - Every run passes and every output port's trace equals the base revision's.
