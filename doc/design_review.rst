@@ -214,3 +214,31 @@ The restructuring of the top for its routed period (specification, steer, regist
      - low
      - ``abort_valid``, ``abort_table_hit``, ``abort_table_tag`` and ``rewrite_entry`` reset to 0.
      - ``make four-state``, bench run ``resets``
+
+The functional change (the abandon field, specification and interface note, functional change revision) had the same review before its RTL. The reading worked the abandon of a starving way, of a way held as a loser, of the last active run with the egress held, with the run's fragments in the window, on the link and staged, at a run end, a pass end and a pass start, against an abort in the same write and around it, back to back, during the rebuild and at a way number out of range, with credits, reset and scan. Each fault below changed the plan as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Lane 0, way 2 runs (sender 3, run 5) and ``WAY_NEXT[2]`` holds the same run. Way 2 is abandoned while the sender holds 2 unused credits. The top passes the credit entry to the next-pass run, whose reserve grant names the same sender and run, and the sender's next fragments of the old run hit the next-pass match in the tracker. They are accepted under the other tag, their spends wrap the entry's unused count, and the next pass merges them as that run's records.
+     - high
+     - A host rule in the interface note: a run is never abandoned while its sender and run number stand in a ``WAY_NEXT`` of the lane, nor put in one afterwards.
+     - interface note, abandon (no cells)
+   * - E2
+     - One run on way 0 and the egress ready. The tree takes the run's last record in step S and replays way 0 as out at S + 1, where the pass ends, but the out flag is set only at the end of S + 1. An abandon of way 0 that acts at S + 1 finds the way not out, holds the step, rebuilds, and ends the pass two cycles late, with ``egr0_tlast`` two cycles late and the next pass held for 48 cycles.
+     - low
+     - The abandon takes effect only on a way that is neither out nor finishing its run in that cycle (``run_done``), about 6 cells; the interface row then reads no effect and no gap.
+     - bench run ``abandon_end`` of the change revision
+   * - E3
+     - A synthesis of a 128-slot model of the discard marks with and without the abandon's way compare reads 3,665 and 4,891 cells, so the marks add about 1,250 cells and not 770, and the top's part is about 1,400.
+     - low
+     - The estimate is corrected in the specification, and the slot region's fill checked (about 100 um2 more in 3,800 um2).
+     - the change revision's synthesis of the top
+

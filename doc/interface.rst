@@ -316,18 +316,18 @@ An abandon acts on a way of the running pass that is not out, that is whose run 
 - The run's fragments in the window, in transit and staged are discarded, and none of their records reaches ``egrN``. Fragments of the run that arrive later are null fragments (``NULL_FRAGMENTS``), released in sequence like any other, so the sender's other runs go on. The sender is not told. Its discarded fragments are acknowledged as released and are not resent.
 - The run gets no further credit. Its unused credits return to the pool within a few cycles of the write, before ``reg_ack`` rises, and its spent credits as its fragments leave the window. The exception that follows an abort, credits back in the pool while a sender still holds them, follows an abandon too.
 - The run in ``WAY_NEXT`` of the way gets credits from then on, as for a way with no current run, and is staged ahead of the next pass.
-- ``WAY_CURRENT`` of the way reads valid with bit 30 (out) set. ``RUN_STATE`` of the run reads bit 3 (ended) set and bits 0 and 2 clear, unless the run is also in a ``WAY_NEXT``. ``RUN_RECORDS`` bits 15:0 also count records of the run that reach the lane after the abandon and are discarded there, and ``RUN_STATE`` bit 1 is set if its end-of-run fragment was among them.
+- ``WAY_CURRENT`` of the way reads valid with bit 30 (out) set. ``RUN_STATE`` of the run reads bit 3 (ended) set and bits 0 and 2 clear. ``RUN_RECORDS`` bits 15:0 also count records of the run that reach the lane after the abandon and are discarded there, and ``RUN_STATE`` bit 1 is set if its end-of-run fragment was among them.
 - An armed pass starts only once the discard is complete (see lane boundary), at the earliest 48 cycles after the abandon took effect.
 
-The host must not put an abandoned run on a way again, because its discarded fragments are not resent.
+The host must not put an abandoned run on a way again, because its discarded fragments are not resent. It must also not abandon a run while the same sender and run number stand in any ``WAY_NEXT`` of the lane: the top would pass the run's credit entry to that next-pass run, and the sender's later fragments of the abandoned run would be accepted under the next pass's tag and merged as its records.
 
 .. list-table:: Where an abandon meets another event (functional change revision)
    :header-rows: 1
 
    * - event
      - outcome
-   * - the tree takes the run's last record in the cycle that the abandon takes effect
-     - The record is emitted and the run is complete (m is the whole run). The rebuild gap follows as above.
+   * - the tree takes the run's last record in the cycle that the abandon would take effect
+     - No effect and no gap. The record is emitted and the run is complete (m is the whole run), as if the abandon came after it.
    * - the run's end-of-run fragment reaches the window, the link or the lane about the time of the abandon
      - It is discarded like the run's other fragments, and its records are not emitted. ``RUN_STATE`` bit 1 is set if it was staged.
    * - a way that is already out (its run complete or abandoned), or has no run

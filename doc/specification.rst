@@ -498,7 +498,9 @@ Lane
 
 An abandon of way w takes effect in a cycle A in which no popped record waits for the egress (``pop_held`` clear), the rule that finding M10 gave the abort, while the pass runs, way w is not out and no abort takes effect:
 
-``effect[w] = (hit[w] | pending[w]) & !pop_held & running & !out[w] & !abort``
+``effect[w] = (hit[w] | pending[w]) & !pop_held & running & !(out[w] | run_done[w]) & !abort``
+
+A run whose last record the tree takes in that cycle (``run_done``) counts as out, so an abandon in the cycle that a pass would end has no effect and leaves no gap.
 
 A hit that meets ``pop_held`` sets the way's ``pending`` bit, one per way, so abandons written while the egress holds a record off wait together. The pending bits clear in the first cycle without ``pop_held``, whether they take effect or not. ``LANE_STATUS`` bit 4 is the OR of the pending bits. While ``pop_held`` is set the tree makes no step, so no pass can end and no run can finish in the meantime, and an abort waits for the same cycle and wins.
 
@@ -596,7 +598,7 @@ Size and registers
    * - top
      - discard marks, a way compare for each of 128 slots
      - 0
-     - 770
+     - 1,250
    * - top
      - drain and tracker way compares
      - 4
@@ -608,9 +610,9 @@ Size and registers
    * - top
      - total
      - 12
-     - about 900
+     - about 1,400
 
-The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The lane's ECO stage today only swaps threshold flavours, and an ECO that added buffers and routed the changed nets again failed in detailed routing twice (runs lane_route_2 and lane_route_3), so the incremental route of the change is still to be shown. The top's part is about 900 cells, most of them in the discard marks inside the slot table's region, which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
+The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The lane's ECO stage today only swaps threshold flavours, and an ECO that added buffers and routed the changed nets again failed in detailed routing twice (runs lane_route_2 and lane_route_3), so the incremental route of the change is still to be shown. The top's part is about 1,400 cells, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
 
 .. list-table:: New registers
    :header-rows: 1
