@@ -161,7 +161,7 @@ The plan was reviewed before any design work by readers who had no part in it an
      - With every lane's egress held off, all six ways at their full page share and the next pass armed, an abort ends the aborted pass on a record of the next pass. At cycle 5752 egr0 sends four records of the aborted pass without ``egr0_tlast`` and then record 0 of next-pass run 24 with ``egr0_tlast``, and the next pass then lacks that record (all four lanes alike). The tree had popped a record that the stalled egress had not yet taken, the abort cleared the way's head buffer, and the next pass's page was fetched into the head register before the egress took the record.
      - high
      - Fixed. An abort request now waits in the lane's register unit while a popped record is held off by the egress (``pop_held``), and takes effect in the cycle that the egress takes the record; the tree makes no step meanwhile. The aborted pass then ends on its own record with ``egrN_tlast``. The status register shows the wait as an abort in progress.
-     - bench case ``test=abort_held``, now one of the design's runs, passes on every lane; every other run passes with unchanged figures
+     - bench case ``test=abort_held``, now the last part of the design's run ``test=aborts``, passes on every lane; every other run passes with unchanged figures
 
 The restructuring of the top for its routed period (specification, steer, register bridge and registers, and test and clock gating) had the same review, an independent reading of the change against the specification. It worked cases through the change cycle by cycle and recomputed its counts. Each fault below changed the plan as given, and the last column names the bench run, trace comparison or implementation run that covers it.
 
@@ -178,7 +178,7 @@ The restructuring of the top for its routed period (specification, steer, regist
      - The host drops ``reg_req`` during a register port reset while a lane access waits, so the core clears ``seen`` and takes the next request as a new access. A write of lane 0's ``WAY_NEXT[0]`` (0x110, 0x8000_0289) waits behind the lane's run table sweep, and a read of lane 2's ``LANE_STATUS`` with ``reg_wdata`` = 0x8000_0289 starts in the cycle of the write's ``lane_done``. Events decoded in that cycle from the held ``cfg_*`` loaded lane 0's way 0 copy with the read's data and granted that run a reserve credit on ``crd_data``, which the reference RTL does not. With a write of 0x2 to lane 1's ``LANE_CTRL`` instead, the reference RTL aborts lane 1 and the plan did not.
      - high
      - The events are decoded from the values that ``cfg_addr``, ``cfg_wdata[1]`` and ``waiting_lane`` hold in the next cycle, the new access's when one starts in the acknowledge cycle, so they equal the reference RTL's events in every cycle. The argument that no access starts in an acknowledge cycle is withdrawn.
-     - trace comparison on bench run ``regreset`` (a register port reset in the middle of a lane access)
+     - bench run ``regreset`` (a register port reset in the middle of a lane access). The decode of the next values was taken out again with the fix of X9, under which no access starts in an acknowledge cycle.
    * - X2
      - A copy of ``abort_valid`` for the discard marks, kept apart by a keep attribute, is merged back into ``abort_valid`` by synthesis, since the two flops have the same input and reset, and the 128 marks return to the drain, tracker and credit paths. A copy of ``waiting_lane`` loaded every cycle would merge with the drain's ``abort_seen_lane`` the same way.
      - medium
@@ -214,6 +214,11 @@ The restructuring of the top for its routed period (specification, steer, regist
      - low
      - ``abort_valid``, ``abort_table_hit``, ``abort_table_tag`` and ``rewrite_entry`` reset to 0.
      - ``make four-state``, bench run ``resets``
+   * - X9
+     - Found by bench run ``regreset``, on the restructured RTL and the reference RTL alike. A write of lane 0's ``WAY_NEXT`` waits behind the lane's run table sweep after a core reset, the register port is reset meanwhile and the host drops ``reg_req``, then reads lane 2's ``LANE_STATUS`` or writes ``ABORT`` and ``ARM`` to its ``LANE_CTRL``. When the new access reaches the core before the held write's acknowledge or in its cycle, ``srm_regs`` starts it while still waiting on lane 0, lane 0's acknowledge is never taken, the top's copy of ``WAY_NEXT`` is never written, the run gets no reserve credit on ``crd_data``, and lane 0's pass waits for ever on its empty way (25 of 45 phases of the read and 16 of 27 of the write).
+     - high
+     - The bridge starts no access while a lane access is under way (``access_busy``), sets ``seen`` only when an access starts, and acknowledges only an access done while its own request has started. The new access starts at the earliest in the cycle after the held write's acknowledge, when its snooped effects are applied, and is performed once. The held access completes without an acknowledge. The snooped events decode ``cfg_addr``, ``cfg_wdata`` and ``waiting_lane`` directly.
+     - bench run ``regreset`` (all 72 phases give the held run its grant and lane 0's pass ends)
 
 The functional change (the abandon field, specification and interface note, functional change revision) had the same review before its RTL. The reading worked the abandon of a starving way, of a way held as a loser, of the last active run with the egress held, with the run's fragments in the window, on the link and staged, at a run end, a pass end and a pass start, against an abort in the same write and around it, back to back, during the rebuild and at a way number out of range, with credits, reset and scan. Each fault below changed the plan as given.
 
