@@ -537,7 +537,7 @@ The abandon cannot stay within the lane, for three reasons:
 
 The lane has no way to report the abandon, since its only outputs to the top are page releases and pass starts and its pins are frozen. The top already snoops every lane write and applies ``ABORT`` from it (register bridge and registers), so it applies the abandon there too, as an abort restricted to one way:
 
-- ``srm_regs`` decodes the abandon in the acknowledge cycle from the next cycle's values of ``cfg_addr``, ``cfg_wdata[15]``, ``cfg_wdata[11:8]`` and ``waiting_lane``, as it decodes the abort (finding X1), with bits 11:8 compared in full against ``WAYS``. It registers ``abandon_valid``, ``abandon_way`` and a one-hot copy by lane for the discard marks. The tag is the abort's ``abort_table_tag``, which is loaded in every cycle for the same lane.
+- ``srm_regs`` decodes the abandon in the acknowledge cycle from ``cfg_addr``, ``cfg_wdata[15]``, ``cfg_wdata[11:8]`` and ``waiting_lane``, which still hold the acknowledged write, as it decodes the abort (finding X9), with bits 11:8 compared in full against ``WAYS``. It registers ``abandon_valid``, ``abandon_way`` and a one-hot copy by lane for the discard marks. The tag is the abort's ``abort_table_tag``, which is loaded in every cycle for the same lane.
 - The ``WAY_CURRENT`` copy clears the valid bit of that lane and way, with the pass start taking priority as for the abort. The credit unit then finds no live current run on the way. The unused credits return at once, the spent ones as their slots are freed, and the entry passes to the ``WAY_NEXT`` run. The tracker no longer matches the run, so its later fragments are null fragments.
 - The slot table marks every slot of that lane, way and tag for discard, which is the abort's mark with a way compare. The drain's check of the lookup cycle (``abort_seen``) and the tracker's hits on the header and on the fragment in progress take the same way compare. A held slot is then freed when it is released and a queued one at the head of its queue, and their credits return, as after an abort.
 
@@ -616,7 +616,35 @@ Size and registers
      - 12
      - about 1,400
 
-The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The lane's ECO stage today only swaps threshold flavours, and an ECO that added buffers and routed the changed nets again failed in detailed routing twice (runs lane_route_2 and lane_route_3), so the incremental route of the change is still to be shown. The top's part is about 1,400 cells, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
+The flow's synthesis of the change revision (``flow/synth.tcl`` on the tree with the RTL patch, against the base revision synthesized the same way) gives these counts at 6 ways:
+
+.. list-table:: Size of the change in the flow's synthesis of the change revision
+   :header-rows: 1
+
+   * - netlist
+     - base cells
+     - change cells
+     - cells added
+     - flops added
+   * - ``srm_lane``
+     - 28,858
+     - 28,921
+     - 63
+     - 9
+   * - ``srm_lane_regs`` alone
+     - 1,718
+     - 1,794
+     - 76
+     - 9
+   * - ``srm_top``, lanes as blocks
+     - 63,004
+     - 64,617
+     - 1,613
+     - 12
+
+The flops match the estimate. ABC maps the whole lane afresh, and the loser tree synthesized alone, whose only change is one more term of the step enable, comes out 289 cells smaller (4,071 against 4,360), so the lane's 63 are within that spread. The register unit's 76 cells, 9 of them flops, and the tree's one gate are the better measure of the change's own logic, about 80 cells before fanout and hold repair, against the estimate of about 110 with repair. The top's 1,613 cells are about 15% over its estimate of about 1,400. Synthesized alone, ``srm_regs`` adds 69 cells and 8 flops, and ``srm_seq_tracker`` 164 cells, while ``srm_reorder`` adds 3,012 cells and 4 flops, so the module counts do not settle the share of the discard marks, which is left to the change's placement of the top.
+
+The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The lane's ECO stage today only swaps threshold flavours, and an ECO that added buffers and routed the changed nets again failed in detailed routing twice (runs lane_route_2 and lane_route_3), so the incremental route of the change is still to be shown. The top's part is about 1,400 cells by the estimate and 1,613 in the flow's synthesis of the change revision, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
 
 .. list-table:: New registers
    :header-rows: 1
