@@ -128,12 +128,13 @@ Proposed change
 
 A block may set the estimate's per-um wire RC in its setup (``wire_rc_signal``, ``wire_rc_clock``), which every stage applies after the platform's file when it loads a database, and the lane's views from its placed and clock-stage databases too. The clock stage keeps ``set_wire_rc -clock -layer M5`` only for a block without its own clock figures. The top takes the median fit to extraction: ``wire_rc_signal {0.0314 0.2119}`` and ``wire_rc_clock {0.0230 0.2407}``, for placement, the clock stage (tree builder, repair and reports) and the repair stages that estimate from placement. The global route and the later stages read their own parasitics and are not changed. The length-weighted values would put the mean detour on every net and over-read most straight nets by 15 to 20%, which would make repair buffer nets that route straight. The lane is left on the platform's figures: it is signed off, its estimate and its global route agree, and the 25 ps margin covers its extraction. When the lane is built again, ``wire_rc_signal {0.0303 0.1970}`` would let that margin come down.
 
-The change touches ``flow/lib/openroad.tcl``, ``flow/lib/clock.tcl`` and ``flow/lib/abstract.tcl``, so make takes the lane's stages as out of date, although with no lane figures set they come out the same.
+The flow took the two settings into ``flow/lib/openroad.tcl`` and ``flow/lib/clock.tcl`` (not into the lane's views).
+
+Built through global route on the restructured top (run top_grt_4), the fitted values read the clock stage at -34.1 ps and the global route at -278.9 ps with 115 overflow and 92,261 cells, against +9.2 ps, -258.7 ps, 145 and 88,251 with the platform's figures: the estimate still stood 245 ps above the global route, against 268 ps. The top's setup therefore sets no figures and keeps the platform's, and the target of a prediction within about 10% stays missed.
 
 Not checked
 -----------
 
-- No stage was built with the new values. A clock stage and global route with them (about 45 minutes) would show how the tree builder and repair answer, how many buffers repair adds on long nets and whether the overflow rises, as it did with 8,120 buffers in top_route_4. The fitted values only make the estimate read the typical net right; they do not remove the detours.
 - The prediction at placement has ideal clocks and cannot be set against the global route; only its own figures are given.
 - The fit is from one build's extraction (OpenRCX with the platform's rules) at the slow corner's wire figures; the estimate has one figure for all corners.
 - The detours are the floorplan's: nets with pins on both sides of a window SRAM have only M5 to M7 over it, with M6 the one horizontal layer (run top_grt_1). Keeping those nets off the SRAMs, or estimating them with their detour (for example from a SPEF scaled per net, as ``merge --scale`` does here), was not tried in the flow.
