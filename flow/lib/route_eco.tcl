@@ -61,8 +61,15 @@ if {![info exists eco_hold_buffer_percent]} { set eco_hold_buffer_percent 30 }
 # and leaves the overflow to the detailed route.
 if {![info exists eco_congestion_iterations]} { set eco_congestion_iterations 50 }
 global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffer_percent
+# The lane repairs hold alone, to a small margin, so that few cells land among routed pins: with
+# slew repair and its 10 ps margin, 277 new cells left a register's SE pin next to them without
+# an access point, and the route stopped on it again after that net was routed anew (lane_route_9).
+set eco_hold_margin $hold_margin
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set eco_hold_margin $::env(ECO_HOLD_MARGIN) }
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin 20 -cap_margin 10
+}
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 
 # LEGALISATION
 # Only the new and the resized cells move: every other placed cell is locked around the placer.
