@@ -46,3 +46,33 @@ eco-trace: eco-tree
 
 eco-four-state: eco-tree
 	$(MAKE) four-state FOUR_STATE_RTL="$(ECO_RTL_FILES)" FOUR_STATE_DIR=build/eco/four_state
+
+# LANE CHANGE ON THE ROUTED LANE
+# The change tree's lane is synthesised with the flow's own script, and its netlist compared with
+# the base's by register (scripts/functional_eco.py). The patch lists the copied cells, the new
+# registers and the pins that they drive. The layout stage that applies it to the routed lane
+# (flow/lib/functional_eco.tcl) is not written yet: the patch is 8,319 cells against the 200 that
+# the change may add (run lane_change_1).
+FLOW_BUILD ?= build
+ECO_LANE_DIR := $(FLOW_BUILD)/srm_lane_eco
+ECO_BASE_DIR := $(FLOW_BUILD)/srm_lane
+ECO_LANE_RTL = $(addprefix $(ECO_TREE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/srm_lane.json"))["files"]))'))
+ECO_LIBERTY = $(foreach lib,$(cell_libs_slow),$(FLOW_BUILD)/lib/$(lib)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+cell_libs_slow = asap7sc7p5t_AO_LVT_SS_nldm_211120.lib asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib \
+  asap7sc7p5t_OA_LVT_SS_nldm_211120.lib asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+.PHONY: lane-change-synth lane-change-patch
+
+lane-change-synth: $(ECO_LANE_DIR)/1_synth.v
+lane-change-patch: $(ECO_LANE_DIR)/patch.txt
+
+$(ECO_LANE_DIR)/1_synth.v: $(ECO_TREE)/applied flow/synth.tcl flow/lib/platform.tcl $(FLOW_BUILD)/lib/.unpacked
+	mkdir -p $(ECO_LANE_DIR)/logs
+	DESIGN=srm_lane OUT_DIR=$(ECO_LANE_DIR) CLOCK_PERIOD=1111 LIB_DIR=$(FLOW_BUILD)/lib RTL_FILES="$(ECO_LANE_RTL)" \
+	  $(YOSYS) -c flow/synth.tcl > $(ECO_LANE_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(ECO_LANE_DIR)/logs/1_synth.log; false)
+
+$(ECO_LANE_DIR)/patch.txt: $(ECO_BASE_DIR)/1_synth.v $(ECO_LANE_DIR)/1_synth.v scripts/functional_eco.py
+	$(PYTHON) scripts/functional_eco.py --base $(ECO_BASE_DIR)/1_synth.v --change $(ECO_LANE_DIR)/1_synth.v \
+	  --liberty $(ECO_LIBERTY) --patch $@ > $(ECO_LANE_DIR)/logs/patch.log 2>&1 || (tail -5 $(ECO_LANE_DIR)/logs/patch.log; false)
+	tail -2 $(ECO_LANE_DIR)/logs/patch.log
