@@ -14,15 +14,17 @@ The comparison (``scripts/functional_eco.py``) pairs registers by name, then by 
     functional_eco: 8286 of 8306 leaves paired (19 by function), 20 new registers, 11 removed
     functional_eco: 8306 cells copied, 0 nets redriven, 3146 pins reconnected, 0 points differ
 
-The patch is correct in simulation but about 40 times too large. The change's tree hold and rebuild enter the loser tree's step and start, and its way clear enters the run ends, and each of these reaches every register that they enable. The base netlist keeps no net that carries them alone (ABC has merged them into each register's input gates), so the copy takes a new input gate for each of 3,146 register inputs, with the cones behind them.
+The patch is correct in simulation but about 40 times too large. The change's tree hold and rebuild enter the loser tree's step and start, and its way clear enters the run ends, and each of these reaches every register that they enable. The redrive search below found no base net that carries them alone, so the copy takes a new input gate for each of 3,146 register inputs, with the cones behind them.
 
 We tried redriving one base net at a time (moving its loads to a copied net whose value is the base net's when the new registers are at reset). The widest such nets reached 2 to 18 of the differing registers, and taken greedily they broke more points than they mended, so the search is off.
 
-| figure | limit | patch by register cones |
-|---|---|---|
-| cells added | 200 | 8,306 copied and 20 registers (9 of them new in the RTL) |
-| registers whose next state changes | | 3,146 inputs |
-| points that differ after the patch (random simulation) | 0 | 0 |
+=====================================================  =====  ==========================================
+figure                                                 limit  patch by register cones
+=====================================================  =====  ==========================================
+cells added                                            200    8,306 copied and 20 registers (9 new)
+register inputs whose function changes                        3,146
+points that differ after the patch (random patterns)   0      0
+=====================================================  =====  ==========================================
 
 Not run: the layout stage (``flow/lib/functional_eco.tcl``), placement, incremental route, extraction, timing, the scan shift simulation and the sign-off checks frozen, equiv and structure, since the patch is over the cell limit before any layout. ``signoff validate signoff/srm_lane_eco.toml`` passes. The pairing by function can take a new register for a base register whose next state is zero while the new registers are at reset (the change's ``abandon_discard`` was so paired), which the equivalence check would have to accept as a renamed register.
 
