@@ -556,3 +556,25 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 63,004 (own logic)
      - 110,551 (111,427)
+   * - lane_route_9
+     - lane
+     - 6
+     - built again without optimize_mirroring at pinned thread counts; sign-off failed hold at 16 feed inputs (figures of the build before the routed hold repair)
+     - 0.0 (+24.9)
+     - 0
+     - -13.1 (sign-off, FF)
+     - 0
+     - 0
+     - 28,858
+     - 11,668
+   * - lane_change_1
+     - lane
+     - 6
+     - no layout: the abandon change's lane compared with the base by register cones, 8,306 cells against 200
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,921 (change)
+     - 
