@@ -35,12 +35,12 @@ Fix: every stage on extracted wires reads the constraints again after the SPEF, 
 
 so the stage now removes that pin's net's wire, routes it again globally and starts the detailed route over.
 
-The second attempt removed the SE pin's net's wire and routed it again, and the detailed route stopped on the same pin. The repair was then cut down to hold alone with a margin of 4 ps (no slew repair, whose 70 buffers the lane did not need): 27 endpoints, 35 hold buffers, 70 nets to route again. That route had not ended when this record was written, 20 minutes into it, so this build has no database after the repair, and the lane's flow at this revision is not yet shown to reach SIGNOFF PASS. The signed-off lane database remains lane_eco_1's.
+The second attempt removed the SE pin's net's wire and routed it again, and the detailed route stopped on the same pin. The repair was then cut down to hold alone with a margin of 4 ps (no slew repair, whose 70 buffers the lane did not need): 27 endpoints, 35 hold buffers, 70 nets to route again. That route stopped on the same pin too (``u_egress.entry_data[98]/SE``, 39 s into the second iteration), although no new cell stands near that egress register, so the pin's lost access comes from the incremental route itself and not from where the new cells stand. The run was stopped there. This build has no database after the repair, and the lane's flow at this revision is not yet shown to reach SIGNOFF PASS. The signed-off lane database remains lane_eco_1's.
 
 ::
 
     stage                               new cells   nets routed again   detailed route
     5_2_repair, hold and slew, 10 ps    277         548                 DRT-1231 in iteration 2, twice
-    5_2_repair, hold alone, 4 ps        35          70                  not ended in this build
+    5_2_repair, hold alone, 4 ps        35          70                  DRT-1231 on the same pin
 
-Not done: the lane's ECO, final stage, views and sign-off run after the repair; the top's builds of this revision read lane_route_8's views.
+Next: find why the incremental route loses that pin's access (the pin access of the untouched instance, or its neighbours' wires that the 0th iteration rips up), or repair hold already at the global route with the constraints read again on its parasitics, which needs the lane routed again. Not done: the lane's ECO, final stage, views and sign-off run after a repair; the top's builds of this revision read lane_route_8's views.

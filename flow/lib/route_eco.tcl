@@ -61,9 +61,8 @@ if {![info exists eco_hold_buffer_percent]} { set eco_hold_buffer_percent 30 }
 # and leaves the overflow to the detailed route.
 if {![info exists eco_congestion_iterations]} { set eco_congestion_iterations 50 }
 global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
-# The lane repairs hold alone, to a small margin, so that few cells land among routed pins: with
-# slew repair and its 10 ps margin, 277 new cells left a register's SE pin next to them without
-# an access point, and the route stopped on it again after that net was routed anew (lane_route_9).
+# The lane repairs hold alone, to a small margin (ECO_REPAIR_DESIGN=0, ECO_HOLD_MARGIN), which it
+# needs, with the fewest new cells.
 set eco_hold_margin $hold_margin
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set eco_hold_margin $::env(ECO_HOLD_MARGIN) }
 if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
@@ -138,10 +137,11 @@ check_placement -verbose
 global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/5_2_repair_congestion.rpt
 if {![info exists droute_end_iter]} { set droute_end_iter 64 }
-# A pin next to a new cell can lose its last access point, on a net that the repair did not touch
-# (DRT-1231 on a register's SE pin in the lane, lane_route_9), and the router then stops. That
-# net's wire is removed as well, the net is routed again globally, and the detailed route starts
-# over, at most four times.
+# The router can stop on a pin without an access point, on a net that the repair did not touch
+# (DRT-1231). That net's wire is removed as well, the net is routed again globally, and the
+# detailed route starts over, at most four times. In the lane (lane_route_9) it stopped on the
+# same SE pin of an egress register, far from every new cell, with 277 new cells and with 35, and
+# again after that net was routed anew, so this does not yet get the lane's repair through.
 proc route_changed_nets {} {
   utl::redirectStringBegin
   set failed [catch {detailed_route -droute_end_iter $::droute_end_iter -output_drc $::report_dir/5_2_repair_drc.rpt \
