@@ -123,16 +123,17 @@ $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/4_clock.odb flow/lib/route.tcl $(LANE_SETUP
 $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb flow/lib/detail_route.tcl $(LANE_SETUP) $(LANE_SDC)
 	$(call stage,srm_lane,flow/lib/detail_route.tcl,5_2_route)
 
-# Hold is repaired on the routed lane's extracted wires with buffers, to 4 ps, and only the
-# changed nets are routed again (flow/lib/route_eco.tcl). The last timing misses are then
-# repaired by threshold swaps on the extracted result (flow/lib/eco.tcl).
+# The last timing misses are repaired by threshold swaps on the routed lane's extracted wires
+# (flow/lib/eco.tcl). A repair of hold with buffers and a route of only the changed nets
+# (flow/lib/route_eco.tcl, make lane-repair) stopped in each attempt on a pin without access point
+# (run lane_route_9), so no later stage reads it yet.
 $(LANE_DIR)/5_2_repair.odb: $(LANE_DIR)/5_2_route.odb flow/lib/route_eco.tcl flow/lib/extract.tcl $(LANE_SETUP) $(LANE_SDC)
 	$(call stage,srm_lane,flow/lib/extract.tcl,5_2_repair_extract,EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$(LANE_DIR)/5_2_route.spef)
 	$(call stage,srm_lane,flow/lib/route_eco.tcl,5_2_repair,ECO_SPEF=$(LANE_DIR)/5_2_route.spef ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN=4)
 
-$(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/5_2_repair.odb flow/lib/eco.tcl flow/lib/extract.tcl $(LANE_SETUP) $(LANE_SDC)
-	$(call stage,srm_lane,flow/lib/extract.tcl,5_3_eco_extract,EXTRACT_STAGE=5_2_repair EXTRACT_SPEF=$(LANE_DIR)/5_3_eco_before.spef)
-	$(call stage,srm_lane,flow/lib/eco.tcl,5_3_eco,ECO_SOURCE=5_2_repair)
+$(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/5_2_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(LANE_SETUP) $(LANE_SDC)
+	$(call stage,srm_lane,flow/lib/extract.tcl,5_3_eco_extract,EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$(LANE_DIR)/5_3_eco_before.spef)
+	$(call stage,srm_lane,flow/lib/eco.tcl,5_3_eco)
 
 $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef &: \
   $(LANE_DIR)/5_3_eco.odb flow/lib/final.tcl $(LANE_SETUP) $(LANE_SDC)

@@ -24,7 +24,7 @@ The ECO stage swapped 21 cells to SLVT for setup and read hold at +2.4 ps, and t
 
 Cause: the lane's port budgets count from a register near the tree's mean arrival, which the constraints choose when they are read. The ECO stage read the constraints on the estimate's wires and the SPEF after them, so it judged the feed inputs against another register than sign-off does: on the same database and SPEF it read the path at +7.4 ps, and with the constraints read again after the SPEF at -13.1 ps, sign-off's figure. The feed skid registers sit 42 ps after that register here, and no threshold swap can mend a path that holds nothing but the LVT port buffer.
 
-Fix: every stage on extracted wires reads the constraints again after the SPEF, and the lane repairs hold and slew with buffers on its extracted wires before the threshold ECO, with only the changed nets routed again (``5_2_repair``, ``flow/lib/route_eco.tcl``). Its first detailed route stopped in the second iteration on a pin without access point, on a net that the repair had not changed:
+Fix, in part: every stage on extracted wires reads the constraints again after the SPEF, so the flow now sees sign-off's figure. A repair of hold and slew with buffers on the extracted wires before the threshold ECO, with only the changed nets routed again (``5_2_repair``, ``flow/lib/route_eco.tcl``), was tried. Its first detailed route stopped in the second iteration on a pin without access point, on a net that the repair had not changed:
 
 ::
 
@@ -43,4 +43,4 @@ The second attempt removed the SE pin's net's wire and routed it again, and the 
     5_2_repair, hold and slew, 10 ps    277         548                 DRT-1231 in iteration 2, twice
     5_2_repair, hold alone, 4 ps        35          70                  DRT-1231 on the same pin
 
-Next: find why the incremental route loses that pin's access (the pin access of the untouched instance, or its neighbours' wires that the 0th iteration rips up), or repair hold already at the global route with the constraints read again on its parasitics, which needs the lane routed again. Not done: the lane's ECO, final stage, views and sign-off run after a repair; the top's builds of this revision read lane_route_8's views.
+The lane's ECO stage reads the detailed route again (``make lane-repair`` builds the repair for diagnosis, and no later stage reads it), so the flow at this revision ends with the hold miss, listed in ``signoff/pending``; with the constraints read again, its threshold ECO has not been run on this build. Next: find why the incremental route loses that pin's access (the pin access of the untouched instance, or its neighbours' wires that the 0th iteration rips up), or repair hold already at the global route with the constraints read again on its parasitics, which needs the lane routed again. Not done: the lane's ECO, final stage, views and sign-off run after a repair; the top's builds of this revision read lane_route_8's views.

@@ -6,7 +6,7 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 
 ## Status
 
-- **Lane: SIGNOFF PASS** on the database of run lane_eco_1 (built again as lane_route_8, commit 3720f98's flow): all 27 checks that apply pass, setup +0.9 ps, hold +4.3 ps. The flow of this revision builds the lane without `optimize_mirroring` at pinned thread counts (run lane_route_9); that build's sign-off run failed on hold at 16 feed inputs (-13.1 ps at FF), which the flow's own sessions read 23 ps better until they read the constraints again after the SPEF. The lane now repairs hold with buffers on its routed database; see run lane_route_9 for where that build stands.
+- **Lane: SIGNOFF PASS** on the database of run lane_eco_1 (built again as lane_route_8, commit 3720f98's flow): all 27 checks that apply pass, setup +0.9 ps, hold +4.3 ps. The flow of this revision builds the lane without `optimize_mirroring` at pinned thread counts (run lane_route_9); that build's sign-off run failed on hold at 16 feed inputs (-13.1 ps at FF), which the flow's own sessions read 23 ps better until they read the constraints again after the SPEF. A repair of that hold with buffers on the routed database and a route of the changed nets (`make lane-repair`) stopped on a pin without access point (DRT-1231) in each of three attempts, so the lane's flow at this revision still ends with that miss, listed in `signoff/pending` (run lane_route_9).
 - **Top: not signed off.** The last routed build (run top_route_6, the RTL before the restructure) reads -549.0 ps setup and -155.3 ps hold after the threshold ECO. The top as restructured for its routed period (one-hot pick select, next-slot table written from registers, registered snoops, clock gates only on groups of 16 bits or more) reaches global route at -258.7 ps with 145 overflow, against -526.5 ps and 602 on the same flow before (run top_grt_4). Detailed routing waits for a global route with no overflow and setup within 55.5 ps.
 - **Functional change (the abandon field, the ECO revision):** specified at the ports, reviewed before its RTL, and written as patches in `eco/` that make applies to a copy of the tree. On that tree every base bench run and all 13 abandon cases pass (`make eco-test`), and with the field never written the trace matches the base cycle by cycle (`make eco-trace`). The scripted change on the routed lane database, its sign-off configurations, the hand-off views and the release are not done.
 
