@@ -1,8 +1,8 @@
 diff --git a/rtl/srm_lane.sv b/rtl/srm_lane.sv
-index 0ca490e..4c46c01 100644
+index ffc007e..4626ca4 100644
 --- a/rtl/srm_lane.sv
 +++ b/rtl/srm_lane.sv
-@@ -100,7 +100,9 @@ module srm_lane #(
+@@ -99,7 +99,9 @@ module srm_lane #(
    logic                           pop_pending;
    logic                           end_pending;
    logic                           pass_start;
@@ -12,7 +12,7 @@ index 0ca490e..4c46c01 100644
    logic                           pass_end;
    logic                           running;
    logic                           abort;
-@@ -257,10 +259,11 @@ module srm_lane #(
+@@ -255,10 +257,11 @@ module srm_lane #(
    ) u_tree (
      .clk         (clk),
      .rst_n       (lane_rst_n),
@@ -25,9 +25,9 @@ index 0ca490e..4c46c01 100644
      .run         (run),
      .cand_valid  (cand_valid),
      .cand_out    (cand_out),
-@@ -315,7 +318,9 @@ module srm_lane #(
+@@ -313,7 +316,9 @@ module srm_lane #(
      .tag_busy     (tag_busy),
-     .link_held    (link_held),
+     .feed_ready   (feed_ready),
      .pass_start   (pass_start),
 +    .tree_start   (tree_start),
      .start_out    (start_out),
@@ -36,12 +36,12 @@ index 0ca490e..4c46c01 100644
      .abort        (abort),
      .tag          (tag),
 diff --git a/rtl/srm_lane_regs.sv b/rtl/srm_lane_regs.sv
-index 58670f0..8cf1740 100644
+index c320227..28bc53b 100644
 --- a/rtl/srm_lane_regs.sv
 +++ b/rtl/srm_lane_regs.sv
 @@ -30,7 +30,9 @@ module srm_lane_regs #(
    input  logic                 tag_busy,
-   input  logic                 link_held,
+   input  logic                 feed_ready,
    output logic                 pass_start,
 -  output logic [WAYS-1:0]      start_out,      // out flags that the next pass starts with
 +  output logic                 tree_start,     // pass start or rebuild of the tree
@@ -148,9 +148,9 @@ index 58670f0..8cf1740 100644
    always_ff @(posedge clk) begin
 -    if (abort)
 +    if (abort || |effect)
-       guard <= 6'd47;
+       guard <= 6'd48;
      else
-       guard <= guard - 6'(guard != 6'd0 && !link_held);
+       guard <= guard - 6'(guard != 6'd0 && feed_ready && !cfg_ack);
 @@ -272,7 +310,7 @@ module srm_lane_regs #(
    always_comb begin
      read_word = '0;

@@ -81,7 +81,6 @@ module srm_lane #(
   logic [WAYS-1:0]                flush_step;
   logic                           page_alloc;
   logic                           tag_busy;
-  logic                           link_held;
   logic [WAYS-1:0]                refill_want;
   logic [WAYS-1:0][7:0]           refill_addr;
   logic [WAYS-1:0]                refill_grant;
@@ -154,8 +153,7 @@ module srm_lane #(
     .page_eor       (page_eor),
     .page_tag       (page_tag),
     .page_alloc     (page_alloc),
-    .tag_busy       (tag_busy),
-    .link_held      (link_held)
+    .tag_busy       (tag_busy)
   );
 
   srm_stage_mem #(
@@ -313,7 +311,7 @@ module srm_lane #(
     .stalled      (stalled),
     .run_done     (run_done),
     .tag_busy     (tag_busy),
-    .link_held    (link_held),
+    .feed_ready   (feed_ready),
     .pass_start   (pass_start),
     .start_out    (start_out),
     .running      (running),

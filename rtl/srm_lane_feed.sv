@@ -41,8 +41,7 @@ module srm_lane_feed #(
   output logic [WAYS-1:0]                page_eor,
   output logic [WAYS-1:0]                page_tag,
   output logic                           page_alloc,
-  output logic                           tag_busy,       // a word or page of the current tag is held
-  output logic                           link_held       // the top waits with a word
+  output logic                           tag_busy        // a word or page of the current tag is held
 );
 
   // LINK HANDSHAKE
@@ -238,7 +237,6 @@ module srm_lane_feed #(
   end
 
   // CURRENT TAG HELD
-  assign link_held = feed_valid && !feed_ready;
   assign tag_busy = |(page_staged & ~(page_tag ^ {WAYS{tag}}))
                     || (feed_valid && feed_tag == tag)
                     || (fr_valid && fr_tag == tag)

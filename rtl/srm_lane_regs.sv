@@ -28,7 +28,7 @@ module srm_lane_regs #(
   input  logic                 stalled,
   input  logic [WAYS-1:0]      run_done,
   input  logic                 tag_busy,
-  input  logic                 link_held,
+  input  logic                 feed_ready,
   output logic                 pass_start,
   output logic [WAYS-1:0]      start_out,      // out flags that the next pass starts with
   output logic                 running,
@@ -131,9 +131,9 @@ module srm_lane_regs #(
   end
 
   // Words of the aborted tag that the top had already picked may still reach
-  // the link after the request, so the discard lasts 48 cycles in which the
-  // link is not held by the lane: four fragments of eight words and the
-  // top's snoop and link pipeline.
+  // the link after the acknowledge, so the discard lasts 48 cycles with
+  // feed_ready high after the acknowledge cycle: four fragments of eight
+  // words and the top's snoop and link pipeline.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aborting <= 1'b0;
@@ -146,9 +146,9 @@ module srm_lane_regs #(
 
   always_ff @(posedge clk) begin
     if (abort)
-      guard <= 6'd47;
+      guard <= 6'd48;
     else
-      guard <= guard - 6'(guard != 6'd0 && !link_held);
+      guard <= guard - 6'(guard != 6'd0 && feed_ready && !cfg_ack);
   end
 
   // WAY ASSIGNMENT
