@@ -114,12 +114,18 @@ Passes and merging
 Each lane has ``WAYS`` ways (6 in this design, see the specification's sizing). A pass merges the runs on the ways of one lane into one sorted stream on ``egrN``, with ``egrN_tlast`` on its last record.
 
 - The host writes ``WAY_NEXT`` of each way with the run (and its sender) for the next pass, or leaves it invalid, then writes ``LANE_CTRL.ARM``. If no pass is running, the armed pass starts. Otherwise it starts when the running pass ends.
-- At the start of a pass, ``WAY_NEXT`` moves to ``WAY_CURRENT`` and ``WAY_NEXT`` becomes invalid.
+- At the start of a pass, ``WAY_NEXT`` moves to ``WAY_CURRENT`` and reads zero. ``WAY_CURRENT`` keeps its runs, with bit 30 set, from the end of the pass until the next pass starts.
 - A run in ``WAY_NEXT`` of a way gets credits once that way's current run has released its end-of-run fragment, or the way has no current run, or the running pass was aborted. Its fragments are staged ahead of the pass and merged once it starts.
 - A way whose run has had its last record taken, or that has no run, is out. The pass ends when every way is out. A pass with no run on any way ends at once and emits nothing.
 - While a pass runs, the lane emits the smallest key among the heads of the ways that are not out. Equal keys go to the lower way number. A way that is not out and has no record staged stalls the lane until its next record arrives. The base revision has no other way to leave the merge than the end-of-run fragment or an abort. The functional change revision adds the abandon of one run (see abandon).
 - A run in ``WAY_NEXT`` that has received credits must not be replaced before the pass starts, because its staged pages would be merged as the new run's.
 - ``LANE_CTRL.ABORT`` ends the running pass at once, or, while ``egrN_tready`` holds off the record that the tree took last, in the cycle that the lane can take that record into its egress. The record that was last taken from the tree is emitted with ``egrN_tlast`` high, and no record of the aborted runs follows. If no record had been taken in the pass, none is emitted. Fragments of the aborted runs in the window, in transit and staged are discarded, and their credits return to the pool. Fragments of these runs that still arrive are null fragments.
+
+  - With ``egrN_tready`` low, whether the abort waits is free, since it depends on the egress's output queue. The records are the same either way.
+  - Records taken before the abort, at most 4 (the egress's pop and hold stages and its two-entry output queue), can still leave ``egrN`` after ``reg_ack`` rises.
+  - No grant word for an aborted run starts on ``crd_data`` after ``reg_ack`` has risen for the write. A word already on the port stays until ``crd_ready``.
+  - The aborted runs' discarded fragments are acknowledged as released and are not resent.
+  - The host must not abort a pass while one of its runs, with the same sender and run number, stands in ``WAY_NEXT`` of the lane, since the sender's later fragments of the aborted run would be merged as that run's records.
 
 The reference model (model/) gives the record order of a pass: repeatedly take the smallest (out, key, way) over the heads of the ways, where out is 1 for a way that is out.
 
@@ -128,7 +134,7 @@ The reference model (model/) gives the record order of a pass: repeatedly take t
 Latency
 -------
 
-The first record of an in-order fragment is eligible for merge (in its way's head register with the tree waiting for it) at most 11 cycles after the fragment's last beat was registered at ingress, without contention. Eligible to ``egrN_tvalid`` takes exactly 4 cycles (``D`` = 4) when the lane takes the record at once and its successor in the next cycle. The bench measures at the ports: eligible latency = (cycle of ``egrN_tvalid`` for the first record) - (cycle of the last beat's transfer) - 1 - ``D``. The budget gives 7. The first record of a pass whose first way to fill is not the highest way with a run waits one more cycle for each higher way with a run, because the tree starts by replaying the ways one per cycle.
+The first record of an in-order fragment is eligible for merge (in its way's head register with the tree waiting for it) at most 11 cycles after the fragment's last beat was registered at ingress, without contention. Eligible to ``egrN_tvalid`` takes exactly 4 cycles (``D`` = 4) when the lane takes the record at once and its successor in the next cycle. The bench measures at the ports: eligible latency = (cycle of ``egrN_tvalid`` for the first record) - (cycle of the last beat's transfer) - 1 - ``D``. Cycles count rising edges of ``clk``. The last beat's cycle is the edge at which it is transferred, and that of ``egrN_tvalid`` the first edge at which it is sampled high. The budget gives 7. The first record of a pass whose first way to fill is not the highest way with a run waits one more cycle for each higher way with a run, because the tree starts by replaying the ways one per cycle.
 
 Throughput
 ----------
@@ -268,7 +274,7 @@ Lane n's registers are at 0x100 + 0x100 n + offset, n = 0 to 3.
      - ``RUN_STATE``
      - RO
      - 0
-     - bit 0 on a way, bit 1 end of run staged, bit 2 running, bit 3 ended, bits 7:4 way
+     - bit 0 on a way, bit 1 end of run staged, bit 2 running, bit 3 ended, bits 7:4 way. Once the run's last record has been taken, bits 0 and 2 read 0 and bit 3 reads 1 (bit 0 reads 1 again while the same run number stands in ``WAY_NEXT``).
 
 The reset value of ``LANE_STATUS`` carries ``WAYS`` in bits 15:8, so it reads 0x00000600 at 6 ways. Way registers at or above ``WAYS`` read as zero and ignore writes.
 
@@ -345,7 +351,7 @@ The host must not put an abandoned run on a way again, because its discarded fra
    * - ``egrN_tready`` low while a record that the tree took waits for the egress
      - The abandon waits, with ``LANE_STATUS`` bit 4 set and bit 30 of the way's ``WAY_CURRENT`` still clear, and the tree takes no record meanwhile. The waiting record is emitted, and the abandon takes effect in the cycle that the lane takes that record into its egress, as an abort does. The discard of the run's fragments in the window, its credits and its null fragments do not wait.
    * - ``egrN_tready`` low with no such record waiting
-     - The abandon takes effect at once, and the rebuild waits for the egress.
+     - The abandon takes effect at once, and the rebuild waits for the egress. Whether a held egress makes the abandon wait is free, since it depends on the egress's output queue. The records are the same either way, and records taken before the abandon, at most 4, can still leave ``egrN`` after ``reg_ack`` rises.
    * - ``ABANDON_WAY`` at or above ``WAYS``
      - No effect, in the lane and in the top. ``ARM`` and ``ABORT`` in the same write act.
    * - two abandons one after the other
@@ -606,7 +612,7 @@ Link rules:
 - ``feed_ready`` is high whenever the lane has no reason to stall, and the top never sends a way more fragments than its page share ``P = floor(64 / WAYS)`` less the pages that the lane has not released.
 - Every fragment sent over the link is answered by exactly one ``rel_page_valid`` of its way, when its page has been read into the head buffer or discarded. Pages of one way are released in the order they were filled.
 - The pass tag of a lane starts at 0 and toggles at each pass start (``rel_pass``). A run in ``WAY_CURRENT`` has the current tag, and one in ``WAY_NEXT`` the other.
-- After an abort the top finishes any fragment that it has begun on the link, and puts no word of the aborted tag on the link more than 48 cycles (counting only cycles with ``feed_ready`` high) after the lane acknowledged the abort write. The lane discards words of that tag for that long, and until none is left inside it.
-- In the functional change revision, after the lane has acknowledged an abandon of way w, the top finishes any fragment of way w that it has begun on the link, and puts no word of way w with the running pass's tag on the link more than 48 cycles (counting only cycles with ``feed_ready`` high) later. The lane stages such words and discards them, and starts no pass until 48 such cycles after the abandon took effect and until no word or page of the running pass's tag is left inside it.
+- After an abort the top finishes any fragment that it has begun on the link, and puts no word of the aborted tag on the link more than 48 cycles (counting only cycles with ``feed_ready`` high, from the cycle after ``cfg_ack``) after the lane acknowledged the abort write. The lane discards words of that tag for that long, and until none is left inside it.
+- In the functional change revision, after the lane has acknowledged an abandon of way w, the top finishes any fragment of way w that it has begun on the link, and puts no word of way w with the running pass's tag on the link more than 48 cycles (counting only cycles with ``feed_ready`` high, from the cycle after ``cfg_ack``) later. The lane stages such words and discards them, and starts no pass until 48 such cycles have passed after the abandon took effect, the cycle of ``cfg_ack`` not counted, and until no word or page of the running pass's tag is left inside it.
 - The lane raises ``cfg_ack`` for a write no later than any ``rel_pass`` that the write causes.
 - ``cfg_valid`` is a one-cycle request. The lane answers with a one-cycle ``cfg_ack`` (and ``cfg_rdata`` for a read) at least one cycle later, and the top waits for it before the next request. ``cfg_addr`` is the lane register offset.
