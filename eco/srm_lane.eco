@@ -68,36 +68,52 @@ connect u_regs.out_reg[4] D out4_next
 connect u_regs.out_reg[5] D out5_next
 
 # HEAD BUFFER CLEAR
+# The base keeps the clear of ways 3 to 5 only as its complement.
+cell clear3_base INVx1_ASAP7_75t_L A=<~u_regs.clear[3]>
+cell clear4_base INVx1_ASAP7_75t_L A=<~u_regs.clear[4]>
+cell clear5_base INVx1_ASAP7_75t_L A=<~u_regs.clear[5]>
 cell clear0 OR2x2_ASAP7_75t_L A=<u_regs.clear[0]> B=effect0
 cell clear1 OR2x2_ASAP7_75t_L A=<u_regs.clear[1]> B=effect1
 cell clear2 OR2x2_ASAP7_75t_L A=<u_regs.clear[2]> B=effect2
-cell clear3 OR2x2_ASAP7_75t_L A=<u_regs.clear[3]> B=effect3
-cell clear4 OR2x2_ASAP7_75t_L A=<u_regs.clear[4]> B=effect4
-cell clear5 OR2x2_ASAP7_75t_L A=<u_regs.clear[5]> B=effect5
 cell clear0_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[0]> B=effect0
 cell clear1_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[1]> B=effect1
 cell clear2_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[2]> B=effect2
-cell clear3_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[3]> B=effect3
-cell clear4_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[4]> B=effect4
-cell clear5_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[5]> B=effect5
+cell clear3_n NOR2x1_ASAP7_75t_L A=clear3_base B=effect3
+cell clear4_n NOR2x1_ASAP7_75t_L A=clear4_base B=effect4
+cell clear5_n NOR2x1_ASAP7_75t_L A=clear5_base B=effect5
 substitute <u_regs.clear[0]> clear0 clear0_n
 substitute <u_regs.clear[1]> clear1 clear1_n
 substitute <u_regs.clear[2]> clear2 clear2_n
-substitute <u_regs.clear[3]> clear3 clear3_n
-substitute <u_regs.clear[4]> clear4 clear4_n
-substitute <u_regs.clear[5]> clear5 clear5_n
+substitute <~u_regs.clear[3]> clear3_n
+substitute <~u_regs.clear[4]> clear4_n
+substitute <~u_regs.clear[5]> clear5_n
 
-# The refill load of ways 0, 2 and 4 reads the clear as the abort and the out flag, not from the
+# The refill load of ways 0, 2, 3, 4 and 5 reads the clear as the abort and the out flag, not from the
 # clear's own net, so it takes the effect itself.
 cell load0 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[0].load> B=effect0
 cell load2 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[2].load> B=effect2
+cell load3 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[3].load> B=effect3
 cell load4 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[4].load> B=effect4
+cell load5 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[5].load> B=effect5
 cell load0_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[0].load> B=effect0
 cell load2_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[2].load> B=effect2
+cell load3_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[3].load> B=effect3
 cell load4_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[4].load> B=effect4
+cell load5_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[5].load> B=effect5
 substitute <u_heads.g_way[0].load> load0 load0_n
 substitute <u_heads.g_way[2].load> load2 load2_n
+substitute <u_heads.g_way[3].load> load3 load3_n
 substitute <u_heads.g_way[4].load> load4 load4_n
+substitute <u_heads.g_way[5].load> load5 load5_n
+
+# The head and next clock enables of way 3 and the head enable of way 5 read the abort and the out
+# flag instead of the clear's net, so the clear's new complement gates them.
+cell head_load3 AND2x2_ASAP7_75t_L A=<u_heads.g_way[3].head_load> B=clear3_n
+cell next_load3 AND2x2_ASAP7_75t_L A=<u_heads.g_way[3].next_load> B=clear3_n
+cell head_load5 AND2x2_ASAP7_75t_L A=<u_heads.g_way[5].head_load> B=clear5_n
+substitute <u_heads.g_way[3].head_load> head_load3
+substitute <u_heads.g_way[3].next_load> next_load3
+substitute <u_heads.g_way[5].head_load> head_load5
 
 # DISCARD COUNT
 cell guard_load OR2x2_ASAP7_75t_L A=<u_regs.abort> B=effect_any
@@ -113,10 +129,9 @@ cell step AND2x2_ASAP7_75t_L A=<u_tree.step> B=hold_n
 substitute <u_tree.step> step
 
 # PASS START AFTER THE DISCARD
-# The base has no net for guard or tag_busy. The aborting register's input holds its discard
-# with these two nets, whose AND is the end of the discard.
-expect <_23099_&_23113_> = <~(u_regs.guard[0]|u_regs.guard[1]|u_regs.guard[2]|u_regs.guard[3]|u_regs.guard[4]|u_regs.guard[5]|u_regs.tag_busy)>
-cell discard_done AO21x1_ASAP7_75t_L A1=_23099_ A2=_23113_ B=abandon_discard_n
+# The base has no net for guard or tag_busy alone, only for the discard under way.
+cell abandon_discard INVx1_ASAP7_75t_L A=abandon_discard_n
+cell discard_done NAND2x1_ASAP7_75t_L A=<u_regs.guard[0]|u_regs.guard[1]|u_regs.guard[2]|u_regs.guard[3]|u_regs.guard[4]|u_regs.guard[5]|u_regs.tag_busy> B=abandon_discard
 cell pass_start AND2x2_ASAP7_75t_L A=<u_regs.pass_start> B=discard_done
 cell pass_start_n NAND2x1_ASAP7_75t_L A=<u_regs.pass_start> B=discard_done
 substitute <u_regs.pass_start> pass_start pass_start_n
@@ -125,6 +140,8 @@ cell abandon_discard_next OA21x2_ASAP7_75t_L A1=effect_any A2=discard_kept B=<u_
 flop u_regs.abandon_discard CLK=<clk> D=abandon_discard_next QN=abandon_discard_n
 
 # TREE START AND REBUILD
+# The base keeps way 5's out flag only as its complement.
+cell out5_base INVx1_ASAP7_75t_L A=<~u_regs.out[5]>
 # Only the tree's loads of the pass start and of its start flags take the rebuild.
 cell tree_start OR2x2_ASAP7_75t_L A=pass_start B=rebuild
 cell tree_start_n NOR2x1_ASAP7_75t_L A=pass_start B=rebuild
@@ -134,18 +151,22 @@ cell start_out1 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[1]> B1=rebuild_n B2
 cell start_out2 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[2]> B1=rebuild_n B2=<u_tree.start_out[2]>
 cell start_out3 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[3]> B1=rebuild_n B2=<u_tree.start_out[3]>
 cell start_out4 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[4]> B1=rebuild_n B2=<u_tree.start_out[4]>
-cell start_out5 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[5]> B1=rebuild_n B2=<u_tree.start_out[5]>
+cell start_out5 AO22x1_ASAP7_75t_L A1=rebuild A2=out5_base B1=rebuild_n B2=<u_tree.start_out[5]>
 cell start_out1_n AOI22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[1]> B1=rebuild_n B2=<u_tree.start_out[1]>
-cell start_out2_n AOI22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[2]> B1=rebuild_n B2=<u_tree.start_out[2]>
 cell start_out3_n AOI22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[3]> B1=rebuild_n B2=<u_tree.start_out[3]>
 cell start_out4_n AOI22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[4]> B1=rebuild_n B2=<u_tree.start_out[4]>
-cell start_out5_n AOI22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[5]> B1=rebuild_n B2=<u_tree.start_out[5]>
+cell start_out5_n AOI22x1_ASAP7_75t_L A1=rebuild A2=out5_base B1=rebuild_n B2=<u_tree.start_out[5]>
 substitute <u_tree.start_out[0]> start_out0 within u_tree.
 substitute <u_tree.start_out[1]> start_out1 start_out1_n within u_tree.
-substitute <u_tree.start_out[2]> start_out2 start_out2_n within u_tree.
+substitute <u_tree.start_out[2]> start_out2 within u_tree.
 substitute <u_tree.start_out[3]> start_out3 start_out3_n within u_tree.
 substitute <u_tree.start_out[4]> start_out4 start_out4_n within u_tree.
 substitute <u_tree.start_out[5]> start_out5 start_out5_n within u_tree.
+
+# The winner_onehot[2] register reads the pass start ORed into its step term, and only there.
+# Step and pass start never meet, so the term without the pass start is the step term.
+cell winner2_term AO21x1_ASAP7_75t_L A1=<u_tree.step&~u_tree.win_onehot[2]|u_regs.pass_start> A2=<~u_regs.pass_start> B=tree_start
+substitute <u_tree.step&~u_tree.win_onehot[2]|u_regs.pass_start> winner2_term
 
 # LANE_STATUS BIT 4
 cell pending_low_none AND5x1_ASAP7_75t_L A=pending0_n B=pending1_n C=pending2_n D=pending3_n E=pending4_n
