@@ -1,7 +1,6 @@
 # REQUEST BIT 15
 cell valid_n INVx1_ASAP7_75t_L A=<cfg_valid>
-cell bit15_n INVx1_ASAP7_75t_L A=<cfg_wdata[15]>
-cell request_abandon_next AOI22x1_ASAP7_75t_L A1=<cfg_valid> A2=bit15_n B1=valid_n B2=request_abandon_n
+cell request_abandon_next AO22x1_ASAP7_75t_L A1=<cfg_valid> A2=<cfg_wdata[15]> B1=valid_n B2=request_abandon
 flop u_regs.request_abandon CLK=<clk> D=request_abandon_next QN=request_abandon_n
 cell request_abandon INVx1_ASAP7_75t_L A=request_abandon_n
 
@@ -51,7 +50,7 @@ cell effect3 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[3].pop> A2=<~u_heads.g_way[3
 cell effect4 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[4].pop> A2=<~u_heads.g_way[4].head_last> B=request4 C=live4
 cell effect5 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[5].pop> A2=<~u_heads.g_way[5].head_last> B=request5 C=live5
 cell effect_low OR5x1_ASAP7_75t_L A=effect0 B=effect1 C=effect2 D=effect3 E=effect4
-cell effect_any OR2x2_ASAP7_75t_L A=effect_low B=effect5
+cell effect_none NOR2x1_ASAP7_75t_L A=effect_low B=effect5
 
 # OUT FLAGS
 cell out0_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[0]> B=effect0
@@ -68,19 +67,17 @@ connect u_regs.out_reg[4] D out4_next
 connect u_regs.out_reg[5] D out5_next
 
 # HEAD BUFFER CLEAR
-# The base keeps the clear of ways 3 to 5 only as its complement.
-cell clear3_base INVx1_ASAP7_75t_L A=<~u_regs.clear[3]>
-cell clear4_base INVx1_ASAP7_75t_L A=<~u_regs.clear[4]>
-cell clear5_base INVx1_ASAP7_75t_L A=<~u_regs.clear[5]>
 cell clear0 OR2x2_ASAP7_75t_L A=<u_regs.clear[0]> B=effect0
 cell clear1 OR2x2_ASAP7_75t_L A=<u_regs.clear[1]> B=effect1
 cell clear2 OR2x2_ASAP7_75t_L A=<u_regs.clear[2]> B=effect2
 cell clear0_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[0]> B=effect0
 cell clear1_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[1]> B=effect1
 cell clear2_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[2]> B=effect2
-cell clear3_n NOR2x1_ASAP7_75t_L A=clear3_base B=effect3
-cell clear4_n NOR2x1_ASAP7_75t_L A=clear4_base B=effect4
-cell clear5_n NOR2x1_ASAP7_75t_L A=clear5_base B=effect5
+# The base keeps the clear of ways 3 to 5 only as its complement, which is built again from the
+# abort and the out flag.
+cell clear3_n AOI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=<~u_regs.out[3]> B=effect3
+cell clear4_n AOI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=<~u_regs.out[4]> B=effect4
+cell clear5_n AOI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=<~u_regs.out[5]> B=effect5
 substitute <u_regs.clear[0]> clear0 clear0_n
 substitute <u_regs.clear[1]> clear1 clear1_n
 substitute <u_regs.clear[2]> clear2 clear2_n
@@ -116,46 +113,43 @@ substitute <u_heads.g_way[3].next_load> next_load3
 substitute <u_heads.g_way[5].head_load> head_load5
 
 # DISCARD COUNT
-cell guard_load OR2x2_ASAP7_75t_L A=<u_regs.abort> B=effect_any
-cell guard_load_n NOR2x1_ASAP7_75t_L A=<u_regs.abort> B=effect_any
+cell guard_load NAND2x1_ASAP7_75t_L A=<~u_regs.abort> B=effect_none
+cell guard_load_n AND2x2_ASAP7_75t_L A=<~u_regs.abort> B=effect_none
 substitute <u_regs.abort> guard_load guard_load_n within u_regs.guard_reg
 
 # TREE HOLD
-cell rebuild_next AND2x2_ASAP7_75t_L A=effect_any B=<u_regs.rst_n>
+cell rebuild_next NOR2x1_ASAP7_75t_L A=effect_none B=<~u_regs.rst_n>
 flop u_regs.rebuild CLK=<clk> D=rebuild_next QN=rebuild_n
 cell rebuild INVx1_ASAP7_75t_L A=rebuild_n
-cell hold_n NOR2x1_ASAP7_75t_L A=effect_any B=rebuild
-cell step AND2x2_ASAP7_75t_L A=<u_tree.step> B=hold_n
+cell step AND3x1_ASAP7_75t_L A=<u_tree.step> B=effect_none C=rebuild_n
 substitute <u_tree.step> step
 
 # PASS START AFTER THE DISCARD
 # The base has no net for guard or tag_busy alone, only for the discard under way.
 cell abandon_discard INVx1_ASAP7_75t_L A=abandon_discard_n
-cell discard_done NAND2x1_ASAP7_75t_L A=<u_regs.guard[0]|u_regs.guard[1]|u_regs.guard[2]|u_regs.guard[3]|u_regs.guard[4]|u_regs.guard[5]|u_regs.tag_busy> B=abandon_discard
-cell pass_start AND2x2_ASAP7_75t_L A=<u_regs.pass_start> B=discard_done
-cell pass_start_n NAND2x1_ASAP7_75t_L A=<u_regs.pass_start> B=discard_done
+cell pass_start AOI21x1_ASAP7_75t_L A1=<u_regs.guard[0]|u_regs.guard[1]|u_regs.guard[2]|u_regs.guard[3]|u_regs.guard[4]|u_regs.guard[5]|u_regs.tag_busy> A2=abandon_discard B=<~u_regs.pass_start>
+cell pass_start_n AO21x1_ASAP7_75t_L A1=<u_regs.guard[0]|u_regs.guard[1]|u_regs.guard[2]|u_regs.guard[3]|u_regs.guard[4]|u_regs.guard[5]|u_regs.tag_busy> A2=abandon_discard B=<~u_regs.pass_start>
 substitute <u_regs.pass_start> pass_start pass_start_n
-cell discard_kept NOR2x1_ASAP7_75t_L A=abandon_discard_n B=pass_start
-cell abandon_discard_next OA21x2_ASAP7_75t_L A1=effect_any A2=discard_kept B=<u_regs.rst_n>
+cell discard_kept_n OR2x2_ASAP7_75t_L A=abandon_discard_n B=pass_start
+cell abandon_discard_next AOI21x1_ASAP7_75t_L A1=effect_none A2=discard_kept_n B=<~u_regs.rst_n>
 flop u_regs.abandon_discard CLK=<clk> D=abandon_discard_next QN=abandon_discard_n
 
 # TREE START AND REBUILD
-# The base keeps way 5's out flag only as its complement.
-cell out5_base INVx1_ASAP7_75t_L A=<~u_regs.out[5]>
 # Only the tree's loads of the pass start and of its start flags take the rebuild.
-cell tree_start OR2x2_ASAP7_75t_L A=pass_start B=rebuild
-cell tree_start_n NOR2x1_ASAP7_75t_L A=pass_start B=rebuild
+cell tree_start NAND2x1_ASAP7_75t_L A=pass_start_n B=rebuild_n
+cell tree_start_n AND2x2_ASAP7_75t_L A=pass_start_n B=rebuild_n
 substitute <u_regs.pass_start> tree_start tree_start_n within u_tree.
 cell start_out0 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[0]> B1=rebuild_n B2=<u_tree.start_out[0]>
 cell start_out1 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[1]> B1=rebuild_n B2=<u_tree.start_out[1]>
 cell start_out2 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[2]> B1=rebuild_n B2=<u_tree.start_out[2]>
 cell start_out3 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[3]> B1=rebuild_n B2=<u_tree.start_out[3]>
 cell start_out4 AO22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[4]> B1=rebuild_n B2=<u_tree.start_out[4]>
-cell start_out5 AO22x1_ASAP7_75t_L A1=rebuild A2=out5_base B1=rebuild_n B2=<u_tree.start_out[5]>
+# The base keeps way 5's out flag only as its complement, so way 5 is built inverted.
+cell start_out5 AOI22x1_ASAP7_75t_L A1=rebuild A2=<~u_regs.out[5]> B1=rebuild_n B2=<~u_tree.start_out[5]>
 cell start_out1_n AOI22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[1]> B1=rebuild_n B2=<u_tree.start_out[1]>
 cell start_out3_n AOI22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[3]> B1=rebuild_n B2=<u_tree.start_out[3]>
 cell start_out4_n AOI22x1_ASAP7_75t_L A1=rebuild A2=<u_regs.out[4]> B1=rebuild_n B2=<u_tree.start_out[4]>
-cell start_out5_n AOI22x1_ASAP7_75t_L A1=rebuild A2=out5_base B1=rebuild_n B2=<u_tree.start_out[5]>
+cell start_out5_n AO22x1_ASAP7_75t_L A1=rebuild A2=<~u_regs.out[5]> B1=rebuild_n B2=<~u_tree.start_out[5]>
 substitute <u_tree.start_out[0]> start_out0 within u_tree.
 substitute <u_tree.start_out[1]> start_out1 start_out1_n within u_tree.
 substitute <u_tree.start_out[2]> start_out2 within u_tree.
@@ -170,7 +164,6 @@ substitute <u_tree.step&~u_tree.win_onehot[2]|u_regs.pass_start> winner2_term
 
 # LANE_STATUS BIT 4
 cell pending_low_none AND5x1_ASAP7_75t_L A=pending0_n B=pending1_n C=pending2_n D=pending3_n E=pending4_n
-cell pending_any NAND2x1_ASAP7_75t_L A=pending_low_none B=pending5_n
-cell status_read NOR2x1_ASAP7_75t_L A=<~(u_regs.request&~u_regs.request_we&~(u_regs.op_done&u_regs.op_read))> B=<~(~u_regs.request_addr[7]&~u_regs.request_addr[6]&~u_regs.request_addr[5]&~u_regs.request_addr[4]&~u_regs.request_addr[3]&~u_regs.request_addr[2]&~u_regs.request_addr[1]&u_regs.request_addr[0])>
-cell status4_next AO21x1_ASAP7_75t_L A1=pending_any A2=status_read B=<D:u_regs.cfg_rdata_reg[4]>
+cell status_pending AOI211x1_ASAP7_75t_L A1=pending_low_none A2=pending5_n B=<~(u_regs.request&~u_regs.request_we&~(u_regs.op_done&u_regs.op_read))> C=<~(~u_regs.request_addr[7]&~u_regs.request_addr[6]&~u_regs.request_addr[5]&~u_regs.request_addr[4]&~u_regs.request_addr[3]&~u_regs.request_addr[2]&~u_regs.request_addr[1]&u_regs.request_addr[0])>
+cell status4_next OR2x2_ASAP7_75t_L A=status_pending B=<D:u_regs.cfg_rdata_reg[4]>
 connect u_regs.cfg_rdata_reg[4] D status4_next
