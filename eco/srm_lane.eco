@@ -36,13 +36,12 @@ flop u_regs.pending[5] CLK=<clk> D=pending5_next QN=pending5_n
 
 # EFFECT
 # A run whose last record the tree pops in this cycle (pop and head_last) counts as out.
-cell effect_allowed AND3x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort>
-cell live0 AND2x2_ASAP7_75t_L A=effect_allowed B=<~u_regs.out[0]>
-cell live1 AND2x2_ASAP7_75t_L A=effect_allowed B=<~u_regs.out[1]>
-cell live2 AND2x2_ASAP7_75t_L A=effect_allowed B=<~u_regs.out[2]>
-cell live3 AND2x2_ASAP7_75t_L A=effect_allowed B=<~u_regs.out[3]>
-cell live4 AND2x2_ASAP7_75t_L A=effect_allowed B=<~u_regs.out[4]>
-cell live5 AND2x2_ASAP7_75t_L A=effect_allowed B=<~u_regs.out[5]>
+cell live0 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[0]>
+cell live1 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[1]>
+cell live2 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[2]>
+cell live3 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[3]>
+cell live4 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[4]>
+cell live5 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[5]>
 cell effect0 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[0].pop> A2=<~u_heads.g_way[0].head_last> B=request0 C=live0
 cell effect1 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[1].pop> A2=<~u_heads.g_way[1].head_last> B=request1 C=live1
 cell effect2 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[2].pop> A2=<~u_heads.g_way[2].head_last> B=request2 C=live2
@@ -85,8 +84,8 @@ substitute <~u_regs.clear[3]> clear3_n
 substitute <~u_regs.clear[4]> clear4_n
 substitute <~u_regs.clear[5]> clear5_n
 
-# The refill load of ways 0, 2, 3, 4 and 5 reads the clear as the abort and the out flag, not from the
-# clear's own net, so it takes the effect itself.
+# Every refill load but way 1's reads the clear as the abort and the out flag, not from the clear's
+# own net, so it takes the effect itself.
 cell load0 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[0].load> B=effect0
 cell load2 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[2].load> B=effect2
 cell load3 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[3].load> B=effect3
@@ -158,7 +157,8 @@ substitute <u_tree.start_out[4]> start_out4 start_out4_n within u_tree.
 substitute <u_tree.start_out[5]> start_out5 start_out5_n within u_tree.
 
 # The winner_onehot[2] register reads the pass start ORed into its step term, and only there.
-# Step and pass start never meet, so the term without the pass start is the step term.
+# Step and pass start are never high together, so that term ANDed with the pass start's complement
+# is the step term alone.
 cell winner2_term AO21x1_ASAP7_75t_L A1=<u_tree.step&~u_tree.win_onehot[2]|u_regs.pass_start> A2=<~u_regs.pass_start> B=tree_start
 substitute <u_tree.step&~u_tree.win_onehot[2]|u_regs.pass_start> winner2_term
 
