@@ -691,7 +691,7 @@ The flops match the estimate. ABC maps the whole lane afresh, and the loser tree
 
 The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The lane's ECO stage today only swaps threshold flavours, and an ECO that added buffers and routed the changed nets again failed in detailed routing twice (runs lane_route_2 and lane_route_3), so the incremental route of the change is still to be shown. The top's part is about 1,400 cells by the estimate and 1,613 in the flow's synthesis of the change revision, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
 
-The lane's patch is written by hand on the base lane netlist, since a copy of the change netlist's register cones takes 8,306 cells (run lane_change_1). ``eco/srm_lane.eco`` names the base signals that it reads or replaces by their RTL names, which ``flow/names.tcl`` and ``scripts/netlist_patch.py`` find in the netlist by simulation. The out flags take the effect at their D inputs, the clear nets and, for ways 0, 2 and 4, the refill load take it too, the step enable takes the hold, and only the tree's own loads of the pass start and of ``start_out`` take the rebuild. The pass start waits on two factors of the ``aborting`` register's input, which is the only place where the base netlist holds the end of the discard. The patch adds 99 cells, 9 of them registers, and reconnects 177 base pins. It is proved equal to the flow's synthesis of the change revision, register by register, by ABC and by the equiv and rtl checks of sign-off on the patched netlist (run lane_change_2). Its application to the routed database is still to be written.
+The lane's patch is written by hand on the base lane netlist, since a copy of the change netlist's register cones takes 8,306 cells (run lane_change_1). ``eco/srm_lane.eco`` names the base signals that it reads or replaces by their RTL names, which ``flow/names.tcl`` and ``scripts/netlist_patch.py`` find in the netlist by simulation. The out flags take the effect at their D inputs, the clear nets and, for ways 0 and 2 to 5, the refill load take it too, and so do the head and next clock enables of ways 3 and 5, which the base builds from the abort and the out flag. The step enable takes the hold, and only the tree's own loads of the pass start and of ``start_out`` take the rebuild, including the one term of ``winner_onehot[2]`` in which the base merges the pass start into the step. The pass start waits on the base net for a discard under way (guard or ``tag_busy``). The patch adds 99 cells, 9 of them registers, and reconnects 180 base pins. It is proved equal to the flow's synthesis of the change revision, register by register, by ABC and by the equiv and rtl checks of sign-off on the patched netlist (run lane_change_2). Its application to the routed database is still to be written.
 
 .. list-table:: New registers
    :header-rows: 1
