@@ -589,6 +589,17 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 
      - 28,957 (patched base)
      - 
+   * - lane_change_3
+     - lane
+     - 6
+     - no layout: the lane patch on the base netlist after the discard count change, 99 cells, 180 pins, proved equal (ABC cec, sign-off equiv and rtl)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,935 (patched base)
+     - 
    * - top_clock_12
      - top
      - 6
