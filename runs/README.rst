@@ -589,17 +589,6 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 
      - 28,957 (patched base)
      - 
-   * - lane_change_3
-     - lane
-     - 6
-     - no layout: the lane patch on the base netlist after the discard count change, 99 cells, 180 pins, proved equal (ABC cec, sign-off equiv and rtl)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 28,935 (patched base)
-     - 
    * - top_clock_12
      - top
      - 6
@@ -655,3 +644,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 63,004 (62,543) (own logic)
      - 110,551 (110,614)
+   * - lane_change_3
+     - lane
+     - 6
+     - no layout: the lane patch on the base netlist after the discard count change, 99 cells, 180 pins, proved equal (ABC cec, sign-off equiv and rtl)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,935 (patched base)
+     - 
