@@ -13,9 +13,15 @@ module srm_credit
   input  logic [WAYS-1:0]       next_ended [LANES],
   input  logic [WAYS-1:0][12:0] next_run [LANES],
   input  logic [WAYS-1:0]       rewrite_entry [LANES],
+  input  logic [12:0]           rewrite_run,               // {sender, run} of the WAY_NEXT write
+  input  logic [LANES-1:0]      lane_tag,
+  input  logic                  ended_valid,               // a run released its end-of-run fragment
+  input  logic [WAYS-1:0]       ended_select [LANES],
+  input  logic                  ended_tag,
 
   input  logic                           spend_valid,
   input  logic [WAYS-1:0]                spend_select [LANES],     // one-hot lane and way
+  input  logic                           spend_end,
   input  logic [WAYS-1:0]                moved_select [LANES],
   input  logic [WAYS-1:0][PAGE_BITS-1:0] pages [LANES],
   input  logic [LANES-1:0]               finish_valid,
@@ -41,10 +47,48 @@ module srm_credit
   localparam int ENTRIES = LANES * WAYS;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
 
+  // SAME RUN NUMBER
+  // A WAY_NEXT run whose sender and run number stand on a way of the running pass waits until
+  // that run has ended, since the sender could not tell their grants apart. The current runs
+  // change only at a pass start, which also empties WAY_NEXT, so the match is made once, on the
+  // write.
+  logic [ENTRIES-1:0]               match_valid;
+  logic [ENTRIES-1:0][WAY_BITS-1:0] match_way;
+  logic                             match_found;
+  logic [WAY_BITS-1:0]              match_first;
+
+  always_comb begin
+    logic [WAYS-1:0][12:0] lane_current;
+    logic [WAYS-1:0]       hit;
+
+    lane_current = '0;
+    for (int n = 0; n < LANES; n++)
+      if (|rewrite_entry[n])
+        lane_current = lane_current | current_run[n];
+    for (int w = 0; w < WAYS; w++)
+      hit[w] = lane_current[w] == rewrite_run;
+
+    match_found = |hit;
+    match_first = '0;
+    for (int w = WAYS - 1; w >= 0; w--)
+      if (hit[w])
+        match_first = WAY_BITS'(w);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++)
+      if (rewrite_entry[e / WAYS][e % WAYS]) begin
+        match_valid[e] <= match_found;
+        match_way[e] <= match_first;
+      end
+  end
+
   // WAY STATE
   logic [ENTRIES-1:0]                  kept;            // still held by the current run
+  logic [ENTRIES-1:0]                  closed;          // end-of-run fragment passed, no more grants
   logic [ENTRIES-1:0]                  owner_current;
   logic [ENTRIES-1:0]                  live;
+  logic [ENTRIES-1:0]                  open;
   logic [ENTRIES-1:0][CREDIT_BITS-1:0] unused;
   logic [ENTRIES-1:0][CREDIT_BITS-1:0] spent;          // passed fragments of the way still in the window
   logic [ENTRIES-1:0][CREDIT_BITS-1:0] owed;           // granted and not yet sent
@@ -56,16 +100,22 @@ module srm_credit
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
+      logic [WAYS-1:0] current_live;
+
+      for (int w = 0; w < WAYS; w++)
+        current_live[w] = current_valid[n][w] & !current_ended[n][w];
+
       for (int w = 0; w < WAYS; w++) begin
         int   e;
-        logic current_live;
+        logic next_live;
 
         e = n * WAYS + w;
-        current_live = current_valid[n][w] & !current_ended[n][w];
-        owner_current[e] = current_live | kept[e];
-        live[e] = owner_current[e] ? current_live : next_valid[n][w] & !next_ended[n][w];
-        reserve[e] = live[e] & charged[e] == '0;
-        lend[e] = live[e] & (CREDIT_BITS + 2)'(charged[e]) + (CREDIT_BITS + 2)'(pages[n][w]) < (CREDIT_BITS + 2)'(PAGE_SHARE);
+        next_live = next_valid[n][w] & !next_ended[n][w] & !(match_valid[e] & current_live[match_way[e]]);
+        owner_current[e] = current_live[w] | kept[e];
+        live[e] = owner_current[e] ? current_live[w] : next_live;
+        open[e] = live[e] & !closed[e];
+        reserve[e] = open[e] & charged[e] == '0;
+        lend[e] = open[e] & (CREDIT_BITS + 2)'(charged[e]) + (CREDIT_BITS + 2)'(pages[n][w]) < (CREDIT_BITS + 2)'(PAGE_SHARE);
         rewritten[e] = rewrite_entry[n][w] & !owner_current[e];
         dead[e] = !live[e] & unused[e] != '0 & !rewritten[e];
       end
@@ -74,12 +124,15 @@ module srm_credit
 
   // GRANTS AND RETURNS BY LANE
   logic [LANES-1:0]                  grant_valid;
+  logic [LANES-1:0]                  take;             // a grant or a fault takes from the pool
   logic [LANES-1:0][WAY_BITS-1:0]    grant_pointer;
   logic [LANES-1:0][WAYS-1:0]        grant_choice;     // one-hot
   logic [LANES-1:0][WAYS-1:0]        return_choice;    // one-hot
   logic [LANES-1:0][CREDIT_BITS-1:0] returned;
   logic [LANES-1:0][CREDIT_BITS-1:0] rewrite_returned;
   logic [LANES-1:0][5:0]             returning;        // credits that reach the pool in the next cycle
+  logic [ENTRIES-1:0]                fault;            // spend with no unused credit left
+  logic [LANES-1:0]                  debt;             // a fault's credit still to take from the pool
 
   // Every live run without credits gets one first, and the rest are lent in turn to runs whose
   // credits and staged pages are below the share. The turn is found one-hot, with no encoder on
@@ -92,7 +145,8 @@ module srm_credit
 
       requests = |reserve[n * WAYS +: WAYS] ? reserve[n * WAYS +: WAYS] : lend[n * WAYS +: WAYS];
       grant_choice[n] = WAYS'(round_robin_grant(128'(requests), int'(grant_pointer[n])));
-      grant_valid[n] = |requests & pool[n] != 6'd0;
+      grant_valid[n] = |requests & pool[n] != 6'd0 & !debt[n];
+      take[n] = (|requests | debt[n]) & pool[n] != 6'd0;
 
       lane_dead = dead[n * WAYS +: WAYS];
       returned[n] = '0;
@@ -105,15 +159,22 @@ module srm_credit
         if (rewritten[n * WAYS + w])
           rewrite_returned[n] = unused[n * WAYS + w];
       end
+
+      for (int w = 0; w < WAYS; w++)
+        fault[n * WAYS + w] = spend_valid & spend_select[n][w]
+                              & (unused[n * WAYS + w] == '0 | lane_return[w] | rewritten[n * WAYS + w]);
     end
   end
 
   // Returned credits reach the pool one cycle late, which keeps the return choice off the pool
-  // adder. The pool is then low for a cycle, never high.
+  // adder. The pool is then low for a cycle, never high. A fragment spent with no unused credit
+  // breaks the sender protocol. It still holds a slot and gives a credit back when it leaves, so
+  // its credit is taken from the pool as soon as the pool has one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pointer <= '0;
       returning <= '0;
+      debt <= '0;
       for (int n = 0; n < LANES; n++)
         pool[n] <= 6'(POOL_CREDITS);
     end else begin
@@ -127,7 +188,8 @@ module srm_credit
               grant_pointer[n] <= WAY_BITS'(w + 1);
         returning[n] <= 6'(finish_valid[n]) + 6'(dropped && dropped_lane == 2'(n))
                         + 6'(discard_return && |discard_select[n]) + 6'(returned[n]) + 6'(rewrite_returned[n]);
-        pool[n] <= grant_valid[n] ? pool[n] + returning[n] - 6'd1 : pool[n] + returning[n];
+        pool[n] <= take[n] ? pool[n] + returning[n] - 6'd1 : pool[n] + returning[n];
+        debt[n] <= |fault[n * WAYS +: WAYS] | (debt[n] & pool[n] == 6'd0);
       end
     end
   end
@@ -146,11 +208,14 @@ module srm_credit
   logic [ENTRY_BITS-1:0] owing_next;
   logic                  owing_keep;
   logic                  owing_valid;
+  logic                  owing_ready;
   logic [ENTRY_BITS-1:0] owing_choice;
   logic [1:0]            owing_lane;
   logic [WAY_BITS-1:0]   owing_way;
   logic [12:0]           owing_run;
   logic [SENDERS-1:0]    acknowledge_pending;
+  logic [SENDERS-1:0]    pending_next;
+  logic [SENDERS-1:0]    fence;           // a run of the sender ended and the acknowledgement is not sent
   logic [SENDERS-1:0]    acknowledge_others;
   logic [15:0]           acknowledge_store [SENDERS];
   logic [5:0]            acknowledge_pointer;
@@ -167,7 +232,7 @@ module srm_credit
   // busy.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      stays[e] = live[e] & !rewritten[e];
+      stays[e] = open[e] & !rewritten[e];
       owing_others[e] = owed[e] != '0 & stays[e] & !(owing_valid & owing_choice == ENTRY_BITS'(e));
       several_others[e] = owed[e] >= CREDIT_BITS'(2) & owing_others[e];
     end
@@ -186,10 +251,14 @@ module srm_credit
   assign owing_way = WAY_BITS'(int'(owing_choice) % WAYS);
   assign owing_run = owner_current[owing_choice] ? current_run[owing_lane][owing_way] : next_run[owing_lane][owing_way];
 
-  // Grants and acknowledgements take turns when both wait.
+  // A sender cannot tell a grant for its ended run from one for its next run of the same number
+  // until the acknowledgement that covers the end-of-run fragment, so no grant of a sender leaves
+  // while a run of that sender has ended and that acknowledgement waits. Grants and
+  // acknowledgements take turns when both can go.
+  assign owing_ready = owing_valid & !fence[owing_run[12:7]];
   assign load = !crd_valid | crd_ready;
-  assign send_acknowledge = load & acknowledge_chosen & (!owing_valid | prefer_acknowledge);
-  assign send_grant = load & owing_valid & !send_acknowledge;
+  assign send_acknowledge = load & acknowledge_chosen & (!owing_ready | prefer_acknowledge);
+  assign send_grant = load & owing_ready & !send_acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,6 +304,7 @@ module srm_credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept <= '0;
+      closed <= '0;
       unused <= '0;
       spent <= '0;
       owed <= '0;
@@ -245,6 +315,7 @@ module srm_credit
         logic [WAY_BITS-1:0]    w;
         logic                   granted;
         logic                   spend_here;
+        logic                   spend_counted;
         logic                   returned_here;
         logic                   sent;
         logic                   moved_here;
@@ -262,6 +333,7 @@ module srm_credit
         lane_return = return_choice[n];
         granted = grant_valid[n] & lane_grant[w];
         spend_here = spend_valid & spend_select[n][w];
+        spend_counted = spend_here & !fault[e];
         returned_here = lane_return[w];
         sent = send_grant & owing_choice == ENTRY_BITS'(e);
         moved_here = moved_select[n][w];
@@ -269,11 +341,14 @@ module srm_credit
                   + 2'(discard_return && discard_select[n][w]);
 
         kept[e] <= owner_current[e] & (live[e] | (unused[e] != '0 & !returned_here));
-        unused_left = (rewritten[e] | returned_here ? '0 : unused[e]) - CREDIT_BITS'(spend_here);
-        owed_left = !live[e] || rewritten[e] || sent ? '0 : owed[e];
+        closed[e] <= live[e] & (closed[e] | (spend_here & spend_end));
+
+        // A faulty spend leaves unused at zero and adds to the charged count instead.
+        unused_left = (rewritten[e] | returned_here ? '0 : unused[e]) - CREDIT_BITS'(spend_counted);
+        owed_left = !open[e] || rewritten[e] || sent ? '0 : owed[e];
         spent_left = spent[e] + CREDIT_BITS'(spend_here) - CREDIT_BITS'(leaving);
         charged_left = (rewritten[e] | returned_here ? (CREDIT_BITS + 1)'(spent[e]) : charged[e])
-                       - (CREDIT_BITS + 1)'(leaving);
+                       + (CREDIT_BITS + 1)'(fault[e]) - (CREDIT_BITS + 1)'(leaving);
 
         // The grant and the move to the lane come last, so they select between sums.
         unused[e] <= granted ? unused_left + CREDIT_BITS'(1) : unused_left;
@@ -289,15 +364,30 @@ module srm_credit
   end
 
   // ACKNOWLEDGEMENTS
+  // A run's end-of-run fragment is acknowledged no later than the cycle in which the run ends, so
+  // the fence of its sender is set only while an acknowledgement waits.
+  logic [5:0] ended_sender;
+
+  always_comb begin
+    ended_sender = '0;
+    for (int n = 0; n < LANES; n++)
+      for (int w = 0; w < WAYS; w++)
+        if (ended_select[n][w])
+          ended_sender = ended_sender | (ended_tag == lane_tag[n] ? current_run[n][w][12:7] : next_run[n][w][12:7]);
+
+    for (int s = 0; s < SENDERS; s++)
+      pending_next[s] = (acknowledge_valid & acknowledge_sender == 6'(s))
+                        | (acknowledge_pending[s] & !(send_acknowledge & acknowledge_choice == 6'(s)));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge_pending <= '0;
+      fence <= '0;
     end else begin
+      acknowledge_pending <= pending_next;
       for (int s = 0; s < SENDERS; s++)
-        if (acknowledge_valid && acknowledge_sender == 6'(s))
-          acknowledge_pending[s] <= 1'b1;
-        else if (send_acknowledge && acknowledge_choice == 6'(s))
-          acknowledge_pending[s] <= 1'b0;
+        fence[s] <= pending_next[s] & (fence[s] | (ended_valid & ended_sender == 6'(s)));
     end
   end
 

@@ -362,6 +362,7 @@ module srm_top
 
   // CREDIT RETURN
   logic [WAYS-1:0]       rewrite_entry [LANES];
+  logic [31:0]           cfg_wdata;
   logic [LANES-1:0][5:0] pool;
 
   srm_credit u_credit (
@@ -375,8 +376,14 @@ module srm_top
     .next_ended           (next_ended),
     .next_run             (next_run),
     .rewrite_entry        (rewrite_entry),
+    .rewrite_run          (cfg_wdata[12:0]),
+    .lane_tag             (lane_tag),
+    .ended_valid          (queue_valid & queue_end),
+    .ended_select         (queue_select),
+    .ended_tag            (queue_tag),
     .spend_valid          (spend_valid),
     .spend_select         (fragment_select),
+    .spend_end            (fragment_end),
     .moved_select         (moved_select),
     .pages                (pages),
     .finish_valid         (finish_valid),
@@ -402,7 +409,6 @@ module srm_top
   logic [LANES-1:0]       cfg_valid;
   logic                   cfg_we;
   logic [7:0]             cfg_addr;
-  logic [31:0]            cfg_wdata;
   logic [LANES-1:0]       cfg_ack;
   logic [LANES-1:0][31:0] cfg_rdata;
 
