@@ -51,7 +51,7 @@ module srm_credit
   // A WAY_NEXT run whose sender and run number stand on a way of the running pass waits until
   // that run has ended, since the sender could not tell their grants apart. The current runs
   // change only at a pass start, which also empties WAY_NEXT, so the match is made once, on the
-  // write.
+  // write. Only valid current runs are compared, which also keeps the match known after reset.
   logic [ENTRIES-1:0]               match_valid;
   logic [ENTRIES-1:0][WAY_BITS-1:0] match_way;
   logic                             match_found;
@@ -59,14 +59,18 @@ module srm_credit
 
   always_comb begin
     logic [WAYS-1:0][12:0] lane_current;
+    logic [WAYS-1:0]       lane_valid;
     logic [WAYS-1:0]       hit;
 
     lane_current = '0;
+    lane_valid = '0;
     for (int n = 0; n < LANES; n++)
-      if (|rewrite_entry[n])
+      if (|rewrite_entry[n]) begin
         lane_current = lane_current | current_run[n];
+        lane_valid = lane_valid | current_valid[n];
+      end
     for (int w = 0; w < WAYS; w++)
-      hit[w] = lane_current[w] == rewrite_run;
+      hit[w] = lane_valid[w] & lane_current[w] == rewrite_run;
 
     match_found = |hit;
     match_first = '0;
@@ -365,7 +369,8 @@ module srm_credit
 
   // ACKNOWLEDGEMENTS
   // A run's end-of-run fragment is acknowledged no later than the cycle in which the run ends, so
-  // the fence of its sender is set only while an acknowledgement waits.
+  // the fence of its sender is set only while an acknowledgement waits, and the next one loaded
+  // covers that fragment.
   logic [5:0] ended_sender;
 
   always_comb begin
@@ -387,7 +392,8 @@ module srm_credit
     end else begin
       acknowledge_pending <= pending_next;
       for (int s = 0; s < SENDERS; s++)
-        fence[s] <= pending_next[s] & (fence[s] | (ended_valid & ended_sender == 6'(s)));
+        fence[s] <= (fence[s] & !(send_acknowledge & acknowledge_choice == 6'(s)))
+                    | (ended_valid & ended_sender == 6'(s) & pending_next[s]);
     end
   end
 
