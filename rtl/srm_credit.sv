@@ -376,9 +376,13 @@ module srm_credit
   always_comb begin
     ended_sender = '0;
     for (int n = 0; n < LANES; n++)
-      for (int w = 0; w < WAYS; w++)
+      for (int w = 0; w < WAYS; w++) begin
+        logic [12:0] run;
+
+        run = ended_tag == lane_tag[n] ? current_run[n][w] : next_run[n][w];
         if (ended_select[n][w])
-          ended_sender = ended_sender | (ended_tag == lane_tag[n] ? current_run[n][w][12:7] : next_run[n][w][12:7]);
+          ended_sender = ended_sender | run[12:7];
+      end
 
     for (int s = 0; s < SENDERS; s++)
       pending_next[s] = (acknowledge_valid & acknowledge_sender == 6'(s))
