@@ -24,6 +24,8 @@ const
   NO_DISCARD : false;
   FAILED_COPY_REFUNDS : false;
   GRANT_AFTER_END : false;
+  NO_NUMBER_MATCH : false;
+  NO_FENCE : false;
 
 type
   Sender : 0..SENDERS-1;
@@ -99,6 +101,7 @@ var
   spent : array [Run] of Credits;
   ended : array [Run] of boolean;
   ackPending : array [Sender] of boolean;
+  fence : array [Sender] of boolean;      -- a run of the sender ended, its acknowledgement waits
 
   -- lane
   staged : array [Way] of array [0..SHARE-1] of Page;
@@ -113,6 +116,7 @@ var
   running : boolean;
   armed : boolean;
   abortAllowed : boolean;
+  sharedNumber : boolean;   -- run D has run A's number
 
   -- records merged, for the checks
   merged : array [Run] of 0..LONGEST;
@@ -121,7 +125,10 @@ var
 -- RUN TABLE
 
 -- Runs A and B of sender 0 are in pass 1 on ways 0 and 1, run C of sender 1 and run D of
--- sender 0 in pass 2 on the same ways.
+-- sender 0 in pass 2 on the same ways. In the start state that never aborts, run D has run A's
+-- number, so grant words for the two differ only in when they reach the sender. The host does
+-- not abort such a pass (see the abort rule), so the start state that aborts keeps the numbers
+-- apart.
 
 function RunSender(r : Run) : Sender;
 begin
@@ -137,6 +144,14 @@ begin
     case 0, 2: return 0;
     else return 1;
   end;
+end;
+
+function RunNumber(r : Run) : Run;
+begin
+  if sharedNumber & r = 3 then
+    return 0;
+  end;
+  return r;
 end;
 
 function RunPass(r : Run) : 1..2;
@@ -193,9 +208,52 @@ begin
   return isundefined(current[w]) | ended[current[w]];
 end;
 
+-- A run in WAY_NEXT whose sender and number stand on a way of the running pass waits until that
+-- run has released its end of run.
+function NumberFree(r : Run) : boolean;
+begin
+  return NO_NUMBER_MATCH
+    | forall w : Way do
+        isundefined(current[w])
+        | (current[w] = r | RunSender(current[w]) != RunSender(r)
+           | RunNumber(current[w]) != RunNumber(r) | ended[current[w]])
+      end;
+end;
+
 function OnWay(r : Run) : boolean;
 begin
-  return OnCurrent(r) | (OnUpcoming(r) & UpcomingCredited(RunWay(r)));
+  return OnCurrent(r) | (OnUpcoming(r) & UpcomingCredited(RunWay(r)) & NumberFree(r));
+end;
+
+function EndSequence(s : Sender; q : Run) : Number;
+begin
+  for n : Number do
+    if n < sender[s].next then
+      if sender[s].carries[n].run = q & sender[s].carries[n].index = RunLength(q) - 1 then
+        return n;
+      end;
+    end;
+  end;
+  error "end of run never sent";
+end;
+
+-- A sender takes a grant word for its first run of that number that it has not seen
+-- acknowledged through its end of run. For an ended run it drops the credit.
+function Attribution(r : Run) : Run;
+var s : Sender;
+begin
+  s := RunSender(r);
+  for q : Run do
+    if RunSender(q) = s & RunNumber(q) = RunNumber(r) then
+      if sender[s].sent[q] < RunLength(q) then
+        return q;
+      end;
+      if sender[s].acked < EndSequence(s, q) then
+        return q;
+      end;
+    end;
+  end;
+  error "grant word for a run that its sender has closed";
 end;
 
 function Grantable(r : Run) : boolean;
@@ -459,6 +517,9 @@ begin
       ended[r] := true;
       pool := pool + unused[r];
       unused[r] := 0;
+      if ACK_DELAY then
+        fence[s] := true;
+      end;
     end;
   end;
 end;
@@ -536,7 +597,15 @@ begin
     return;
   end;
 
-  -- way lookup
+  -- way lookup, which the block makes by sender and number
+  for v : Way do
+    if !isundefined(current[v]) then
+      if current[v] != r & RunSender(current[v]) = s & RunNumber(current[v]) = RunNumber(r)
+         & !ended[current[v]] then
+        error "fragment taken for another run of its number";
+      end;
+    end;
+  end;
   known := false;
   for v : Way do
     if !isundefined(current[v]) then
@@ -611,6 +680,7 @@ begin
   for s : Sender do
     tracker[s].released := 0;
     ackPending[s] := false;
+    fence[s] := false;
   end;
   undefine window;
   undefine queue;
@@ -650,6 +720,7 @@ begin
   running := true;
   armed := true;
   abortAllowed := abort;
+  sharedNumber := !abort;
 end;
 end;
 
@@ -731,9 +802,11 @@ end;
 -- CREDIT RETURN
 
 -- Grants reach the sender in the same step. A grant in flight is counted as unused either way.
+-- No grant of a sender leaves while a run of that sender has ended and its acknowledgement waits.
 ruleset r : Run do
   rule "credit granted"
     pool > 0
+    & (NO_FENCE | !fence[RunSender(r)])
     & (FIXED_SPLIT
          -> Grantable(r) & unused[r] + spent[r] < FIXED_CREDITS)
     & (!FIXED_SPLIT
@@ -742,6 +815,9 @@ ruleset r : Run do
   begin
     pool := pool - 1;
     unused[r] := unused[r] + 1;
+    if Attribution(r) != r then
+      error "grant word taken for another run";
+    end;
     if sender[RunSender(r)].sent[r] < RunLength(r) then
       sender[RunSender(r)].credit[r] := sender[RunSender(r)].credit[r] + 1;
     end;
@@ -754,6 +830,7 @@ ruleset s : Sender do
   ==>
   begin
     ackPending[s] := false;
+    fence[s] := false;
     DeliverAck(s);
   end;
 end;
@@ -843,8 +920,18 @@ end;
 
 -- HOST
 
+-- The host does not abort a pass while one of its runs stands in WAY_NEXT under the same sender
+-- and number, since that run would take the aborted run's later fragments as its own.
+function AbortAllowed() : boolean;
+begin
+  return !exists w : Way do exists v : Way do
+           !isundefined(current[w]) & !isundefined(upcoming[v])
+           & (RunSender(current[w]) = RunSender(upcoming[v]) & RunNumber(current[w]) = RunNumber(upcoming[v]))
+         end end;
+end;
+
 rule "host aborts the running pass"
-  running & abortAllowed
+  running & abortAllowed & AbortAllowed()
 ==>
 var k : 0..SHARE;
 begin
