@@ -48,6 +48,7 @@ The senders are outside the block, behind the transport engine that drives the i
 - A sender sends a fragment with a new sequence number only while it holds a credit for that fragment's run, and spends one credit doing so. A resend needs no credit.
 - A sender keeps at most 7 sequence numbers sent and not yet acknowledged as released. With the last acknowledgement at sequence ``A`` (``A`` = -1 after reset), it may send sequences up to ``A + 7``.
 - A run's fragments are sent in sequence order, the last one marked end of run. After sending the end-of-run fragment the sender drops any credits that it still holds for that run.
+- A grant for (lane, run) that reaches the sender after it sent that run's end-of-run fragment, and before it received a release acknowledgement that covers that fragment's sequence number, is for the ended run. The sender drops it. A grant for (lane, run) that reaches the sender after that acknowledgement is for its next run of that number.
 - The transport may reorder, duplicate and drop fragments, but never splits or joins them. A sender resends a fragment that was not acknowledged in time. Fragments with a bad beat count are dropped by the block and must be resent.
 
 Credit return words
@@ -70,7 +71,13 @@ The block sends 32-bit words on ``crd_data`` with ``crd_valid``, which stays hig
 
 A grant gives the sender ``count`` credits for the run. An acknowledgement says that every sequence number of that sender up to and including the given one has been released, so acknowledgements of one sender only move forward. Acknowledgements of one sender may be merged, so not every sequence number is acknowledged on its own. The order of grants and acknowledgements between senders is free.
 
-Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends, is aborted or, in the functional change revision, is abandoned without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. The one exception follows an abort: the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. Such a fragment can find the window full. It is then dropped and resent like any other, and every run still completes. A fragment sent without a credit breaks the protocol, and the credit counts of its lane are then undefined until the next reset. Every run on a way is given one credit as soon as the pool allows, so a way that waits for data always has a credit. A run that has released its end-of-run fragment gets no further credit. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
+A grant word names only the sender, lane and run number, so the block sends each word so that it belongs to exactly one run under the sender rules above:
+
+- No grant for a run leaves ``crd_data`` after the acknowledgement that covers the run's end-of-run fragment. A word already on the port (``crd_valid`` high) stays until ``crd_ready``, and its credits are counted as returned with the run's unused ones.
+- A grant for the next run of the same sender and run number, on the same way or another way, leaves only after that acknowledgement.
+- Once a run's end-of-run fragment has passed its beat check, the run gets no further credit.
+
+Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends, is aborted or, in the functional change revision, is abandoned without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. The one exception follows an abort: the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. Such a fragment can find the window full. It is then dropped and resent like any other, and every run still completes. A fragment sent without a credit breaks the protocol. The block does not drop it, and no count wraps. Its credit is taken from the lane's pool as soon as the pool has one, so ``POOL`` still reads 32 at rest. If a second such fragment of the lane arrives while the first waits for an empty pool, ``POOL`` can read above 32 until the next reset. Every run on a way is given one credit as soon as the pool allows, so a way that waits for data always has a credit. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
 
 Ingress and the reorder window
 ------------------------------
@@ -279,9 +286,10 @@ Where requests meet
 - ``ARM`` while armed has no further effect. ``ABORT`` with no pass running has no effect. ``ABORT`` and ``ARM`` in one write abort the running pass first and then arm.
 - ``ABORT`` while armed ends the running pass, and the armed pass starts once the discard is complete.
 - The host must not put one run on two ways of a lane. If it does, the lower way takes the run's fragments.
-- A run number that is on a way of the running pass and also in ``WAY_NEXT`` belongs to the running pass until that run has released its end-of-run fragment, and to the next pass after that.
+- A run number that is on a way of the running pass and also in ``WAY_NEXT`` belongs to the running pass until that run has released its end-of-run fragment, and to the next pass after that. Until then the ``WAY_NEXT`` run gets no grant, and every fragment of that sender and run number is taken as the running pass's. The first grant for the ``WAY_NEXT`` run leaves after the acknowledgement that covers the end-of-run fragment.
+- An abort ends the running pass's runs without their end-of-run fragments, so a ``WAY_NEXT`` run with the sender and run number of an aborted run gets credits at once, and the aborted run's later fragments are taken as its own. The host must not abort a pass while a run of it stands in ``WAY_NEXT`` of its lane under the same sender and run number.
 - Two copies of one fragment: the first that passes its beat check is kept, and the later ones are duplicates.
-- Grants and acknowledgements compete for the credit-return port in an order that is free.
+- Grants and acknowledgements compete for the credit-return port in an order that is free, within the rules for grant words (see credit return words).
 
 Abandon
 -------

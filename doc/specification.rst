@@ -203,9 +203,19 @@ The read-data entries (4,432 flops, two of 277 bits per parity and lane) are the
 Credit return
 ~~~~~~~~~~~~~
 
-``srm_credit`` holds a pool counter per lane and one credit entry per (lane, way), which serves the way's current run and then its next-pass run once the current run's unused credits are back in the pool. A grant adds to the run's unused count and takes from the pool. A fragment that passes its check moves one credit from unused to spent. The pool gets a credit back when a spent fragment's slot is freed (sent to the lane or discarded), and the whole unused count of a run when it releases its end-of-run fragment or is aborted. A null fragment's slot returns nothing. The grant arbiter first gives each run on a way with no unused or spent credit one credit, then lends one credit at a time round robin to runs whose unused and spent credits plus their way's pages in the lane are fewer than ``P``. It lends only while no run waits for its reserve, and never grants to a run that has released its end-of-run fragment, whose credit nobody would spend (found by the message model). Null, failed and duplicate fragments neither spend nor return a credit. The port sends runs that are owed two or more credits first, so a word carries several. A ``WAY_NEXT`` write that replaces a run returns that run's unused credits. Returned credits reach the pool one cycle after their event, so the pool can lag low by a cycle but never runs high, and a grant takes from it at once.
+``srm_credit`` holds a pool counter per lane and one credit entry per (lane, way), which serves the way's current run and then its next-pass run once the current run's unused credits are back in the pool. A grant adds to the run's unused count and takes from the pool. A fragment that passes its check moves one credit from unused to spent. The pool gets a credit back when a spent fragment's slot is freed (sent to the lane or discarded), and the whole unused count of a run when it releases its end-of-run fragment or is aborted. A null fragment's slot returns nothing. The grant arbiter first gives each run on a way with no unused or spent credit one credit, then lends one credit at a time round robin to runs whose unused and spent credits plus their way's pages in the lane are fewer than ``P``. It lends only while no run waits for its reserve. Null, failed and duplicate fragments neither spend nor return a credit. The port sends runs that are owed two or more credits first, so a word carries several. A ``WAY_NEXT`` write that replaces a run returns that run's unused credits. Returned credits reach the pool one cycle after their event, so the pool can lag low by a cycle but never runs high, and a grant takes from it at once.
 
-Release acknowledgements are kept per sender as a pending bit and the last released sequence number, and merged while the port is busy. A word carries the last released sequence at the time it is sent. The port arbiter alternates between grants and acknowledgements when both wait. The sender or run of the next word is chosen one cycle ahead from registered state and held until the word is sent, so a new acknowledgement or a newly owed run is eligible one cycle after it arrives. A held grant choice is dropped when its run's owed credits are dropped.
+A sender tells its runs apart on the credit-return port only by lane and run number, so every grant word must belong to exactly one run (interface note, sender protocol). The entry keeps three rules for that:
+
+- A run gets no further credit once its end-of-run fragment has passed its beat check (``closed``), because its sender drops every later grant for it. The message model found that a grant after the release is never spent. Stopping at the arrival instead also keeps every grant for the run ahead of the acknowledgement that covers the end-of-run fragment. That acknowledgement is made at the release, in the arrival's action stage at the earliest, and is loaded on the port at the earliest in the next cycle, in which a grant choice held for the run is the last grant of the run that can be loaded. The run's unused credits still return only when it ends, because earlier fragments of the run can pass after its end-of-run fragment.
+- A ``WAY_NEXT`` run whose sender and run number stand on a way of the running pass gets no credit while that run is live. The match is made once, on the ``WAY_NEXT`` write, against the valid current runs of the lane (``match_valid``, ``match_way``), since the current runs change only at a pass start, which also empties ``WAY_NEXT``. An abort clears the current runs, so it also frees the ``WAY_NEXT`` run. A run number that stood on two current ways is matched to the lower one, as the tracker does.
+- No grant word of a sender leaves while a run of that sender has ended and its acknowledgement has not left (``fence``). A run ends in the cycle that its end-of-run fragment is queued, at or after the acknowledgement that covers it, so the fence is set only while that acknowledgement waits, and it clears when an acknowledgement of the sender is loaded on the port. A grant of the next run of the same number therefore leaves after that acknowledgement, on the same way, on another way, or in a later pass. The fence holds back any grant of the sender, not only one for the same number, which costs a few cycles of the sender's other grants at a run end and no compare of run numbers at the port.
+
+The message model gives run D of its second pass run A's sender and number, on the other way, and fails when a sender takes a grant for another run than the one it was counted for. Without the number match it finds a grant for run D taken for the live run A. Without the fence, with acknowledgements held on the port, it finds a grant for run D that reaches the sender after run A's end-of-run fragment was released and before its acknowledgement, so the sender drops it as run A's. The model also shows why the host must not abort a pass while one of its runs shares sender and number with a ``WAY_NEXT`` run: the ``WAY_NEXT`` run is then credited at once, and the aborted run's sender, which was not told, takes its grants.
+
+A fragment spent against an entry with no unused credit breaks the sender protocol. The entry's unused count then stays at zero, the fragment still counts as spent, since it holds a slot and returns a credit when it leaves, and the credit is taken from the pool as soon as the pool has one (``debt``). In that cycle the lane makes no grant. A second such fragment of the lane while the first waits for the pool is not taken, and ``POOL`` then reads one above 32 at rest. No count wraps.
+
+Release acknowledgements are kept per sender as a pending bit and the last released sequence number, and merged while the port is busy. A word carries the last released sequence at the time it is sent. The port arbiter alternates between grants and acknowledgements when both can go, and a grant held back by its sender's fence lets acknowledgements go. The sender or run of the next word is chosen one cycle ahead from registered state and held until the word is sent, so a new acknowledgement or a newly owed run is eligible one cycle after it arrives. A held grant choice is dropped when its run's owed credits are dropped, which happens when the run's end-of-run fragment has passed. A held choice can still be sent in that cycle. Its word then leaves before the acknowledgement of the end-of-run fragment, and its credits are counted as unused and return to the pool with the rest.
 
 Pass-through
 ~~~~~~~~~~~~
