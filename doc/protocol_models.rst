@@ -37,7 +37,7 @@ Message model
      - 1
      - 1
 
-The lane has a pool of four credits and the window four slots, as the pool of every lane equals the slots in the design. A way's page share is one page, and a sender may have two sequences unacknowledged. Pass 1 is running and pass 2 is armed at the start. Sender 0 has runs on both ways of one pass, which is the shape of design review finding D1, and the next pass puts another sender's run on way 0 behind run A.
+The lane has a pool of four credits and the window four slots, as the pool of every lane equals the slots in the design. A way's page share is one page, and a sender may have two sequences unacknowledged. Pass 1 is running and pass 2 is armed at the start. Sender 0 has runs on both ways of one pass, which is the shape of design review finding D1, and the next pass puts another sender's run on way 0 behind run A. In the start state that never aborts, run D has run A's sender and run number, so grant words for the two differ only in when they reach the sender. The sender takes a grant for the first run of that number whose end-of-run acknowledgement it has not seen, and drops it if it has already sent that run's end of run, and the model fails if a sender applies a grant to another run than the one the block counted it for. The host does not abort such a pass, so the start state that aborts keeps the numbers apart.
 
 The model contains:
 
@@ -110,13 +110,13 @@ Running the models
      - result
    * - ``messages``
      - share 1, two copies, acknowledgements at once
-     - 686,749
-     - 32
+     - 657,403
+     - 37
      - no error, all coverage hit
    * - ``messages_lending``
      - share 2, one copy, acknowledgements held
-     - 2,365,937
-     - 125
+     - 1,823,912
+     - 111
      - no error, all coverage hit
    * - ``tracker``
      - window 3, four slots, five credits
@@ -174,6 +174,16 @@ Each broken variant turns on one switch in the model file, which puts back the r
      - run left its way holding credits
      - 11,489
      - 0
+   * - ``NO_NUMBER_MATCH``
+     - run number on a way and in ``WAY_NEXT``
+     - grant word taken for another run
+     - 878
+     - 0
+   * - ``NO_FENCE``
+     - grant word for an ended run sent after its acknowledgement (lending configuration)
+     - grant word taken for another run
+     - 59,173
+     - 2
    * - ``WRITE_AT_DECISION``
      - design review D9
      - fragment released before its beat check
