@@ -143,22 +143,22 @@ Each broken variant turns on one switch in the model file, which puts back the r
      - design review D1
      - liveness, every run completes
      - 528,482
-     - 40
+     - 52
    * - ``LANE_WIDE_RELEASE``
      - design review D5
      - deadlock (stuck state)
-     - 281,125
-     - 11
+     - 269,061
+     - 13
    * - ``FIXED_SPLIT``
      - design review D6
      - coverage, no run holds a full page share of credits
-     - 816,538
-     - 42
+     - 621,302
+     - 37
    * - ``DROP_OFF_WAY``
      - second design review, case 2
      - liveness, every run completes
-     - 549,107
-     - 52
+     - 519,761
+     - 59
    * - ``NO_DISCARD``
      - second design review, case 3
      - page of the next pass for a way with no next run
@@ -171,8 +171,8 @@ Each broken variant turns on one switch in the model file, which puts back the r
      - 0
    * - ``GRANT_AFTER_END``
      - credit return as first specified
-     - run left its way holding credits
-     - 11,489
+     - grant word for a run that its sender has closed
+     - 413
      - 0
    * - ``NO_NUMBER_MATCH``
      - run number on a way and in ``WAY_NEXT``
@@ -213,7 +213,7 @@ Each counterexample is a bench case to add. The traces are in the logs of ``make
 - Case 2, null fragments. Sender 0 sends B1 and the host aborts pass 1 while it is in transit. Pass 2 starts with run D of the same sender. Dropped as a fragment on no way, B1 leaves a gap in sender 0's sequence, so D0 is held and resent for ever. Bench case: abort with a fragment of an aborted run in transit, then the same sender's fragment of the next pass. ``NULL_FRAGMENTS`` must count the late fragment, and the next run must complete.
 - Case 3, pass tag and discard. A0 is released into way 0's queue and the host aborts. Pass 2 starts with run C on way 0. Without the discard mark the steer moves A0 to the lane, where its tag is now the next pass's tag. At full size its records would be merged into a later run on way 0. Bench case: abort while released fragments of the running pass wait behind a full page share and others are held behind a gap. The next run on that way must emit only its own records, and ``POOL`` must read 32 afterwards.
 - Case 4, failed copies. Sender 0 sends A0 and resends it. The first copy fails its beat check. If that drop returned a credit, the accepted resend would find the run with no credit left, and the pool would have lent the same credit twice. Bench case: a copy with a missing ``ing_tlast`` followed by its resend. ``POOL`` must not rise at the drop, and must read 32 at the end.
-- Credit grant after the end of run. The host aborts pass 1 at once, pass 2 starts, and C0 (end of run C) is released. Run C is still on its way with no unused or spent credit, so the reserve rule grants it a credit that nobody spends or returns. Bench case: single-fragment runs held in the lane by ``egrN_tready`` low after their end of run. No grant word may name such a run after its end-of-run release, and ``POOL`` must read 32 after the pass.
+- Credit grant after the end of run. The host aborts pass 1 at once, pass 2 starts, and C0 (end of run C) is released. Run C is still on its way with no unused or spent credit, so the reserve rule grants it a credit that nobody spends or returns. The sender has had C0 acknowledged and can take the word for no run of its own, which the model now reports first. Bench case: single-fragment runs held in the lane by ``egrN_tready`` low after their end of run. No grant word may name such a run after its end-of-run release, and ``POOL`` must read 32 after the pass.
 - D9, write after the check. A two-beat fragment at offset 0 is decided, an idle cycle follows, and its second beat comes without ``ing_tlast``. Written at the decision, the fragment was already released and acknowledged. Bench case: a fragment at offset 0 with a gap before its last beat and ``ing_tlast`` one beat late. It must count in ``DROP_LENGTH``, free its slot, and be accepted when resent.
 - Write in flight. A one-beat fragment passes, an idle cycle follows, and a copy of it arrives in the next cycle. Its register file read meets the write of the first, so only the write-in-flight bypass shows it as a duplicate. Bench case: a copy two cycles after the header of a one-beat fragment, counted in ``DROP_DUPLICATE``.
 - Pending entry. The same copy in the cycle right after the first header is decided while the first entry is still pending. Bench case: back-to-back one-beat copies, counted in ``DROP_DUPLICATE``.

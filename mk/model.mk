@@ -61,7 +61,7 @@ model-variants: model-check-tool
 	$(call model_run,messages_drop_off_way,srm_messages,$(call model_switch_on,DROP_OFF_WAY) $(MODEL_NO_COVERAGE),liveness property "every run completes" violated)
 	$(call model_run,messages_no_discard,srm_messages,$(call model_switch_on,NO_DISCARD) $(MODEL_NO_COVERAGE),page of the next pass for a way with no next run)
 	$(call model_run,messages_failed_copy_refunds,srm_messages,$(call model_switch_on,FAILED_COPY_REFUNDS) $(MODEL_NO_COVERAGE),fragment of a run that holds no credit)
-	$(call model_run,messages_grant_after_end,srm_messages,$(call model_switch_on,GRANT_AFTER_END) $(MODEL_NO_COVERAGE),run left its way holding credits)
+	$(call model_run,messages_grant_after_end,srm_messages,$(call model_switch_on,GRANT_AFTER_END) $(MODEL_NO_COVERAGE),grant word for a run that its sender has closed)
 	$(call model_run,messages_no_number_match,srm_messages,$(call model_switch_on,NO_NUMBER_MATCH) $(MODEL_NO_COVERAGE),grant word taken for another run)
 	$(call model_run,messages_no_fence,srm_messages,$(MODEL_LENDING) $(call model_switch_on,NO_FENCE) $(MODEL_NO_COVERAGE),grant word taken for another run)
 	$(call model_run,tracker_write_at_decision,srm_tracker,$(call model_switch_on,WRITE_AT_DECISION) $(MODEL_NO_COVERAGE),fragment released before its beat check)

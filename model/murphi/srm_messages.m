@@ -720,7 +720,10 @@ begin
   running := true;
   armed := true;
   abortAllowed := abort;
-  sharedNumber := !abort;
+  -- The variant that acknowledges a fragment only when it leaves the window keeps the numbers
+  -- apart. Its acknowledgement lags the release, which the fence does not model, and its case
+  -- (design review D1) needs no shared number.
+  sharedNumber := !abort & !ACK_WHEN_MOVED;
 end;
 end;
 
