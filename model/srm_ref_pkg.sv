@@ -278,11 +278,19 @@ package srm_ref_pkg;
       return null;
     endfunction
 
+    // A grant goes to the oldest run of that number that is not yet acknowledged through its end.
+    // Between sending that run's end-of-run fragment and the acknowledgement that covers it, the
+    // grant is for the ended run and is dropped.
     function bit grant(int lane, int run_number, int count);
       srm_run run;
       if (!known.exists(lane * 128 + run_number))
         return 0;
       run = known[lane * 128 + run_number];
+      foreach (runs[i])
+        if (runs[i].lane == lane && runs[i].number == run_number && !runs[i].stopped) begin
+          run = runs[i];
+          break;
+        end
       if (!run.eor_sent && !run.stopped)
         run.credits += count;
       return 1;
