@@ -49,7 +49,10 @@
       "+test=aborts",
       "+test=credits",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regreset"
+      "+test=regreset",
+      "+test=stale_credits",
+      "+test=run_reuse",
+      "+test=lane_discard"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,7 +60,8 @@
       "+test=backpressure",
       "+test=passes",
       "+test=registers",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=lane_discard"
     ],
     "timescale": "1ns/1ps"
   },

@@ -594,13 +594,14 @@ module srm_tb;
   endfunction
 
   // CREDIT RETURN MONITOR
-  // Credits that senders hold for a lane. The pass under abort is left out, because the block
-  // returns its runs' credits before the senders drop them.
+  // Credits that senders hold for runs on a way of a lane. The pass under abort and aborted runs
+  // are left out, because the block returns their credits before the senders drop or spend them.
   function automatic int lane_held(int lane);
     int held = 0;
     foreach (senders[s])
       foreach (senders[s].runs[i])
-        if (senders[s].runs[i].lane == lane && senders[s].runs[i].pass_uid != abort_pass_uid)
+        if (senders[s].runs[i].lane == lane && senders[s].runs[i].pass_uid != abort_pass_uid &&
+            run_on_way[lane][senders[s].runs[i].number])
           held += senders[s].runs[i].credits;
     return held;
   endfunction
@@ -2643,6 +2644,589 @@ module srm_tb;
     audit();
   endtask
 
+  // TEST: NULL FRAGMENTS ON STALE CREDITS
+  // Senders keep the credits of aborted runs and spend them on null fragments. The transport loses
+  // each sender's first one, so the rest wait in the window behind it, more than the window holds.
+  task automatic abort_hungry(int lane, srm_pass pass);
+    abort_pass_uid = pass.uid;
+    reg_write(lane_reg(lane, LANE_CTRL), CTRL_ABORT);
+    foreach (pass.way_run[w])
+      if (pass.way_run[w] != null)
+        run_on_way[lane][pass.way_run[w].number] = 0;
+    abort_pass_uid = -1;
+    close_aborted(lane, pass);
+  endtask
+
+  task automatic check_at_rest();
+    wait_cycles(100);
+    reg_expect(REG_STATUS, 32'h80, "STATUS");
+    for (int n = 0; n < LANES; n++) begin
+      reg_expect(REG_POOL + 12'(n), POOL_CREDITS, $sformatf("POOL[%0d]", n));
+      reg_expect(lane_reg(n, LANE_STATUS), LANE_STATUS_IDLE, $sformatf("lane %0d LANE_STATUS", n));
+      reg_expect(lane_reg(n, PASS_COUNT), passes_programmed[n], $sformatf("lane %0d PASS_COUNT", n));
+      reg_expect(lane_reg(n, STAGED_PAGES), 0, $sformatf("lane %0d STAGED_PAGES", n));
+    end
+  endtask
+
+  task automatic test_stale_credits();
+    srm_pass hungry[LANES];
+    srm_run stale[$];
+    srm_run runs[$];
+    int sender = 0;
+    int credits = 0;
+    int waiting = 0;
+    int unfinished = 0;
+    int start;
+    logic [31:0] status;
+    logic [31:0] full;
+
+    // Every lane's pool lent twice to senders that hold what they get. The first runs on a lane
+    // take up to the page share each, so a lane's pool reaches four senders.
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < LANES; n++) begin
+        runs.delete();
+        for (int w = 0; w < WAYS; w++) begin
+          srm_run run = make_run(n, 40 + 8 * round + w, sender, w, 16, KEYS_RANDOM, CUT_FIXED, 1);
+          senders[sender].paused = 1;
+          sender++;
+          runs.push_back(run);
+          stale.push_back(run);
+        end
+        program_pass(n, runs, 1, 1, hungry[n]);
+      end
+      for (int n = 0; n < LANES; n++)
+        check_lent_out(n, $sformatf("in round %0d", round));
+      for (int n = 0; n < LANES; n++)
+        abort_hungry(n, hungry[n]);
+    end
+
+    // No run of theirs is on a way, so no grant follows. Each run is cut to the credits held.
+    wait_cycles(100);
+    foreach (stale[i]) begin
+      srm_run run = stale[i];
+      while (run.frag_count.size() > run.credits) begin
+        void'(run.frag_count.pop_back());
+        void'(run.frag_first.pop_back());
+      end
+      credits += run.credits;
+      if (run.credits > 0)
+        waiting += ((run.credits > SEND_AHEAD) ? SEND_AHEAD : run.credits) - 1;
+    end
+    for (int s = 0; s < sender; s++)
+      senders[s].prune();
+    $display("stale credits: %0d senders hold %0d, so %0d null fragments can wait behind lost ones",
+             sender, credits, waiting);
+    if (waiting <= SLOTS)
+      fail($sformatf("only %0d null fragments can wait, fewer than the %0d slots", waiting, SLOTS));
+
+    // First fragments kept back, the rest sent
+    for (int s = 0; s < sender; s++) begin
+      hold_below[s] = senders[s].next_seq + 1;
+      senders[s].paused = 0;
+    end
+    start = cycle;
+    begin
+      bit sending = 1;
+      while (sending && cycle - start < resend_timeout / 2) begin
+        wait_cycles(10);
+        sending = bus_tx != null;
+        for (int s = 0; s < sender; s++)
+          if (senders[s].can_send_new())
+            sending = 1;
+      end
+    end
+    wait_cycles(20);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_DROP_FULL, full);
+    $display("null fragments sent after %0d cycles: %0d free slots, DROP_FULL %0d", cycle - start, status[7:0], full);
+
+    // The kept-back copies are lost, and their senders resend them after the timeout
+    for (int s = 0; s < sender; s++)
+      hold_below[s] = 0;
+    for (int i = in_flight.size() - 1; i >= 0; i--)
+      if (in_flight[i].hold)
+        in_flight.delete(i);
+    wait_traffic_done(3 * resend_timeout, "null fragments on stale credits");
+    foreach (stale[i])
+      if (!stale[i].finished())
+        unfinished++;
+    if (unfinished > 0) begin
+      reg_read(REG_STATUS, status);
+      reg_read(REG_DROP_FULL, full);
+      fail($sformatf("%0d of %0d senders not acknowledged through their lost fragment %0d cycles after it was lost (STATUS %0d free slots, DROP_FULL %0d)",
+                     unfinished, sender, 3 * resend_timeout, status[7:0], full));
+    end
+
+    // Credited fragments still pass on every lane
+    for (int n = 0; n < LANES; n++) begin
+      runs.delete();
+      for (int w = 0; w < WAYS; w++)
+        runs.push_back(make_run(n, 60 + w, WAYS * n + w, w, 48, KEYS_RANDOM, CUT_RANDOM));
+      start_pass(n, runs);
+    end
+    wait_traffic_done(6000, "passes after the null fragments");
+    check_at_rest();
+  endtask
+
+  // TEST: ONE SENDER'S RUN NUMBER IN THE RUNNING AND THE NEXT PASS
+  // Runs in fragments of one and two records
+  function automatic srm_run short_fragment_run(int lane, int number, int sender, int way, int records);
+    srm_run run = make_run(lane, number, sender, way, records, KEYS_RANDOM, CUT_FULL);
+    int left = records;
+    run.frag_first.delete();
+    run.frag_count.delete();
+    while (left > 0) begin
+      int count = 1 + rand_below(2);
+      if (count > left)
+        count = left;
+      run.add_fragment(count);
+      left -= count;
+    end
+    return run;
+  endfunction
+
+  // The staged count of a number in use twice at once is not what this test checks, so the
+  // audit leaves its descriptor out
+  function automatic void forget_descriptor(int lane, int number);
+    for (int k = ended_runs[lane].size() - 1; k >= 0; k--)
+      if (ended_runs[lane][k].number == number)
+        ended_runs[lane].delete(k);
+  endfunction
+
+  task automatic reuse_number(int lane, int way, int next_way, int number, int sender, int records, int delay);
+    srm_run runs[$];
+    srm_run current;
+    srm_pass pass;
+    string what = $sformatf("lane %0d run %0d on way %0d and then on way %0d, written %0d cycles after ARM",
+                            lane, number, way, next_way, delay);
+    current = short_fragment_run(lane, number, sender, way, records);
+    runs.push_back(current);
+    program_pass(lane, runs, 1, 1, pass);
+    wait_cycles(delay);
+    runs.delete();
+    runs.push_back(short_fragment_run(lane, number, sender, next_way, 40));
+    program_pass(lane, runs, 1, 0, pass);
+    if (current.eor_sent)
+      fail($sformatf("%s: the first run ended before the second was armed", what));
+    wait_traffic_done(6000, what);
+    forget_descriptor(lane, number);
+    wait_cycles(20);
+    reg_expect(REG_POOL + 12'(lane), POOL_CREDITS, $sformatf("POOL[%0d] at rest after %s", lane, what));
+  endtask
+
+  // A pass that waits for good is aborted and its runs given up, so that later cases can run
+  task automatic clear_lane(int lane);
+    if (passes[lane].size() == 0)
+      return;
+    abort_pass(lane, passes[lane][0]);
+    foreach (passes[lane][i])
+      foreach (passes[lane][i].way_run[w])
+        if (passes[lane][i].way_run[w] != null)
+          stop_run(passes[lane][i].way_run[w]);
+    wait_cycles(200);
+    passes[lane].delete();
+  endtask
+
+  task automatic test_run_reuse();
+    srm_run runs[$];
+
+    // Input A: the next use is on another way, which has no current run
+    reuse_number(0, 0, 1, 9, 3, 200, 20);
+    clear_lane(0);
+
+    // Input B: the next use is on the same way, with lane 3 streaming beside it so that grants and
+    // acknowledgements queue for the port
+    for (int i = 0; i <= 10; i++) begin
+      int errors_before = errors;
+      runs.delete();
+      for (int w = 0; w < WAYS; w++)
+        runs.push_back(make_run(3, 60 + w, 40 + w, w, 80, KEYS_RANDOM, CUT_FIXED, 1));
+      start_pass(3, runs);
+      credit_permille = (i % 2 == 0) ? 1000 : 700;
+      reuse_number(2, i % WAYS, i % WAYS, 20 + i, 4 + i, 600, 20 * i);
+      if (errors > errors_before)
+        break;
+    end
+    credit_permille = 1000;
+    audit();
+  endtask
+
+  // TEST: LANE DISCARD AFTER AN ABORT
+  // A second srm_lane outside dut, with a link and a register bus of its own, so that a word can
+  // be put on its link in a chosen cycle counted from cfg_ack. Its clock runs only in this test.
+  logic         lane_clock_on = 1'b0;
+  logic         lane_clk;
+  logic         lane_rst_n = 1'b0;
+  logic         lane_feed_valid = 1'b0;
+  logic         lane_feed_ready;
+  logic [255:0] lane_feed_data = '0;
+  logic [3:0]   lane_feed_way = '0;
+  logic [2:0]   lane_feed_word = '0;
+  logic [4:0]   lane_feed_count = '0;
+  logic         lane_feed_eor = 1'b0;
+  logic         lane_feed_last = 1'b0;
+  logic         lane_feed_tag = 1'b0;
+  logic [6:0]   lane_feed_run = '0;
+  logic         lane_rel_page_valid;
+  logic [3:0]   lane_rel_page_way;
+  logic         lane_rel_pass;
+  logic         lane_cfg_valid = 1'b0;
+  logic         lane_cfg_we = 1'b0;
+  logic [7:0]   lane_cfg_addr = '0;
+  logic [31:0]  lane_cfg_wdata = '0;
+  logic         lane_cfg_ack;
+  logic [31:0]  lane_cfg_rdata;
+  logic [127:0] lane_egr_tdata;
+  logic         lane_egr_tlast;
+  logic         lane_egr_tvalid;
+  logic [3:0]   lane_scan_out;
+
+  assign lane_clk = clk & lane_clock_on;
+
+  srm_lane boundary_lane (
+    .clk            (lane_clk),
+    .rst_n          (lane_rst_n),
+    .feed_valid     (lane_feed_valid),
+    .feed_ready     (lane_feed_ready),
+    .feed_data      (lane_feed_data),
+    .feed_way       (lane_feed_way),
+    .feed_word      (lane_feed_word),
+    .feed_count     (lane_feed_count),
+    .feed_eor       (lane_feed_eor),
+    .feed_last      (lane_feed_last),
+    .feed_tag       (lane_feed_tag),
+    .feed_run       (lane_feed_run),
+    .rel_page_valid (lane_rel_page_valid),
+    .rel_page_way   (lane_rel_page_way),
+    .rel_pass       (lane_rel_pass),
+    .cfg_valid      (lane_cfg_valid),
+    .cfg_we         (lane_cfg_we),
+    .cfg_addr       (lane_cfg_addr),
+    .cfg_wdata      (lane_cfg_wdata),
+    .cfg_ack        (lane_cfg_ack),
+    .cfg_rdata      (lane_cfg_rdata),
+    .egr_tdata      (lane_egr_tdata),
+    .egr_tlast      (lane_egr_tlast),
+    .egr_tvalid     (lane_egr_tvalid),
+    .egr_tready     (1'b1),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (4'b0),
+    .scan_out       (lane_scan_out)
+  );
+
+  typedef struct {
+    logic [255:0] data;
+    int           way;
+    int           word;
+    int           count;
+    bit           eor;
+    bit           last;
+    bit           tag;
+    int           run;
+  } link_word_t;
+
+  // LINK AND PORT STATE
+  link_word_t   link_words[$];
+  bit           link_on;
+  bit           link_watch;           // outputs are read only out of reset
+  bit           link_ready;           // feed_ready in the cycle just ended
+  bit           link_tag;
+  int           link_sent[WAYS];      // fragments put on the link
+  int           link_released[WAYS];
+  logic [127:0] link_expected[$];     // records that egr may carry next
+  int           link_passes;
+  bit           abort_watch;
+  int           abort_ack_cycle;
+  int           ready_after_ack;      // cycles with feed_ready high after cfg_ack
+  int           ready_low_after_ack;
+  int           late_slot;            // that count in whose cycle the late word goes
+  link_word_t   link_offer;           // the word on the link in this cycle
+  link_word_t   late_word;
+  bit           late_offered;
+  bit           late_sent;
+  logic [127:0] fragment_records[$];
+  int           pass_ready_count;     // feed_ready high cycles from cfg_ack to the next rel_pass
+
+  function automatic void make_fragment(int uid, int count, logic [63:0] base);
+    fragment_records.delete();
+    for (int i = 0; i < count; i++)
+      fragment_records.push_back(make_record(base + 64'(i), uid, i));
+  endfunction
+
+  // The records of fragment_records, two to a word
+  function automatic void queue_fragment(int way, int run, bit tag, bit eor);
+    int count = fragment_records.size();
+    for (int j = 0; 2 * j < count; j++) begin
+      link_word_t word;
+      word.data[127:0] = fragment_records[2 * j];
+      word.data[255:128] = (2 * j + 1 < count) ? fragment_records[2 * j + 1] : {rand64(), rand64()};
+      word.way = way;
+      word.word = j;
+      word.count = count;
+      word.eor = eor;
+      word.last = 2 * j + 2 >= count;
+      word.tag = tag;
+      word.run = run;
+      link_words.push_back(word);
+    end
+  endfunction
+
+  function automatic void offer_word(link_word_t word);
+    link_offer = word;
+    lane_feed_valid = 1'b1;
+    lane_feed_data = word.data;
+    lane_feed_way = 4'(word.way);
+    lane_feed_word = 3'(word.word);
+    lane_feed_count = 5'(word.count);
+    lane_feed_eor = word.eor;
+    lane_feed_last = word.last;
+    lane_feed_tag = word.tag;
+    lane_feed_run = 7'(word.run);
+  endfunction
+
+  // One call per cycle, after the clock edge: observe the lane's outputs of this cycle and drive
+  // the link for it
+  function automatic void link_cycle();
+    if (!link_watch)
+      return;
+    if (lane_feed_valid && link_ready) begin
+      if (link_offer.word == 0) begin
+        if (link_sent[link_offer.way] - link_released[link_offer.way] >= PAGE_SHARE)
+          fail($sformatf("lane link: way %0d would exceed its page share", link_offer.way));
+        link_sent[link_offer.way]++;
+      end
+      if (late_offered) begin
+        late_offered = 0;
+        late_sent = 1;
+      end else begin
+        void'(link_words.pop_front());
+      end
+    end
+    link_ready = lane_feed_ready;
+
+    if (lane_rel_page_valid) begin
+      if (int'(lane_rel_page_way) >= WAYS || link_released[lane_rel_page_way] >= link_sent[lane_rel_page_way])
+        fail($sformatf("lane rel_page_valid for way %0d, which has no page out", lane_rel_page_way));
+      else
+        link_released[lane_rel_page_way]++;
+    end
+    if (lane_rel_pass) begin
+      link_tag = !link_tag;
+      link_passes++;
+      if (abort_watch && abort_ack_cycle >= 0 && pass_ready_count < 0) begin
+        pass_ready_count = ready_after_ack;
+        $display("lane discard: rel_pass %0d cycles after cfg_ack, %0d of them with feed_ready high",
+                 cycle - abort_ack_cycle - 1, ready_after_ack);
+      end
+    end
+    if (lane_egr_tvalid) begin
+      if (link_expected.size() == 0) begin
+        fail($sformatf("lane egr record %032h with none expected", lane_egr_tdata));
+      end else begin
+        logic [127:0] record = link_expected.pop_front();
+        if (lane_egr_tdata !== record)
+          fail($sformatf("lane egr record %032h, expected %032h", lane_egr_tdata, record));
+        if (lane_egr_tlast !== (link_expected.size() == 0))
+          fail($sformatf("lane egr tlast %0d with %0d records left in the pass", lane_egr_tlast, link_expected.size()));
+      end
+    end
+
+    // Cycles with feed_ready high are counted from the one after cfg_ack
+    lane_feed_valid = 1'b0;
+    if (abort_watch && abort_ack_cycle >= 0) begin
+      if (lane_feed_ready)
+        ready_after_ack++;
+      else
+        ready_low_after_ack++;
+      if (lane_feed_ready && ready_after_ack == late_slot) begin
+        offer_word(late_word);
+        late_offered = 1;
+        return;
+      end
+    end
+    if (abort_watch && lane_cfg_ack && abort_ack_cycle < 0)
+      abort_ack_cycle = cycle;
+    if (link_on && link_words.size() > 0)
+      offer_word(link_words[0]);
+  endfunction
+
+  task automatic lane_cycle();
+    @(posedge clk);
+    #(DRIVE_NS);
+    link_cycle();
+  endtask
+
+  // One register access on the lane's bus; the link keeps running meanwhile
+  task automatic lane_access(input bit we, input int addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited = 0;
+    lane_cfg_valid = 1'b1;
+    lane_cfg_we = we;
+    lane_cfg_addr = 8'(addr);
+    lane_cfg_wdata = wdata;
+    lane_cycle();
+    lane_cfg_valid = 1'b0;
+    while (!lane_cfg_ack && waited < 400) begin
+      lane_cycle();
+      waited++;
+    end
+    if (!lane_cfg_ack)
+      fail($sformatf("lane register access to %02h not acknowledged", addr));
+    rdata = lane_cfg_rdata;
+    lane_cycle();
+  endtask
+
+  task automatic lane_write(int addr, logic [31:0] data);
+    logic [31:0] unused;
+    lane_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic lane_expect(int addr, logic [31:0] value, string name);
+    logic [31:0] data;
+    lane_access(1'b0, addr, 32'(rand64()), data);
+    if (data !== value)
+      fail($sformatf("lane %s (%02h) reads %08h, expected %08h", name, addr, data, value));
+  endtask
+
+  task automatic lane_wait(int cycles);
+    repeat (cycles) lane_cycle();
+  endtask
+
+  task automatic link_drain(int limit);
+    int waited = 0;
+    while ((link_words.size() > 0 || lane_feed_valid) && waited < limit) begin
+      lane_cycle();
+      waited++;
+    end
+    if (link_words.size() > 0)
+      fail($sformatf("lane link still holds %0d words after %0d cycles", link_words.size(), limit));
+  endtask
+
+  task automatic check_released(string when);
+    for (int w = 0; w < WAYS; w++)
+      if (link_released[w] != link_sent[w])
+        fail($sformatf("lane way %0d: %0d fragments sent and %0d pages released %s", w, link_sent[w],
+                       link_released[w], when));
+  endtask
+
+  // Pass A staged on ways 0 to 4 and waiting on way 5, pass B armed, ABORT, one fragment of A's
+  // tag on way 0 in the cycle slot with feed_ready high after cfg_ack, then pass C on way 0
+  task automatic discard_case(int slot);
+    int run_a = 10;
+    int run_c = 30;
+    int start;
+
+    // Lane reset and run table sweep
+    link_watch = 0;
+    lane_feed_valid = 1'b0;
+    lane_rst_n = 1'b0;
+    lane_wait(8);
+    lane_rst_n = 1'b1;
+    link_ready = 0;
+    link_words.delete();
+    link_tag = 0;
+    link_passes = 0;
+    link_expected.delete();
+    foreach (link_sent[w]) begin
+      link_sent[w] = 0;
+      link_released[w] = 0;
+    end
+    abort_watch = 0;
+    late_offered = 0;
+    late_sent = 0;
+    link_watch = 1;
+    lane_wait(4);
+
+    // Pass A
+    for (int w = 0; w < WAYS; w++)
+      lane_write(WAY_NEXT + w, way_word(w, run_a + w));
+    lane_write(LANE_CTRL, CTRL_ARM);
+    lane_wait(8);
+    if (link_passes != 1)
+      fail("lane pass A did not start");
+    for (int f = 0; f < PAGE_SHARE; f++) begin
+      make_fragment(1000 + f, 2, 64'(100 * f));
+      queue_fragment(0, run_a, link_tag, 0);
+      for (int w = 1; w < WAYS - 1; w++) begin
+        make_fragment(2000 + 100 * w + f, 16, 64'(100 * f));
+        queue_fragment(w, run_a + w, link_tag, 0);
+      end
+    end
+    link_drain(2000);
+    lane_wait(40);
+
+    // Pass B, empty, armed behind A
+    lane_write(LANE_CTRL, CTRL_ARM);
+
+    // ABORT, and the late word of A's tag
+    make_fragment(3000, 2, 64'h10);
+    late_word.data = {fragment_records[1], fragment_records[0]};
+    late_word.way = 0;
+    late_word.word = 0;
+    late_word.count = 2;
+    late_word.eor = 0;
+    late_word.last = 1;
+    late_word.tag = link_tag;
+    late_word.run = run_a;
+    late_slot = slot;
+    abort_ack_cycle = -1;
+    ready_after_ack = 0;
+    ready_low_after_ack = 0;
+    pass_ready_count = -1;
+    abort_watch = 1;
+    lane_write(LANE_CTRL, CTRL_ABORT);
+    start = cycle;
+    while ((pass_ready_count < 0 || ready_after_ack < slot) && cycle - start < 600)
+      lane_cycle();
+    $display("lane discard: word in cycle %0d with feed_ready high, feed_ready low in %0d cycles after cfg_ack",
+             slot, ready_low_after_ack);
+    if (!late_offered && !late_sent)
+      fail($sformatf("lane feed_ready was high in only %0d cycles after cfg_ack", ready_after_ack));
+    if (pass_ready_count < 0)
+      fail("lane pass B did not start after the abort");
+    else if (pass_ready_count < 48)
+      fail($sformatf("lane pass B started after %0d cycles with feed_ready high after cfg_ack, before 48",
+                     pass_ready_count));
+    abort_watch = 0;
+    lane_wait(100);
+    check_released("after the abort");
+
+    // Pass C with A's tag again, on way 0
+    lane_write(WAY_NEXT, way_word(7, run_c));
+    lane_write(LANE_CTRL, CTRL_ARM);
+    lane_wait(8);
+    if (link_tag != late_word.tag)
+      fail("lane pass C does not have pass A's tag");
+    for (int f = 0; f < 3; f++) begin
+      make_fragment(4000 + f, 4, 64'(50 * f));
+      foreach (fragment_records[i])
+        link_expected.push_back(fragment_records[i]);
+      queue_fragment(0, run_c, link_tag, f == 2);
+    end
+    link_drain(200);
+    start = cycle;
+    while (link_expected.size() > 0 && cycle - start < 400)
+      lane_cycle();
+    if (link_expected.size() > 0)
+      fail($sformatf("lane pass C left %0d of its 12 records", link_expected.size()));
+    lane_wait(40);
+    check_released("after pass C");
+    lane_expect(LANE_STATUS, LANE_STATUS_IDLE, "LANE_STATUS");
+    lane_expect(PASS_COUNT, 3, "PASS_COUNT");
+    lane_expect(STAGED_PAGES, 0, "STAGED_PAGES");
+  endtask
+
+  task automatic test_lane_discard();
+    @(negedge clk);
+    lane_clock_on = 1'b1;
+    link_on = 1;
+    discard_case(47);
+    discard_case(48);
+    link_on = 0;
+    @(negedge clk);
+    lane_clock_on = 1'b0;
+  endtask
+
   // RUN SEQUENCE
   initial begin
     wait (bench_ready);
@@ -2680,6 +3264,9 @@ module srm_tb;
         test_abort_held();
       end
       "abort_held":   test_abort_held();
+      "stale_credits": test_stale_credits();
+      "run_reuse":    test_run_reuse();
+      "lane_discard": test_lane_discard();
       "credits":      test_credits();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
