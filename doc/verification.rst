@@ -3,6 +3,63 @@ Verification notes
 
 The self-checking testbench (``tb/srm_tb.sv``) was written from the interface note and the specification, against the reference model in ``model/``. Its runs are listed in ``design.json`` and run by the sign-off command's bench check (``make test``). Coverage and mutants are the command's own checks (``make coverage``, ``make mutants``). The trace comparison (``make trace``) holds every output port cycle-identical to the reference RTL on the workload and tie-heavy runs (runs, trace reference).
 
+Bench runs
+----------
+
+Every run checks each record on ``egrN`` against the reference merge, each credit word against the senders' state and the pass-through bus as a two-cycle delay, in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+   * - ``workload``
+     - one full beat every cycle on runs longer than the measurement, over the four lanes
+     - egress and ingress rates over at least 12,000 cycles with flat staging occupancy
+   * - ``latency``
+     - one in-order fragment at a time on each lane, without contention
+     - eligible latency at the ports against its budget
+   * - ``ties``
+     - equal, few and all-ones keys, and one supplying way at full rate
+     - merge order, and the single way's rate
+   * - ``lengths``
+     - streams of one-beat, three-beat and mixed fragments
+     - accepted ingress rate of each stream
+   * - ``errors``
+     - reordering, duplicates, losses, bad beat counts, forged frames and a full window
+     - every drop counter, ``STATUS`` with the window full, and every run complete
+   * - ``backpressure``
+     - each lane's ``egrN_tready`` held off or random
+     - merge order and the other lanes' progress
+   * - ``passes``
+     - passes back to back and staged ahead, empty passes and run numbers used again
+     - merge order, the gap between passes and the run descriptors
+   * - ``registers``
+     - every register, aborts with traffic, a run on two ways
+     - reset values, read and write behaviour and each outcome where requests meet
+   * - ``aborts``
+     - aborts while a way waits, in mid-stream and with egress held off, then every pool lent out
+     - ``egrN_tlast`` on the last record, the armed pass complete, ``POOL`` at 32 and lent out in full
+   * - ``credits``
+     - next-pass runs whose senders hold their credits, and grants beside a one-record stream
+     - at most 32 credits of a lane held, the pool lent out in full, and the wait for a first grant
+   * - ``resets``
+     - each reset alone and together in mid-traffic, with register requests waiting through them
+     - quiet ports, reset lengths and the access in the first cycle after each reset
+   * - ``regreset``
+     - a register port reset while a lane holds a ``WAY_NEXT`` write behind its sweep
+     - the new access performed once with one ``reg_ack``, and the held run granted and merged
+   * - ``stale_credits``
+     - 48 senders that keep the credits of aborted runs, every lane's pool twice over, and spend them on null fragments, the first of each lost and resent after 2,000 cycles
+     - every sender acknowledged through its lost fragment within 6,000 cycles, then a pass on every lane complete, ``STATUS`` at 128 and ``POOL`` at 32
+   * - ``run_reuse``
+     - one sender's run number in the running pass and in ``WAY_NEXT``, on another way of lane 0, then 11 times on the same way of lane 2, written 0 to 200 cycles after ``ARM`` beside a one-record stream on lane 3
+     - each run merged in its own pass with every record, and ``POOL`` of the lane at 32 after each
+   * - ``lane_discard``
+     - a stand-alone ``srm_lane`` with its own link and register bus: pass A staged on five ways, pass B armed, ``ABORT``, one fragment of A's tag on way 0 in the 47th and in the 48th cycle with ``feed_ready`` high after ``cfg_ack``, then pass C with A's tag on way 0
+     - no ``rel_pass`` before 48 such cycles, the late fragment answered by ``rel_page_valid`` and never emitted, and pass C emitting exactly its own records
+
 Mutant survivors
 ----------------
 
