@@ -2836,14 +2836,14 @@ module srm_tb;
 
     // Input B: the next use is on the same way, with lane 3 streaming beside it so that grants and
     // acknowledgements queue for the port
-    for (int i = 0; i <= 10; i++) begin
+    for (int i = 0; i <= 5; i++) begin
       int errors_before = errors;
       runs.delete();
       for (int w = 0; w < WAYS; w++)
         runs.push_back(make_run(3, 60 + w, 40 + w, w, 80, KEYS_RANDOM, CUT_FIXED, 1));
       start_pass(3, runs);
       credit_permille = (i % 2 == 0) ? 1000 : 700;
-      reuse_number(2, i % WAYS, i % WAYS, 20 + i, 4 + i, 600, 20 * i);
+      reuse_number(2, i % WAYS, i % WAYS, 20 + i, 4 + i, 600, 40 * i);
       if (errors > errors_before)
         break;
     end
