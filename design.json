@@ -49,10 +49,7 @@
       "+test=aborts",
       "+test=credits",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regreset",
-      "+test=stale_credits",
-      "+test=run_reuse",
-      "+test=lane_discard"
+      "+test=regreset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3253,7 +3253,10 @@ module srm_tb;
       "latency":      test_latency();
       "ties":         test_ties();
       "lengths":      test_lengths();
-      "errors":       test_errors();
+      "errors": begin
+        test_errors();
+        test_stale_credits();
+      end
       "backpressure": test_backpressure();
       "passes":       test_passes();
       "registers":    test_registers();
@@ -3262,12 +3265,16 @@ module srm_tb;
       "aborts": begin
         test_aborts();
         test_abort_held();
+        test_lane_discard();
       end
       "abort_held":   test_abort_held();
       "stale_credits": test_stale_credits();
       "run_reuse":    test_run_reuse();
       "lane_discard": test_lane_discard();
-      "credits":      test_credits();
+      "credits": begin
+        test_credits();
+        test_run_reuse();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
