@@ -49,7 +49,9 @@
       "+test=aborts",
       "+test=credits",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regreset"
+      "+test=regreset",
+      "+test=regack",
+      "+test=regwords"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,6 +3,58 @@ Verification notes
 
 The self-checking testbench (``tb/srm_tb.sv``) was written from the interface note and the specification, against the reference model in ``model/``. Its runs are listed in ``design.json`` and run by the sign-off command's bench check (``make test``). Coverage and mutants are the command's own checks (``make coverage``, ``make mutants``). The trace comparison (``make trace``) holds every output port cycle-identical to the reference RTL on the workload and tie-heavy runs (runs, trace reference).
 
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+   * - ``workload``
+     - four-beat fragments in every cycle over the four lanes, every ``egrN_tready`` high
+     - egress and accepted ingress rates over at least 12,000 cycles with flat staging occupancy
+   * - ``latency``
+     - on each lane in turn, one full fragment for a way that the tree waits on
+     - eligible latency measured at the ports, at most 11 cycles
+   * - ``ties``
+     - equal, few and all-ones keys, ways that end early, one sender with three runs on a lane
+     - merge order against the reference model, one supplying way at full rate
+   * - ``lengths``
+     - streams of 1-beat, 3-beat and mixed fragments on all four lanes
+     - accepted ingress rate of each stream
+   * - ``errors``
+     - reordering, duplicates, losses, bad beat counts and a full window
+     - header decisions and counters, every run complete
+   * - ``backpressure``
+     - ``egr0_tready`` held low while the other lanes run, then random ready on every lane and on the credit port
+     - one record per cycle on the other lanes, nothing on lane 0 while it is held, every run complete
+   * - ``passes``
+     - several passes per lane, armed while the one before runs, run numbers reused
+     - pass order, ``egrN_tlast``, pages released in fill order within each way
+   * - ``registers``
+     - every register, reserved bits, unmapped addresses and the control writes that meet
+     - reset values, read and write, the outcomes of the table of requests that meet
+   * - ``aborts``
+     - aborts of stalled and running passes, also with the egress held off
+     - the record emitted last, discarded runs, credits back in ``POOL``
+   * - ``credits``
+     - next-pass runs whose senders hold their credits, grants and acknowledgements on a busy port
+     - ``POOL`` and credit conservation, the wait for a first grant (printed)
+   * - ``resets``
+     - each reset alone and both together in mid-traffic, the core reset swept over one register write
+     - quiet ports during reset, the first access after it, writes caught by a core reset
+   * - ``regreset``
+     - a register port reset while a lane write waits behind the lane's sweep after a core reset
+     - the held write takes effect once, the next access gets exactly one ``reg_ack``
+   * - ``regack``
+     - ``SCRATCH`` writes with ``reg_req`` held until ``reg_ack`` falls and a 16-cycle core reset 0 to 8 cycles after the host saw ``reg_ack``, the same with ``ARM`` of lane 3 (no run on a way), and writes whose ``reg_req`` falls as soon as ``reg_ack`` shows, with the reset starting in each cycle from the rise of ``reg_req`` until just after ``reg_ack``
+     - on every ``reg_clk`` edge no rise of ``reg_ack`` while ``reg_req`` is low and no ``reg_ack`` while the host is idle. After the reset ``SCRATCH`` reads 0 if ``reg_ack`` rose before the core could have left reset and one ``reg_clk`` period more, and the written value if it rose later than 3 ``reg_clk`` cycles after the core entered reset. ``PASS_COUNT`` of lane 3 reads 0
+   * - ``regwords``
+     - accesses to ``SCRATCH`` and to ``WAY_NEXT`` of lanes 0 and 2 (valid bit clear) with ``reg_req`` rising 1 ps after the ``reg_clk`` edge and the words settling 4.0 ns or 5.0 ns after it, holding the previous access's words or a write of another of these registers until then, with the ``reg_clk`` edge at six positions in the ``clk`` period
+     - every write lands at the presented address with the presented data and every read returns that address's value
+
 Mutant survivors
 ----------------
 

@@ -2643,6 +2643,300 @@ module srm_tb;
     audit();
   endtask
 
+  // TEST: REGISTER ACKNOWLEDGE ACROSS A CORE RESET
+  // The host samples reg_ack on its own reg_clk edges. It must never see reg_ack rise while its
+  // reg_req is low, nor see reg_ack high while it has no access under way.
+  bit   host_watch = 1'b0;
+  logic host_ack_before;
+  real  core_fall_time;
+  real  ack_rise_time;        // first rise of reg_ack for the current request, -1 before it
+  event held_request;
+  event held_ack;
+
+  always @(negedge rst_n)
+    core_fall_time = $realtime;
+
+  always @(posedge reg_ack)
+    if (ack_rise_time < 0.0)
+      ack_rise_time = $realtime;
+
+  always @(posedge reg_clk) begin
+    if (host_watch && reg_ack === 1'b1) begin
+      if (host_ack_before !== 1'b1 && reg_req !== 1'b1)
+        fail($sformatf("reg_ack rose while reg_req was low (reg_clk cycle %0d)", reg_cycle));
+      if (!host_busy)
+        fail($sformatf("reg_ack high while the host is idle (reg_clk cycle %0d)", reg_cycle));
+    end
+    host_ack_before = reg_ack;
+  end
+
+  // Moves reg_clk so that its rising edge comes phase_ns after a clk edge
+  task automatic align_reg_clk(real phase_ns);
+    @(posedge reg_clk);
+    reg_shift_ns = phase_ns - ($realtime - clk_edge_time);
+    if (reg_shift_ns < 0.0)
+      reg_shift_ns += period_ns;
+    @(posedge reg_clk);
+  endtask
+
+  // A write whose host either drops reg_req as soon as it sees reg_ack, or holds it until reg_ack
+  // falls (at most 40 reg_clk cycles, in case a reset leaves reg_ack high)
+  task automatic held_write(input logic [11:0] addr, input logic [31:0] data, input bit hold);
+    int waited;
+    host_busy = 1;
+    ack_rise_time = -1.0;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_we = 1'b1;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    host_req_cycle = cycle;
+    ->held_request;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REG_WAIT_LIMIT);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("register write to %03h not acknowledged", addr));
+    host_ack_time = $realtime;
+    host_ack_cycle = cycle;
+    ->held_ack;
+
+    if (hold) begin
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 40);
+    end
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    reg_we = rand64() % 2 == 0;
+    reg_addr = 12'(rand64());
+    reg_wdata = 32'(rand64());
+
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < REG_WAIT_LIMIT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stays high after the write to %03h fell", addr));
+    host_busy = 0;
+  endtask
+
+  // Outcome of one write across a core reset, from the first rise of its reg_ack
+  typedef enum int {ACK_BEFORE, ACK_DURING, ACK_AFTER, ACK_EITHER} ack_class_e;
+
+  // An acknowledge that rises within one reg_clk period of the earliest cycle in which the core can
+  // leave reset (4 cycles after rst_n rises) belongs to an access performed before the reset,
+  // because an acknowledge crosses into reg_clk through two flops. One that rises later than 3
+  // reg_clk cycles after the core entered reset (at most 5 cycles after rst_n fell) belongs to an
+  // access performed after it. In between, either is legal.
+  function automatic ack_class_e ack_class();
+    if (ack_rise_time < core_fall_time)
+      return ACK_BEFORE;
+    if (ack_rise_time <= core_rise_time + 4.0 * period_ns + REG_PERIOD_NS)
+      return ACK_DURING;
+    if (ack_rise_time > core_fall_time + 5.0 * period_ns + 3.0 * REG_PERIOD_NS)
+      return ACK_AFTER;
+    return ACK_EITHER;
+  endfunction
+
+  // The host writes addr, and rst_n falls offset clk cycles after the host saw reg_ack (hold 1)
+  // or after reg_req rose (hold 0). The host then stays idle for a while before the next access.
+  task automatic regack_case(input bit hold, input int offset, input logic [11:0] addr, input logic [31:0] data,
+                             output ack_class_e kind);
+    fork
+      held_write(addr, data, hold);
+      begin
+        if (hold)
+          @(held_ack);
+        else
+          @(held_request);
+        repeat (offset) @(posedge clk);
+        core_reset_pulse(CORE_RESET_CYCLES);
+      end
+    join
+    wait_core_ready();
+    repeat (12) @(posedge reg_clk);
+    kind = ack_class();
+  endtask
+
+  task automatic test_regack();
+    real phases[3] = '{0.15, 0.52, 0.89};    // reg_clk edge after the clk edge, ns
+    int counts[2][4];
+    int soon = 0;
+    int acknowledged;
+    logic [31:0] value;
+
+    host_watch = 1;
+    reg_write(REG_SCRATCH, 32'h0000_0001);
+    acknowledged = host_ack_cycle - host_req_cycle;
+    $display("reg_ack seen %0d clk cycles after reg_req rose", acknowledged);
+
+    // SCRATCH held after reg_ack, rst_n falling 0 to 8 clk cycles after the host saw it
+    for (int offset = 0; offset < 9; offset++) begin
+      logic [31:0] written = 32'h5A5A_0000 | 32'(offset);
+      ack_class_e kind;
+      align_reg_clk(phases[offset % 3]);
+      regack_case(1, offset, REG_SCRATCH, written, kind);
+      counts[1][kind]++;
+      reg_read(REG_SCRATCH, value);
+      if (value !== 0)
+        fail($sformatf("SCRATCH reads %08h after a core reset %0d clk cycles after the host saw reg_ack of its write of %08h (reg_clk phase %0.2f ns), expected 0",
+                       value, offset, written, phases[offset % 3]));
+    end
+
+    // An acknowledged ARM of lane 3, which has no run on a way, ends one empty pass. Performed
+    // again after the reset it would end another one.
+    for (int offset = 0; offset < 9; offset += 4) begin
+      ack_class_e kind;
+      regack_case(1, offset, lane_reg(3, LANE_CTRL), CTRL_ARM, kind);
+      reg_expect(lane_reg(3, PASS_COUNT), 0,
+                 $sformatf("lane 3 PASS_COUNT after a core reset %0d clk cycles after the host saw reg_ack of an ARM", offset));
+    end
+
+    // SCRATCH dropped as soon as reg_ack shows, rst_n falling anywhere up to just after that
+    for (int offset = 0; offset <= acknowledged + 3; offset++) begin
+      logic [31:0] written = 32'hC3C3_0000 | 32'(offset);
+      ack_class_e kind;
+      align_reg_clk(phases[offset % 3]);
+      regack_case(0, offset, REG_SCRATCH, written, kind);
+      counts[0][kind]++;
+      if (kind == ACK_DURING && ack_rise_time <= core_fall_time + 3.0 * REG_PERIOD_NS)
+        soon++;
+      reg_read(REG_SCRATCH, value);
+      case (kind)
+        ACK_BEFORE, ACK_DURING:
+          if (value !== 0)
+            fail($sformatf("SCRATCH reads %08h after a core reset %0d clk cycles into its write of %08h, whose reg_ack rose %0.1f ns after rst_n fell, expected 0",
+                           value, offset, written, ack_rise_time - core_fall_time));
+        ACK_AFTER:
+          if (value !== written)
+            fail($sformatf("SCRATCH reads %08h after a core reset %0d clk cycles into its write, whose reg_ack came only after the reset, expected %08h",
+                           value, offset, written));
+        default:
+          if (value !== 0 && value !== written)
+            fail($sformatf("SCRATCH reads %08h after a core reset %0d clk cycles into its write of %08h", value, offset, written));
+      endcase
+    end
+    host_watch = 0;
+
+    $display("held writes: %0d acknowledged before rst_n fell, %0d during the reset, %0d after it, %0d either",
+             counts[1][ACK_BEFORE], counts[1][ACK_DURING], counts[1][ACK_AFTER], counts[1][ACK_EITHER]);
+    $display("dropped writes: %0d acknowledged before rst_n fell, %0d during the reset (%0d within 3 reg_clk cycles), %0d after it, %0d either",
+             counts[0][ACK_BEFORE], counts[0][ACK_DURING], soon, counts[0][ACK_AFTER], counts[0][ACK_EITHER]);
+    if (soon == 0)
+      fail("no dropped write had its reg_ack rise within 3 reg_clk cycles after rst_n fell");
+    if (counts[0][ACK_AFTER] == 0)
+      fail("no dropped write was acknowledged only after the reset");
+    audit();
+  endtask
+
+  // TEST: REGISTER WORDS SETTLING AFTER THE REQUEST
+  // reg_req rises 1 ps after the reg_clk edge, the least delay the simulator can give that leaves
+  // the edge's own sampling before it. reg_we, reg_addr and reg_wdata take their own values
+  // settle_ns after the edge and hold the earlier words until then.
+  task automatic skewed_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata, input real settle_ns,
+                               output logic [31:0] rdata);
+    int waited;
+    host_busy = 1;
+    @(posedge reg_clk);
+    #(0.001);
+    reg_req = 1'b1;
+    host_req_cycle = cycle;
+    #(settle_ns - 0.001);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REG_WAIT_LIMIT);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("register request to %03h not acknowledged", addr));
+    rdata = reg_rdata;
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < REG_WAIT_LIMIT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stays high after the request to %03h fell", addr));
+    host_busy = 0;
+  endtask
+
+  task automatic test_regwords();
+    real settles[2] = '{4.0, 5.0};    // the input budget, and the budget with 1 ns inside the block
+    logic [11:0] targets[$];
+    logic [31:0] masks[$];
+    logic [31:0] stored[$];
+    int accesses = 0;
+
+    // SCRATCH and WAY_NEXT of lanes 0 and 2, always with the valid bit clear so that no run gets credits
+    targets.push_back(REG_SCRATCH);
+    masks.push_back(32'hFFFF_FFFF);
+    for (int w = 0; w < WAYS; w++) begin
+      targets.push_back(lane_reg(0, WAY_NEXT + w));
+      masks.push_back(32'h0000_1FFF);
+    end
+    targets.push_back(lane_reg(2, WAY_NEXT + 1));
+    masks.push_back(32'h0000_1FFF);
+    foreach (targets[t])
+      stored.push_back(0);
+
+    for (int settle = 0; settle < 2; settle++) begin
+      for (int phase = 0; phase < 6; phase++) begin
+        align_reg_clk(0.2 * phase);
+        for (int i = 0; i < 8; i++) begin
+          int t = rand_below(targets.size());
+          bit we = (i % 2 == 0) || chance(500);
+          logic [31:0] data = 32'(rand64()) & 32'h7FFF_FFFF;
+          logic [31:0] value;
+
+          // Early words: the previous access's, or a write of another register
+          if (i % 4 != 1 || reg_addr == targets[t]) begin
+            int other = (t + 1 + rand_below(targets.size() - 1)) % targets.size();
+            reg_we = 1'b1;
+            reg_addr = targets[other];
+            reg_wdata = 32'(rand64()) & 32'h7FFF_FFFF;
+          end
+
+          skewed_access(we, targets[t], data, settles[settle], value);
+          accesses++;
+          if (we) begin
+            stored[t] = data & masks[t];
+          end else if (value !== stored[t]) begin
+            fail($sformatf("read of %03h with its words settling %0.1f ns after reg_req (reg_clk %0.1f ns after clk) returns %08h, expected %08h",
+                           targets[t], settles[settle], 0.2 * phase, value, stored[t]));
+          end
+        end
+      end
+
+      foreach (targets[t]) begin
+        logic [31:0] value;
+        reg_read(targets[t], value);
+        if (value !== stored[t])
+          fail($sformatf("%03h reads %08h after writes with their words settling %0.1f ns after reg_req, expected %08h",
+                         targets[t], value, settles[settle], stored[t]));
+      end
+    end
+    $display("regwords: %0d accesses with late words", accesses);
+
+    foreach (targets[t])
+      reg_write(targets[t], 0);
+    audit();
+  endtask
+
   // RUN SEQUENCE
   initial begin
     wait (bench_ready);
@@ -2681,6 +2975,8 @@ module srm_tb;
       end
       "abort_held":   test_abort_held();
       "credits":      test_credits();
+      "regack":       test_regack();
+      "regwords":     test_regwords();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
