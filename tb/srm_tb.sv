@@ -2891,8 +2891,11 @@ module srm_tb;
     end
     targets.push_back(lane_reg(2, WAY_NEXT + 1));
     masks.push_back(32'h0000_1FFF);
-    foreach (targets[t])
-      stored.push_back(0);
+    foreach (targets[t]) begin
+      logic [31:0] value;
+      reg_read(targets[t], value);
+      stored.push_back(value);
+    end
 
     for (int settle = 0; settle < 2; settle++) begin
       for (int phase = 0; phase < 6; phase++) begin
