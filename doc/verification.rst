@@ -8,6 +8,8 @@ Bench runs
 
 Every run checks each record on ``egrN`` against the reference merge, each credit word against the senders' state and the pass-through bus as a two-cycle delay, in every cycle.
 
+The sign-off command takes at most 12 runs, so the last five below run in the same simulation after another: ``stale_credits`` after ``errors``, ``run_reuse`` after ``credits``, ``lane_discard`` after ``aborts``, ``regwords`` after ``registers`` and ``regack`` after ``regreset``. The lane's list runs ``lane_discard`` on its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -59,6 +61,12 @@ Every run checks each record on ``egrN`` against the reference merge, each credi
    * - ``lane_discard``
      - a stand-alone ``srm_lane`` with its own link and register bus: pass A staged on five ways, pass B armed, ``ABORT``, one fragment of A's tag on way 0 in the 47th and in the 48th cycle with ``feed_ready`` high after ``cfg_ack``, then pass C with A's tag on way 0
      - no ``rel_pass`` before 48 such cycles, the late fragment answered by ``rel_page_valid`` and never emitted, and pass C emitting exactly its own records
+   * - ``regack``
+     - ``SCRATCH`` writes with ``reg_req`` held until ``reg_ack`` falls and a 16-cycle core reset 0 to 8 cycles after the host saw ``reg_ack``, the same with ``ARM`` of lane 3 (no run on a way), and writes whose ``reg_req`` falls as soon as ``reg_ack`` shows, with the reset starting in each cycle from the rise of ``reg_req`` until just after ``reg_ack``
+     - on every ``reg_clk`` edge no rise of ``reg_ack`` while ``reg_req`` is low and no ``reg_ack`` while the host is idle. After the reset ``SCRATCH`` reads 0 if ``reg_ack`` rose before the core could have left reset and one ``reg_clk`` period more, and the written value if it rose later than 3 ``reg_clk`` cycles after the core entered reset. ``PASS_COUNT`` of lane 3 reads 0
+   * - ``regwords``
+     - accesses to ``SCRATCH`` and to ``WAY_NEXT`` of lanes 0 and 2 (valid bit clear) with ``reg_req`` rising 1 ps after the ``reg_clk`` edge and the words settling 4.0 ns or 5.0 ns after it, holding the previous access's words or a write of another of these registers until then, with the ``reg_clk`` edge at six positions in the ``clk`` period
+     - every write lands at the presented address with the presented data and every read returns that address's value
 
 Mutant survivors
 ----------------
