@@ -396,6 +396,9 @@ module srm_top
 
   // REGISTERS
   logic                   access_start;
+  logic                   access_write;
+  logic [11:0]            access_address;
+  logic [31:0]            access_wdata;
   logic                   access_busy;
   logic                   access_done;
   logic [31:0]            access_data;
@@ -407,19 +410,25 @@ module srm_top
   logic [LANES-1:0][31:0] cfg_rdata;
 
   srm_reg_bridge u_bridge (
-    .reg_clk      (reg_clk),
-    .reg_rst_n    (reg_rst_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .reg_req      (reg_req),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .access_start (access_start),
-    .access_busy  (access_busy),
-    .access_done  (access_done),
-    .access_data  (access_data)
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .access_start   (access_start),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_wdata   (access_wdata),
+    .access_busy    (access_busy),
+    .access_done    (access_done),
+    .access_data    (access_data)
   );
 
   srm_regs u_regs (
@@ -428,9 +437,9 @@ module srm_top
     .scan_en         (scan_en),
     .access_start    (access_start),
     .access_busy     (access_busy),
-    .access_write    (reg_we),
-    .access_address  (reg_addr),
-    .access_data     (reg_wdata),
+    .access_write    (access_write),
+    .access_address  (access_address),
+    .access_data     (access_wdata),
     .access_done     (access_done),
     .read_data       (access_data),
     .cfg_valid       (cfg_valid),

@@ -65,20 +65,24 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplan"
 
 # CLOCK-DOMAIN CROSSINGS
-# The register port is a four-phase handshake on reg_clk (architecture, clocks and ports): the
-# request and the core's acknowledge each cross through a two-flop synchroniser, address, write
-# enable and write data are held by the port from the request until its acknowledge, and the
-# core's read data is held from the access's end until the next access.
+# The register port is a four-phase handshake on reg_clk (interface note, register port). The
+# bridge registers the port's request and words on reg_clk, and its request flag, the core's
+# acknowledge and the core's running flag each cross through a two-flop synchroniser.
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
+from = ["u_bridge.request_flag"]
 to = ["u_bridge.u_request_sync.stage1"]
-reason = "the port's request, held high until the acknowledge"
+reason = "the bridge's request flag, a reg_clk register that stays high until the host drops reg_req or the core is seen in reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.core_ack"]
 reason = "the core's acknowledge, back to reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_running"]
+reason = "the core's running flag, low while the core is in reset, back to reg_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -94,8 +98,8 @@ reason = "register port reset, asynchronous at the pin"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_addr", "reg_we", "reg_wdata"]
-reason = "held by the port from the request until the acknowledge; the core takes them on the access start that follows from the request's synchroniser"
+from = ["access_write", "access_address", "access_wdata"]
+reason = "taken on reg_clk on the edge that raises the request flag and held until the flag rises for the next request; every path to clk is bounded by 1,111 ps, and the core takes them on the access start, two core edges after the flag's first synchroniser stage"
 
 [[crossing]]
 scheme = "qualified"

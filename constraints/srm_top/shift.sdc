@@ -82,15 +82,19 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # CROSSINGS
-# reg_clk and clk are asynchronous and meet only in srm_reg_bridge and at the register port.
-# The request and the acknowledge pass through synchronizers, and the words they qualify are
-# held from before the request until after the acknowledge. The port's words reach core
-# registers within 1000 ps of their 4000 ps budget, so they skew from the request by less than
-# the request's synchronizer latency.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# reg_clk and clk are asynchronous and meet only in srm_reg_bridge. The bridge registers the
+# port's request and words on reg_clk. Its request flag, the core's acknowledge and the core's
+# running flag each cross through a synchronizer.
+# The words leave their reg_clk registers on the edge that raises the request flag, and change
+# again only when the flag rises for the next request, after the core's acknowledge has fallen.
+# The core takes them at the earliest two core edges after the flag's first synchronizer stage
+# has taken the flag. Bounding every path from reg_clk to clk by 1,111 ps therefore leaves the
+# words settled one functional core period, less clock skew, before they are used.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold is not checked on the crossing, whose words are held while the synchronizers settle.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# Core read data and the acknowledge reach the reg_clk registers within one core period.
+# Core read data, the acknowledge and the running flag reach the reg_clk registers within one
+# core period.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold is not checked on the crossing, whose words are held while the synchronizers settle.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
