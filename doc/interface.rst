@@ -143,7 +143,9 @@ Pass-through bus
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, waits for ``reg_ack``, drops ``reg_req``, and waits for ``reg_ack`` to fall before the next request. ``reg_rdata`` is valid while ``reg_ack`` is high. ``reg_addr`` is a register number (one number per 32-bit register). The core performs the access once for each rising edge of ``reg_req``. Unmapped registers read as zero and ignore writes, and so do reserved bits.
+The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, holds the three stable until it sees ``reg_ack``, drops ``reg_req``, and waits for ``reg_ack`` to fall before the next request. The block registers the request and the words on ``reg_clk`` before the core uses them, so the words may change on the edge that raises ``reg_req`` and need only meet the port's input budget. ``reg_rdata`` is valid while ``reg_ack`` is high. ``reg_addr`` is a register number (one number per 32-bit register). The core performs the access once for each rising edge of ``reg_req``, except after a core reset as the resets section gives. Unmapped registers read as zero and ignore writes, and so do reserved bits.
+
+``reg_ack`` rises only while ``reg_req`` is high, and falls on the first ``reg_clk`` edge at which ``reg_req`` is low. With ``reg_req`` raised just after a ``reg_clk`` edge, ``reg_ack`` rises on the fourth edge after that one for a global register. A lane register can take one edge more, depending on the phase of ``clk``, and waits out the lane's run table sweep after a core reset. The block passes a request to the core only from the third edge after the one on which ``reg_ack`` fell for the previous request, once the core has finished that handshake, so a request raised sooner takes up to two edges more.
 
 Registers
 ---------
@@ -386,7 +388,14 @@ Resets
      - both
      - both
 
-A register request made while the core is in reset waits, and is performed after the core leaves reset. A request whose ``reg_ack`` was lost to a core reset is performed again after it. A reset of the register port alone leaves the core running. If ``reg_req`` is still high when it ends, the access that was under way completes once, without being repeated. If the host drops ``reg_req`` during the reset, the access that was under way still completes and takes full effect, without an acknowledge, and a request made after the reset is performed once, after that access has completed. The pass-through bus is not reset.
+A register request made while the core is in reset waits, and is performed after the core leaves reset. A core reset alone acts on a request that is under way as follows:
+
+- If ``reg_ack`` rose for the request before the core entered reset, or rises in the 3 ``reg_clk`` cycles after, the access was performed before the reset and the reset clears its effect. It is never performed again. ``reg_ack`` falls within those 3 cycles and stays low until ``reg_req`` has fallen and a new request has been performed.
+- Otherwise the access is performed once after the reset, whether or not it was also performed before it, and ``reg_ack`` then rises for it while ``reg_req`` is still high.
+
+The register port must see a core reset, so the core reset must last longer than one ``reg_clk`` cycle. The 16 ``clk`` cycles of its minimum length (17.8 ns) do.
+
+A reset of the register port alone leaves the core running. If ``reg_req`` is still high when it ends, the access that was under way completes once, without being repeated, and ``reg_ack`` rises for it. If the host drops ``reg_req`` during the reset, the access that was under way still completes and takes full effect, without an acknowledge, and a request made after the reset is performed once, after that access has completed. With both resets, each acts on the request as it does alone, and a request whose ``reg_ack`` the register port reset held low is performed again after the core reset. The pass-through bus is not reset.
 
 Test
 ----
