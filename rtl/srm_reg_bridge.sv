@@ -60,6 +60,8 @@ module srm_reg_bridge (
   // did not rise for the request, so a core reset never repeats an acknowledged access.
   assign post = reg_req & running_seen & !request_flag & !answered & !ack_seen;
 
+  // The flag and answered follow reg_req and are not cleared by the register port reset, so that
+  // a request held through that reset is neither lost nor repeated.
   always_ff @(posedge reg_clk) begin
     request_flag <= post | (request_flag & reg_req & running_seen);
     answered <= reg_req & (answered | reg_ack);
@@ -108,9 +110,9 @@ module srm_reg_bridge (
     .q   (request)
   );
 
-  // One access for each rise of the request flag. The core reset sets seen, so a flag still high
-  // from before the reset is not taken again: the register clock side withdraws it and posts it
-  // anew when the request must be performed after the reset.
+  // One access for each rise of the request flag. The core reset sets seen, so that a flag still
+  // high from before the reset is not taken again. The register clock side withdraws the flag when
+  // it sees the reset, and posts it anew if the request must be performed after it.
   // A request that fell during a register port reset can leave its lane access under way. The next
   // request then waits until that access is done, and the old access's done raises no acknowledge.
   assign access_start = request & !seen & !access_busy;
