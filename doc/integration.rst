@@ -141,7 +141,7 @@ Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as load
      - chain ends: shift 3 ns, func 450 ps (chains 0 to 23) and 4 ns (chain 24)
      - the same
 
-The pass-through bus is a pure delay of exactly two ``clk`` cycles without flow control, and its two register stages are the two that the neighbours allow inside the outline. The register port is a four-phase handshake: the host must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from raising ``reg_req`` until it sees ``reg_ack``, because they cross into ``clk`` qualified by the request's synchronizer. ``egrN_tdata`` has no defined value while ``egrN_tvalid`` is low. ``scan_en`` and ``test_mode`` are held constant in each mode by case analysis, so they have no budget.
+The pass-through bus is a pure delay of exactly two ``clk`` cycles without flow control, and its two register stages are the two that the neighbours allow inside the outline. The register port is a four-phase handshake: the host must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from raising ``reg_req`` until it sees ``reg_ack``. They may change on the edge that raises ``reg_req``, since the block takes them into ``reg_clk`` registers one edge later, within their 4 ns budget, and passes them to ``clk`` behind the request's synchronizer. ``egrN_tdata`` has no defined value while ``egrN_tvalid`` is low. ``scan_en`` and ``test_mode`` are held constant in each mode by case analysis, so they have no budget.
 
 Supplies
 --------

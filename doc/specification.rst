@@ -225,9 +225,9 @@ Two instances of ``srm_ptx_stage`` register the 536-bit bus, at one third and tw
 Register bridge and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``srm_reg_bridge`` synchronizes ``reg_req`` into ``clk`` and the core's acknowledge back into ``reg_clk``, with the address, write flag and data held stable by the handshake. ``srm_regs`` decodes the global registers and forwards lane accesses on the lane's ``cfg_*`` bus. It also keeps the top's copy of each lane's ``WAY_NEXT`` and ``WAY_CURRENT`` (snooping the writes and ``rel_pass``), which the tracker matches against headers.
+``srm_reg_bridge`` registers ``reg_req`` on ``reg_clk`` into a request flag and takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` into ``reg_clk`` registers on the edge that raises the flag, so words that settle anywhere within their input budget are taken whole. The core synchronizes the flag, not the pin, and uses the held words, which cannot change until the core's acknowledge has fallen. The acknowledge and a running flag of the core cross back through synchronizers of their own. ``reg_ack`` is the AND of ``reg_req``, the flag, the running flag and the acknowledge, so it never rises while ``reg_req`` is low. A core reset sets ``seen``, so a flag still high from before the reset is not taken again. The ``reg_clk`` side withdraws the flag while it sees the core in reset and posts it again afterwards only if ``reg_ack`` did not rise for the request (``answered``), so an acknowledged access is never repeated and one whose acknowledge was lost is performed once after the reset. The register port reset holds only ``reg_ack`` low. ``srm_regs`` decodes the global registers and forwards lane accesses on the lane's ``cfg_*`` bus. It also keeps the top's copy of each lane's ``WAY_NEXT`` and ``WAY_CURRENT`` (snooping the writes and ``rel_pass``), which the tracker matches against headers.
 
-The core performs one access at a time. A lane access is under way from its ``access_start`` until ``srm_regs`` takes the lane's acknowledge (``waiting``), and the bridge starts no access while one is under way (``access_busy``). In normal use the four-phase handshake keeps accesses apart, since ``reg_ack`` rises only after the access is done. A register port reset can break that: the host may drop ``reg_req`` during the reset while a lane access still waits, for example a ``WAY_NEXT`` write held behind the lane's run table sweep after a core reset, and then raise it for a new access. The new request then waits in the bridge and starts at the earliest in the cycle after the held access's acknowledge, which is the cycle in which the held write's snooped effects are applied. It is then performed once. The bridge sets ``seen`` only when an access starts, and raises its acknowledge only for an access done while its own request is high and has started (``seen`` or ``access_start``), so the held access completes without an acknowledge. The reference RTL has no such wait. There the new access could start before the held one was acknowledged or in its acknowledge cycle, the held lane's acknowledge was then never taken, and the top's copy of ``WAY_NEXT`` was never written, so the run got no credit. This is the one intended difference at the ports from the reference RTL.
+The core performs one access at a time. A lane access is under way from its ``access_start`` until ``srm_regs`` takes the lane's acknowledge (``waiting``), and the bridge starts no access while one is under way (``access_busy``). In normal use the four-phase handshake keeps accesses apart, since ``reg_ack`` rises only after the access is done. A register port reset can break that: the host may drop ``reg_req`` during the reset while a lane access still waits, for example a ``WAY_NEXT`` write held behind the lane's run table sweep after a core reset, and then raise it for a new access. The new request then waits in the bridge and starts at the earliest in the cycle after the held access's acknowledge, which is the cycle in which the held write's snooped effects are applied. It is then performed once. Outside a core reset the bridge sets ``seen`` only when an access starts, and raises its acknowledge only for an access done while its own request is high and has started (``seen`` or ``access_start``), so the held access completes without an acknowledge. The reference RTL has no such wait. There the new access could start before the held one was acknowledged or in its acknowledge cycle, the held lane's acknowledge was then never taken, and the top's copy of ``WAY_NEXT`` was never written, so the run got no credit. This is the one intended difference at the ports from the reference RTL.
 
 A snooped lane write acts one cycle after the lane's acknowledge. The decode of that write is made in the acknowledge cycle and registered, so the events leave ``srm_regs`` as flops:
 
@@ -496,8 +496,14 @@ Every other group is clocked from the ungated tree and holds through a multiplex
      - 32
      - acknowledge seen
      - kept
+   * - ``srm_reg_bridge``
+     - request words (``reg_clk``)
+     - 1
+     - 45
+     - request flag posted
+     - added
 
-That leaves 223 of the 375 gates. The ``WAY_NEXT`` copy holds through 312 multiplexer cells selected by ``rewrite_entry`` (about 310 cells more, 24 gates fewer). It loads in exactly the cycles in which its gate was enabled, so its values are unchanged in every cycle. The next-slot table is written one cycle later than before, as the steer describes.
+That leaves 223 of the 375 gates, and the request words' gate on ``reg_clk`` makes 224. The ``WAY_NEXT`` copy holds through 312 multiplexer cells selected by ``rewrite_entry`` (about 310 cells more, 24 gates fewer). It loads in exactly the cycles in which its gate was enabled, so its values are unchanged in every cycle. The next-slot table is written one cycle later than before, as the steer describes.
 
 The ingress register's enable ``move`` is ``head_valid`` and the window's ``advance``, which was written as the drain's next counts (``spare_count_next`` = 0 and ``group_count_next`` at most 1), and those hold the adders ``release_held + 1`` and ``group_count - 1``. It is now written as the equal decode of the registers ``release_valid``, ``release_held``, ``group_count`` and ``spare_count``:
 

@@ -12,7 +12,7 @@ for line in open(sys.argv[1]):
         sys.exit(f"unparsed line: {line.strip()}")
     m=re.match(r'GROUP (.+?)\s+(\d+) mean\s+([-\d.]+) min\s+([-\d.]+) max\s+([-\d.]+)',line)
     if m: rows.append((m.group(1).strip(),int(m.group(2)),float(m.group(3)),float(m.group(4)),float(m.group(5))))
-regs=[r for r in rows if not r[0].startswith('macro') and r[0]!='u_bridge.u_capture_gate.u_icg']
+regs=[r for r in rows if not r[0].startswith('macro') and r[0] not in ('u_bridge.u_capture_gate.u_icg','u_bridge.u_word_gate.u_icg')]
 if not regs: sys.exit('no GROUP lines')
 n=sum(r[1] for r in regs); mean=sum(r[1]*r[2] for r in regs)/n
 sd=(sum(r[1]*(r[2]-mean)**2 for r in regs)/n)**0.5
