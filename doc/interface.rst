@@ -77,7 +77,7 @@ A grant word names only the sender, lane and run number, so the block sends each
 - A grant for the next run of the same sender and run number, on the same way or another way, leaves only after that acknowledgement.
 - Once a run's end-of-run fragment has passed its beat check, the run gets no further credit.
 
-Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends, is aborted or, in the functional change revision, is abandoned without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. The one exception follows an abort: the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. Such a fragment can find the window full. It is then dropped and resent like any other, and every run still completes. A fragment sent without a credit breaks the protocol. The block does not drop it, and no count wraps. Its credit is taken from the lane's pool as soon as the pool has one, so ``POOL`` still reads 32 at rest. If a second such fragment of the lane arrives while the first waits for an empty pool, ``POOL`` can read above 32 until the next reset. Every run on a way is given one credit as soon as the pool allows, so a way that waits for data always has a credit. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
+Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends, is aborted or, in the functional change revision, is abandoned without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. The one exception follows an abort: the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. Such a fragment can find the window full. It is then dropped and resent like any other, and every run still completes. A fragment sent without a credit breaks the protocol. The block does not drop it, and no count wraps. Its credit is taken from the lane's pool as soon as the pool has one, so ``POOL`` still reads 32 at rest. If a second such fragment of the lane arrives while the first waits for an empty pool, ``POOL`` can read above 32 until the next reset. Every run on a way is given one credit before any credit is lent, as soon as the pool has one. A run put on a way while the whole pool is lent out waits until senders spend lent credits. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
 
 Ingress and the reorder window
 ------------------------------
@@ -293,9 +293,9 @@ Where requests meet
 - A write of ``WAY_NEXT`` while the next pass is armed is ignored.
 - ``ARM`` while armed has no further effect. ``ABORT`` with no pass running has no effect. ``ABORT`` and ``ARM`` in one write abort the running pass first and then arm.
 - ``ABORT`` while armed ends the running pass, and the armed pass starts once the discard is complete.
-- The host must not put one run on two ways of a lane. If it does, the lower way takes the run's fragments.
+- The host must not put one run on two ways of a lane. If it does, the lower way takes the run's fragments, and the lane's credit counts are undefined until the next core reset.
 - A run number that is on a way of the running pass and also in ``WAY_NEXT`` belongs to the running pass until that run has released its end-of-run fragment, and to the next pass after that. Until then the ``WAY_NEXT`` run gets no grant, and every fragment of that sender and run number is taken as the running pass's. The first grant for the ``WAY_NEXT`` run leaves after the acknowledgement that covers the end-of-run fragment.
-- An abort ends the running pass's runs without their end-of-run fragments, so a ``WAY_NEXT`` run with the sender and run number of an aborted run gets credits at once, and the aborted run's later fragments are taken as its own. The host must not abort a pass while a run of it stands in ``WAY_NEXT`` of its lane under the same sender and run number.
+- An abort ends the running pass's runs without their end-of-run fragments, so a ``WAY_NEXT`` run with the sender and run number of an aborted run gets credits at once, and the aborted run's later fragments are taken as its own. The host must not do this (see ``ABORT`` under passes).
 - Two copies of one fragment: the first that passes its beat check is kept, and the later ones are duplicates.
 - Grants and acknowledgements compete for the credit-return port in an order that is free, within the rules for grant words (see credit return words).
 
@@ -396,7 +396,7 @@ Resets
    * - ``reg_rst_n`` alone
      - 8 ``reg_clk`` cycles
      - the register port's own state on ``reg_clk``
-     - ``reg_ack`` is low from at most 3 ``reg_clk`` cycles after ``reg_rst_n`` falls until at least 2 after it rises
+     - ``reg_ack`` is low from at most 3 ``reg_clk`` cycles after ``reg_rst_n`` falls until at least 2 after it rises. In those 3 cycles ``reg_ack`` can still rise for a request raised before the reset, while ``reg_req`` is high
    * - both
      - each its own
      - both
@@ -409,7 +409,7 @@ A register request made while the core is in reset waits, and is performed after
 
 The register port must see a core reset, so the core reset must last longer than one ``reg_clk`` cycle. The 16 ``clk`` cycles of its minimum length (17.8 ns) do.
 
-A reset of the register port alone leaves the core running. If ``reg_req`` is still high when it ends, the access that was under way completes once, without being repeated, and ``reg_ack`` rises for it. If the host drops ``reg_req`` during the reset, the access that was under way still completes and takes full effect, without an acknowledge, and a request made after the reset is performed once, after that access has completed. With both resets, each acts on the request as it does alone, and a request whose ``reg_ack`` the register port reset held low is performed again after the core reset. The pass-through bus is not reset.
+A reset of the register port alone leaves the core running. An access is under way once the core has taken its request: the block registers ``reg_req`` on the first ``reg_clk`` edge at which it is high, and the core takes it two ``clk`` cycles later through its own synchronizer. A request raised during the reset is performed too. If ``reg_req`` is still high when the reset ends, the access that was under way completes once, without being repeated, and ``reg_ack`` rises for it. If the host drops ``reg_req`` during the reset, the access that was under way still completes and takes full effect, without an acknowledge, and a request made after the reset is performed once, after that access has completed. With both resets, each acts on the request as it does alone, and a request whose ``reg_ack`` the register port reset held low is performed again after the core reset. The pass-through bus is not reset.
 
 Test
 ----
