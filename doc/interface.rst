@@ -278,7 +278,7 @@ Lane n's registers are at 0x100 + 0x100 n + offset, n = 0 to 3.
      - ``RUN_RECORDS``
      - RO
      - 0
-     - records of the selected run staged since it was last put on a way (15:0), and records emitted (31:16) as written when the run ended or was aborted
+     - records of the selected run staged since it was last put on a way (15:0), and records emitted (31:16) as written when the run ended or was aborted. A run number on a way of the running pass and in ``WAY_NEXT`` has one descriptor, so after the ``WAY_NEXT`` write bits 15:0 also count the running run's records staged from then on
    * - 0x42
      - ``RUN_STATE``
      - RO
