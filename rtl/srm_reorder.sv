@@ -154,7 +154,7 @@ module srm_reorder
       else if (abort_table_hit[lane] && tag == abort_table_tag)
         slot_discard[s] <= 1'b1;
       if (passed && fragment_slot == 7'(s))
-        slot_null[s] <= fragment_null | fragment_discard;
+        slot_null[s] <= fragment_discard;
     end
   end
 
@@ -189,8 +189,10 @@ module srm_reorder
   logic                group_end;
   logic                group_null;
   logic                group_discard;
+  logic                group_void;      // first entry is a null fragment, which has no slot
   logic [2:0]          spare_count;
   logic [6:0][6:0]     spare_slots;
+  logic                spare_void;
   logic                group_busy;
   logic                group_hit;
   logic                abort_seen;      // abort of the previous cycle, during the lookup
@@ -206,7 +208,6 @@ module srm_reorder
   assign drain_valid = group_busy | release_valid;
   assign drain_null = group_busy ? group_null : fragment_null | fragment_discard;
   assign drain_discard = group_busy ? group_discard | group_hit : fragment_discard;
-  assign drain_free = drain_valid & (drain_null | drain_discard);
 
   assign queue_valid = drain_valid & !drain_null & !drain_discard;
   assign queue_slot = group_busy ? group_slots[0] : fragment_slot;
@@ -282,8 +283,10 @@ module srm_reorder
       group_slots <= spare_slots;
     else
       group_slots <= {7'd0, group_slots[6:1]};
-    if (into_spare)
+    if (into_spare) begin
       spare_slots <= released_group;
+      spare_void <= fragment_null;
+    end
   end
 
   // The lookup read has the depth for a decode of lane and way behind it, which costs far less
@@ -301,6 +304,7 @@ module srm_reorder
         group_select[n] <= fragment_select[n];
       group_null <= fragment_null | fragment_discard;
       group_discard <= fragment_discard;
+      group_void <= fragment_null;
     end else begin
       group_lane <= lookup_lane;
       group_way <= lookup_way;
@@ -309,8 +313,9 @@ module srm_reorder
           group_select[n][w] <= lookup_lane == 2'(n) && lookup_way == WAY_BITS'(w);
       group_tag <= entry[lookup_slot][1];
       group_end <= entry[lookup_slot][2];
-      group_null <= slot_null[lookup_slot];
+      group_null <= slot_null[lookup_slot] | (from_spare & spare_void);
       group_discard <= slot_discard[lookup_slot];
+      group_void <= from_spare & spare_void;
     end
   end
 
@@ -417,8 +422,9 @@ module srm_reorder
   logic group_free;
   logic own_free;
 
-  assign group_free = group_busy & (group_null | group_discard | group_hit);
-  assign own_free = !group_busy & release_valid & (fragment_null | fragment_discard);
+  assign group_free = group_busy & !group_void & (group_null | group_discard | group_hit);
+  assign own_free = !group_busy & release_valid & !fragment_null & fragment_discard;
+  assign drain_free = group_free | own_free;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin

@@ -49,8 +49,8 @@ module srm_seq_tracker
   output logic failed,
 
   output logic            release_valid,
-  output logic [2:0]      release_held,    // held fragments that follow it
-  output logic [5:0][6:0] release_slots,   // slots held at offsets 1 to 6
+  output logic [2:0]      release_held,    // held slots that follow it
+  output logic [5:0][6:0] release_slots,   // those slots in sequence order
 
   output logic        spend_valid,
   output logic        acknowledge_valid,
@@ -145,6 +145,8 @@ module srm_seq_tracker
 
   assign expected = state[15:0];
 
+  // A held null fragment has no slot. Its field keeps bit 7 clear and bit 0 set, and an empty
+  // field is all zero.
   for (genvar k = 1; k <= 6; k++) begin : g_held
     assign held_valid[k] = state[8 * k + 15];
     assign held_slot[k] = state[8 * k + 8 +: 7];
@@ -169,7 +171,7 @@ module srm_seq_tracker
     held = 1'b0;
     for (int k = 1; k <= 6; k++)
       if (distance == 3'(k))
-        held = entry[8 * k + 15];
+        held = entry[8 * k + 15] | entry[8 * k + 8];
 
     for (int i = 0; i < 15; i++) begin
       less[i] = !sequence_value[i] & entry[i];
@@ -208,7 +210,6 @@ module srm_seq_tracker
   assign offset = header_sequence[2:0] - expected[2:0];
   assign {fits, duplicate, beyond} = verdict;
   assign bad_count = header_count == 5'd0 || header_count > 5'd16;
-  assign accept = fits & !bad_count & candidate_valid;
 
   // WAY MATCH
   logic [WAYS-1:0]     current_hit;
@@ -261,6 +262,9 @@ module srm_seq_tracker
   // An abort of the lane's running pass also reaches a fragment that is still arriving.
   assign header_hit = abort_valid & abort_lane == header_lane & on_current;
 
+  // A null fragment needs no slot, so only fragments of runs on a way can find the window full.
+  assign accept = fits & !bad_count & (candidate_valid | header_null);
+
   // FRAGMENT IN PROGRESS
   // Set at each header and read by later beats and by the action stage.
   logic                fragment_active;
@@ -303,7 +307,7 @@ module srm_seq_tracker
   assign at_last = index == last_index;
   assign beat_passed = active & beat_last & at_last;
   assign beat_failed = active & !beat_first & (beat_last ^ at_last);
-  assign beat_allocate = beat_valid & beat_first & accept & !(beat_last ^ at_last);
+  assign beat_allocate = beat_valid & beat_first & accept & !header_null & !(beat_last ^ at_last);
 
   // Beat 0 goes to the candidate slot whether or not the header is accepted.
   assign write_valid = beat_valid & (beat_first ? candidate_valid : fragment_active & !stored_null);
@@ -341,7 +345,7 @@ module srm_seq_tracker
     run = 1'b1;
     length = 3'd0;
     for (int k = 1; k <= 6; k++) begin
-      run = run & entry[8 * k + 15];
+      run = run & (entry[8 * k + 15] | entry[8 * k + 8]);
       if (run)
         length = 3'(k);
     end
@@ -377,7 +381,8 @@ module srm_seq_tracker
   always_comb begin
     for (int k = 1; k <= 6; k++) begin
       if (offset != 3'd0)
-        held_next[k] = offset == 3'(k) ? {1'b1, candidate_slot} : {held_valid[k], held_slot[k]};
+        held_next[k] = offset == 3'(k) ? {!header_null, candidate_slot[6:1], candidate_slot[0] | header_null}
+                                       : {held_valid[k], held_slot[k]};
       else
         held_next[k] = '0;
     end
@@ -390,6 +395,29 @@ module srm_seq_tracker
 
   assign state_next[15:0] = offset == 3'd0 ? expected_next : expected;
   assign state_next[63:16] = held_next;
+
+  // RELEASED SLOTS
+  // Held null fragments are released with the others but have no slot for the drain, so the
+  // slots of the run are packed to the front. A slot's place is the count of slots held below
+  // it. Slots past the run land at or above the run's own count, which the drain never reads.
+  logic [2:0]      slots_released;
+  logic [5:0][6:0] packed_slots;
+
+  always_comb begin
+    logic [2:0] rank;
+
+    slots_released = '0;
+    packed_slots = '0;
+    rank = '0;
+    for (int k = 1; k <= 6; k++) begin
+      for (int place = 0; place < k; place++)
+        if (held_valid[k] && rank == 3'(place))
+          packed_slots[place] = packed_slots[place] | held_slot[k];
+      if (held_valid[k] && run_length >= 3'(k))
+        slots_released = slots_released + 3'd1;
+      rank = rank + 3'(held_valid[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (beat_valid)
@@ -411,8 +439,8 @@ module srm_seq_tracker
       stored_tag <= header_tag;
       stored_null <= header_null;
       stored_sender <= beat_sender;
-      stored_held <= run_length;
-      stored_release_slots <= held_slot;
+      stored_held <= slots_released;
+      stored_release_slots <= packed_slots;
       stored_acknowledge <= released_through;
       pending_state <= state_next;
     end
@@ -461,9 +489,10 @@ module srm_seq_tracker
   assign fragment_discard = stored_discard | stored_hit;
   assign fragment_select = stored_select;
 
+  // A null fragment took no slot, so the window sees neither its pass nor its failure.
   assign allocate = action_allocate;
-  assign passed = action_passed;
-  assign failed = action_failed;
+  assign passed = action_passed & !stored_null;
+  assign failed = action_failed & !stored_null;
   assign release_valid = action_release;
   assign release_held = stored_held;
   assign release_slots = stored_release_slots;
@@ -508,7 +537,7 @@ module srm_seq_tracker
       events[2] <= header & duplicate;
       events[3] <= header & !duplicate & beyond;
       events[4] <= (header & !duplicate & !beyond & bad_count) | (active & (beat_last ^ at_last));
-      events[5] <= header & !duplicate & !beyond & !bad_count & !candidate_valid;
+      events[5] <= header & !duplicate & !beyond & !bad_count & !header_null & !candidate_valid;
     end
   end
 

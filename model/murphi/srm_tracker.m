@@ -6,8 +6,9 @@ const
   NUMBERS : 3;             -- sequence numbers that each sender uses
   SEQUENCES : 8;           -- sequence modulus (65536 in the design)
   SLOTS : 4;
-  CREDITS : 5;             -- one more than the slots, as senders may hold after an abort
+  CREDITS : 4;             -- credits of every lane together, one a slot
   BEATS : 2;               -- most beats in a fragment (4 in the design)
+  NO_SLOT : SLOTS;         -- a null fragment's place in the entry and the drain
 
 -- SWITCHES
 
@@ -15,10 +16,12 @@ const
   NO_FLIGHT_BYPASS : false;
   NO_PENDING_BYPASS : false;
   NO_SPARE : false;
+  NULL_TAKES_SLOT : false;
 
 type
   Sender : 0..SENDERS-1;
   Slot : 0..SLOTS-1;
+  Item : 0..SLOTS;         -- a slot, or NO_SLOT
   Number : 0..NUMBERS-1;
   Offset : 1..WINDOW-1;
   Release : 0..WINDOW-1;
@@ -28,7 +31,7 @@ type
 
   Entry : record
     expect : 0..NUMBERS;
-    held : array [Offset] of Slot;
+    held : array [Offset] of Item;
   end;
 
   Beat : record
@@ -55,10 +58,11 @@ type
     failed : boolean;        -- a beat failed, slot freed in the next cycle
     sender : Sender;
     number : Number;
-    slot : Slot;
+    slot : Item;
     entry : Entry;
-    releases : array [Release] of Slot;
-    count : 0..WINDOW;
+    releases : array [Release] of Item;
+    count : 0..WINDOW;       -- drain entries, the fragment's own first
+    sequences : 0..WINDOW;   -- sequences released, null fragments included
   end;
 
   Flight : record
@@ -76,6 +80,7 @@ type
     state : SlotState;
     sender : Sender;
     number : Number;
+    empty : boolean;         -- null fragment (NULL_TAKES_SLOT only)
   end;
 
 var
@@ -92,9 +97,9 @@ var
   fileValid : array [Sender] of boolean;
 
   -- release drain and slots
-  group : array [Release] of Slot;
+  group : array [Release] of Item;
   groupCount : 0..WINDOW;
-  spare : array [Release] of Slot;
+  spare : array [Release] of Item;
   spareCount : 0..WINDOW;
   slot : array [Slot] of SlotInfo;
 
@@ -102,7 +107,9 @@ var
   reference : array [Sender] of Reference;
   releasedCount : array [Sender] of 0..NUMBERS;
   issued : array [Sender] of 0..NUMBERS;
+  credited : array [Sender] of 0..NUMBERS;
   freed : array [Sender] of 0..NUMBERS;
+  isNull : array [Sender] of array [Number] of boolean;   -- run on no way, sent on a stale credit
 
 -- HELPERS
 
@@ -143,6 +150,12 @@ begin
     end;
   end;
   return FRESH;
+end;
+
+-- A null fragment is held in its sender's entry and drained without a slot.
+function Slotless(s : Sender; n : Number) : boolean;
+begin
+  return isNull[s][n] & !NULL_TAKES_SLOT;
 end;
 
 function ReferenceVerdict(s : Sender; n : Number) : Verdict;
@@ -189,8 +202,13 @@ begin
       if !reference[s].held[n] then
         return false;
       end;
-      if slot[e.held[k]].state != HELD | slot[e.held[k]].sender != s | slot[e.held[k]].number != n then
+      if (e.held[k] = NO_SLOT) != Slotless(s, n) then
         return false;
+      end;
+      if e.held[k] != NO_SLOT then
+        if slot[e.held[k]].state != HELD | slot[e.held[k]].sender != s | slot[e.held[k]].number != n then
+          return false;
+        end;
       end;
     end;
   end;
@@ -254,12 +272,13 @@ begin
   return total;
 end;
 
+-- Credits spent on fragments not yet drained
 function Outstanding() : 0..SENDERS*NUMBERS;
 var total : 0..SENDERS*NUMBERS;
 begin
   total := 0;
   for s : Sender do
-    total := total + issued[s] - freed[s];
+    total := total + credited[s] - freed[s];
   end;
   return total;
 end;
@@ -270,10 +289,14 @@ begin
   slot[i].state := FREE;
 end;
 
-procedure Drained(i : Slot);
+procedure Drained(i : Item);
 begin
-  freed[slot[i].sender] := freed[slot[i].sender] + 1;
-  FreeSlot(i);
+  if i != NO_SLOT then
+    if !slot[i].empty then
+      freed[slot[i].sender] := freed[slot[i].sender] + 1;
+    end;
+    FreeSlot(i);
+  end;
 end;
 
 -- Drain one slot: the group's first, or the released fragment itself when the group is empty.
@@ -328,20 +351,46 @@ begin
   end;
 end;
 
--- Release a written fragment and its followers in sequence.
+-- Release a written fragment and its followers in sequence. The drain entries hold the
+-- fragment's own place and the slots of the held ones, so a held null fragment has none.
 procedure ReleaseChain(var p : Pending);
-var i : Slot;
+var i : Item;
+var n : 0..NUMBERS+WINDOW;
+var j : 0..WINDOW;
 begin
-  for k : Release do
-    if k < p.count then
-      i := p.releases[k];
-      assert slot[i].state = HELD | slot[i].state = WRITING "released slot is not owned";
-      if slot[i].number != releasedCount[slot[i].sender] then
+  j := 0;
+  for t : Release do
+    if t < p.sequences then
+      n := p.number + t;
+      if n >= NUMBERS then
+        error "release past the last sequence";
+      end;
+      if n != releasedCount[p.sender] then
         error "fragment released out of sequence";
       end;
-      releasedCount[slot[i].sender] := releasedCount[slot[i].sender] + 1;
-      slot[i].state := RELEASED;
+      if t = 0 | !Slotless(p.sender, n) then
+        if j >= p.count then
+          error "drain entry missing";
+        end;
+        i := p.releases[j];
+        j := j + 1;
+        if i = NO_SLOT then
+          if !Slotless(p.sender, n) then
+            error "fragment released without its slot";
+          end;
+        else
+          assert slot[i].state = HELD | slot[i].state = WRITING "released slot is not owned";
+          if slot[i].sender != p.sender | slot[i].number != n then
+            error "drain entry of another fragment";
+          end;
+          slot[i].state := RELEASED;
+        end;
+      end;
+      releasedCount[p.sender] := releasedCount[p.sender] + 1;
     end;
+  end;
+  if j != p.count then
+    error "drain entry left over";
   end;
 end;
 
@@ -391,21 +440,27 @@ begin
   end;
 end;
 
--- New entry of an accepted fragment at distance d, with the slots that it releases.
-procedure Insert(var p : Pending; source : Entry; d : Release; i : Slot);
+-- New entry of an accepted fragment at distance d, with the slots that it releases. Held
+-- null fragments are released without a drain entry.
+procedure Insert(var p : Pending; source : Entry; d : Release; i : Item);
 var e : Entry;
 begin
   e := source;
   p.count := 0;
+  p.sequences := 0;
   undefine p.releases;
   if d > 0 then
     e.held[d] := i;
   else
     p.releases[0] := i;
     p.count := 1;
+    p.sequences := 1;
     while !isundefined(e.held[1]) do
-      p.releases[p.count] := e.held[1];
-      p.count := p.count + 1;
+      if e.held[1] != NO_SLOT then
+        p.releases[p.count] := e.held[1];
+        p.count := p.count + 1;
+      end;
+      p.sequences := p.sequences + 1;
       ShiftDown(e);
     end;
     ShiftDown(e);
@@ -425,6 +480,7 @@ var entry : Entry;
 var verdict : Verdict;
 var d : 0..SEQUENCES-1;
 var i : Slot;
+var item : Item;
 var newPending : Pending;
 var newFlight : Flight;
 var readData : Entry;
@@ -466,7 +522,7 @@ begin
     newFlight.entry := pending.entry;
   end;
   Drain(pending, releasing);
-  if pending.valid & pending.failed then
+  if pending.valid & pending.failed & pending.slot != NO_SLOT then
     FreeSlot(pending.slot);
   end;
 
@@ -502,20 +558,30 @@ begin
     if verdict != ReferenceVerdict(beat.sender, beat.number) then
       error "tracker decision differs from one fragment at a time";
     end;
+    if !NULL_TAKES_SLOT & verdict = FRESH & !room & !isNull[beat.sender][beat.number] then
+      error "fragment of a run on a way finds the window full";
+    end;
 
-    -- A fragment that fails its count at the header beat takes no slot.
-    if verdict = FRESH & room & !failNow then
+    -- A fragment that fails its count at the header beat takes no slot, and a null fragment
+    -- needs none.
+    if verdict = FRESH & (room | Slotless(beat.sender, beat.number)) & !failNow then
       d := Distance(beat.number, entry);
-      slot[i].sender := beat.sender;
-      slot[i].number := beat.number;
-      slot[i].state := (d > 0 ? HELD : WRITING);
+      if Slotless(beat.sender, beat.number) then
+        item := NO_SLOT;
+      else
+        item := i;
+        slot[i].sender := beat.sender;
+        slot[i].number := beat.number;
+        slot[i].empty := isNull[beat.sender][beat.number];
+        slot[i].state := (d > 0 ? HELD : WRITING);
+      end;
       newPending.valid := true;
       newPending.sender := beat.sender;
       newPending.number := beat.number;
-      newPending.slot := i;
+      newPending.slot := item;
       newPending.checked := passNow;
       newPending.failed := false;
-      Insert(newPending, entry, d, i);
+      Insert(newPending, entry, d, item);
       if passNow then
         ReferenceApply(beat.sender, beat.number);
       end;
@@ -526,8 +592,10 @@ begin
       newPending.checked := true;
       ReferenceApply(pending.sender, pending.number);
     elsif beat.valid & failNow then
-      if slot[pending.slot].state != HELD & slot[pending.slot].state != WRITING then
-        error "fragment released before its beat check";
+      if pending.slot != NO_SLOT then
+        if slot[pending.slot].state != HELD & slot[pending.slot].state != WRITING then
+          error "fragment released before its beat check";
+        end;
       end;
       newPending.failed := true;
     end;
@@ -564,6 +632,8 @@ end;
 
 -- START
 
+-- The fragments of runs on no way: none, all, or every other one with the senders out of step
+ruleset pattern : 0..2 do
 startstate
 begin
   undefine source;
@@ -587,7 +657,11 @@ begin
     end;
     releasedCount[s] := 0;
     issued[s] := 0;
+    credited[s] := 0;
     freed[s] := 0;
+    for n : Number do
+      isNull[s][n] := pattern = 1 | (pattern = 2 & (s + n) % 2 = 1);
+    end;
   end;
   undefine group;
   groupCount := 0;
@@ -596,6 +670,7 @@ begin
   for i : Slot do
     FreeSlot(i);
   end;
+end;
 end;
 
 -- INGRESS
@@ -611,12 +686,12 @@ begin
 end;
 
 -- Senders number their fragments in order and send a new one only with a credit. A resend
--- needs no credit. The one credit beyond the slots lets a header find the window full, which
--- a released fragment's own slot, drained in its release cycle, otherwise never allows.
+-- needs no credit. A null fragment is sent on a credit that the block took back at an abort,
+-- so any number of them may come.
 ruleset s : Sender; n : Number; b : 1..BEATS; last : boolean do
   rule "header beat"
     Advance() & !source.active
-    & (n < issued[s] | (n = issued[s] & Outstanding() < CREDITS))
+    & (n < issued[s] | (n = issued[s] & (isNull[s][n] | Outstanding() < CREDITS)))
   ==>
   var next : Beat;
   begin
@@ -635,6 +710,9 @@ ruleset s : Sender; n : Number; b : 1..BEATS; last : boolean do
     source.index := 0;
     if n = issued[s] then
       issued[s] := n + 1;
+      if !isNull[s][n] then
+        credited[s] := credited[s] + 1;
+      end;
     end;
   end;
 end;
@@ -696,8 +774,10 @@ cover "fragment held two ahead"
 cover "beats discarded after a missing ing_tlast"
   discarding;
 
-cover "window full"
-  FreeSlots() = 0;
+cover "null fragment held"
+  exists s : Sender do
+    fileValid[s] & exists k : Offset do !isundefined(file[s].held[k]) & isNull[s][file[s].expect + k] end
+  end;
 
 cover "ingress held by the release drain"
   !Advance();
