@@ -123,10 +123,10 @@ The plan was reviewed before any design work by readers who had no part in it an
      - A release group register for one fragment, and no beat enters the ingress register while more than one queued slot would remain.
      - message model with a queue per slot; bench runs ``errors`` and ``lengths``. The group register itself is not in the model.
    * - M3
-     - After an abort the block returns the aborted runs' unused credits at once, while senders still hold them, so their null fragments can find the window full.
-     - low
-     - Accepted. Such a fragment is dropped and resent like any other, and every run still completes. The interface states the exception.
-     - message model (window full only after an abort)
+     - After an abort the block returns the aborted runs' unused credits at once, while senders still hold them and send null fragments with them. A null fragment took a slot and held it until released, so null fragments held behind each sender's lost fragment filled all 128 slots, every resend of a lost fragment was dropped as window full, and the block stopped until a core reset.
+     - high
+     - A null fragment takes no slot. The tracker entry holds it as a held null fragment and releases it in sequence without a drain entry. The full check follows the null case, so only fragments of runs on a way take slots, at most 4 x 32 = 128 while senders keep to their credits.
+     - tracker model (variant ``NULL_TAKES_SLOT`` loses liveness, variant with a fifth credit finds the window full); a bench run with null fragments held behind lost ones past 128
    * - M4
      - Fragments that the top had picked before an abort arrived at the lane after its discard ended and the next pass had started, and were staged as the next pass's pages.
      - high

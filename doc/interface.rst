@@ -94,12 +94,12 @@ Each fragment is judged at its header against its sender's state. With ``E`` the
    * - count is 0 or more than 16
      - dropped
      - ``DROP_LENGTH``
+   * - the run is on no way of its lane (neither the running pass nor the next)
+     - accepted without data (null fragment), takes no slot
+     - ``NULL_FRAGMENTS``
    * - the window has no free slot
      - dropped
      - ``DROP_FULL``
-   * - the run is on no way of its lane (neither the running pass nor the next)
-     - accepted without data (null fragment), takes a slot until released
-     - ``NULL_FRAGMENTS``
    * - otherwise
      - accepted into a slot
      - ``FRAGMENTS``
@@ -107,6 +107,8 @@ Each fragment is judged at its header against its sender's state. With ``E`` the
 A dropped fragment's beats are taken and discarded, so ingress never stalls for it. An accepted fragment must also pass its beat count check: ``ing_tlast`` is high on beat ``ceil(count / 4) - 1`` and on no earlier beat. A fragment with ``ing_tlast`` early fails at that beat. A fragment without ``ing_tlast`` on its last counted beat fails there, and its further beats up to ``ing_tlast`` are discarded. A failed fragment counts in ``DROP_LENGTH`` instead of ``FRAGMENTS`` or ``NULL_FRAGMENTS``, leaves no trace in the sender's state, and frees its slot. The sender must resend it.
 
 A fragment that passes is recorded at its last beat. It is released once every earlier sequence number of its sender has been released. A null fragment is released like any other but carries no records, so a run that was dropped from its way leaves no gap in its sender's sequence. Release moves a fragment to the queue of its lane and way, and the release acknowledgement follows.
+
+Only fragments of runs on a way take slots. While senders keep to their credits these are at most 4 x 32 = 128, one for each credit, so null fragments sent on credits that an abort took back never keep a resent fragment out of the window. ``STATUS`` counts the free slots, and null fragments held in the window leave it unchanged.
 
 Passes and merging
 ------------------
@@ -200,7 +202,7 @@ Registers
      - ``DROP_FULL``
      - RC
      - 0
-     - fragments that found no free slot
+     - fragments of runs on a way that found no free slot
    * - 0x010 + n
      - ``POOL[n]``
      - RO

@@ -67,7 +67,7 @@ The lending configuration sets the page share to 2, one copy on the transport, a
 Tracker pipeline model
 ----------------------
 
-``model/murphi/srm_tracker.m`` is clocked. Every rule is one ``clk`` cycle with one ingress input: an idle cycle, a header beat, or a later beat. It has two senders with sequences 0 to 2, a window of 3 (two held offsets), four slots, five credits and fragments of one or two beats. The fifth credit stands for the credits that senders may still hold after an abort. Without it the window never fills, because a released fragment's own slot drains in its release cycle. The input of a rule is the beat that enters the ingress register at the end of that cycle, so the register file read and the bypass selects of a header are made in the cycle before it is decided, as in the RTL.
+``model/murphi/srm_tracker.m`` is clocked. Every rule is one ``clk`` cycle with one ingress input: an idle cycle, a header beat, or a later beat. It has two senders with sequences 0 to 2, a window of 3 (two held offsets), four slots, four credits and fragments of one or two beats. Fragments of runs on no way (null fragments) are sent on credits that an abort took back, so they need no credit and any number may come. Three start states set which sequences are null fragments: none, all, or every other one with the two senders out of step, which holds null fragments between a sender's credited ones and releases a null fragment with held slots behind it. A null fragment takes no slot. It is held in the entry without one, and its release has a drain entry only for its own place, which frees nothing. The input of a rule is the beat that enters the ingress register at the end of that cycle, so the register file read and the bypass selects of a header are made in the cycle before it is decided, as in the RTL.
 
 .. list-table:: Pipeline timing in the model and the RTL
    :header-rows: 1
@@ -93,7 +93,7 @@ Tracker pipeline model
 
 A read in the cycle of a write to the same entry returns the old entry. A header decision takes the entry that the action stage writes in the same cycle first, then the entry written in the previous cycle (the write in flight), then the register file data, which is all zero for a sender never written. The only stall is the ingress advance: a beat enters the ingress register only if, after the cycle and counting the release of the action stage, the spare group register is empty and at most one slot is left in the group register. A release that finds the group empty drains its own slot at once and leaves its held slots in the group. One that finds one slot left joins the group behind it, and one that finds more waits whole in the spare. A fragment that fails its check writes nothing and frees its slot in the action stage. Beats after a missing ``ing_tlast`` are discarded. Slots freed by the action stage are offered to headers from the next cycle. Senders number fragments in order and send a new one only with a free credit, and the credits of every lane together equal the slots.
 
-The model checks every decision against the same senders' fragments applied one at a time, the register file against that reference whenever no entry of the sender is pending, slot ownership, release in sequence, that the drain never overflows, and that every sequence is eventually released. It leaves out the two prefetched slot candidates of the window, which only delay when a freed slot can be taken, and the skid buffer in front of the ingress register.
+The model checks every decision against the same senders' fragments applied one at a time, the register file against that reference whenever no entry of the sender is pending, slot ownership, release in sequence with each drain entry matching its sequence, that a fragment of a run on a way never finds the window full, that the drain never overflows, and that every sequence is eventually released. It leaves out the two prefetched slot candidates of the window, which only delay when a freed slot can be taken, and the skid buffer in front of the ingress register.
 
 Running the models
 ------------------
@@ -119,9 +119,9 @@ Running the models
      - 125
      - no error, all coverage hit
    * - ``tracker``
-     - window 3, four slots, five credits
-     - 208,447
-     - 46
+     - window 3, four slots, four credits, three null patterns
+     - 333,355
+     - 57
      - no error, all coverage hit
 
 Times are wall-clock on two threads of this machine and include the liveness proof.
@@ -177,23 +177,33 @@ Each broken variant turns on one switch in the model file, which puts back the r
    * - ``WRITE_AT_DECISION``
      - design review D9
      - fragment released before its beat check
-     - 183
+     - 329
      - 0
    * - ``NO_FLIGHT_BYPASS``
      - tracker bypass
      - tracker decision differs from one fragment at a time
-     - 451
+     - 1,325
      - 0
    * - ``NO_PENDING_BYPASS``
      - tracker bypass
      - tracker decision differs from one fragment at a time
-     - 89
+     - 235
      - 0
    * - ``NO_SPARE``
      - release drain without the spare register
      - release drain overflow
-     - 46,557
-     - 2
+     - 92,221
+     - 5
+   * - ``NULL_TAKES_SLOT``
+     - design review M3
+     - liveness, every sequence is released
+     - 651,573
+     - 162
+   * - ``CREDITS`` 5
+     - a sender beyond its credits
+     - a fragment of a run on a way finds the window full
+     - 197,667
+     - 13
 
 Each counterexample is a bench case to add. The traces are in the logs of ``make model-variants``. In the model's terms they run as follows, and the bench case gives the same order at full size.
 
@@ -207,6 +217,7 @@ Each counterexample is a bench case to add. The traces are in the logs of ``make
 - D9, write after the check. A two-beat fragment at offset 0 is decided, an idle cycle follows, and its second beat comes without ``ing_tlast``. Written at the decision, the fragment was already released and acknowledged. Bench case: a fragment at offset 0 with a gap before its last beat and ``ing_tlast`` one beat late. It must count in ``DROP_LENGTH``, free its slot, and be accepted when resent.
 - Write in flight. A one-beat fragment passes, an idle cycle follows, and a copy of it arrives in the next cycle. Its register file read meets the write of the first, so only the write-in-flight bypass shows it as a duplicate. Bench case: a copy two cycles after the header of a one-beat fragment, counted in ``DROP_DUPLICATE``.
 - Pending entry. The same copy in the cycle right after the first header is decided while the first entry is still pending. Bench case: back-to-back one-beat copies, counted in ``DROP_DUPLICATE``.
+- M3, null fragments in slots. Both senders lose sequence 0 and send sequences 1 and 2 as null fragments, which take all four slots. Every copy of sequence 0 then finds the window full and is dropped, so nothing is released again. Bench case: null fragments of stale credits held behind each sender's lost first fragment, more than 128 in all, with credited passes running meanwhile. Every lost fragment's resend must be accepted, every pass must end, and ``DROP_FULL`` must stay 0.
 - Release drain. Sender 0's first copy of sequence 0 fails its beat check, and sequences 1 and 2 are held. The resent sequence 0 arrives as a one-beat fragment with sender 1's sequence 0 right behind it. The first releases three slots in its action stage, one drains and two stay in the group. The second entered the ingress register while the first was in its decision cycle, so the advance rule could not count that release, and it releases in the next cycle. Without the spare register it finds two slots in the group and overflows it. Bench case: a sender with six held fragments, then its offset-0 fragment and another sender's in-order fragment back to back as one-beat fragments. Every held fragment must reach its lane.
 
 Decisions
@@ -216,7 +227,7 @@ We had to decide the following, and the specification should record them.
 
 - A run gets no credit grant after it has released its end-of-run fragment. The credit return text gives a reserve credit to every run on a way with no unused or spent credit, which also matches a finished run whose records are still being merged. That credit is never returned.
 - The release drain must take the release of the fragment in the action stage, which is known from registers, and that of the beat in the ingress register, which is not known until the end of the cycle. A group register and a spare register, with the ingress advance rule of the tracker pipeline model, cover both, and the model checks that the drain never overflows.
-- After an abort the senders still hold credits of the aborted runs, which the block has already returned to the pool. Their fragments are null fragments, take no credit and can find the window full. They are then dropped and resent, and the model shows that every run still completes. The interface statement that at most 32 credits of a lane are held or spent holds only until an abort.
+- After an abort the senders still hold credits of the aborted runs, which the block has already returned to the pool. Their fragments are null fragments and take no credit. In the message model they also take a slot and can find the window full. The tracker model shows that with that rule null fragments held behind lost ones can fill the window for good, so a null fragment takes no slot in the design (design review M3). The interface statement that at most 32 credits of a lane are held or spent holds only until an abort.
 - A discarded slot that is still held is freed when it is released, without entering a queue. A discarded slot already in a queue is freed by the steer when it reaches the head, without a page.
 - A null fragment neither spends nor returns a credit. A fragment that is dropped, fails its check or is a duplicate changes no credit count.
 - A fragment accepted for a run on a way always finds an unused credit of that run while senders keep to their credits. The RTL must still choose what to do when the count is zero.
@@ -242,4 +253,4 @@ The message model leaves out:
 - sequence wrap, since the modulus of 16 is more than twice the five fragments of one sender
 - held acknowledgements with two copies on the transport, and a page share of 2 with two copies, which together run past five minutes
 
-The tracker model leaves out window data and beat writes, lanes and the steer (a drained slot is free from the next cycle), the skid buffer in front of the ingress register, the two prefetched slot candidates, fragments of three and four beats, bad counts in the header, and sequence wrap.
+The tracker model leaves out window data and beat writes, lanes and the steer (a drained slot is free from the next cycle), the skid buffer in front of the ingress register, the two prefetched slot candidates, fragments of three and four beats, bad counts in the header, sequence wrap, and a sequence whose copies differ in being null, as when an abort falls between a fragment and its resend.

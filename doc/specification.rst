@@ -65,7 +65,7 @@ Sequence tracker
    * - 15:0
      - ``E``, the next sequence number to release
    * - 23:16 + 8 (k - 1)
-     - held fragment at offset k (k = 1 to 6): bit 7 valid, bits 6:0 slot
+     - fragment at offset k (k = 1 to 6): bit 7 set for a fragment held in slot bits 6:0, bit 7 clear with bit 0 set for a held null fragment, all zero for none
 
 A sender whose entry was never written since reset reads as all zero, by a valid bit per sender in flops, so the register file needs no clearing sweep. The tracker works in two stages:
 
@@ -90,18 +90,20 @@ A sender whose entry was never written since reset reads as all zero, by a valid
 
 The action stage works only from registers, so the units that act on a fragment (window drain, steer, credit return) see it one cycle after its last beat. The new entry is held as pending and written only when the last beat has passed its count check, so only one entry is ever pending. A read in the same cycle as a write returns the old entry. A header of the same sender takes the entry through a bypass without a stall, in this order: the entry that the action stage writes in the same cycle, the entry written in the cycle before, the register file, and zero for a sender never written. The window check is made on each of these sources and the verdicts are selected, which keeps the 64-bit entry multiplexer off the path to the accept. Only the low three bits of the distance to ``E`` are subtracted, and the high bits are compared for equality with the sequence or the sequence less one. A fragment that fails the check writes no entry and frees its slot. Only the ingress pipeline writes the register file.
 
-A fragment at offset 0 is released when its entry is written, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. The run length of held fragments, ``E`` plus the run length (the acknowledged sequence, ``stored_acknowledge``) and ``E`` plus the run length plus one (the new ``E`` in ``pending_state[15:0]``) are computed on each source entry, like the verdicts, and selected by the same registered selects. The zero source gives constants. The selects are exclusive and one of them is always set, so the selected result equals the result on the selected entry in every cycle, and the 64-bit entry multiplexer leaves the path to these 32 bits (about 150 cells for the two added copies). Up to seven slots can be released by one fragment. The window drains them at one slot per cycle from a release group register, with the fragment's own slot in the same cycle when the group is empty, and a spare register takes one whole release that arrives behind a longer group. The skid head moves into the ingress register only if, after the cycle and counting the release of the fragment in the action stage, the spare is empty and at most one slot of the group is left. ``ing_tready`` therefore falls only after a fragment that releases held ones.
+A null fragment takes no slot. Its header is accepted without a candidate slot, it allocates none, and the window sees neither its pass nor its failure. At offset k it is held in the entry with bit 7 clear and bit 0 set, which keeps a field that holds nothing at zero, because every field is either written from a fragment or shifted in as zero. The window check and the run length read bit 7 or bit 0 as held.
+
+A fragment at offset 0 is released when its entry is written, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. The run length of held fragments, ``E`` plus the run length (the acknowledged sequence, ``stored_acknowledge``) and ``E`` plus the run length plus one (the new ``E`` in ``pending_state[15:0]``) are computed on each source entry, like the verdicts, and selected by the same registered selects. The zero source gives constants. The selects are exclusive and one of them is always set, so the selected result equals the result on the selected entry in every cycle, and the 64-bit entry multiplexer leaves the path to these 32 bits (about 150 cells for the two added copies). Held null fragments are released with the others but have no slot, so the slots of the run are packed to the front of ``stored_release_slots`` at the header, and ``stored_held`` counts only them (the packing adds about 340 cells in a synthesis of the tracker alone). A slot's place is the number of slots held at lower offsets, so slots past the run land at or above the count, which the drain never reads. Up to seven slots can be released by one fragment. The window drains them at one slot per cycle from a release group register, with the fragment's own slot in the same cycle when the group is empty, and a spare register takes one whole release that arrives behind a longer group. The skid head moves into the ingress register only if, after the cycle and counting the release of the fragment in the action stage, the spare is empty and at most one slot of the group is left. ``ing_tready`` therefore falls only after a fragment that releases held ones.
 
 A header matches a way on sender and run together. A current run counts only until its end-of-run release, current runs are checked before next-pass runs, and the lower way wins a tie. The header's lane and way are registered twice, as ``stored_lane`` and ``stored_way`` and one-hot as ``fragment_select``, and its lane and pass tag once more one-hot as ``stored_tag_select``, so that the steer's queue writes and the fragment's abort hit start from registers (see steer, queue selects).
 
-Beat 0 is always written into the candidate slot, so no SRAM pin depends on the register file read. Dropped and null headers write it too, into a slot that stays free. A fragment that fails its count at the header beat takes no slot.
+Beat 0 is always written into the candidate slot, so no SRAM pin depends on the register file read. Dropped and null headers write it too, into a slot that stays free. A fragment that fails its count at the header beat takes no slot. A header needs a valid candidate only for a run on a way, so ``DROP_FULL`` counts only such fragments, and the 4 x 32 credits bound the slots in use. A null fragment's own drain entry has no slot either. The drain frees nothing for it, and when it waits in the group or the spare behind a longer release, ``group_void`` and ``spare_void`` mark the entry, so its lookup in the slot table is not used.
 
 Reorder window
 ~~~~~~~~~~~~~~
 
 ``srm_reorder`` holds 128 slots of 256 bytes in four 256x256 SRAMs. Each slot keeps a start pair bit ``p``, and word ``j`` (256 bits, ``j`` = 0 to 7) of slot ``s`` is in SRAM ``(j + 2p) mod 4`` at row ``2s + j / 4``. A beat writes one SRAM pair, and the writer chooses ``p`` so that a fragment's first beat uses the pair that the previous beat did not. Every pair then takes every other beat for any mix of fragment lengths, and the other pair is free for reads.
 
-The slot table is in flops and is written by the tracker's action stage. An entry holds lane, way, run, record count, end of run, start pair, pass tag, a null bit and a discard bit. The free list is a 128-bit map. Two candidate slots are kept off the map, so that a header finds a slot in the cycle right after the previous header took one. A header takes the second candidate when the action stage shows that the previous header took the first, or when the first is invalid, and a candidate is reloaded by a find-first whenever one was taken or is missing. The find-first is built from groups of eight slots and quarters of four groups, so it stays a shallow tree. A null fragment takes a slot but writes no data, and its slot goes back to the free list when it is released. On an abort of lane n, every slot of lane n with the lane's current pass tag is marked discard, whether it is held or queued. The marks read the registered one-hot copy of the abort and the lane's tag (see register bridge and registers), so each compares only registers and its own slot's bits.
+The slot table is in flops and is written by the tracker's action stage. An entry holds lane, way, run, record count, end of run, start pair, pass tag, a null bit and a discard bit. The null bit is set for a fragment that an abort reached before it passed, which spent no credit. The free list is a 128-bit map. Two candidate slots are kept off the map, so that a header finds a slot in the cycle right after the previous header took one. A header takes the second candidate when the action stage shows that the previous header took the first, or when the first is invalid, and a candidate is reloaded by a find-first whenever one was taken or is missing. The find-first is built from groups of eight slots and quarters of four groups, so it stays a shallow tree. On an abort of lane n, every slot of lane n with the lane's current pass tag is marked discard, whether it is held or queued. The marks read the registered one-hot copy of the abort and the lane's tag (see register bridge and registers), so each compares only registers and its own slot's bits.
 
 The steer's pick read takes a slot's count, pair, run, end of run, tag and discard bit (16 bits) as an AND-OR over the 128 slots with the steer's one-hot ``pick_select`` (see steer), not as a multiplexer on ``pick_slot``, so each select bit drives only its own slot's 23 table bits, its successor included.
 

@@ -66,3 +66,5 @@ model-variants: model-check-tool
 	$(call model_run,tracker_no_flight_bypass,srm_tracker,$(call model_switch_on,NO_FLIGHT_BYPASS) $(MODEL_NO_COVERAGE),tracker decision differs from one fragment at a time)
 	$(call model_run,tracker_no_pending_bypass,srm_tracker,$(call model_switch_on,NO_PENDING_BYPASS) $(MODEL_NO_COVERAGE),tracker decision differs from one fragment at a time)
 	$(call model_run,tracker_no_spare,srm_tracker,$(call model_switch_on,NO_SPARE) $(MODEL_NO_COVERAGE),release drain overflow)
+	$(call model_run,tracker_null_takes_slot,srm_tracker,$(call model_switch_on,NULL_TAKES_SLOT) $(MODEL_NO_COVERAGE),liveness property "every sequence is released" violated)
+	$(call model_run,tracker_extra_credit,srm_tracker,-e 's/^  CREDITS : 4;/  CREDITS : 5;/' $(MODEL_NO_COVERAGE),fragment of a run on a way finds the window full)
