@@ -159,45 +159,65 @@ utl::info FLW 62 [format "%d pins over the slew limit, %d drivers tried at SLVT,
 # HOLD FROM THE CLOCK SIDE
 # A hold miss can hold no cell to slow down: in lane_route_10 an input port's hold buffer and
 # port buffer led straight into a feed skid register whose leaf buffer clocked it 51 ps after the
-# register that the port budgets count from (-0.4 ps at FF). The leaf buffer of such a register
-# goes to SLVT, on the same layout, which clocks its few sinks earlier. A swap stays only where
-# the hold misses shrink, the worst hold does not fall and setup stays as it was or above zero.
-proc hold_tns {} {
-  return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+# register that the port budgets count from (-0.4 ps at FF). A clock buffer on such a register's
+# path goes to SLVT, on the same layout, which clocks its sinks earlier: the leaf first, then the
+# buffers above it. The final stage and sign-off choose their own reference register for the port
+# budgets, and read such a path up to 1 ps worse than this stage (lane_route_11), so endpoints
+# within hold_margin of zero are taken too. A swap stays only where its endpoint gains, the worst
+# hold does not fall and setup stays as it was or above zero.
+set hold_margin 2.0
+set clock_levels 3
+
+proc endpoint_hold {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0]
+  return [get_property $path_end slack]
 }
+
+# clock buffers that drive a register's clock pin, nearest first
+proc clock_buffers {register levels} {
+  set found {}
+  set pin [get_pins -quiet [get_full_name $register]/CLK]
+  for {set level 0} {$level < $levels && $pin ne ""} {incr level} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} break
+    set buffer [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $buffer ref_name]]} break
+    lappend found $buffer
+    set pin [get_pins -quiet [get_full_name $buffer]/A]
+  }
+  return $found
+}
+
 set leaf_swaps 0
 for {set pass 0} {$pass < 4} {incr pass} {
-  set leaves [dict create]
-  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 0.0] {
-    set register [get_cells -of_objects [get_property $path_end endpoint]]
-    set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-    if {$clock_pin eq ""} continue
-    foreach net [get_nets -quiet -of_objects $clock_pin] {
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set leaf [get_cells -of_objects $driver]
-        dict set leaves [get_full_name $leaf] $leaf
-      }
-    }
-  }
   set changed 0
-  dict for {name leaf} $leaves {
-    set master [get_property $leaf ref_name]
-    if {![string match BUF*_ASAP7_75t_L $master]} continue
-    set hold_before [worst min fast]
-    set tns_before [hold_tns]
-    set setup_floor [expr {min(0.0, [worst max slow])}]
-    replace_cell $leaf [lindex [get_lib_cells */[flavour $master SL]] 0]
-    if {[hold_tns] > $tns_before && [worst min fast] >= $hold_before && [worst max slow] >= $setup_floor} {
-      incr leaf_swaps
-      set changed 1
-    } else {
-      replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+  set tried [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $hold_margin] {
+    set endpoint [get_property $path_end endpoint]
+    set register [get_cells -of_objects $endpoint]
+    foreach buffer [clock_buffers $register $clock_levels] {
+      set name [get_full_name $buffer]
+      set master [get_property $buffer ref_name]
+      if {[dict exists $tried $name] || ![string match BUF*_ASAP7_75t_L $master]} continue
+      dict set tried $name 1
+      set endpoint_before [endpoint_hold $endpoint]
+      if {$endpoint_before >= $hold_margin} break
+      set hold_before [worst min fast]
+      set setup_floor [expr {min(0.0, [worst max slow])}]
+      replace_cell $buffer [lindex [get_lib_cells */[flavour $master SL]] 0]
+      if {[endpoint_hold $endpoint] > $endpoint_before && [worst min fast] >= $hold_before
+          && [worst max slow] >= $setup_floor} {
+        incr leaf_swaps
+        set changed 1
+      } else {
+        replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+      }
     }
   }
   if {!$changed} break
 }
-utl::info FLW 63 [format "%d clock leaf buffers to SLVT for hold; hold %.1f ps, setup %.1f ps." \
+utl::info FLW 63 [format "%d clock buffers to SLVT for hold; hold %.1f ps, setup %.1f ps." \
   $leaf_swaps [worst min fast] [worst max slow]]
 report_stage 5_3_eco spef
 
