@@ -551,7 +551,7 @@ The top's tree drives the four lane clock pins, its own flops, its clock gates a
 Late change provisions
 ----------------------
 
-The first RTL that passes the testbench with ``WAYS`` and every pipeline stage settled by the trial placements of both levels is the reference for later restructuring of the merge loop, which must leave every output port's trace identical to it, cycle by cycle, on the sustained workload and the tie-heavy cases. That reference is commit ab90584, the first RTL that met the period at placement at both levels, and ``make trace`` compares against it (runs, trace reference).
+The first RTL that passes the testbench with ``WAYS`` and every pipeline stage settled by the trial placements of both levels is the reference for later restructuring of the merge loop, which must leave every output port's trace identical to it, cycle by cycle, on the sustained workload and the tie-heavy cases. That reference was commit ab90584, the first RTL that met the period at placement at both levels. The repairs of five defects at the ports (register bridge, window, credit unit and the lane's discard count) changed ``reg_ack`` and two grant words on those runs without touching the merge loop, so the reference is now commit c846072, the first RTL with them, and ``make trace`` compares against it (runs, trace reference).
 
 Abandon
 ~~~~~~~

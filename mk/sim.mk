@@ -39,9 +39,9 @@ four-state:
 	fi
 
 # TRACE COMPARISON
-# The reference RTL: the first that passed the testbench with the pipeline stages of both levels
-# settled (runs/trace_reference.rst).
-TRACE_REFERENCE ?= ab90584
+# The reference RTL: the first with the port repairs, after ab90584, the first that passed the
+# testbench with the pipeline stages of both levels settled (runs/trace_reference.rst).
+TRACE_REFERENCE ?= c846072
 TRACE_RUNS ?= workload ties
 SIM_THREADS ?= 2
 
