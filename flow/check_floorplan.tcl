@@ -62,7 +62,7 @@ if {$block_name eq "srm_lane"} {
     [format "%.2f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.0f%% to %.0f%%" \
     [expr {$utilization * 100}] $cell_area $macro_area $core_area \
     [expr {$utilization_low * 100}] [expr {$utilization_high * 100}]]
-  verdict sizing [expr {$target_utilization == 0.52}] "the floorplan sizes the core at $target_utilization"
+  verdict sizing [expr {$target_utilization == 0.52}] "the locked core was sized for $target_utilization"
 } else {
   verdict utilization 1 [format "%.2f%% of the core, not bounded at the top" [expr {$utilization * 100}]]
 }

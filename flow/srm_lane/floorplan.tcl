@@ -11,8 +11,11 @@ read_constraints
 swap_scan_flops
 
 # OUTLINE
-# The core holds the cells and the macros at the target utilization, with the lane's aspect
-# ratio. Scan flops are counted at their own size, since the swap comes first.
+# The outline is locked (specification, floorplan): the core that the first synthesis sized for
+# the target utilization at the lane's aspect ratio. It is not sized again from each netlist, since
+# a few more cells would widen it by a site and break the lane's area limit. The utilization that
+# this netlist gives in it is reported. Scan flops are counted at their own size, since the swap
+# comes first.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,13 +27,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $lane_aspect)}] 0.27]
-set core_width [snap [expr {$core_area / $core_height}] 0.054]
+set core_width $lane_core_width
+set core_height $lane_core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-utl::info FLW 20 [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um." \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+utl::info FLW 20 [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%% against %.0f%%." \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

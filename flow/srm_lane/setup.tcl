@@ -4,7 +4,8 @@ set flow_vts {L SL}                        ;# SLVT from the clock stage on
 
 # FLOORPLAN
 set target_utilization 0.52
-set lane_aspect [expr {165.0 / 121.0}]    ;# width over height, from the top's lane row
+set lane_core_width 167.292     ;# locked outline: die 169.452 x 124.74 um
+set lane_core_height 122.58
 set core_margin 1.08
 set sram_column 27.0                      ;# logic between the two SRAMs of a pair
 set macro_halo 2.16                       ;# eight rows, forty sites
