@@ -455,10 +455,10 @@ package srm_ref_pkg;
         return DECIDE_WINDOW;
       if (count == 0 || count > 16)
         return DECIDE_LENGTH;
-      if (full)
-        return DECIDE_FULL;
       if (!on_way)
         return DECIDE_NULL;
+      if (full)
+        return DECIDE_FULL;
       return DECIDE_ACCEPT;
     endfunction
 
