@@ -29,8 +29,8 @@ The sign-off command takes at most 12 runs, so the last five below run in the sa
      - streams of one-beat, three-beat and mixed fragments
      - accepted ingress rate of each stream
    * - ``errors``
-     - reordering, duplicates, losses, bad beat counts, forged frames and a full window
-     - every drop counter, ``STATUS`` with the window full, and every run complete
+     - reordering, duplicates, losses, bad beat counts and forged frames, then every lane's 32 credits spent on fragments held behind lost null fragments, so the window is full, while null fragments, duplicates, fragments beyond the window, bad counts and one fragment that its sender sends beyond its credits arrive. Last, fragments of lanes 0 and 2 held in the lower slots while lane 1's queues run above them
+     - every drop counter, ``STATUS`` at 0 with the window full and unchanged by null fragments, the null fragments acknowledged, ``DROP_FULL`` only for the fragment beyond the credits, and every run complete
    * - ``backpressure``
      - each lane's ``egrN_tready`` held off or random
      - merge order and the other lanes' progress

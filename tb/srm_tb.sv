@@ -557,7 +557,7 @@ module srm_tb;
     if (trace && result.frame_end)
       $display("trace %0d: frame of %0d beats %s, %0d released", cycle, result.beats,
                result.passed ? "passed" : "not kept", result.released);
-    if (window_free >= 0 && (result.decision == DECIDE_ACCEPT || result.decision == DECIDE_NULL)) begin
+    if (window_free >= 0 && result.decision == DECIDE_ACCEPT) begin
       if (result.header)
         window_free--;
       if (result.frame_end && !result.passed)
@@ -1512,8 +1512,13 @@ module srm_tb;
     srm_run runs[$];
     srm_run null_run;
     int way_list[4] = '{1, 3, 4, 5};
+    srm_run held_runs[$];
+    srm_run breaker;
+    srm_pass first_hungry[LANES];
+    srm_pass hungry[LANES];
+    srm_pass pass;
     logic [31:0] status;
-    int free_slots;
+    int held;
     int sender;
     int start;
 
@@ -1578,83 +1583,162 @@ module srm_tb;
     corrupt_permille = 0;
     audit();
 
-    // Part B: the window full of queued and held fragments, egress held off
+    // Part B: every credit of every lane spent on a fragment held behind a lost null fragment.
+    // Hungry passes lend out every pool and are aborted with the next pass armed, so that the six
+    // runs of a lane are credited together, round robin. The first hungry pass gives every run of
+    // the second a stale credit, and the second leaves no run with more credits than its sender
+    // can send behind the lost fragment (six).
     resend_timeout = 1000000;
     credit_permille = 1000;
-    for (int n = 0; n < LANES; n++)
-      egress_permille[n] = 0;
-    sender = 40;
-    hold_nulls(60, sender);
     for (int n = 0; n < LANES; n++) begin
       runs.delete();
-      runs.push_back(make_run(n, 30, 8 + 2 * n, 0, 208, KEYS_RANDOM, CUT_FULL));
-      runs.push_back(make_run(n, 31, 9 + 2 * n, WAYS - 1, 208, KEYS_RANDOM, CUT_FULL));
-      start_pass(n, runs);
+      for (int w = 0; w < WAYS; w++) begin
+        senders[40 + WAYS * n + w].paused = 1;
+        runs.push_back(make_run(n, 20 + w, 40 + WAYS * n + w, w, 32, KEYS_RANDOM, CUT_RANDOM));
+      end
+      program_pass(n, runs, 1, 1, first_hungry[n]);
     end
+    for (int n = 0; n < LANES; n++)
+      check_lent_out(n, "to the first hungry pass");
+    for (int n = 0; n < LANES; n++)
+      program_hungry(n, 16 + WAYS * n, hungry[n]);
+    for (int n = 0; n < LANES; n++) begin
+      abort_hungry(n, first_hungry[n]);
+      for (int w = 0; w < WAYS; w++) begin
+        stop_run(first_hungry[n].way_run[w]);
+        senders[40 + WAYS * n + w].paused = 0;
+      end
+    end
+    for (int n = 0; n < LANES; n++)
+      check_lent_out(n, "to the second hungry pass");
+    for (int n = 0; n < LANES; n++) begin
+      runs.delete();
+      for (int w = 0; w < WAYS; w++)
+        runs.push_back(make_run(n, 30 + w, 16 + WAYS * n + w, w, 16 * (HELD_MAX + 2), KEYS_RANDOM, CUT_FULL));
+      program_pass(n, runs, 1, 1, pass);
+      foreach (runs[i])
+        held_runs.push_back(runs[i]);
+    end
+    for (int n = 0; n < LANES; n++)
+      abort_hungry(n, hungry[n]);
+
+    // Each sender spends one stale credit on a null fragment that the transport loses, then its
+    // new run's credits on fragments held behind it
+    for (int n = 0; n < LANES; n++)
+      for (int w = 0; w < WAYS; w++) begin
+        srm_run stale = hungry[n].way_run[w];
+        srm_sender owner = senders[stale.sender];
+        if (stale.credits == 0)
+          fail($sformatf("sender %0d holds no credit of its aborted run", stale.sender));
+        while (stale.frag_count.size() > 1) begin
+          void'(stale.frag_count.pop_back());
+          void'(stale.frag_first.pop_back());
+        end
+        foreach (owner.runs[i])
+          if (owner.runs[i] == stale)
+            owner.turn = i;
+        hold_below[stale.sender] = owner.next_seq + 1;
+        owner.paused = 0;
+      end
     begin
-      int quiet_start = cycle;
-      while (cycle - quiet_start < 20000 &&
-             !(cycle - last_ingress_cycle > 400 && cycle - last_credit_cycle > 400))
-        wait_cycles(20);
+      int fill_start = cycle;
+      bit sending = 1;
+      while (sending && cycle - fill_start < 5000) begin
+        wait_cycles(10);
+        sending = bus_tx != null;
+        foreach (held_runs[i])
+          if (senders[held_runs[i].sender].can_send_new())
+            sending = 1;
+      end
+      wait_cycles(100);
     end
-    reg_read(REG_STATUS, status);
-    free_slots = int'(status[7:0]);
-    $display("window with egress held off: %0d free slots", free_slots);
-    if (free_slots >= SLOTS)
-      fail("no fragment waits in the window with egress held off");
-
-    // More held null fragments fill every free slot
-    window_free = free_slots;
-    hold_nulls(free_slots, sender);
-    if (window_free != 0)
-      fail($sformatf("model expects %0d free slots after the fill", window_free));
+    held = 0;
+    foreach (held_runs[i])
+      held += held_runs[i].next_frag;
+    $display("credited fragments held behind lost null fragments: %0d", held);
+    if (held != SLOTS)
+      fail($sformatf("senders sent %0d credited fragments behind their lost ones, not %0d", held, SLOTS));
+    for (int n = 0; n < LANES; n++)
+      reg_expect(REG_POOL + 12'(n), 0, $sformatf("POOL[%0d] with every credit spent", n));
     reg_expect(REG_STATUS, 32'h0, "STATUS with the window full");
+    window_free = 0;
 
-    // Probes: full, duplicate, beyond the window, bad counts
-    forge(60, 1, 3, 120, 1, 1, 1);
-    forge(40, 1, 3, 100, 1, 1, 1);
-    forge(40, 8, 3, 100, 1, 1, 1);
+    // Null fragments, held and in order, are accepted without a slot
+    sender = 40;
+    hold_nulls(2 * HELD_MAX, sender);
+    null_run = make_run(0, 120, sender, -1, 48, KEYS_RANDOM, CUT_FULL);
+    null_run.needs_credit = 0;
+    senders[sender].add_run(null_run);
+    start = cycle;
+    while (!null_run.finished() && cycle - start < 2000)
+      wait_cycles(10);
+    if (!null_run.finished())
+      fail($sformatf("sender %0d not acknowledged through its null fragments with the window full", sender));
+    check_counters();
+    reg_expect(REG_STATUS, 32'h0, "STATUS with null fragments held in the full window");
+
+    // A sender of a run on a way breaks its credits: one fragment more, which finds no free slot
+    breaker = null;
+    foreach (held_runs[i])
+      if (breaker == null && senders[held_runs[i].sender].outstanding.size() < SEND_AHEAD)
+        breaker = held_runs[i];
+    if (breaker == null) begin
+      fail("every sender of a held run has seven fragments outstanding, none can break its credits");
+    end else begin
+      int sent = breaker.next_frag;
+      int dropped = tracker.drop_full;
+      breaker.credits++;
+      start = cycle;
+      while (breaker.next_frag == sent && cycle - start < 1000)
+        wait_cycles(10);
+      wait_cycles(40);
+      $display("sender %0d sent lane %0d run %0d fragment %0d beyond its credits", breaker.sender, breaker.lane,
+               breaker.number, sent);
+      if (tracker.drop_full != dropped + 1)
+        fail($sformatf("the fragment beyond the credits was judged %0d times window full, not once",
+                       tracker.drop_full - dropped));
+    end
+
+    // Duplicates, beyond the window and bad counts with the window full
+    sender = held_runs[0].sender;
+    forge(sender, tracker.expected[sender] + 1, 0, 30, 16, 4, 1);
+    forge(sender, tracker.expected[sender] - 1, 0, 30, 16, 4, 1);
+    forge(sender, tracker.expected[sender] + SEND_AHEAD, 0, 30, 16, 4, 1);
+    forge(63, 32'h8005, 3, 123, 4, 1, 1);
     forge(61, 0, 3, 121, 0, 1, 1);
     forge(61, 0, 3, 121, 20, 2, 1);
     forge(62, 0, 3, 122, 16, 2, 1);
-    forge(8, tracker.expected[8] - 1, 0, 30, 16, 4, 1);
-    forge(63, 32'h8005, 3, 123, 4, 1, 1);
     wait_cycles(100);
     check_counters();
+    reg_expect(REG_STATUS, 32'h0, "STATUS with the window full after the probes");
 
-    // Let the window drain, then the held sequence 0 of every sender
-    for (int s = 0; s < 40; s++)
-      senders[s].paused = 1;
-    for (int n = 0; n < LANES; n++)
-      egress_permille[n] = 1000;
+    // The lost fragments arrive, and the fragment sent beyond the credits is resent
     window_free = -1;
-    for (int i = 0; i < 50; i++) begin
-      reg_read(REG_STATUS, status);
-      if (status[7:0] != 0)
-        break;
-    end
+    foreach (hold_below[s])
+      hold_below[s] = 0;
     release_held();
-    begin
-      int start = cycle;
-      bit busy = 1;
-      while (busy && cycle - start < 5000) begin
-        wait_cycles(10);
-        busy = 0;
-        for (int s = 40; s < 60; s++)
-          if (senders[s].outstanding.size() > 0 || senders[s].runs.size() > 0)
-            busy = 1;
-      end
-    end
-    for (int s = 0; s < 40; s++)
-      senders[s].paused = 0;
+    wait_cycles(400);
     resend_timeout = 2000;
-    wait_traffic_done(40000, "window-full passes");
+    wait_traffic_done(20000, "passes behind the lost fragments");
     audit();
 
-    // Part C: held fragments take the lower half of the window, so the queues that build up
-    // behind lane 1's link run through the slots above them
-    sender = 40;
-    hold_nulls(54, sender);
+    // Part C: fragments of lanes 0 and 2 held behind their senders' first ones, which the
+    // transport keeps back, take the lower slots, so the queues that build up behind lane 1's link
+    // run through the slots above them
+    for (int n = 0; n < LANES; n += 2) begin
+      runs.delete();
+      for (int w = 0; w < WAYS; w++) begin
+        sender = 40 + WAYS * (n / 2) + w;
+        hold_below[sender] = senders[sender].next_seq + 1;
+        runs.push_back(make_run(n, 50 + w, sender, w, 16 * (HELD_MAX + 2), KEYS_RANDOM, CUT_FULL));
+      end
+      start_pass(n, runs);
+    end
+    start = cycle;
+    while (cycle - start < 5000 && !(cycle - last_ingress_cycle > 200 && cycle - last_credit_cycle > 200))
+      wait_cycles(20);
+    reg_read(REG_STATUS, status);
+    $display("slots taken by held fragments of lanes 0 and 2: %0d", SLOTS - int'(status[7:0]));
     runs.delete();
     runs.push_back(make_run(1, 50, 20, 0, 160, KEYS_RANDOM, CUT_FULL));
     runs.push_back(make_run(1, 51, 21, 2, 160, KEYS_RANDOM, CUT_FULL));
@@ -1663,6 +1747,8 @@ module srm_tb;
     start = cycle;
     while (passes[1].size() > 0 && cycle - start < 20000)
       wait_cycles(20);
+    foreach (hold_below[s])
+      hold_below[s] = 0;
     release_held();
     wait_traffic_done(20000, "queues above the held fragments");
     audit();
