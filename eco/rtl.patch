@@ -266,7 +266,7 @@ index 432112c..d595976 100644
            if (pass)
              current_ended[n][w] <= next_ended[n][w] | ended_next;
 diff --git a/rtl/srm_reorder.sv b/rtl/srm_reorder.sv
-index 2ad77d0..541d1b2 100644
+index c3de2cc..7258eb0 100644
 --- a/rtl/srm_reorder.sv
 +++ b/rtl/srm_reorder.sv
 @@ -42,6 +42,10 @@ module srm_reorder
@@ -310,8 +310,8 @@ index 2ad77d0..541d1b2 100644
 +               && tag == abort_table_tag)
          slot_discard[s] <= 1'b1;
        if (passed && fragment_slot == 7'(s))
-         slot_null[s] <= fragment_null | fragment_discard;
-@@ -196,13 +204,17 @@ module srm_reorder
+         slot_null[s] <= fragment_discard;
+@@ -198,13 +206,17 @@ module srm_reorder
    logic                abort_seen;      // abort of the previous cycle, during the lookup
    logic [1:0]          abort_seen_lane;
    logic                abort_seen_tag;
@@ -331,7 +331,7 @@ index 2ad77d0..541d1b2 100644
    assign drain_valid = group_busy | release_valid;
    assign drain_null = group_busy ? group_null : fragment_null | fragment_discard;
    assign drain_discard = group_busy ? group_discard | group_hit : fragment_discard;
-@@ -317,12 +329,16 @@ module srm_reorder
+@@ -322,12 +334,16 @@ module srm_reorder
    // An abort in the lookup cycle is not yet in the table's discard bit, so it is checked again
    // at the drain.
    always_ff @(posedge clk) begin
@@ -351,7 +351,7 @@ index 2ad77d0..541d1b2 100644
  
    // The beat that enters the ingress register may release in the cycle after next, and the
 diff --git a/rtl/srm_seq_tracker.sv b/rtl/srm_seq_tracker.sv
-index 418ff83..1943a64 100644
+index edc411b..41ec46a 100644
 --- a/rtl/srm_seq_tracker.sv
 +++ b/rtl/srm_seq_tracker.sv
 @@ -26,6 +26,8 @@ module srm_seq_tracker
@@ -363,7 +363,7 @@ index 418ff83..1943a64 100644
  
    // window write of the beat in the ingress register
    output logic       write_valid,
-@@ -258,8 +260,10 @@ module srm_seq_tracker
+@@ -259,8 +261,10 @@ module srm_seq_tracker
    assign header_tag = lane_tag[header_lane] ^ !on_current;
    assign header_null = !(on_current | |next_hit);
  
@@ -374,9 +374,9 @@ index 418ff83..1943a64 100644
 +  assign header_hit = (abort_valid | (abandon_valid & abandon_way == header_way)) & abort_lane == header_lane
 +                      & on_current;
  
-   // FRAGMENT IN PROGRESS
-   // Set at each header and read by later beats and by the action stage.
-@@ -443,9 +447,11 @@ module srm_seq_tracker
+   // A null fragment needs no slot, so only fragments of runs on a way can find the window full.
+   assign accept = fits & !bad_count & (candidate_valid | header_null);
+@@ -471,9 +475,11 @@ module srm_seq_tracker
    end
  
    // The abort hit of the fragment in progress is an AND-OR of registers by lane and tag, because
@@ -391,7 +391,7 @@ index 418ff83..1943a64 100644
        stored_hit = stored_hit | |(stored_tag_select[n] & abort_tag_hit[n]);
    end
 diff --git a/rtl/srm_top.sv b/rtl/srm_top.sv
-index b28c7c4..c7c77f7 100644
+index 1a91699..b8dd24b 100644
 --- a/rtl/srm_top.sv
 +++ b/rtl/srm_top.sv
 @@ -139,6 +139,9 @@ module srm_top
@@ -423,7 +423,7 @@ index b28c7c4..c7c77f7 100644
      .queue_valid      (queue_valid),
      .queue_slot       (queue_slot),
      .queue_select     (queue_select),
-@@ -459,6 +467,9 @@ module srm_top
+@@ -474,6 +482,9 @@ module srm_top
      .abort_table_hit (abort_table_hit),
      .abort_table_tag (abort_table_tag),
      .abort_tag_hit   (abort_tag_hit),
