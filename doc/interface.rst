@@ -82,7 +82,7 @@ Credits are per lane. Each lane has a pool of 32. A credit is granted only for a
 Ingress and the reorder window
 ------------------------------
 
-``ing_tready`` is high whenever the block can take a beat. It is low while the core is in reset (see resets), and it falls for a few cycles while the window releases a fragment together with held ones, one slot per cycle. It never depends on ``ing_tvalid``.
+``ing_tready`` is high whenever the block can take a beat. It is low while the core is in reset (see resets), and it falls while the window releases fragments together with held ones, one slot per cycle. Outside reset it is never low for more than 13 cycles in a row. It never depends on ``ing_tvalid``.
 
 Each fragment is judged at its header against its sender's state. With ``E`` the sender's next sequence number to release and ``d = (sequence - E) mod 2^16``:
 
@@ -628,7 +628,13 @@ The lane is hardened once and placed four times. Its ports are registered on bot
 Link rules:
 
 - The top sends the words of one fragment to a lane before any word of the next, in any word order, one word per transfer, ``ceil(count / 2)`` words in all, ``feed_last`` on the final one. The other ``feed_*`` fields are the same on every word of a fragment. ``feed_valid`` stays high with its fields unchanged until ``feed_ready``.
-- ``feed_ready`` is high whenever the lane has no reason to stall, and the top never sends a way more fragments than its page share ``P = floor(64 / WAYS)`` less the pages that the lane has not released.
+- ``feed_ready`` is high whenever the lane has no reason to stall. Outside the clearing sweep it is never low for more than 105 cycles in a row. The reasons are:
+
+  - the run table clears its 128 entries after reset (128 cycles)
+  - the link's skid register is full, because staging refills hold the write stage (one cycle for each refill granted back to back)
+  - the next word opens a fragment while the run table is busy: in the cycle after a fragment opened, while run ends are written back after a pass end, an abort or an abandon (two cycles each), and while an assignment of a run in ``WAY_NEXT`` or a read of ``RUN_RECORDS`` or ``RUN_STATE`` waits for the table
+
+- The top never sends a way more fragments than its page share ``P = floor(64 / WAYS)`` less the pages that the lane has not released.
 - Every fragment sent over the link is answered by exactly one ``rel_page_valid`` of its way, when its page has been read into the head buffer or discarded. Pages of one way are released in the order they were filled.
 - The pass tag of a lane starts at 0 and toggles at each pass start (``rel_pass``). A run in ``WAY_CURRENT`` has the current tag, and one in ``WAY_NEXT`` the other.
 - After an abort the top finishes any fragment that it has begun on the link, and puts no word of the aborted tag on the link more than 48 cycles (counting only cycles with ``feed_ready`` high, from the cycle after ``cfg_ack``) after the lane acknowledged the abort write. The lane discards words of that tag for that long, and until none is left inside it.

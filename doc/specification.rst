@@ -94,6 +94,8 @@ A null fragment takes no slot. Its header is accepted without a candidate slot, 
 
 A fragment at offset 0 is released when its entry is written, and so are the held fragments at offsets 1, 2 and on that follow it without a gap. ``E`` then moves past all of them and the entry shifts down. The run length of held fragments, ``E`` plus the run length (the acknowledged sequence, ``stored_acknowledge``) and ``E`` plus the run length plus one (the new ``E`` in ``pending_state[15:0]``) are computed on each source entry, like the verdicts, and selected by the same registered selects. The zero source gives constants. The selects are exclusive and one of them is always set, so the selected result equals the result on the selected entry in every cycle, and the 64-bit entry multiplexer leaves the path to these 32 bits (about 150 cells for the two added copies). Held null fragments are released with the others but have no slot, so the slots of the run are packed to the front of ``stored_release_slots`` at the header, and ``stored_held`` counts only them (the packing adds about 340 cells in a synthesis of the tracker alone). A slot's place is the number of slots held at lower offsets, so slots past the run land at or above the count, which the drain never reads. Up to seven slots can be released by one fragment. The window drains them at one slot per cycle from a release group register, with the fragment's own slot in the same cycle when the group is empty, and a spare register takes one whole release that arrives behind a longer group. The skid head moves into the ingress register only if, after the cycle and counting the release of the fragment in the action stage, the spare is empty and at most one slot of the group is left. ``ing_tready`` therefore falls only after a fragment that releases held ones.
 
+``ing_tready`` is low exactly while both skid entries are full, which lasts as long as ``advance`` stays low. The longest such run comes from three fragments whose last beats are taken on consecutive cycles, each releasing held slots of its own sender. The first releases one held slot into an empty group, which ``advance`` allows. The second releases six behind the group's last slot, so the group holds seven and ``advance`` falls. The third, already in the ingress register, releases six into the spare, which then holds seven. ``advance`` rises only when the group has drained its seven slots, taken the seven of the spare and is down to two, 13 cycles after it fell. ``ing_tready`` falls one cycle after ``advance`` and rises one cycle after it, so it is low for at most 13 cycles in a row outside reset.
+
 A header matches a way on sender and run together. A current run counts only until its end-of-run release, current runs are checked before next-pass runs, and the lower way wins a tie. The header's lane and way are registered twice, as ``stored_lane`` and ``stored_way`` and one-hot as ``fragment_select``, and its lane and pass tag once more one-hot as ``stored_tag_select``, so that the steer's queue writes and the fragment's abort hit start from registers (see steer, queue selects).
 
 Beat 0 is always written into the candidate slot, so no SRAM pin depends on the register file read. Dropped and null headers write it too, into a slot that stays free. A fragment that fails its count at the header beat takes no slot. A header needs a valid candidate only for a run on a way, so ``DROP_FULL`` counts only such fragments, and the 4 x 32 credits bound the slots in use. A null fragment's own drain entry has no slot either. The drain frees nothing for it, and when it waits in the group or the spare behind a longer release, ``group_void`` and ``spare_void`` mark the entry, so its lookup in the slot table is not used.
@@ -274,6 +276,13 @@ Feed and staging
 ``srm_lane_feed`` registers the link (cycle 5), takes a free page at the first word of a fragment, and writes each word into two staging SRAMs (cycle 6). Record ``i`` of page ``q`` is in staging SRAM ``i mod 4`` at row ``4 q + i / 4``, so word ``j`` writes SRAMs ``2 (j mod 2)`` and ``2 (j mod 2) + 1`` at row ``4 q + j / 2``. A word for an empty head buffer is also written straight into it (cycle 7 in the head register). Each way has a page share ``P = floor(64 / WAYS)`` and keeps its pages in a list in fill order, with the record count, end of run and pass tag of each.
 
 ``srm_stage_mem`` arbitrates each cycle between the feed write, which uses two SRAMs, and a head buffer refill, which reads one row of all four. A refill wins. Because ``feed_ready`` is a register, a word that arrives in a refill cycle goes into a third 256-bit skid register, and ``feed_ready`` falls only while that register is full. The link brings at most one word (two records) per cycle and the tree takes one record per cycle, so at the full rate the SRAMs are busy about three cycles in four.
+
+Outside the clearing sweep, ``feed_ready`` is low for at most 105 cycles in a row in the base revision, in two phases:
+
+- Skid full. Each cycle with the skid register full follows a refill cycle, so this phase lasts at most as long as refills are granted back to back. A way's head buffer holds at most six records, refill in flight included, so 36 in a lane at ``WAYS`` = 6. Records leave it by a pop, at most one per cycle, or by the clear of an abort, at most 36 once, because after an abort no pass starts before 48 cycles with ``feed_ready`` high. A row gives four records unless it is the last row of a page or follows a word written straight into the head buffer, so ``R`` refills in a row with ``k`` short rows bring at least ``4 (R - k) + k`` records, at most ``R + 72``, and ``R`` is at most ``24 + k``. No page is written during the run, at most 60 pages are staged (``P`` = 10 per way) and at most one page per way was begun by a bypass, so ``k`` is at most 66 and ``R`` at most 90.
+- Run table busy. A word that opens a fragment waits while ``table_block`` is set. The worst case is a fragment opened in the cycle before (one cycle for the fragment start, one for its update), then a run end of each of the six ways (after a pass end, an abort or an abandon) written back one every other cycle, since ``go_next`` skips the cycle after each issue, then a waiting register access to the table. That is ``2 WAYS + 3`` = 15 cycles.
+
+No word is taken once the table phase has begun, so the skid cannot fill again behind it, and a run of ``feed_ready`` low is at most one skid phase followed by one table phase (90 + 15). The bound is not tight, because it takes the buffer capacity, the abort and the short rows at their worst at once.
 
 Run table
 ~~~~~~~~~

@@ -8,6 +8,8 @@ Bench runs
 
 Every run checks each record on ``egrN`` against the reference merge, each credit word against the senders' state and the pass-through bus as a two-cycle delay, in every cycle.
 
+Every run also measures the longest run of cycles with ``ing_tready`` low after reset, and with ``feed_ready`` of the stand-alone lane (``lane_discard``) low after its clearing sweep. Each new maximum is printed as a ``BOUND`` line, and a run fails once either exceeds the interface note's figure (13 and 105 cycles). The four lanes inside ``srm_top`` are not measured, because the bench does not reach inside the design.
+
 The sign-off command takes at most 12 runs, so the last five below run in the same simulation after another: ``stale_credits`` after ``errors``, ``run_reuse`` after ``credits``, ``lane_discard`` after ``aborts``, ``regwords`` after ``registers`` and ``regack`` after ``regreset``. The lane's list runs ``lane_discard`` on its own.
 
 .. list-table::
@@ -89,4 +91,5 @@ Weaknesses
 ----------
 
 - The register bridge's acknowledge rule for a request that arrives while a lane access is held (specification, register bridge and registers) is not exercised by any bench run. The run ``regreset`` passes with the rule removed, because the two ``reg_clk`` synchronizer stages take about 18 core cycles, longer than any lane access outside a run-table sweep, and every lane ends its sweep together. A mutant of that rule would likely survive.
+- No run reaches either stall bound. The longest ``ing_tready`` low run is 5 cycles (``errors``), against 13, which needs three senders' missing fragments to arrive as one-beat fragments on consecutive cycles, releasing 1, 6 and 6 held slots. The stand-alone lane's longest ``feed_ready`` low run is 11 cycles (``lane_discard``), against 105. The lanes inside ``srm_top``, measured with the monitor bound into ``srm_lane`` (which the sign-off design check rejects, so it is not kept), reach 44 cycles (lane 3 in ``credits``) and 35 (``aborts``), from back-to-back refills. The stimulus that comes nearest to 105 stages ten one-record pages on each of a lane's six ways while ``egrN_tready`` is low, then releases egress with a fragment on the link, so that every record popped needs a refill of its own, and ends with an abort while the next pass's pages are staged. The figure is an upper bound, and no stimulus is known to reach it.
 - The functional change's first three directed cases (R1, R3 and R5) were seen to fail on the base RTL with the field written, on the change's bench before it was rebased onto the base with ``regreset``; on the rebased bench that was not repeated.

@@ -3587,6 +3587,6 @@ module srm_tb;
 
   // STALL BOUNDS
   srm_stall_monitor #(.NAME("ing_tready"), .LIMIT(13)) ingress_stall (.clk(clk), .rst_n(rst_n), .ready(ing_tready));
-  srm_stall_monitor #(.NAME("feed_ready"), .LIMIT(93)) feed_stall (.clk(lane_clk), .rst_n(lane_rst_n), .ready(lane_feed_ready));
+  srm_stall_monitor #(.NAME("feed_ready"), .LIMIT(105)) feed_stall (.clk(lane_clk), .rst_n(lane_rst_n), .ready(lane_feed_ready));
 
 endmodule
