@@ -628,7 +628,7 @@ The lane is hardened once and placed four times. Its ports are registered on bot
 Link rules:
 
 - The top sends the words of one fragment to a lane before any word of the next, in any word order, one word per transfer, ``ceil(count / 2)`` words in all, ``feed_last`` on the final one. The other ``feed_*`` fields are the same on every word of a fragment. ``feed_valid`` stays high with its fields unchanged until ``feed_ready``.
-- ``feed_ready`` is high whenever the lane has no reason to stall. Outside the clearing sweep it is never low for more than 105 cycles in a row. The reasons are:
+- ``feed_ready`` is high whenever the lane has no reason to stall. In the base revision, outside the clearing sweep, it is never low for more than 105 cycles in a row. The figure does not cover repeated abandons in the functional change revision. The reasons are:
 
   - the run table clears its 128 entries after reset (128 cycles)
   - the link's skid register is full, because staging refills hold the write stage (one cycle for each refill granted back to back)

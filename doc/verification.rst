@@ -92,4 +92,10 @@ Weaknesses
 
 - The register bridge's acknowledge rule for a request that arrives while a lane access is held (specification, register bridge and registers) is not exercised by any bench run. The run ``regreset`` passes with the rule removed, because the two ``reg_clk`` synchronizer stages take about 18 core cycles, longer than any lane access outside a run-table sweep, and every lane ends its sweep together. A mutant of that rule would likely survive.
 - No run reaches either stall bound. The longest ``ing_tready`` low run is 5 cycles (``errors``), against 13, which needs three senders' missing fragments to arrive as one-beat fragments on consecutive cycles, releasing 1, 6 and 6 held slots. The stand-alone lane's longest ``feed_ready`` low run is 11 cycles (``lane_discard``), against 105. The lanes inside ``srm_top``, measured with the monitor bound into ``srm_lane`` (which the sign-off design check rejects, so it is not kept), reach 44 cycles (lane 3 in ``credits``) and 35 (``aborts``), from back-to-back refills. The stimulus that comes nearest to 105 stages ten one-record pages on each of a lane's six ways while ``egrN_tready`` is low, then releases egress with a fragment on the link, so that every record popped needs a refill of its own, and ends with an abort while the next pass's pages are staged. The figure is an upper bound, and no stimulus is known to reach it.
+- The ``feed_ready`` bound of 105 cycles is derived for the base revision. Repeated abandons in the functional change revision clear head buffers more than once and are not covered by that derivation.
+- ``run_reuse``: input A (the same run number on another way) fails before the credit repair, but the same-way series passed before it too, because the bench's sender drops late grants under the sender rule, which the old RTL already counted back into the pool. The run as a whole fails before the repair.
+- The credit unit's path for a spend against an entry with no unused credit (a sender that broke its credits) is never driven by a bench run. A second such spend in a lane while the pool is empty is not recovered, and ``POOL`` can then read above 32, as the interface note says.
+- ``regack`` takes either outcome for a write whose ``reg_ack`` rises between one ``reg_clk`` period after the core could have left reset and 3 ``reg_clk`` cycles after it entered reset. None fell there in its sweep.
+- ``regwords`` models the 1 ns inside the block as a later change at the port, since the bench cannot delay signals inside the design.
+- ``errors`` fills the window through the lending order that the specification gives. If lending changes, the run fails on its 128-held or ``STATUS`` check rather than passing unnoticed. Its null fragments that probe the full window are sent without credits, as the bench did before.
 - The functional change's first three directed cases (R1, R3 and R5) were seen to fail on the base RTL with the field written, on the change's bench before it was rebased onto the base with ``regreset``; on the rebased bench that was not repeated.
