@@ -77,7 +77,7 @@ A grant word names only the sender, lane and run number, so the block sends each
 - A grant for the next run of the same sender and run number, on the same way or another way, leaves only after that acknowledgement.
 - Once a run's end-of-run fragment has passed its beat check, the run gets no further credit.
 
-Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends, is aborted or, in the functional change revision, is abandoned without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. After an abort the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. A null fragment takes no slot, so such fragments never fill the window or keep a credited fragment out. A fragment sent without a credit breaks the protocol. The block does not drop it for the missing credit, though like any fragment of a run on a way it is dropped (``DROP_FULL``) when no slot is free, and no count wraps. Its credit is taken from the lane's pool as soon as the pool has one, so ``POOL`` still reads 32 at rest. If a second such fragment of the lane arrives while the first waits for an empty pool, ``POOL`` can read above 32 until the next reset. Every run on a way is given one credit before any credit is lent, as soon as the pool has one. A run put on a way while the whole pool is lent out waits until senders spend lent credits. Grants beyond that go to runs whose ways have few fragments staged or in the window. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
+Credits are per lane. Each lane has a pool of 32. A credit is granted only for a run that is on a way of that lane (see passes below). It goes back to the pool when the fragment that spent it has been moved out of the window into the lane, or when its run ends, is aborted or, in the functional change revision, is abandoned without using it. At most 32 credits of one lane are held by senders or spent on fragments still in the window, so the window never overflows while senders keep to their credits. After an abort the block returns the aborted runs' unused credits to the pool at once, while senders may still hold them and send null fragments with them. A null fragment takes no slot, so such fragments never fill the window or keep a credited fragment out. A fragment sent without a credit breaks the protocol. The block does not drop it for the missing credit, though like any fragment of a run on a way it is dropped (``DROP_FULL``) when no slot is free, and no count wraps. Its credit is taken from the lane's pool as soon as the pool has one, so ``POOL`` still reads 32 at rest. If a second such fragment of the lane arrives while the first waits for an empty pool, ``POOL`` can read above 32 until the next reset. Every run on a way is given one credit before any credit is lent, as soon as the pool has one. A run put on a way while the whole pool is lent out waits until senders spend lent credits. Grants beyond that go to runs whose ways have few fragments staged or in the window. Lending to a run stops once its unused and spent credits and its way's staged pages together reach the way's page share ``P``, so a sender never holds more than ``P`` credits for one run. With every run ended and the window empty, the ``POOL`` register of each lane reads 32.
 
 Ingress and the reorder window
 ------------------------------

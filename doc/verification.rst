@@ -58,7 +58,7 @@ The sign-off command takes at most 12 runs, so the last five below run in the sa
      - 48 senders that keep the credits of aborted runs, every lane's pool twice over, and spend them on null fragments, the first of each lost and resent after 2,000 cycles
      - every sender acknowledged through its lost fragment within 6,000 cycles, then a pass on every lane complete, ``STATUS`` at 128 and ``POOL`` at 32
    * - ``run_reuse``
-     - one sender's run number in the running pass and in ``WAY_NEXT``, on another way of lane 0, then six times on the same way of lane 2, written 0 to 200 cycles after ``ARM`` beside a one-record stream on lane 3
+     - one sender's run number in the running pass and in ``WAY_NEXT``, on another way of lane 0, then from way 1 to way 5 of lane 3 with the sender holding its credits (at most ``P`` held), then six times on the same way of lane 2, written 0 to 200 cycles after ``ARM`` beside a one-record stream on lane 3
      - each run merged in its own pass with every record, and ``POOL`` of the lane at 32 after each
    * - ``lane_discard``
      - a stand-alone ``srm_lane`` with its own link and register bus: pass A staged on five ways, pass B armed, ``ABORT``, one fragment of A's tag on way 0 in the 47th and in the 48th cycle with ``feed_ready`` high after ``cfg_ack``, then pass C with A's tag on way 0

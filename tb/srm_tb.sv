@@ -2900,6 +2900,33 @@ module srm_tb;
     reg_expect(REG_POOL + 12'(lane), POOL_CREDITS, $sformatf("POOL[%0d] at rest after %s", lane, what));
   endtask
 
+  // The same reuse with the sender holding its credits for a while after the next run is written.
+  // Lending stops at the page share, so the sender never holds more than that for the number,
+  // which a grant for the next run while the first is on its way would break.
+  task automatic reuse_held(int lane, int way, int next_way, int number, int sender);
+    srm_run runs[$];
+    srm_run current;
+    srm_pass pass;
+    string what = $sformatf("lane %0d run %0d on way %0d and then on way %0d, sender holding its credits",
+                            lane, number, way, next_way);
+    senders[sender].paused = 1;
+    current = short_fragment_run(lane, number, sender, way, 40);
+    runs.push_back(current);
+    program_pass(lane, runs, 1, 1, pass);
+    runs.delete();
+    runs.push_back(short_fragment_run(lane, number, sender, next_way, 40));
+    program_pass(lane, runs, 1, 0, pass);
+    wait_cycles(600);
+    if (current.credits > PAGE_SHARE)
+      fail($sformatf("%s: the sender holds %0d credits for the number, more than the page share of %0d",
+                     what, current.credits, PAGE_SHARE));
+    senders[sender].paused = 0;
+    wait_traffic_done(6000, what);
+    forget_descriptor(lane, number);
+    wait_cycles(20);
+    reg_expect(REG_POOL + 12'(lane), POOL_CREDITS, $sformatf("POOL[%0d] at rest after %s", lane, what));
+  endtask
+
   // A pass that waits for good is aborted and its runs given up, so that later cases can run
   task automatic clear_lane(int lane);
     if (passes[lane].size() == 0)
@@ -2919,6 +2946,11 @@ module srm_tb;
     // Input A: the next use is on another way, which has no current run
     reuse_number(0, 0, 1, 9, 3, 200, 20);
     clear_lane(0);
+
+    // Input A again on lane 3, from way 1 to way 5, whose numbers differ in their top bit, with the
+    // sender holding its credits, so that a grant for the next run shows as credits over the share
+    reuse_held(3, 1, 5, 11, 5);
+    clear_lane(3);
 
     // Input B: the next use is on the same way, with lane 3 streaming beside it so that grants and
     // acknowledgements queue for the port
