@@ -3,7 +3,7 @@ Columba-SRM integration notes
 
 ``srm_top`` is a hard block of 710.75 x 284.04 um (201,881 um2, run top_route_6) in ASAP7, routed on M1 to M7. It holds the shared logic, five SRAM macros and four placed instances of the hardened lane ``srm_lane`` (169.45 x 124.74 um, routed on M1 to M6). What the block does at its ports is in the interface note, and its floorplan and clocking in the specification. These notes give what the chip needs to place, clock, supply, test and time the block, and where each figure comes from.
 
-The block is not signed off. The lane passes sign-off on the build of this revision's flow (run lane_route_10). The top's best routed build is top_route_6, which misses setup, hold, IR drop and several electrical and clock limits (misses and estimates, below). Where the top has no signed-off figure, the figure given here is top_route_6's.
+The block is not signed off. The lane passed sign-off before the discard count repair (run lane_route_10). At this revision its build on the locked outline has not been signed off (run lane_route_11). The top's best routed build is top_route_6, which misses setup, hold, IR drop and several electrical and clock limits (misses and estimates, below). Where the top has no signed-off figure, the figure given here is top_route_6's.
 
 Clocks
 ------
@@ -276,19 +276,23 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), as t
      - RTL
      - state
    * - ``srm_lane``
-     - lane_route_10, this revision's flow
-     - this revision, the lane's RTL unchanged since commit 3720f98
+     - lane_route_10
+     - commit 3720f98's lane RTL, before the discard count repair
      - SIGNOFF PASS
+   * - ``srm_lane``, this revision
+     - lane_route_11, the second build in detailed routing when recorded
+     - this revision
+     - not signed off
    * - ``srm_top``
      - top_route_6
      - commit 3720f98, before the register port bridge fix and the restructure for the routed period
      - not signed off
    * - ``srm_top``, this revision
-     - top_grt_4, global route only
+     - top_grt_7, global route only
      - this revision's
      - no views
 
-The restructured top keeps every output port's trace cycle-identical to the reference RTL on the workload and tie-heavy runs, and so does the functional change revision with its field never written (run trace_handoff).
+The restructured top kept every output port's trace cycle-identical to the first reference RTL on the workload and tie-heavy runs (run trace_handoff). The repairs of five defects at the ports move ``reg_ack`` by one ``reg_clk`` cycle and drop two repeat grant words on those runs, so the reference is now the first RTL with the repairs (runs, trace reference). The functional change revision with its field never written matches the base revision cycle by cycle.
 
 SRAMs
 -----

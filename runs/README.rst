@@ -655,3 +655,25 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - 
      - 28,935 (patched base)
      - 
+   * - lane_route_11
+     - lane
+     - 6
+     - discard count change; first build one site over the outline (169.51 um), rebuilt on the locked outline; threshold ECO's hold step up the clock tree
+     - first build 0.0 (+19.5)
+     - 0
+     - first build -0.121 (sign-off, FF)
+     - 0
+     - first build 0; second in detailed route
+     - 28,836
+     - 11,599
+   * - top_grt_7
+     - top
+     - 6
+     - the port repairs through global route, clock first, on lane_route_11's clock-stage views
+     - -212.5
+     - -24.0
+     - -63.3
+     - 875 by the router, 17,799 edges over capacity in the map
+     - not routed
+     - 65,226 (60,493 logic by the sign-off count)
+     - 110,825

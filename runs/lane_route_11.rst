@@ -1,0 +1,54 @@
+Lane route 11: the discard count change, the locked outline and hold from the clock tree above the leaf
+=======================================================================================================
+
+The lane built from this revision's RTL, whose discard count after an abort or abandon now counts 48 cycles with ``feed_ready`` high after the acknowledge (interface note, lane boundary). The flow was that of lane_route_10, pinned at seven threads for detailed routing and eight for the other stages. The machine also ran simulations and the top's stages beside it, so the wall times below are longer than a quiet machine gives.
+
+First build: one site too wide
+------------------------------
+
+The floorplan sized the core from each synthesis at 52% of cells and macros. The new count widened it by one site:
+
+::
+
+    [INFO FLW-0020] Cells 4690.2 um2, macros 5979.1 um2, core 167.35 x 122.58 um, die 169.51 x 124.74 um.
+
+That is 21,144 um2 against the lane's limit of 21,140, and the top's die, built from the lane's width, came to 710.96 x 284.31 um (202,133 um2 against 201,900). The first build went through routing before this was seen:
+
+::
+
+    stage             first build (169.51 um)
+    global route      0.0 (+25.4), hold +10.0 ps, 34,997 cells
+    detailed route    12,229, 1,989, 1,388, 40, 6, 6, 0 (2 h 05 min, 7 threads)
+    threshold ECO     88 cells to SLVT for setup, 1 leaf buffer to SLVT: +19.5 ps, hold +0.4 ps
+    final stage       0.0 (+19.5), hold -0.5 ps
+    sign-off          slack: hold -0.121 ps at FF on one endpoint, feed_word[1] to u_feed.sk_entry[9]
+                      (func and shift); size, structure, design, placement, lvs, parasitics,
+                      electrical, corners, crossings, equiv and grid passed before the run was stopped
+
+The miss is lane_route_10's case again: an input port's hold buffer and port buffer into a feed skid register clocked 37 ps after the register that the port budgets count from. The threshold ECO had already put that register's leaf buffer at SLVT and read +0.4 ps, but the final stage (-0.5 ps) and sign-off (-0.12 ps) each choose their own reference register for the port budgets. The ECO's step now takes endpoints within 2 ps of zero and, where the leaf is already at SLVT, the buffers above it (``clkbuf_2_3_0_u_feed.skid_clk`` here, over seven leaves of the skid clock). On a copy of this build the ECO then put 2 buffers at SLVT, read +3.3 ps, and the final stage +2.2 ps with setup unchanged at +19.5 ps.
+
+The fix for the outline is in the floorplan: the core is the outline locked at RTL freeze, 167.292 x 122.58 um (die 169.452 x 124.74 um, 21,137 um2), and the floorplan reports the utilization that the netlist gives in it:
+
+::
+
+    [INFO FLW-0020] Cells 4690.2 um2, macros 5979.1 um2, core 167.29 x 122.58 um, die 169.45 x 124.74 um, utilization 52.03% against 52%.
+
+Second build: the locked outline
+--------------------------------
+
+The lane was built again from the floorplan on the locked outline, at the same thread counts:
+
+::
+
+    stage             second build (169.452 um)
+    placement         -17.5 ps (-2.44 ns), hold -6.7 ps
+    clock stage       +22.2 ps, hold +5.1 ps
+    global route      0.0 (+24.5), hold +10.0 ps, 11,599.5 um2
+    detailed route    13,222, 2,123, 1,444, 63, 9, 9 after the fifth iteration (over 2 h at 7 threads beside
+                      the top's stages and two CI runs)
+
+Its clock-stage views fed the top's global route (run top_grt_7). When this record was written the second build's detailed route was in its stubborn-tile iterations with 9 violations, and its threshold ECO, final stage and sign-off had not run. The lane's sign-off at this revision is therefore open, and the last signed-off lane is lane_route_10's, at the RTL before the discard count change.
+
+.. image:: pictures/lane_route_11.png
+
+The picture is the first build's final layout.
