@@ -2906,6 +2906,7 @@ module srm_tb;
   task automatic reuse_held(int lane, int way, int next_way, int number, int sender);
     srm_run runs[$];
     srm_run current;
+    srm_run next;
     srm_pass pass;
     string what = $sformatf("lane %0d run %0d on way %0d and then on way %0d, sender holding its credits",
                             lane, number, way, next_way);
@@ -2914,12 +2915,13 @@ module srm_tb;
     runs.push_back(current);
     program_pass(lane, runs, 1, 1, pass);
     runs.delete();
-    runs.push_back(short_fragment_run(lane, number, sender, next_way, 40));
+    next = short_fragment_run(lane, number, sender, next_way, 40);
+    runs.push_back(next);
     program_pass(lane, runs, 1, 0, pass);
     wait_cycles(600);
-    if (current.credits > PAGE_SHARE)
+    if (current.credits + next.credits > PAGE_SHARE)
       fail($sformatf("%s: the sender holds %0d credits for the number, more than the page share of %0d",
-                     what, current.credits, PAGE_SHARE));
+                     what, current.credits + next.credits, PAGE_SHARE));
     senders[sender].paused = 0;
     wait_traffic_done(6000, what);
     forget_descriptor(lane, number);
