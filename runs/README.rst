@@ -659,11 +659,11 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - lane
      - 6
      - discard count change; first build one site over the outline (169.51 um), rebuilt on the locked outline; threshold ECO's hold step up the clock tree
-     - first build 0.0 (+19.5)
+     - 0.0 (+8.1)
      - 0
-     - first build -0.121 (sign-off, FF)
+     - +4.8 (final stage; sign-off slack passes)
      - 0
-     - first build 0; second in detailed route
+     - 0
      - 28,836
      - 11,599
    * - top_grt_7

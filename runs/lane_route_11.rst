@@ -43,12 +43,20 @@ The lane was built again from the floorplan on the locked outline, at the same t
     stage             second build (169.452 um)
     placement         -17.5 ps (-2.44 ns), hold -6.7 ps
     clock stage       +22.2 ps, hold +5.1 ps
-    global route      0.0 (+24.5), hold +10.0 ps, 11,599.5 um2
-    detailed route    13,222, 2,123, 1,444, 63, 9, 9 after the fifth iteration (over 2 h at 7 threads beside
-                      the top's stages and two CI runs)
+    global route      0.0 (+24.5), hold +10.0 ps
+    detailed route    13,222, 2,123, 1,444, 63, 9, 9, 3, 0 (2 h 36 min at 7 threads, beside the top's
+                      stages and two CI runs)
+    threshold ECO     21 cells to SLVT for setup, 1 driver for slew, no clock buffer swapped:
+                      +8.1 ps, hold -1.8 ps
+    final stage       0.0 (+8.1), hold +4.8 ps, 34,990 cells, 11,599.5 um2, 2.82% SLVT
 
-Its clock-stage views fed the top's global route (run top_grt_7). When this record was written the second build's detailed route was in its stubborn-tile iterations with 9 violations, and its threshold ECO, final stage and sign-off had not run. The lane's sign-off at this revision is therefore open, and the last signed-off lane is lane_route_10's, at the RTL before the discard count change.
+Its clock-stage views fed the top's global route (run top_grt_7). The sign-off command's whole run on it (``signoff run signoff/srm_lane.toml -j 6``) passed size, structure, design, equiv, placement, crossings, lvs, electrical, parasitics and corners, and every slack item:
+
+::
+
+    FAIL  slack        36 of 37 items passed, 403 s
+            fail pending/*: nothing fails under the pending row srm_lane:slack: remove the row
+
+The row that recorded the first build's hold miss was removed and the run started again with ``--record``. When this record was written that run had passed lock, size, structure, design, grid, lvs, parasitics, electrical, slack (36 of 36), corners, equiv, crossings, exceptions, clocks, constrained, sdc and placement, and its bench, coverage, mutants, gatesim, routing, drc, ir and power checks had not ended, so the lane is not yet recorded as signed off at this revision.
 
 .. image:: pictures/lane_route_11.png
-
-The picture is the first build's final layout.
