@@ -7,10 +7,18 @@ source flow/lib/scan.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Next register on a chain and the SI pin that it takes, through no buffers.
+# Next register on a chain and the SI pin that it takes, through the buffers that the placer's
+# repair puts on long scan nets.
 proc next_on_chain {net} {
+  if {$net eq "NULL" || $net eq ""} { return "" }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [next_on_chain [[$inst findITerm Y] getNet]]
+    }
   }
   return ""
 }
@@ -37,6 +45,7 @@ for {set chain 0} {$chain < 4 && $host eq ""} {incr chain} {
     lappend order $inst
     set net [[$inst findITerm QN] getNet]
   }
+  if {[llength $order] < 5} { continue }
   set moved [lindex $order 1]
   set group [clock_gate_of $moved]
   foreach inst [lrange $order 3 end-1] {
