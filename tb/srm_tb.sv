@@ -2918,7 +2918,17 @@ module srm_tb;
     next = short_fragment_run(lane, number, sender, next_way, 40);
     runs.push_back(next);
     program_pass(lane, runs, 1, 0, pass);
-    wait_cycles(600);
+
+    // The waiting run takes no grant, not even one withdrawn before it leaves, so the pool holds
+    // exactly what the sender was not given
+    for (int i = 0; i < 10; i++) begin
+      logic [31:0] pool;
+      wait_cycles(10 + rand_below(20));
+      reg_read(REG_POOL + 12'(lane), pool);
+      if (pool != 32'(POOL_CREDITS - current.credits - next.credits))
+        fail($sformatf("%s: POOL[%0d] reads %0d while the sender holds %0d credits", what, lane, pool,
+                       current.credits + next.credits));
+    end
     if (current.credits + next.credits > PAGE_SHARE)
       fail($sformatf("%s: the sender holds %0d credits for the number, more than the page share of %0d",
                      what, current.credits + next.credits, PAGE_SHARE));
