@@ -3,7 +3,7 @@ Columba-SRM integration notes
 
 ``srm_top`` is a hard block of 710.75 x 284.04 um (201,881 um2, run top_route_6) in ASAP7, routed on M1 to M7. It holds the shared logic, five SRAM macros and four placed instances of the hardened lane ``srm_lane`` (169.45 x 124.74 um, routed on M1 to M6). What the block does at its ports is in the interface note, and its floorplan and clocking in the specification. These notes give what the chip needs to place, clock, supply, test and time the block, and where each figure comes from.
 
-The block is not signed off. The lane passed sign-off before the discard count repair (run lane_route_10). At this revision its build on the locked outline meets every slack item at sign-off, but its whole sign-off run had not ended when recorded (run lane_route_11). The top's best routed build is top_route_6, which misses setup, hold, IR drop and several electrical and clock limits (misses and estimates, below). Where the top has no signed-off figure, the figure given here is top_route_6's.
+The block is not signed off. The lane passes sign-off at this revision (run lane_route_11). The top's best routed build is top_route_6, which misses setup, hold, IR drop and several electrical and clock limits (misses and estimates, below). Where the top has no signed-off figure, the figure given here is top_route_6's.
 
 Clocks
 ------

@@ -661,7 +661,7 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - discard count change; first build one site over the outline (169.51 um), rebuilt on the locked outline; threshold ECO's hold step up the clock tree
      - 0.0 (+8.1)
      - 0
-     - +4.8 (final stage; sign-off slack passes)
+     - +4.8 (final stage), +5.0 at sign-off (SIGNOFF PASS)
      - 0
      - 0
      - 28,836

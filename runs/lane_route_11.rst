@@ -57,6 +57,21 @@ Its clock-stage views fed the top's global route (run top_grt_7). The sign-off c
     FAIL  slack        36 of 37 items passed, 403 s
             fail pending/*: nothing fails under the pending row srm_lane:slack: remove the row
 
-The row that recorded the first build's hold miss was removed and the run started again with ``--record``. When this record was written that run had passed lock, size, structure, design, grid, lvs, parasitics, electrical, slack (36 of 36), corners, equiv, crossings, exceptions, clocks, constrained, sdc and placement, and its bench, coverage, mutants, gatesim, routing, drc, ir and power checks had not ended, so the lane is not yet recorded as signed off at this revision.
+The row that recorded the first build's hold miss was removed. That run was stopped with the machine, and ``signoff run signoff/srm_lane.toml --record -j 6`` ran again on the same build at commit 604b158, whose lane sources are those of the build:
+
+::
+
+    PASS  slack        36 of 36 items passed, 541 s
+    PASS  routing      6 of 6 items passed, 1842 s
+    PASS  bench        13 of 13 items passed, 2209 s
+    PASS  coverage     3 of 3 items passed, 2725 s
+    PASS  ir           2 of 2 items passed, 3302 s
+    PASS  gatesim      20 of 20 items passed, 3354 s
+    PASS  drc          3 of 3 items passed, 3367 s
+            note: the deck ran on 45 of the die's 221 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 3502 s
+    SIGNOFF PASS srm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup +8.1 ps and hold +5.0 ps, 37.59 mW, 28,831 cells by the sign-off count. The mutant survivors are the two that the verification notes list for the lane. The DRC deck ran on a sample of windows, as on every lane run.
 
 .. image:: pictures/lane_route_11.png

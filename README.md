@@ -6,7 +6,7 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 
 ## Status
 
-- **Lane: not yet signed off at this revision.** Its RTL changed with the discard count repair. The first build came out one site wider than the locked outline and missed hold by 0.12 ps at sign-off. The second build, on the locked outline, meets every slack item at sign-off (setup +8.1 ps, hold +4.8 ps in the final stage) and passed 17 checks of its whole sign-off run, whose bench, coverage, mutant, gate-level, routing, DRC and IR checks had not ended when this revision was recorded (run lane_route_11). The last lane with SIGNOFF PASS is lane_route_10's, at the RTL before the repair.
+- **Lane: SIGNOFF PASS at this revision** (run lane_route_11), with setup +8.1 ps and hold +5.0 ps at sign-off. Its RTL changed with the discard count repair, and the build that passed is the second one, on the locked outline.
 - **Top: not signed off.** With the port repairs (register bridge, null fragments, grant words) the top reaches global route at -212.5 ps setup and -63.3 ps hold, with 875 overflow by the router and 17,799 edges over capacity in the congestion map, M6 below window SRAM 1 no longer among them (run top_grt_7, clock routed first). The worst paths now run from the outer window SRAMs to the far lanes' read entries. Detailed routing waits for a global route with no edge over capacity and setup within 55.5 ps. The last routed build (run top_route_6, the RTL before the restructure) reads -549.0 ps setup and -155.3 ps hold.
 - **Functional change (the abandon field, the ECO revision):** specified at the ports, reviewed before its RTL, and written as patches in `eco/` that make applies to a copy of the tree. On that tree every base bench run and all 13 abandon cases pass (`make eco-test`), and with the field never written the trace matches the base cycle by cycle (`make eco-trace`). The change's patches carry the port repairs. The lane's part is a hand-written patch of the base lane netlist, 99 cells against the 200 allowed, proved equal to the change's synthesis by ABC and by the equiv and rtl checks of sign-off (`make lane-change-patch lane-change-equiv`, run lane_change_3). Its application to the routed lane database has not yet routed clean, the top's part (about 1,613 cells, over the 200-cell goal of its sign-off configuration `signoff/srm_top_eco.toml`) is not written, and neither revision of the change has a sign-off run. `make handoff` writes the base lane's hand-off folder from its routed build; the top's and the change revision's folders wait for their routed databases, and v1.0 is not tagged.
 
@@ -16,23 +16,22 @@ The figures come from the runs named in the table, and this revision's bench, co
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +6.9 ps setup, +2.7 ps hold at sign-off (PASS) before the discard count repair; this revision's build on the locked outline meets every slack item at sign-off (+8.1 ps setup, +4.8 ps hold in the final stage); top: -549.0 ps setup after routing (missed), -212.5 ps at global route with the port repairs | lane_route_10, lane_route_11, top_route_6, top_grt_7 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +8.1 ps setup, +5.0 ps hold at sign-off (PASS); top: -549.0 ps setup after routing (missed), -212.5 ps at global route with the port repairs | lane_route_11, top_route_6, top_grt_7 |
 | egress rate | 3.6 G records/s | 3.6004 | bench run workload |
 | accepted ingress rate | 400 Gb/s | 460.88 (4-beat workload), 460.85 (1-beat stream), 459.69 (3-beat stream) | bench runs workload, lengths |
 | eligible latency | at most 11 cycles | 9 | bench run latency |
 | lane utilization | 52% | 52.03% at floorplan in the locked outline, 56.56% final | lane_route_11 |
 | outline | about 2.5:1, channels at most 12 um | 710.75 x 284.04 um (2.50:1, 201,881 um2), channels 8.1 um; lane 169.45 x 124.74 um (21,137 um2) | top_clock_9 |
-| lane cells | about 26,000 | 25,415 at 6 ways; 28,836 in the flow's synthesis, 34,997 final with tree, hold and repair buffers in the first build | trial_synthesis, lane_route_11 |
+| lane cells | about 26,000 | 25,415 at 6 ways; 28,836 in the flow's synthesis, 34,990 final with tree, hold and repair buffers | trial_synthesis, lane_route_11 |
 | top cells (own logic) | about 16,000 | 65,226 in the flow's synthesis with the port repairs, 60,493 logic cells by the sign-off count against at most 48,000 (planned size corrected, open) | top_grt_7 |
-| SLVT share | at most 25% of cells | lane 2.71% final in the first build, top 4.77% final | lane_route_11, top_route_6 |
-| static IR drop | 2% per rail (1% lane, 1% top) | lane 0.48%; top 2.21% on VSS in its last routed build, 0.91% estimated with the corrected grid (open until routed) | lane_route_10, top_route_6, top_grid_1 |
-| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: every slack item passes at sign-off, before the repair and on this revision's build on the locked outline; top: -549.0 ps setup, -155.3 ps hold (missed) | lane_route_10, lane_route_11, top_route_6 |
+| SLVT share | at most 25% of cells | lane 2.82% final, top 4.77% final | lane_route_11, top_route_6 |
+| static IR drop | 2% per rail (1% lane, 1% top) | lane 0.48% on VDD; top 2.21% on VSS in its last routed build, 0.91% estimated with the corrected grid (open until routed) | lane_route_11, top_route_6, top_grid_1 |
+| setup and hold at SS and FF, both modes, after routing | no negative slack | lane: every slack item passes at sign-off (PASS); top: -549.0 ps setup, -155.3 ps hold (missed) | lane_route_11, top_route_6 |
 
 ## Open items
 
 Each open check has a row in `signoff/pending` with its figure and cause.
 
-- Lane at this revision: the sign-off run of the second build on the locked outline had not ended (run lane_route_11).
 - Top mutants: 25 of 30 caught against 26; a survivor in the credit unit's number match is not caught by the case written for it (verification notes).
 - Top timing: with the port repairs the worst path at global route runs from the outer window SRAMs to the far lanes' read entries (-212.5 ps, hold -63.3 ps, run top_grt_7).
 - Top congestion: 17,799 edges over capacity in the congestion map at global route, most on M3 and M4, with the band's logic in its middle 300 um (run top_grt_7).
