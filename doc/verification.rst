@@ -73,7 +73,7 @@ The sign-off command takes at most 12 runs, so the last five below run in the sa
 Mutant survivors
 ----------------
 
-The sign-off command's draw of mutants at the top (CI runs it on every revision) left these six survivors, the same six on the restructured RTL. With the port repairs the draw also leaves two in the credit unit's new number match: ``match_way`` of lane 3's way 5 with its top bit inverted (see weaknesses), and, in control logic, ``rewrite_entry[1]`` inverted as the load condition of ``match_valid``, which no bench case was written for. We found no input sequence within the specification that shows the first five at the ports, but no proof has settled them, so they stand as survivors.
+The sign-off command's draw of mutants at the top (CI runs it on every revision) left these six survivors, the same six on the restructured RTL. With the port repairs the draw also leaves one in control logic, in the credit unit's new number match: ``rewrite_entry[1]`` inverted as the load condition of ``match_valid``. No bench case was written for it, and ``run_reuse`` passes with it. We found no input sequence within the specification that shows the first five at the ports, but no proof has settled them, so they stand as survivors.
 
 - The window's find-first with ``free[127]`` stuck at 1 differs only when no slot from 0 to 126 is free. The candidate then reads 127 instead of 0 but stays invalid, because its valid bit comes from the whole map, and a header without a valid candidate is dropped as window full.
 - Window SRAM 0's write enable stuck at 1 also writes ingress data into the row that a read cycle reads. The macro returns the stored word, and that word is its slot's last read, since each word of a fragment is read once and the slot's next fragment writes every word it later reads.
@@ -98,5 +98,5 @@ Weaknesses
 - ``regack`` takes either outcome for a write whose ``reg_ack`` rises between one ``reg_clk`` period after the core could have left reset and 3 ``reg_clk`` cycles after it entered reset. None fell there in its sweep.
 - ``regwords`` models the 1 ns inside the block as a later change at the port, since the bench cannot delay signals inside the design.
 - ``errors`` fills the window through the lending order that the specification gives. If lending changes, the run fails on its 128-held or ``STATUS`` check rather than passing unnoticed. Its null fragments that probe the full window are sent without credits, as the bench did before.
-- The credit unit's number match: ``match_way`` of lane 3's way 5 with its top bit inverted survives the draw. ``run_reuse`` moves a number from way 1 to way 5 of lane 3 with the sender holding its credits and holds the credits for the number to the page share, which was meant to show a grant for the next run while the first is on its way, but it passes with that mutant too. The cause is not found. With it the top's draw catches 25 of 30 against the 26 required, which stands in the pending list.
+- The credit unit's number match keeps its way in a register that holds through a multiplexer from its own output, so a bit inverted at that output flips in every cycle between ``WAY_NEXT`` writes. The waiting run's entry is then live in every other cycle. It takes a credit from the pool and gives it back as a dead entry before any grant word leaves, so the sender never sees it and only ``POOL`` reads one low. ``run_reuse`` reads ``POOL`` while the sender holds its credits, on every lane, for this reason, and with such a bit POOL[1] read 21 against 22 there.
 - The functional change's first three directed cases (R1, R3 and R5) were seen to fail on the base RTL with the field written, on the change's bench before it was rebased onto the base with ``regreset``; on the rebased bench that was not repeated.

@@ -2964,6 +2964,12 @@ module srm_tb;
     reuse_held(3, 1, 5, 11, 5);
     clear_lane(3);
 
+    // The same from way 0 to way 1 of the other lanes, with ways 4 and 5 idle
+    for (int n = 0; n < 3; n++) begin
+      reuse_held(n, 0, 1, 20 + n, 12 + n);
+      clear_lane(n);
+    end
+
     // Input B: the next use is on the same way, with lane 3 streaming beside it so that grants and
     // acknowledgements queue for the port
     for (int i = 0; i <= 5; i++) begin

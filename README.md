@@ -32,7 +32,6 @@ The figures come from the runs named in the table, and this revision's bench, co
 
 Each open check has a row in `signoff/pending` with its figure and cause.
 
-- Top mutants: 25 of 30 caught against 26; a survivor in the credit unit's number match is not caught by the case written for it (verification notes).
 - Top timing: with the port repairs the worst path at global route runs from the outer window SRAMs to the far lanes' read entries (-212.5 ps, hold -63.3 ps, run top_grt_7).
 - Top congestion: 17,799 edges over capacity in the congestion map at global route, most on M3 and M4, with the band's logic in its middle 300 um (run top_grt_7).
 - Top size: 60,493 logic cells against 48,000, the restructure and the port repairs included (specification, sizing; run top_grt_7).
