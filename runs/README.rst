@@ -677,3 +677,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 65,226 (60,493 logic by the sign-off count)
      - 110,825
+   * - top_grt_8
+     - top
+     - 6
+     - top_grt_7 placed again with repair cutting wires at 100 um, through global route
+     - -173.0
+     - -24.7
+     - -6.5
+     - 4,298 by the router, 22,508 edges over capacity in the map
+     - not routed
+     - 65,226 (60,493 logic by the sign-off count)
+     - 111,081

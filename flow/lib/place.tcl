@@ -80,8 +80,8 @@ stitch_scan_chains $scan_chains
 # REPAIR
 estimate_parasitics -placement
 # The abstracts of hardened blocks give their input pins no slew limit, so a wire from a port at the
-# north edge to a lane would stay unbuffered. Wires are cut at 200 um.
-repair_design -max_wire_length 200
+# north edge to a lane would stay unbuffered. Wires are cut at the block's max_wire_length.
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_last_gasp
 
 # LEGALIZATION

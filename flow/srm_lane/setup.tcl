@@ -20,6 +20,7 @@ set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.05}
 
 # PLACEMENT
 set place_density 0.62
+set max_wire_length 200
 
 # SCAN
 set scan_chains {clk 0 4}                 ;# clock, first chain, chains

@@ -48,6 +48,10 @@ set eco_congestion_iterations 2            ;# repair on the routed top (flow/lib
 
 # PLACEMENT
 set place_density 0.40
+# At 200 um a repair segment read 196 ps at global route against about 50 ps estimated at the
+# clock stage, on thin layers and detoured, and an SRAM's read data took 857 ps to a far lane's
+# read entries (run top_grt_7).
+set max_wire_length 100
 set gates_at_registers 1                    ;# each clock gate at the median point of its registers
 # The placement estimate keeps the platform's wire RC. Figures fitted to top_route_6's extraction
 # (run top_calibration_1) read the clock stage 43 ps worse and the global route 20 ps worse, with
