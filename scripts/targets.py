@@ -13,6 +13,7 @@ LANE_UTILIZATION = 0.52
 GROWTH = 1.15                  # clock tree, hold and repair buffers over synthesis (sizing)
 FLOW_MAPPING = {"srm_lane": 1.13, "srm_top": 1.0}   # flow's synthesis over the sizing table
 MACRO_HALO_UM = 2.16
+EGRESS_STRIP_UM = 3.78         # rows under the lanes for the egress ports' buffers (top floorplan)
 MAX_CHANNEL_UM = 12.0
 DIE_ASPECT = 2.5
 MAX_SLVT_SHARE = 0.25
@@ -249,15 +250,26 @@ def check_macros(lane, top):
         window, tracker = top.macros("fakeram7_256x256"), top.macros("fakeregfile_64x64")
         lanes = top.macros("srm_lane")
         lane_top = max((inst.getBBox().yMax() for inst in lanes), default=top.die.yMax())
-        ok = (len(window) == 4 and len(tracker) == 1 and len(lanes) == LANES and placed(window + tracker + lanes)
-              and orients(window) == ["MY", "R0", "MY", "R0"] and orients(tracker) == ["R0"]
-              and set(orients(lanes)) == {"R0"}
-              and all(inst.getBBox().yMin() == top.core.yMin() for inst in lanes)
-              and all(inst.getBBox().yMin() >= lane_top for inst in window)
-              and window[1].getBBox().xMax() <= tracker[0].getBBox().xMin()
-              and tracker[0].getBBox().xMax() <= window[2].getBBox().xMin())
-        verdict("top_macros", ok, f"{len(window)} window SRAMs {' '.join(orients(window))}, {len(tracker)} register "
-                f"file {' '.join(orients(tracker))}, {len(lanes)} lanes {' '.join(orients(lanes))}")
+        strip = EGRESS_STRIP_UM * top.scale
+        rules = [
+            ("counts", len(window) == 4 and len(tracker) == 1 and len(lanes) == LANES),
+            ("placed", placed(window + tracker + lanes)),
+            ("window orientations", orients(window) == ["MY", "R0", "MY", "R0"]),
+            ("register file orientation", orients(tracker) == ["R0"]),
+            ("lane orientations", set(orients(lanes)) == {"R0"}),
+            ("lanes in one row on the egress strip",
+             len({inst.getBBox().yMin() for inst in lanes}) == 1
+             and all(0 <= inst.getBBox().yMin() - top.core.yMin() <= strip for inst in lanes)),
+            ("window above the lanes", all(inst.getBBox().yMin() >= lane_top for inst in window)),
+            ("register file between the pairs", len(window) == 4 and len(tracker) == 1
+             and window[1].getBBox().xMax() <= tracker[0].getBBox().xMin()
+             and tracker[0].getBBox().xMax() <= window[2].getBBox().xMin()),
+        ]
+        broken = [name for name, held in rules if not held]
+        lane_rise = ", ".join(f"{top.um(inst.getBBox().yMin() - top.core.yMin()):.2f}" for inst in lanes)
+        verdict("top_macros", not broken, f"{len(window)} window SRAMs {' '.join(orients(window))}, {len(tracker)} register "
+                f"file {' '.join(orients(tracker))}, {len(lanes)} lanes {' '.join(orients(lanes))} at {lane_rise} um above "
+                f"the core edge (at most {EGRESS_STRIP_UM})" + (f"; broken: {', '.join(broken)}" if broken else ""))
     if lane and top:
         lane_srams = [inst for inst in lane.insts["macro"] if inst.getPlacementStatus() in PLACED]
         top_srams = [inst for inst in top.insts["macro"] if inst.getPlacementStatus() in PLACED
