@@ -31,7 +31,7 @@ Result
 
 The SRAM-to-read-entry paths left the head of the list. The worst path now runs from the ingress's ``read_pointer`` through its select tree to ``beat_user[35]`` (-173.0 ps), with the capture register clocked 133 ps before the launch register, followed by the credit unit's ``kept[15]`` to ``owing_pointer[4]`` (-165.2 ps) and the steer's ``credit_count[1]`` of lane 0 to window SRAM 0's ``ce_in`` (-142.2 ps).
 
-Hold at global route is now -6.5 ps. The clock stage's hold repair found 2,933 endpoints, most of them the write pins of the window SRAMs, and mended nearly all with 5,411 buffers. Those buffers stand in the window columns, which are already the most crowded part of the band, and the congestion map rose by a quarter:
+Hold at global route is now -6.5 ps. The clock stage's hold repair found 2,933 endpoints, the worst at window SRAM 0's ``wd_in[253]`` (-116.3 ps), and mended nearly all with 5,411 buffers. Of the build's 7,837 hold buffers, 1,067 end at an SRAM pin and 5,875 stand within the spans of the two SRAM pairs above the corridor (x 160 to 310 um and 400 to 550 um), which are already the most crowded part of the band. The congestion map rose by a quarter:
 
 ::
 

@@ -7,7 +7,7 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 ## Status
 
 - **Lane: SIGNOFF PASS at this revision** (run lane_route_11), with setup +8.1 ps and hold +5.0 ps at sign-off. Its RTL changed with the discard count repair, and the build that passed is the second one, on the locked outline.
-- **Top: not signed off.** With the port repairs (register bridge, null fragments, grant words) and placement repair cutting wires at 100 um, the top reaches global route at -173.0 ps setup and -6.5 ps hold, with 4,298 overflow by the router and 22,508 edges over capacity in the congestion map (run top_grt_8). The worst path runs through the ingress's read pointer select, and 5,411 hold buffers at the window SRAMs' write pins, which are clocked about 100 ps after the ingress registers that write them, crowd the window columns. Detailed routing waits for a global route with no edge over capacity and setup within 55.5 ps. The last routed build (run top_route_6, the RTL before the restructure) reads -549.0 ps setup and -155.3 ps hold.
+- **Top: not signed off.** With the port repairs (register bridge, null fragments, grant words) and placement repair cutting wires at 100 um, the top reaches global route at -173.0 ps setup and -6.5 ps hold, with 4,298 overflow by the router and 22,508 edges over capacity in the congestion map (run top_grt_8). The worst path runs through the ingress's read pointer select. Most of the clock stage's 5,411 hold buffers stand around the window SRAM pairs, whose clock pins come about 100 ps after the ingress registers that write them. Detailed routing waits for a global route with no edge over capacity and setup within 55.5 ps. The last routed build (run top_route_6, the RTL before the restructure) reads -549.0 ps setup and -155.3 ps hold.
 - **Functional change (the abandon field, the ECO revision):** specified at the ports, reviewed before its RTL, and written as patches in `eco/` that make applies to a copy of the tree. On that tree every base bench run and all 13 abandon cases pass (`make eco-test`), and with the field never written the trace matches the base cycle by cycle (`make eco-trace`). The change's patches carry the port repairs. The lane's part is a hand-written patch of the base lane netlist, 99 cells against the 200 allowed, proved equal to the change's synthesis by ABC and by the equiv and rtl checks of sign-off (`make lane-change-patch lane-change-equiv`, run lane_change_3). Its application to the routed lane database has not yet routed clean, the top's part (about 1,613 cells, over the 200-cell goal of its sign-off configuration `signoff/srm_top_eco.toml`) is not written, and neither revision of the change has a sign-off run. `make handoff` writes the base lane's hand-off folder from its routed build; the top's and the change revision's folders wait for their routed databases, and v1.0 is not tagged.
 
 The figures come from the runs named in the table, and this revision's bench, coverage, mutant and trace results from `make test`, `make coverage`, `make mutants` and `make trace` on this revision.
@@ -33,7 +33,7 @@ The figures come from the runs named in the table, and this revision's bench, co
 Each open check has a row in `signoff/pending` with its figure and cause.
 
 - Top timing: -173.0 ps setup and -6.5 ps hold at global route, the worst path in the ingress's read pointer select (run top_grt_8).
-- Top congestion: 22,508 edges over capacity in the congestion map at global route, most on M3 and M4, with the band's logic in its middle 300 um and the SRAMs' hold buffers in the window columns (run top_grt_8).
+- Top congestion: 22,508 edges over capacity in the congestion map at global route, most on M3 and M4, with the band's logic and most hold buffers in its middle 300 um (run top_grt_8).
 - Top size: 60,493 logic cells against 48,000, the restructure and the port repairs included (specification, sizing; run top_grt_7).
 - Flat timing and the targets script have no result on a routed top at this revision.
 - Top grid: the corrected grid (run top_grid_1) is estimated at 0.91% on VSS; the ir check has not read it on a routed build.
