@@ -43,7 +43,17 @@ Hold at global route is now -6.5 ps. The clock stage's hold repair found 2,933 e
     M6                        474 (165%)         2,080 (154%)
     M7                        4 (120%)           8 (135%)
 
-The hold misses at the SRAMs' write pins come from the clock tree. With the global route's parasitics (``flow/lib/clock_groups.tcl`` with ``GRT=1``) the window SRAMs' clock pins arrive at 861.6 ps on average, the ungated registers at 814.6 ps and the ingress's three gated groups, which write the SRAMs, at 757.5 to 760.0 ps. At the clock stage, on placement estimates, the ingress groups were within the 27.8 ps window of the gate trim, so the trim left them. Clocking the SRAMs nearer their writers would remove most of the hold buffers and help the read side, at the cost of setup on the write side, where the path into SRAM 0's ``ce_in`` already misses.
+The hold misses at the SRAMs' write pins come from the clock tree. With the global route's parasitics (``flow/lib/clock_groups.tcl`` with ``GRT=1``) the window SRAMs' clock pins arrive at 861.6 ps on average, the ungated registers at 814.6 ps and the ingress's three gated groups, which write the SRAMs, at 757.5 to 760.0 ps. At the clock stage, on placement estimates, the ingress groups were within the 27.8 ps window of the gate trim, so the trim left them. Clocking the SRAMs nearer their writers would remove most of the hold buffers, but with the wires cut the SRAMs' input pins now set their timing. The worst slack at each window SRAM's pins with the global route's parasitics:
+
+::
+
+    SRAM    inputs, setup    inputs, hold    outputs, setup
+    0       -141.8 ps        -3.3 ps         +122.2 ps
+    1       -0.8 ps          +6.9 ps         +237.1 ps
+    2       -110.3 ps        +6.8 ps         +237.7 ps
+    3       -109.2 ps        +6.8 ps         +46.2 ps
+
+The worst input miss, at SRAM 0, is the steer's read request (``ce_in`` from lane 0's ``credit_count[1]``, about 20 levels of logic). The paths behind the misses at SRAMs 2 and 3 were not read. An earlier SRAM clock would trade hold buffers for setup at the inputs.
 
 The cut stays in the flow for its hold and its worst path. The detailed-route gate refuses this build (22,508 edges over capacity and setup 117.5 ps outside the 55.5 ps it allows). Not done: detailed routing, the sign-off command on a routed top, flat timing and the targets script on a routed top.
 
