@@ -688,3 +688,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 65,226 (60,493 logic by the sign-off count)
      - 111,081
+   * - top_grt_9
+     - top
+     - 6
+     - top_grt_8 with the ingress beat gate trimmed to 60 ps after the mean, through global route (taken out again)
+     - -271.9
+     - -27.4
+     - -6.5
+     - 883 by the router, 17,901 edges over capacity in the map
+     - not routed
+     - 65,226 (60,493 logic by the sign-off count)
+     - 111,187
