@@ -24,7 +24,7 @@ The worst path is the same, from ``u_ingress.read_pointer`` to ``beat_user[33]``
     hold17996/Y (BUFx2_ASAP7_75t_L)      24.4   2086.2
     slack                                        -271.9
 
-The hold misses at the SRAMs' write pins did not fall either: the clock stage found about as many endpoints and used more buffers, since registers that feed the beat group now need hold delay too. The congestion map came out a fifth lower than top_grt_8's, with more hold buffers, so the map moves by that much between global routes of nearly the same placement, and neither build's figure decides between them. The offset was taken out of the flow. A later capture for that group needs its hold from the ingress entries first.
+The hold misses did not fall either: the clock stage found about as many endpoints and used 946 more buffers, one of them at the worst path's endpoint. The congestion map came out a fifth lower than top_grt_8's, with more hold buffers, so the map moves by that much between global routes of nearly the same placement, and neither build's figure decides between them. The offset was taken out of the flow. A later clock for that group needs hold margin on the paths into it first.
 
 .. image:: pictures/top_grt_9.png
 
