@@ -699,8 +699,10 @@ def main():
         for name, (master, pins) in sorted(cells.items()):
             kind = 'flop' if master == 'DFFHQNx1_ASAP7_75t_L' else 'cell'
             handle.write(f'{kind} {name} {master} ' + ' '.join(f'{pin}={net}' for pin, net in sorted(pins.items())) + '\n')
+        # A reconnection also names the base net that the pin leaves, so that the layout stage
+        # finds the pin where the flow swapped like pins.
         for (cell, pin), net in sorted(patch.moves.items()):
-            handle.write(f'connect {cell} {pin} {net}\n')
+            handle.write(f'connect {cell} {pin} {net} {base.netlist["cells"][cell][1][pin]}\n')
     if args.netlist:
         renamed_cells = {instance.get(name, name): cell for name, cell in patched.netlist['cells'].items()}
         eco.write_netlist(eco.Design(dict(patched.netlist, cells=renamed_cells), library), args.netlist)
