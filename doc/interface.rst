@@ -345,7 +345,7 @@ The host must not put an abandoned run on a way again, because its discarded fra
    * - event
      - outcome
    * - the tree takes the run's last record in the cycle that the abandon would take effect
-     - No effect and no gap. The record is emitted and the run is complete (m is the whole run), as if the abandon came after it.
+     - The record is emitted and the run is complete (m is the whole run). The merge is rebuilt as after any abandon, so the gap of k + 1 cycles follows, and a pass that this ends waits for the discard before the next one starts.
    * - the run's end-of-run fragment reaches the window, the link or the lane about the time of the abandon
      - It is discarded like the run's other fragments, and its records are not emitted. ``RUN_STATE`` bit 1 is set if it was staged.
    * - a way that is already out (its run complete or abandoned), or has no run

@@ -574,9 +574,9 @@ Lane
 
 An abandon of way w takes effect in a cycle A in which no popped record waits for the egress (``pop_held`` clear), the rule that finding M10 gave the abort, while the pass runs, way w is not out and no abort takes effect:
 
-``effect[w] = (hit[w] | pending[w]) & !pop_held & running & !(out[w] | run_done[w]) & !abort``
+``effect[w] = (hit[w] | pending[w]) & !pop_held & running & !out[w] & !abort``
 
-A run whose last record the tree takes in that cycle (``run_done``) counts as out, so an abandon in the cycle that a pass would end has no effect and leaves no gap.
+The effect reads only registers. An earlier form also held the abandon back in the cycle that pops the run's last record (``run_done``), but the pop comes from the tree's winner register through its fanout, and in the layout that path reached the clear and refill load of every head buffer up to 115 ps late (run lane_change_4). An abandon in that cycle now takes effect beside the pop. The record is emitted, so the run is complete, and the tree is rebuilt as after any abandon.
 
 A hit that meets ``pop_held`` sets the way's ``pending`` bit, one per way, so abandons written while the egress holds a record off wait together. The pending bits clear in the first cycle without ``pop_held``, whether they take effect or not. ``LANE_STATUS`` bit 4 is the OR of the pending bits. While ``pop_held`` is set the tree makes no step, so no pass can end and no run can finish in the meantime, and an abort waits for the same cycle and wins.
 
@@ -594,7 +594,7 @@ If no way is left, the start finds no way to replay and loads way 0, which is ou
 
 The flush and the page release are unchanged. ``srm_page_release`` discards the staged pages of the running tag of every out way (its ``flush`` is ``out``), one per cycle as each page is complete, in fill order, and reports each on ``rel_page_valid``. This is the path that the abort uses for every way. Words of the abandoned run that still arrive, which the top picked before its discard marks, are staged with the running tag on the out way and discarded the same way, and the run table counts their records in the run's staged count. After the discard the way's head buffer fetches the pages of its next-pass run, as after a run end.
 
-A register ``abandon_discard`` is set by any effect and cleared by ``pass_start``, and an effect loads the abort's discard counter ``guard`` with 47. ``pass_start`` also waits while ``abandon_discard`` is set and ``guard`` is not zero or ``tag_busy`` is set. Words of the abandoned run that the top picked before its marks can reach the link for 48 link cycles, and a pass start in that time would toggle the tag and stage them as pages of the next run on that way (finding R3). At a pass end after an abandon, only words and pages of the abandoned run can hold ``tag_busy``, because every other way has emptied. ``LANE_STATUS`` bit 3 stays the abort's.
+A register ``abandon_discard`` is set by any effect and stays set while ``guard`` is not zero or ``tag_busy`` is set, as ``aborting`` does for an abort, and an effect loads the abort's discard counter ``guard`` with 48. ``pass_start`` also waits while ``abandon_discard`` is set. It reads the register rather than ``guard`` and ``tag_busy``, because ``tag_busy`` reads ``feed_valid`` and ``feed_tag`` at the lane's pins, and from their 555 ps input budget that path reached every load of the pass start up to 177 ps late in the layout (run lane_change_4). A pass therefore starts one cycle after the discard ends, as after an abort. Words of the abandoned run that the top picked before its marks can reach the link for 48 link cycles, and a pass start in that time would toggle the tag and stage them as pages of the next run on that way (finding R3). At a pass end after an abandon, only words and pages of the abandoned run can hold ``tag_busy``, because every other way has emptied. ``LANE_STATUS`` bit 3 stays the abort's.
 
 With bit 15 never written, ``hit``, ``pending``, ``effect``, ``rebuild`` and ``abandon_discard`` stay 0, and every changed term reduces to the base revision's.
 

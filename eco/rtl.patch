@@ -36,7 +36,7 @@ index ffc007e..4626ca4 100644
      .abort        (abort),
      .tag          (tag),
 diff --git a/rtl/srm_lane_regs.sv b/rtl/srm_lane_regs.sv
-index c320227..28bc53b 100644
+index c320227..1a0a713 100644
 --- a/rtl/srm_lane_regs.sv
 +++ b/rtl/srm_lane_regs.sv
 @@ -30,7 +30,9 @@ module srm_lane_regs #(
@@ -66,13 +66,13 @@ index c320227..28bc53b 100644
        request_wdata <= cfg_wdata[12:0];
      end
    end
-@@ -98,17 +102,48 @@ module srm_lane_regs #(
+@@ -98,17 +102,47 @@ module srm_lane_regs #(
      assign next_write[way] = way_write && request_addr[3:0] == 4'(way);
    end
  
 +  // ABANDON
-+  // An abandon waits with the abort for a held pop, and a run whose last record is popped in the
-+  // same cycle counts as out, so that a pass about to end ends on time.
++  // An abandon waits with the abort for a held pop. It reads only registers: the pop of this
++  // cycle comes from the tree's winner, whose fanout leaves no time to reach every head buffer.
 +  logic [WAYS-1:0] hit;
 +  logic [WAYS-1:0] pending;
 +  logic [WAYS-1:0] effect;
@@ -83,7 +83,7 @@ index c320227..28bc53b 100644
 +    assign hit[way] = ctrl_write && request_abandon && request_wdata[11:8] == 4'(way);
 +  end
 +
-+  assign effect = (hit | pending) & ~out & ~run_done & {WAYS{!pop_held && running && !abort}};
++  assign effect = (hit | pending) & ~out & {WAYS{!pop_held && running && !abort}};
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -100,12 +100,12 @@ index c320227..28bc53b 100644
    logic [WAYS-1:0] current_valid;
  
    // A pass starts once the last one has left the tree, its run ends are
-   // written back and an abort has finished its discard.
+-  // written back and an abort has finished its discard.
 -  assign pass_start = armed && !running && !aborting && !tree_busy && !end_busy;
 -  assign start_out = ~next_valid;
 -  assign clear = {WAYS{abort}} & ~out;
-+  assign pass_start = armed && !running && !aborting && !tree_busy && !end_busy
-+                      && !(abandon_discard && (guard != 6'd0 || tag_busy));
++  // written back and an abort or abandon has finished its discard.
++  assign pass_start = armed && !running && !aborting && !abandon_discard && !tree_busy && !end_busy;
 +  assign clear = ({WAYS{abort}} & ~out) | effect;
    assign run_end = run_done | clear;
  
@@ -118,7 +118,7 @@ index c320227..28bc53b 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        armed <= 1'b0;
-@@ -122,11 +157,11 @@ module srm_lane_regs #(
+@@ -122,11 +156,11 @@ module srm_lane_regs #(
        tag <= tag ^ pass_start;
        rel_pass <= pass_start;
        if (pass_start)
@@ -132,7 +132,7 @@ index c320227..28bc53b 100644
      end
    end
  
-@@ -138,14 +173,17 @@ module srm_lane_regs #(
+@@ -138,14 +172,17 @@ module srm_lane_regs #(
      if (!rst_n) begin
        aborting <= 1'b0;
        abort_wait <= 1'b0;
@@ -140,7 +140,7 @@ index c320227..28bc53b 100644
      end else begin
        aborting <= abort || (aborting && (guard != 6'd0 || tag_busy));
        abort_wait <= abort_request && pop_held;
-+      abandon_discard <= |effect || (abandon_discard && !pass_start);
++      abandon_discard <= |effect || (abandon_discard && (guard != 6'd0 || tag_busy));
      end
    end
  
@@ -151,7 +151,7 @@ index c320227..28bc53b 100644
        guard <= 6'd48;
      else
        guard <= guard - 6'(guard != 6'd0 && feed_ready && !cfg_ack);
-@@ -272,7 +310,7 @@ module srm_lane_regs #(
+@@ -272,7 +309,7 @@ module srm_lane_regs #(
    always_comb begin
      read_word = '0;
      case (request_addr)

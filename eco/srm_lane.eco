@@ -35,29 +35,27 @@ flop u_regs.pending[4] CLK=<clk> D=pending4_next QN=pending4_n
 flop u_regs.pending[5] CLK=<clk> D=pending5_next QN=pending5_n
 
 # EFFECT
-# A run whose last record the tree pops in this cycle (pop and head_last) counts as out.
-cell live0 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[0]>
-cell live1 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[1]>
-cell live2 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[2]>
-cell live3 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[3]>
-cell live4 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[4]>
-cell live5 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.abort> D=<~u_regs.out[5]>
-cell effect0 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[0].pop> A2=<~u_heads.g_way[0].head_last> B=request0 C=live0
-cell effect1 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[1].pop> A2=<~u_heads.g_way[1].head_last> B=request1 C=live1
-cell effect2 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[2].pop> A2=<~u_heads.g_way[2].head_last> B=request2 C=live2
-cell effect3 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[3].pop> A2=<~u_heads.g_way[3].head_last> B=request3 C=live3
-cell effect4 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[4].pop> A2=<~u_heads.g_way[4].head_last> B=request4 C=live4
-cell effect5 OA211x2_ASAP7_75t_L A1=<~u_heads.g_way[5].pop> A2=<~u_heads.g_way[5].head_last> B=request5 C=live5
-cell effect_low OR5x1_ASAP7_75t_L A=effect0 B=effect1 C=effect2 D=effect3 E=effect4
-cell effect_none NOR2x1_ASAP7_75t_L A=effect_low B=effect5
+# A way is ready when an abandon would take effect on it but for an abort. The abort arrives last,
+# and it clears every way that is not out too, so the out flags, the clear, the refill loads and
+# the step read the ready ways, and the abort joins them in one gate. Only the new registers read
+# the effect.
+cell ready0 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.out[0]> D=request0
+cell ready1 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.out[1]> D=request1
+cell ready2 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.out[2]> D=request2
+cell ready3 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.out[3]> D=request3
+cell ready4 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.out[4]> D=request4
+cell ready5 AND4x1_ASAP7_75t_L A=<~u_regs.pop_held> B=<u_regs.running> C=<~u_regs.out[5]> D=request5
+cell ready_low OR5x1_ASAP7_75t_L A=ready0 B=ready1 C=ready2 D=ready3 E=ready4
+cell ready_none NOR2x1_ASAP7_75t_L A=ready_low B=ready5
+cell effect_none OR2x2_ASAP7_75t_L A=ready_none B=<u_regs.abort>
 
 # OUT FLAGS
-cell out0_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[0]> B=effect0
-cell out1_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[1]> B=effect1
-cell out2_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[2]> B=effect2
-cell out3_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[3]> B=effect3
-cell out4_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[4]> B=effect4
-cell out5_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[5]> B=effect5
+cell out0_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[0]> B=ready0
+cell out1_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[1]> B=ready1
+cell out2_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[2]> B=ready2
+cell out3_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[3]> B=ready3
+cell out4_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[4]> B=ready4
+cell out5_next OR2x2_ASAP7_75t_L A=<D:u_regs.out_reg[5]> B=ready5
 connect u_regs.out_reg[0] D out0_next
 connect u_regs.out_reg[1] D out1_next
 connect u_regs.out_reg[2] D out2_next
@@ -66,17 +64,15 @@ connect u_regs.out_reg[4] D out4_next
 connect u_regs.out_reg[5] D out5_next
 
 # HEAD BUFFER CLEAR
-cell clear0 OR2x2_ASAP7_75t_L A=<u_regs.clear[0]> B=effect0
-cell clear1 OR2x2_ASAP7_75t_L A=<u_regs.clear[1]> B=effect1
-cell clear2 OR2x2_ASAP7_75t_L A=<u_regs.clear[2]> B=effect2
-cell clear0_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[0]> B=effect0
-cell clear1_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[1]> B=effect1
-cell clear2_n NOR2x1_ASAP7_75t_L A=<u_regs.clear[2]> B=effect2
-# The base keeps the clear of ways 3 to 5 only as its complement, which is built again from the
-# abort and the out flag.
-cell clear3_n AOI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=<~u_regs.out[3]> B=effect3
-cell clear4_n AOI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=<~u_regs.out[4]> B=effect4
-cell clear5_n AOI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=<~u_regs.out[5]> B=effect5
+cell clear0 OA21x2_ASAP7_75t_L A1=<u_regs.abort> A2=ready0 B=<~u_regs.out[0]>
+cell clear1 OA21x2_ASAP7_75t_L A1=<u_regs.abort> A2=ready1 B=<~u_regs.out[1]>
+cell clear2 OA21x2_ASAP7_75t_L A1=<u_regs.abort> A2=ready2 B=<~u_regs.out[2]>
+cell clear0_n OAI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=ready0 B=<~u_regs.out[0]>
+cell clear1_n OAI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=ready1 B=<~u_regs.out[1]>
+cell clear2_n OAI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=ready2 B=<~u_regs.out[2]>
+cell clear3_n OAI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=ready3 B=<~u_regs.out[3]>
+cell clear4_n OAI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=ready4 B=<~u_regs.out[4]>
+cell clear5_n OAI21x1_ASAP7_75t_L A1=<u_regs.abort> A2=ready5 B=<~u_regs.out[5]>
 substitute <u_regs.clear[0]> clear0 clear0_n
 substitute <u_regs.clear[1]> clear1 clear1_n
 substitute <u_regs.clear[2]> clear2 clear2_n
@@ -84,20 +80,17 @@ substitute <~u_regs.clear[3]> clear3_n
 substitute <~u_regs.clear[4]> clear4_n
 substitute <~u_regs.clear[5]> clear5_n
 
-# Every refill load but way 1's reads the clear as the abort and the out flag, not from the clear's
-# own net, so it takes the effect itself.
-cell load0 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[0].load> B=effect0
-cell load2 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[2].load> B=effect2
-cell load3 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[3].load> B=effect3
-cell load4 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[4].load> B=effect4
-cell load5 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[5].load> B=effect5
-cell load0_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[0].load> B=effect0
-cell load2_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[2].load> B=effect2
-cell load3_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[3].load> B=effect3
-cell load4_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[4].load> B=effect4
-cell load5_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[5].load> B=effect5
+# The refill loads of ways 0 and 3 to 5 read the clear as the abort and the out flag, not from the
+# clear's own net, so they take the ready way themselves. Way 2's load reads the clear's net.
+cell load0 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[0].load> B=ready0
+cell load3 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[3].load> B=ready3
+cell load4 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[4].load> B=ready4
+cell load5 NOR2x1_ASAP7_75t_L A=<~u_heads.g_way[5].load> B=ready5
+cell load0_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[0].load> B=ready0
+cell load3_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[3].load> B=ready3
+cell load4_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[4].load> B=ready4
+cell load5_n OR2x2_ASAP7_75t_L A=<~u_heads.g_way[5].load> B=ready5
 substitute <u_heads.g_way[0].load> load0 load0_n
-substitute <u_heads.g_way[2].load> load2 load2_n
 substitute <u_heads.g_way[3].load> load3 load3_n
 substitute <u_heads.g_way[4].load> load4 load4_n
 substitute <u_heads.g_way[5].load> load5 load5_n
@@ -120,16 +113,17 @@ substitute <u_regs.abort> guard_load guard_load_n within u_regs.guard_reg
 cell rebuild_next NOR2x1_ASAP7_75t_L A=effect_none B=<~u_regs.rst_n>
 flop u_regs.rebuild CLK=<clk> D=rebuild_next QN=rebuild_n
 cell rebuild INVx1_ASAP7_75t_L A=rebuild_n
-cell step AND3x1_ASAP7_75t_L A=<u_tree.step> B=effect_none C=rebuild_n
+cell step AND3x1_ASAP7_75t_L A=<u_tree.step> B=ready_none C=rebuild_n
 substitute <u_tree.step> step
 
 # PASS START AFTER THE DISCARD
-# The base has no net for guard or tag_busy alone, only for the discard under way.
+# The base has one net for a discard under way (guard or tag_busy), which reads the feed inputs,
+# so only the new register reads it and the pass start waits on the register.
 cell abandon_discard INVx1_ASAP7_75t_L A=abandon_discard_n
-cell pass_start AOI21x1_ASAP7_75t_L A1=<u_regs.guard[0]|u_regs.guard[1]|u_regs.guard[2]|u_regs.guard[3]|u_regs.guard[4]|u_regs.guard[5]|u_regs.tag_busy> A2=abandon_discard B=<~u_regs.pass_start>
-cell pass_start_n AO21x1_ASAP7_75t_L A1=<u_regs.guard[0]|u_regs.guard[1]|u_regs.guard[2]|u_regs.guard[3]|u_regs.guard[4]|u_regs.guard[5]|u_regs.tag_busy> A2=abandon_discard B=<~u_regs.pass_start>
+cell pass_start NOR2x1_ASAP7_75t_L A=<~u_regs.pass_start> B=abandon_discard
+cell pass_start_n OR2x2_ASAP7_75t_L A=<~u_regs.pass_start> B=abandon_discard
 substitute <u_regs.pass_start> pass_start pass_start_n
-cell discard_kept_n OR2x2_ASAP7_75t_L A=abandon_discard_n B=pass_start
+cell discard_kept_n NAND2x1_ASAP7_75t_L A=abandon_discard B=<u_regs.guard[0]|u_regs.guard[1]|u_regs.guard[2]|u_regs.guard[3]|u_regs.guard[4]|u_regs.guard[5]|u_regs.tag_busy>
 cell abandon_discard_next AOI21x1_ASAP7_75t_L A1=effect_none A2=discard_kept_n B=<~u_regs.rst_n>
 flop u_regs.abandon_discard CLK=<clk> D=abandon_discard_next QN=abandon_discard_n
 
