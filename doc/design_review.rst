@@ -244,11 +244,16 @@ The functional change (the abandon field, specification and interface note, func
    * - E2
      - One run on way 0 and the egress ready. The tree takes the run's last record in step S and replays way 0 as out at S + 1, where the pass ends, but the out flag is set only at the end of S + 1. An abandon of way 0 that acts at S + 1 finds the way not out, holds the step, rebuilds, and ends the pass two cycles late, with ``egr0_tlast`` two cycles late and the next pass held for 48 cycles.
      - low
-     - The abandon takes effect only on a way that is neither out nor finishing its run in that cycle (``run_done``), about 6 cells; the interface row then reads no effect and no gap.
-     - bench run ``abandon_end`` of the change revision
+     - The abandon took effect only on a way that is neither out nor finishing its run in that cycle (``run_done``), about 6 cells, and the interface row read no effect and no gap. The term is withdrawn (row E4), so the case ends as described here, with the run complete, and the interface row says so.
+     - bench run ``abandon_end`` of the change revision, which accepts the complete run
    * - E3
      - A synthesis of a 128-slot model of the discard marks with and without the abandon's way compare reads 3,665 and 4,891 cells, so the marks add about 1,250 cells and not 770, and the top's part is about 1,400.
      - low
      - The estimate is corrected in the specification, and the slot region's fill checked (about 100 um2 more in 3,800 um2).
      - the change revision's synthesis of the top
+   * - E4
+     - Found in the layout of the change on the routed lane (run lane_change_4). The pass start waited on ``guard`` and ``tag_busy`` in its own cycle, and ``tag_busy`` reads ``feed_valid`` and ``feed_tag`` at the lane's pins, whose budget leaves 555 ps of the period, so the path reached every load of the pass start up to 177 ps late. The effect read ``run_done`` (row E2), which comes from the tree's winner register through its fanout, and its path into every head buffer's clear and refill load missed by up to 115 ps.
+     - high
+     - ``abandon_discard`` holds while ``guard`` or ``tag_busy`` is set, as ``aborting`` does, and the pass start reads the register, so a pass starts one cycle after the discard ends. The effect reads registers only. The lane patch joins the abort, which arrives last, to the clears in one gate.
+     - the change revision's lane bench (14 of 14), the patch's proof against the change's synthesis, and the change's sign-off slack
 

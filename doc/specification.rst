@@ -716,9 +716,9 @@ The flow's synthesis of the change revision (``flow/synth.tcl`` on the tree with
 
 The flops match the estimate. ABC maps the whole lane afresh, and the loser tree synthesized alone, whose only change is one more term of the step enable, comes out 289 cells smaller (4,071 against 4,360), so the lane's 63 are within that spread. The register unit's 76 cells, 9 of them flops, and the tree's one gate are the better measure of the change's own logic, about 80 cells before fanout and hold repair, against the estimate of about 110 with repair. The top's 1,613 cells are about 15% over its estimate of about 1,400. Synthesized alone, ``srm_regs`` adds 69 cells and 8 flops, and ``srm_seq_tracker`` 164 cells, while ``srm_reorder`` adds 3,012 cells and 4 flops, so the module counts do not settle the share of the discard marks, which is left to the change's placement of the top.
 
-The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The lane's ECO stage today only swaps threshold flavours, and an ECO that added buffers and routed the changed nets again failed in detailed routing twice (runs lane_route_2 and lane_route_3), so the incremental route of the change is still to be shown. The top's part is about 1,400 cells by the estimate and 1,613 in the flow's synthesis of the change revision, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
+The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The change's layout stage routes only the nets whose pins it changed, within the routed lane (run lane_change_4). The top's part is about 1,400 cells by the estimate and 1,613 in the flow's synthesis of the change revision, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
 
-The lane's patch is written by hand on the base lane netlist, since a copy of the change netlist's register cones takes 8,306 cells (run lane_change_1). ``eco/srm_lane.eco`` names the base signals that it reads or replaces by their RTL names, which ``flow/names.tcl`` and ``scripts/netlist_patch.py`` find in the netlist by simulation. The out flags take the effect at their D inputs, the clear nets and, for ways 0 and 2 to 5, the refill load take it too, and so do the head and next clock enables of ways 3 and 5, which the base builds from the abort and the out flag. The step enable takes the hold, and only the tree's own loads of the pass start and of ``start_out`` take the rebuild, including the one term of ``winner_onehot[2]`` in which the base merges the pass start into the step. The pass start waits on the base net for a discard under way (guard or ``tag_busy``). The patch adds 99 cells, 9 of them registers, and reconnects 180 base pins. It is proved equal to the flow's synthesis of the change revision, register by register, by ABC and by the equiv and rtl checks of sign-off on the patched netlist (run lane_change_2). Its application to the routed database is still to be written.
+The lane's patch is written by hand on the base lane netlist, since a copy of the change netlist's register cones takes 8,306 cells (run lane_change_1). ``eco/srm_lane.eco`` names the base signals that it reads or replaces by their RTL names, which ``flow/names.tcl`` and ``scripts/netlist_patch.py`` find in the netlist by simulation. A ready term per way, the effect without the abort, reaches the out flags at their D inputs, the clear nets, the refill loads of ways 0 and 3 to 5 and the head and next clock enables of ways 3 and 5, which the base builds from the abort and the out flag. Because an abort clears every way that is not out too, the abort joins the ready term in the clear's one gate, so the new logic adds no gate behind the abort, which arrives last. The step enable takes the hold, and only the tree's own loads of the pass start and of ``start_out`` take the rebuild, including the one term of ``winner_onehot[2]`` in which the base merges the pass start into the step. Only ``abandon_discard`` reads the base net for a discard under way (guard or ``tag_busy``). The patch adds 92 cells, 9 of them registers, and reconnects 175 base pins. It is proved equal to the flow's synthesis of the change revision, register by register, by ABC (runs lane_change_2 and lane_change_4) and by the equiv and rtl checks of sign-off. ``flow/lib/functional_eco.tcl`` applies it to the routed lane. It finds each reconnected pin by the base net that it leaves, traced back through buffers, gives ``cfg_wdata[15]`` its port buffer, puts each new register on the clock leaf of the nearest ungated register and ahead of that register in its scan chain, and routes only the changed nets again (run lane_change_4).
 
 .. list-table:: New registers
    :header-rows: 1
@@ -732,22 +732,22 @@ The lane's patch is written by hand on the base lane netlist, since a copy of th
      - ``srm_lane_regs``
      - 1
      - none, qualified by ``request``
-     - the ungated leaf of the request register, on its chain
+     - the ungated leaf of ``request_addr``, ahead of it in its chain
    * - ``pending``
      - ``srm_lane_regs``
      - ``WAYS``
      - 0
-     - the ungated leaf of ``out``, on its chain
+     - the ungated leaf of the run table's ``emitted`` counts, ahead of two of them in their chain
    * - ``rebuild``
      - ``srm_lane_regs``
      - 1
      - 0
-     - the ungated leaf of ``out``, on its chain
+     - the ungated leaf of the run table's ``end_pending``, ahead of it in its chain
    * - ``abandon_discard``
      - ``srm_lane_regs``
      - 1
      - 0
-     - the ungated leaf of ``aborting``, on its chain
+     - the ungated leaf of the refill address, ahead of it in its chain
    * - ``abandon_valid``, ``abandon_table_hit``
      - ``srm_regs``
      - 1, 4
@@ -764,7 +764,7 @@ The lane's patch is written by hand on the base lane netlist, since a copy of th
      - 0, none
      - the ungated leaf of ``abort_seen``, on its chain
 
-Every new flop is a scan flop on an existing ungated leaf beside the flops that it works with, and it is stitched into that leaf's chain, so no chain changes its clock domain and the scan shift simulation must pass on the change's netlists. The change's sign-off configuration removes ``cfg_wdata[15]`` from the lane's unread inputs and keeps the base revision's limits with a ``[frozen]`` table. Before its RTL is written, the message model takes an abandon event (a run leaves its way in the running pass, its slots are marked and its credits return) with the same checks, and the reference model cuts an abandoned run at the records taken before the abandon.
+Every new flop of the lane is a scan flop on the clock leaf of the nearest ungated register to the logic that it works with, and is stitched into the chain just ahead of that register, so no chain changes its clock domain and the scan shift simulation must pass on the change's netlists. The change's sign-off configuration removes ``cfg_wdata[15]`` from the lane's unread inputs and keeps the base revision's limits with a ``[frozen]`` table. Before its RTL is written, the message model takes an abandon event (a run leaves its way in the running pass, its slots are marked and its credits return) with the same checks, and the reference model cuts an abandoned run at the records taken before the abandon.
 
 Bench cases
 ^^^^^^^^^^^

@@ -52,8 +52,8 @@ eco-four-state: eco-tree
 # netlist is written by hand in eco/srm_lane.eco, on the RTL names of the base, which a generic
 # elaboration of the base (flow/names.tcl) gives to its nets by simulation. scripts/netlist_patch.py
 # applies it, compares the result with the change netlist register by register, and proves the
-# comparison with ABC (run lane_change_2). The layout stage that applies the patch to the routed
-# lane (flow/lib/functional_eco.tcl) is not written yet.
+# comparison with ABC (run lane_change_2). The layout stage below applies it to the routed lane
+# (run lane_change_4).
 FLOW_BUILD ?= build
 ECO_LANE_DIR := $(FLOW_BUILD)/srm_lane_eco
 ECO_BASE_DIR := $(FLOW_BUILD)/srm_lane
@@ -64,27 +64,28 @@ ECO_LIBERTY = $(foreach lib,$(cell_libs_slow),$(FLOW_BUILD)/lib/$(lib)) $(FLOW_H
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 cell_libs_slow = asap7sc7p5t_AO_LVT_SS_nldm_211120.lib asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib \
   asap7sc7p5t_OA_LVT_SS_nldm_211120.lib asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-ECO_PATCH_ARGS = --base $(ECO_BASE_DIR)/1_synth.v --names $(ECO_BASE_DIR)/1_names.v --change $(ECO_LANE_DIR)/1_synth.v \
+ECO_NAMES := $(ECO_LANE_DIR)/1_names.v
+ECO_PATCH_ARGS = --base $(ECO_BASE_DIR)/1_synth.v --names $(ECO_NAMES) --change $(ECO_LANE_DIR)/1_synth.v \
   --liberty $(ECO_LIBERTY)
 
 .PHONY: lane-names lane-change-synth lane-change-patch lane-change-patch-demo lane-change-equiv lane-change-cones
 
-lane-names: $(ECO_BASE_DIR)/1_names.v
+lane-names: $(ECO_NAMES)
 lane-change-synth: $(ECO_LANE_DIR)/1_synth.v
 lane-change-patch: $(ECO_LANE_DIR)/patch.txt
 
-$(ECO_BASE_DIR)/1_names.v: designs/srm_lane.json $(wildcard rtl/*.sv) flow/names.tcl flow/lib/platform.tcl \
+$(ECO_NAMES): designs/srm_lane.json $(wildcard rtl/*.sv) flow/names.tcl flow/lib/platform.tcl \
   $(FLOW_BUILD)/lib/.unpacked
-	mkdir -p $(ECO_BASE_DIR)/logs
+	mkdir -p $(ECO_LANE_DIR)/logs
 	DESIGN=srm_lane LIB_DIR=$(FLOW_BUILD)/lib OUT_FILE=$@ RTL_FILES="$(ECO_LANE_FILES)" \
-	  $(YOSYS) -c flow/names.tcl > $(ECO_BASE_DIR)/logs/1_names.log 2>&1 || (tail -20 $(ECO_BASE_DIR)/logs/1_names.log; false)
+	  $(YOSYS) -c flow/names.tcl > $(ECO_LANE_DIR)/logs/1_names.log 2>&1 || (tail -20 $(ECO_LANE_DIR)/logs/1_names.log; false)
 
 $(ECO_LANE_DIR)/1_synth.v: $(ECO_TREE)/applied flow/synth.tcl flow/lib/platform.tcl $(FLOW_BUILD)/lib/.unpacked
 	mkdir -p $(ECO_LANE_DIR)/logs
 	DESIGN=srm_lane OUT_DIR=$(ECO_LANE_DIR) CLOCK_PERIOD=1111 LIB_DIR=$(FLOW_BUILD)/lib RTL_FILES="$(ECO_LANE_RTL)" \
 	  $(YOSYS) -c flow/synth.tcl > $(ECO_LANE_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(ECO_LANE_DIR)/logs/1_synth.log; false)
 
-$(ECO_LANE_DIR)/patch.txt: $(ECO_BASE_DIR)/1_synth.v $(ECO_BASE_DIR)/1_names.v $(ECO_LANE_DIR)/1_synth.v $(ECO_DESCRIPTION) \
+$(ECO_LANE_DIR)/patch.txt: $(ECO_BASE_DIR)/1_synth.v $(ECO_NAMES) $(ECO_LANE_DIR)/1_synth.v $(ECO_DESCRIPTION) \
   scripts/netlist_patch.py scripts/functional_eco.py
 	$(PYTHON) scripts/netlist_patch.py $(ECO_PATCH_ARGS) --description $(ECO_DESCRIPTION) --patch $@.new \
 	  --netlist $(ECO_LANE_DIR)/1_patched.v --prove $(ECO_LANE_DIR)/proof > $(ECO_LANE_DIR)/logs/patch.log 2>&1 \
@@ -106,7 +107,7 @@ lane-change-equiv: $(ECO_LANE_DIR)/patch.txt
 	  -D tree=. --out $(abspath $(ECO_NETLIST_BUILD))/signoff -j $(THREADS)
 
 # The description without its first reconnection must show differing points and fail its proof.
-lane-change-patch-demo: $(ECO_BASE_DIR)/1_synth.v $(ECO_BASE_DIR)/1_names.v $(ECO_LANE_DIR)/1_synth.v
+lane-change-patch-demo: $(ECO_BASE_DIR)/1_synth.v $(ECO_NAMES) $(ECO_LANE_DIR)/1_synth.v
 	mkdir -p $(ECO_LANE_DIR)/demo
 	sed '0,/^connect /{/^connect /d}' $(ECO_DESCRIPTION) > $(ECO_LANE_DIR)/demo/dropped.eco
 	diff $(ECO_DESCRIPTION) $(ECO_LANE_DIR)/demo/dropped.eco || true
@@ -124,3 +125,36 @@ lane-change-cones: $(ECO_BASE_DIR)/1_synth.v $(ECO_LANE_DIR)/1_synth.v
 	  --liberty $(ECO_LIBERTY) --patch $(ECO_LANE_DIR)/cones.txt > $(ECO_LANE_DIR)/logs/cones.log 2>&1 \
 	  || (tail -5 $(ECO_LANE_DIR)/logs/cones.log; false)
 	tail -2 $(ECO_LANE_DIR)/logs/cones.log
+
+# LANE CHANGE LAYOUT
+# flow/lib/functional_eco.tcl applies the patch to the base lane's routed database, read from
+# the base build folder and never written there. The change revision's lane then takes the base's
+# threshold ECO on its extracted wires, without the clock buffer swaps, since its sign-off freezes
+# the clock tree, and the final stage fills it and writes its outputs into its own folder.
+ECO_THREADS := 4
+ECO_LAYOUT_SETUP := flow/lib/platform.tcl flow/lib/openroad.tcl flow/srm_lane/setup.tcl constraints/srm_lane/func.sdc
+
+.PHONY: lane-change-layout lane-change-picture
+
+lane-change-layout: $(ECO_LANE_DIR)/6_final.gds
+lane-change-picture: $(ECO_LANE_DIR)/reports/6_final.png
+
+$(ECO_LANE_DIR)/5_2_functional.odb: $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef $(ECO_LANE_DIR)/patch.txt \
+  flow/lib/functional_eco.tcl flow/lib/scan.tcl $(ECO_LAYOUT_SETUP)
+	$(call stage,srm_lane,flow/lib/functional_eco.tcl,5_2_functional,ECO_BASE_DIR=$(ECO_BASE_DIR) \
+	  ECO_PATCH=$(ECO_LANE_DIR)/patch.txt,srm_lane_eco)
+
+$(ECO_LANE_DIR)/5_3_eco.odb: $(ECO_LANE_DIR)/5_2_functional.odb flow/lib/eco.tcl flow/lib/extract.tcl $(ECO_LAYOUT_SETUP)
+	$(call stage,srm_lane,flow/lib/extract.tcl,5_3_eco_extract,EXTRACT_STAGE=5_2_functional \
+	  EXTRACT_SPEF=$(ECO_LANE_DIR)/5_3_eco_before.spef,srm_lane_eco)
+	$(call stage,srm_lane,flow/lib/eco.tcl,5_3_eco,ECO_SOURCE=5_2_functional ECO_CLOCK_SWAPS=0,srm_lane_eco)
+
+$(ECO_LANE_DIR)/6_final.odb $(ECO_LANE_DIR)/6_final.def $(ECO_LANE_DIR)/6_final.v $(ECO_LANE_DIR)/6_final.spef &: \
+  $(ECO_LANE_DIR)/5_3_eco.odb flow/lib/final.tcl $(ECO_LAYOUT_SETUP)
+	$(call stage,srm_lane,flow/lib/final.tcl,6_final,,srm_lane_eco)
+
+$(ECO_LANE_DIR)/5_2_functional.odb $(ECO_LANE_DIR)/5_3_eco.odb $(ECO_LANE_DIR)/6_final.odb $(ECO_LANE_DIR)/6_final.def \
+  $(ECO_LANE_DIR)/6_final.v $(ECO_LANE_DIR)/6_final.spef: override THREADS := $(ECO_THREADS)
+
+$(ECO_LANE_DIR)/reports/6_final.png: $(ECO_LANE_DIR)/6_final.odb flow/lib/picture.tcl flow/lib/picture.py
+	$(call picture,srm_lane_eco,6_final,$(LANE_LEFS),1200)

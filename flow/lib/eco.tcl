@@ -2,8 +2,8 @@ source flow/lib/openroad.tcl
 
 set ::slvt_allowed 1
 set ::clock_tree_built 1
-# The routed database, or the lane's database after hold buffers and a route of the changed nets
-# (ECO_SOURCE=5_2_repair).
+# The routed database, the lane's database after hold buffers and a route of the changed nets
+# (ECO_SOURCE=5_2_repair), or the change revision's routed lane (ECO_SOURCE=5_2_functional).
 set source_stage 5_2_route
 if {[info exists ::env(ECO_SOURCE)]} { set source_stage $::env(ECO_SOURCE) }
 load_stage $source_stage
@@ -167,6 +167,9 @@ utl::info FLW 62 [format "%d pins over the slew limit, %d drivers tried at SLVT,
 # hold does not fall and setup stays as it was or above zero.
 set hold_margin 2.0
 set clock_levels 3
+# The change revision's lane keeps the base's clock tree, cell for cell (ECO_CLOCK_SWAPS=0).
+set clock_swaps 1
+if {[info exists ::env(ECO_CLOCK_SWAPS)]} { set clock_swaps $::env(ECO_CLOCK_SWAPS) }
 
 proc endpoint_hold {pin} {
   set path_end [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0]
@@ -189,7 +192,7 @@ proc clock_buffers {register levels} {
 }
 
 set leaf_swaps 0
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$clock_swaps && $pass < 4} {incr pass} {
   set changed 0
   set tried [dict create]
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
