@@ -156,5 +156,5 @@ $(ECO_LANE_DIR)/6_final.odb $(ECO_LANE_DIR)/6_final.def $(ECO_LANE_DIR)/6_final.
 $(ECO_LANE_DIR)/5_2_functional.odb $(ECO_LANE_DIR)/5_3_eco.odb $(ECO_LANE_DIR)/6_final.odb $(ECO_LANE_DIR)/6_final.def \
   $(ECO_LANE_DIR)/6_final.v $(ECO_LANE_DIR)/6_final.spef: override THREADS := $(ECO_THREADS)
 
-$(ECO_LANE_DIR)/reports/6_final.png: $(ECO_LANE_DIR)/6_final.odb flow/lib/picture.tcl flow/lib/picture.py
-	$(call picture,srm_lane_eco,6_final,$(LANE_LEFS),1200)
+$(ECO_LANE_DIR)/reports/%.png: $(ECO_LANE_DIR)/%.odb flow/lib/picture.tcl flow/lib/picture.py
+	$(call picture,srm_lane_eco,$*,$(LANE_LEFS),1200)

@@ -14,8 +14,8 @@ gds = "$build/srm_lane_eco/6_final.gds"
 [frozen]
 start = "$build/srm_lane/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["eco_*", "u_regs.request_abandon*", "u_regs.pending*", "u_regs.rebuild*", "u_regs.abandon_discard*", "FILLER*"]
-reason = "the change's copied cells and its four new registers (on existing clock leaves), the logic that they replace, and the fill around them"
+except = ["u_regs.request_abandon*", "u_regs.pending*", "u_regs.rebuild*", "u_regs.abandon_discard*"]
+reason = "the change's nine new registers are sinks on existing clock leaves; its other cells are new and move no cell of the base"
 
 [[goal]]
 figure = "cells_added"

@@ -359,7 +359,7 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# The sign-off configuration lets only eco_* and the new registers differ from the base.
+# Repair's cells take the patch's prefix, so that every new cell but the registers is an eco_ cell.
 set renamed 0
 set register_names [lmap inst $registers {$inst getName}]
 foreach inst [$design getInsts] {
