@@ -375,8 +375,8 @@ Each sign-off miss stands in ``signoff/pending`` with its figure. The top's figu
      - top_grt_4
    * - functional change
      - the lane's change on its routed database
-     - the hand-written netlist patch adds 99 cells against the 200 allowed and is proved equal to the change's synthesis; its layout stage and sign-off run are not yet landed
-     - lane_change_2
+     - the layout stage places the patch (96 cells against 200, none of the base moved) and passes equiv, rtl, frozen and goals placed, but setup misses by 47.1 ps on the placement estimate and the incremental route, which reroutes the whole lane, has not been carried through
+     - lane_change_4
 
 The top's placement estimate does not predict the global route's detours across the inner window SRAMs (runs top_calibration_1 and top_grt_4), so figures before routing are weak guides to the routed top. The README lists the same open items.
 
@@ -386,5 +386,5 @@ Not yet available
 - The top's sign-off. Its last full run, on top_route_6, ended SIGNOFF FAIL on lvs and record alone, both on pending rows since removed, and open on size, routing, ir, slack, clocks and electrical.
 - Any routed build of this revision's top, and with it a top whose netlist has the register port bridge fix. top_route_6's views are the only routed views of the top.
 - The top's LEF, Liberty and hand-off SDC, which no recorded run has written yet.
-- The functional change revision's views. Its RTL passes its bench (README, status), and the lane's part is a netlist patch of 99 cells proved equal to the change's synthesis (run lane_change_2), but its layout stage on the routed lane has not routed clean, and the top's part is not written, so neither level has a routed database of the change.
+- The functional change revision's views. Its RTL passes its bench (README, status), and the lane's part is a netlist patch of 92 cells proved equal to the change's synthesis, which its layout stage places on the routed lane (run lane_change_4). That stage's route of the changed nets has not been carried through and the top's part is not written, so neither level has a routed database of the change.
 - Real SRAM views and layouts, which the platform does not ship.

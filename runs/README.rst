@@ -677,3 +677,14 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 65,226 (60,493 logic by the sign-off count)
      - 110,825
+   * - lane_change_4
+     - lane
+     - 6
+     - the abandon change placed on lane_route_11's routed lane, 96 cells, none of the base moved; equiv, rtl, frozen and goals pass placed; the incremental detailed route reroutes the whole lane and was stopped in its second iteration (758 violations)
+     - -47.1 (placed; +3.3 after the threshold ECO on the same wires)
+     - -1.9
+     - -9.5 (the new cfg_wdata[15] path)
+     - not routed
+     - not routed
+     - 28,928 (patched base)
+     - 11,612 (placed)
