@@ -716,9 +716,9 @@ The flow's synthesis of the change revision (``flow/synth.tcl`` on the tree with
 
 The flops match the estimate. ABC maps the whole lane afresh, and the loser tree synthesized alone, whose only change is one more term of the step enable, comes out 289 cells smaller (4,071 against 4,360), so the lane's 63 are within that spread. The register unit's 76 cells, 9 of them flops, and the tree's one gate are the better measure of the change's own logic, about 80 cells before fanout and hold repair, against the estimate of about 110 with repair. The top's 1,613 cells are about 15% over its estimate of about 1,400. Synthesized alone, ``srm_regs`` adds 69 cells and 8 flops, and ``srm_seq_tracker`` 164 cells, while ``srm_reorder`` adds 3,012 cells and 4 flops, so the module counts do not settle the share of the discard marks, which is left to the change's placement of the top.
 
-The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The change's layout stage routes only the nets whose pins it changed, within the routed lane (run lane_change_4). The top's part is about 1,400 cells by the estimate and 1,613 in the flow's synthesis of the change revision, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
+The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The change's layout stage removes the wires of only the nets whose pins it changed, but the detailed router then works the whole lane, at about the cost of the lane's own detailed route (run lane_change_4). The top's part is about 1,400 cells by the estimate and 1,613 in the flow's synthesis of the change revision, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
 
-The lane's patch is written by hand on the base lane netlist, since a copy of the change netlist's register cones takes 8,306 cells (run lane_change_1). ``eco/srm_lane.eco`` names the base signals that it reads or replaces by their RTL names, which ``flow/names.tcl`` and ``scripts/netlist_patch.py`` find in the netlist by simulation. A ready term per way, the effect without the abort, reaches the out flags at their D inputs, the clear nets, the refill loads of ways 0 and 3 to 5 and the head and next clock enables of ways 3 and 5, which the base builds from the abort and the out flag. Because an abort clears every way that is not out too, the abort joins the ready term in the clear's one gate, so the new logic adds no gate behind the abort, which arrives last. The step enable takes the hold, and only the tree's own loads of the pass start and of ``start_out`` take the rebuild, including the one term of ``winner_onehot[2]`` in which the base merges the pass start into the step. Only ``abandon_discard`` reads the base net for a discard under way (guard or ``tag_busy``). The patch adds 92 cells, 9 of them registers, and reconnects 175 base pins. It is proved equal to the flow's synthesis of the change revision, register by register, by ABC (runs lane_change_2 and lane_change_4) and by the equiv and rtl checks of sign-off. ``flow/lib/functional_eco.tcl`` applies it to the routed lane. It finds each reconnected pin by the base net that it leaves, traced back through buffers, gives ``cfg_wdata[15]`` its port buffer, puts each new register on the clock leaf of the nearest ungated register and ahead of that register in its scan chain, and routes only the changed nets again (run lane_change_4).
+The lane's patch is written by hand on the base lane netlist, since a copy of the change netlist's register cones takes 8,306 cells (run lane_change_1). ``eco/srm_lane.eco`` names the base signals that it reads or replaces by their RTL names, which ``flow/names.tcl`` and ``scripts/netlist_patch.py`` find in the netlist by simulation. A ready term per way, the effect without the abort, reaches the out flags at their D inputs, the clear nets, the refill loads of ways 0 and 3 to 5 and the head and next clock enables of ways 3 and 5, which the base builds from the abort and the out flag. Because an abort clears every way that is not out too, the abort joins the ready term in the clear's one gate, so the clears add no gate behind the abort, which arrives last. The refill loads and those clock enables still add one. The step enable takes the hold, and only the tree's own loads of the pass start and of ``start_out`` take the rebuild, including the one term of ``winner_onehot[2]`` in which the base merges the pass start into the step. Only ``abandon_discard`` reads the base net for a discard under way (guard or ``tag_busy``). The patch adds 92 cells, 9 of them registers, and reconnects 175 base pins. It is proved equal to the flow's synthesis of the change revision, register by register, by ABC (runs lane_change_2 and lane_change_4) and by the equiv and rtl checks of sign-off. ``flow/lib/functional_eco.tcl`` applies it to the routed lane. It finds each reconnected pin by the base net that it leaves, traced back through buffers, gives ``cfg_wdata[15]`` its port buffer, puts each new register on the clock leaf of the nearest ungated register and ahead of that register in its scan chain, and routes the changed nets again (run lane_change_4).
 
 .. list-table:: New registers
    :header-rows: 1

@@ -131,8 +131,8 @@ lane-change-cones: $(ECO_BASE_DIR)/1_synth.v $(ECO_LANE_DIR)/1_synth.v
 # the base build folder and never written there. The change revision's lane then takes the base's
 # threshold ECO on its extracted wires, without the clock buffer swaps, since its sign-off freezes
 # the clock tree, and the final stage fills it and writes its outputs into its own folder. The
-# stage's detailed route takes the whole lane, over three hours at four threads, and had not ended
-# when run lane_change_4 was recorded, so the change's lane has no routed build yet.
+# stage's detailed route takes the whole lane, over three hours at four threads, and was stopped in
+# its second iteration (run lane_change_4), so the change's lane has no routed build yet.
 ECO_THREADS := 4
 ECO_LAYOUT_SETUP := flow/lib/platform.tcl flow/lib/openroad.tcl flow/srm_lane/setup.tcl constraints/srm_lane/func.sdc
 

@@ -49,7 +49,7 @@ The pass start waited on ``tag_busy`` in its own cycle, and ``tag_busy`` reads `
 - ``abandon_discard`` holds while ``guard`` or ``tag_busy`` is set, as ``aborting`` does for an abort, and the pass start reads the register. A pass starts one cycle after the discard ends.
 - The effect reads registers only. An abandon in the cycle that pops the run's last record lets the run complete and rebuilds the tree, which row E2 had avoided.
 
-The change's lane bench passes on the new RTL (``make eco-test ECO_LEVELS=srm_lane``, 14 of 14 items, 630 s). The patch follows it. A ready term per way, without the abort, feeds the out flags, the clears, the refill loads and the step, and the abort, which arrives last, joins the clears in one OA21. Way 2's refill load reads the clear's own net, so its two load cells went:
+The change's bench passes on the new RTL at both levels (``make eco-test``, the lane's 14 of 14 items in 630 s, the top's 16 of 16 in 677 s). The patch follows it. A ready term per way, without the abort, feeds the out flags, the clears, the refill loads and the step, and the abort, which arrives last, joins the clears in one OA21. Way 2's refill load reads the clear's own net, so its two load cells went:
 
 ::
 
@@ -78,7 +78,7 @@ One hold miss is left. The new path from the ``cfg_wdata[15]`` pin through its p
     eco_input_cfg_wdata15/Y (BUFx2)          167.3
     eco_request_abandon_next/Y (AO22x1)      178.1   required 187.5   -9.5
 
-The stage's hold repair reports no miss (``RSZ-0033``), with the base held or, in a trial, with every net free. The same ``repair_timing -hold -hold_margin 2`` in a session of its own on the saved placed change finds this endpoint, inserts one buffer and reads +4.8 ps, the base's own figure. The difference between the two sessions is not found.
+The stage's hold repair reports no miss (``RSZ-0033``), with the base held, in trials with every net free and after legalisation. The same ``repair_timing -hold -hold_margin 2`` in a session of its own on the saved placed change, with the same cells barred, finds this endpoint, inserts one buffer and reads +4.8 ps, the base's own figure. The stage's session also holds the incremental global route open, which the other does not, and the cause is not found.
 
 On the placed change, with the base's wires extracted and the new nets estimated, the base's threshold ECO swapped 562 cells to SLVT in one pass and took setup from -47.1 ps to +3.3 ps (-1.92 ns to 0 in all). The change revision's chain runs that ECO on its extracted wires, without the step that swaps clock buffers, since its sign-off freezes the clock tree.
 
@@ -155,6 +155,6 @@ The first iteration cost as much processor time as the base lane's own first ite
 
 Placed figures time the new nets on the placement estimate and the base nets on the base's extraction, whose entries for the 96 nets that lost or gained a pin are stale.
 
-Not done: the route of the changed nets, and with it the threshold ECO on extracted wires, the final stage, the GDS and the change revision's whole sign-off run (``signoff run signoff/srm_lane_eco.toml`` from the change tree, which the rtl and bench checks need, since the design description names its RTL from the project's root). Next: keep the router local. The incremental global route gave every net a new guide, and the router then seems to have taken the whole lane as unrouted, so the changed nets should be routed against the base's own guides, or with the base's nets held as special wires while only the changed nets are routed. The hold miss on ``cfg_wdata[15]`` needs its buffer in the stage itself. The change's whole bench at the top (``make eco-test`` at both levels) and ``make eco-trace`` were not run again after the RTL change; the change's lane bench passed 14 of 14. The RTL change withdraws design review row E2 and has not had a review of its own.
+Not done: the route of the changed nets, and with it the threshold ECO on extracted wires, the final stage, the GDS and the change revision's whole sign-off run (``signoff run signoff/srm_lane_eco.toml`` from the change tree, which the rtl and bench checks need, since the design description names its RTL from the project's root). Next: keep the router local. The incremental global route gave every net a new guide, and the router then seems to have taken the whole lane as unrouted, so the changed nets should be routed against the base's own guides, or with the base's nets held as special wires while only the changed nets are routed. The hold miss on ``cfg_wdata[15]`` needs its buffer in the stage itself. ``make eco-trace`` was not run again after the RTL change. The RTL change withdraws design review row E2 and has not had a review of its own.
 
 .. image:: pictures/lane_change_4.png

@@ -8,7 +8,7 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 
 - **Lane: not yet signed off at this revision.** Its RTL changed with the discard count repair. The first build came out one site wider than the locked outline and missed hold by 0.12 ps at sign-off. The second build, on the locked outline, meets every slack item at sign-off (setup +8.1 ps, hold +4.8 ps in the final stage) and passed 17 checks of its whole sign-off run, whose bench, coverage, mutant, gate-level, routing, DRC and IR checks had not ended when this revision was recorded (run lane_route_11). The last lane with SIGNOFF PASS is lane_route_10's, at the RTL before the repair.
 - **Top: not signed off.** With the port repairs (register bridge, null fragments, grant words) the top reaches global route at -212.5 ps setup and -63.3 ps hold, with 875 overflow by the router and 17,799 edges over capacity in the congestion map, M6 below window SRAM 1 no longer among them (run top_grt_7, clock routed first). The worst paths now run from the outer window SRAMs to the far lanes' read entries. Detailed routing waits for a global route with no edge over capacity and setup within 55.5 ps. The last routed build (run top_route_6, the RTL before the restructure) reads -549.0 ps setup and -155.3 ps hold.
-- **Functional change (the abandon field, the ECO revision):** specified at the ports, reviewed before its RTL, and written as patches in `eco/` that make applies to a copy of the tree. On that tree every base bench run and all 13 abandon cases pass (`make eco-test`, run again at the lane level only after the RTL change of run lane_change_4, 14 of 14), and with the field never written the trace matches the base cycle by cycle (`make eco-trace`, not run again after that change). The change's patches carry the port repairs. The lane's part is a hand-written patch of the base lane netlist, 92 cells against the 200 allowed, proved equal to the change's synthesis by ABC (`make lane-change-patch`). Its layout stage (`make lane-change-layout`, `flow/lib/functional_eco.tcl`) applies it to the routed base lane with no base cell moved, and two timing faults that the placed change showed were fixed in the change's RTL (run lane_change_4). Placed, the change adds 96 cells and passes sign-off's equiv, rtl, structure, crossings, placement, frozen and goals checks and the scan shift simulation. On the placement estimate of its new nets it reads -47.1 ps setup, +3.3 ps after the threshold ECO, and -9.5 ps hold on the new `cfg_wdata[15]` path. Its incremental route reroutes the whole lane and has not been carried through, so the change revision has no routed lane and no full sign-off run. The top's part (about 1,613 cells, over the 200-cell goal of its sign-off configuration `signoff/srm_top_eco.toml`) is not written. `make handoff` writes the base lane's hand-off folder from its routed build; the top's and the change revision's folders wait for their routed databases, and v1.0 is not tagged.
+- **Functional change (the abandon field, the ECO revision):** specified at the ports, reviewed before its RTL, and written as patches in `eco/` that make applies to a copy of the tree. On that tree every base bench run and all 13 abandon cases pass (`make eco-test`, 14 of 14 items at the lane level and 16 of 16 at the top after the RTL change of run lane_change_4), and with the field never written the trace matches the base cycle by cycle (`make eco-trace`, not run again after that change). The change's patches carry the port repairs. The lane's part is a hand-written patch of the base lane netlist, 92 cells against the 200 allowed, proved equal to the change's synthesis by ABC (`make lane-change-patch`). Its layout stage (`make lane-change-layout`, `flow/lib/functional_eco.tcl`) applies it to the routed base lane with no base cell moved, and two timing faults that the placed change showed were fixed in the change's RTL (run lane_change_4). Placed, the change adds 96 cells and passes sign-off's equiv, rtl, structure, crossings, placement, frozen and goals checks and the scan shift simulation. On the placement estimate of its new nets it reads -47.1 ps setup, +3.3 ps after the threshold ECO, and -9.5 ps hold on the new `cfg_wdata[15]` path. Its incremental route reroutes the whole lane and has not been carried through, so the change revision has no routed lane and no full sign-off run. The top's part (about 1,613 cells, over the 200-cell goal of its sign-off configuration `signoff/srm_top_eco.toml`) is not written. `make handoff` writes the base lane's hand-off folder from its routed build; the top's and the change revision's folders wait for their routed databases, and v1.0 is not tagged.
 
 The figures come from the runs named in the table, and this revision's bench, coverage, mutant and trace results from `make test`, `make coverage`, `make mutants` and `make trace` on this revision.
 
