@@ -574,9 +574,9 @@ Lane
 
 An abandon of way w takes effect in a cycle A in which no popped record waits for the egress (``pop_held`` clear), the rule that finding M10 gave the abort, while the pass runs, way w is not out and no abort takes effect:
 
-``effect[w] = (hit[w] | pending[w]) & !pop_held & running & !(out[w] | run_done[w]) & !abort``
+``effect[w] = (hit[w] | pending[w]) & !pop_held & running & !out[w] & !abort``
 
-A run whose last record the tree takes in that cycle (``run_done``) counts as out, so an abandon in the cycle that a pass would end has no effect and leaves no gap.
+The effect reads only registers. An earlier form also held the abandon back in the cycle that pops the run's last record (``run_done``), but the pop comes from the tree's winner register through its fanout, and in the layout that path reached the clear and refill load of every head buffer up to 115 ps late (run lane_change_4). An abandon in that cycle now takes effect beside the pop. The record is emitted, so the run is complete, and the tree is rebuilt as after any abandon.
 
 A hit that meets ``pop_held`` sets the way's ``pending`` bit, one per way, so abandons written while the egress holds a record off wait together. The pending bits clear in the first cycle without ``pop_held``, whether they take effect or not. ``LANE_STATUS`` bit 4 is the OR of the pending bits. While ``pop_held`` is set the tree makes no step, so no pass can end and no run can finish in the meantime, and an abort waits for the same cycle and wins.
 
@@ -594,7 +594,7 @@ If no way is left, the start finds no way to replay and loads way 0, which is ou
 
 The flush and the page release are unchanged. ``srm_page_release`` discards the staged pages of the running tag of every out way (its ``flush`` is ``out``), one per cycle as each page is complete, in fill order, and reports each on ``rel_page_valid``. This is the path that the abort uses for every way. Words of the abandoned run that still arrive, which the top picked before its discard marks, are staged with the running tag on the out way and discarded the same way, and the run table counts their records in the run's staged count. After the discard the way's head buffer fetches the pages of its next-pass run, as after a run end.
 
-A register ``abandon_discard`` is set by any effect and cleared by ``pass_start``, and an effect loads the abort's discard counter ``guard`` with 47. ``pass_start`` also waits while ``abandon_discard`` is set and ``guard`` is not zero or ``tag_busy`` is set. Words of the abandoned run that the top picked before its marks can reach the link for 48 link cycles, and a pass start in that time would toggle the tag and stage them as pages of the next run on that way (finding R3). At a pass end after an abandon, only words and pages of the abandoned run can hold ``tag_busy``, because every other way has emptied. ``LANE_STATUS`` bit 3 stays the abort's.
+A register ``abandon_discard`` is set by any effect and stays set while ``guard`` is not zero or ``tag_busy`` is set, as ``aborting`` does for an abort, and an effect loads the abort's discard counter ``guard`` with 48. ``pass_start`` also waits while ``abandon_discard`` is set. It reads the register rather than ``guard`` and ``tag_busy``, because ``tag_busy`` reads ``feed_valid`` and ``feed_tag`` at the lane's pins, and from their 555 ps input budget that path reached every load of the pass start up to 177 ps late in the layout (run lane_change_4). A pass therefore starts one cycle after the discard ends, as after an abort. Words of the abandoned run that the top picked before its marks can reach the link for 48 link cycles, and a pass start in that time would toggle the tag and stage them as pages of the next run on that way (finding R3). At a pass end after an abandon, only words and pages of the abandoned run can hold ``tag_busy``, because every other way has emptied. ``LANE_STATUS`` bit 3 stays the abort's.
 
 With bit 15 never written, ``hit``, ``pending``, ``effect``, ``rebuild`` and ``abandon_discard`` stay 0, and every changed term reduces to the base revision's.
 
@@ -716,9 +716,9 @@ The flow's synthesis of the change revision (``flow/synth.tcl`` on the tree with
 
 The flops match the estimate. ABC maps the whole lane afresh, and the loser tree synthesized alone, whose only change is one more term of the step enable, comes out 289 cells smaller (4,071 against 4,360), so the lane's 63 are within that spread. The register unit's 76 cells, 9 of them flops, and the tree's one gate are the better measure of the change's own logic, about 80 cells before fanout and hold repair, against the estimate of about 110 with repair. The top's 1,613 cells are about 15% over its estimate of about 1,400. Synthesized alone, ``srm_regs`` adds 69 cells and 8 flops, and ``srm_seq_tracker`` 164 cells, while ``srm_reorder`` adds 3,012 cells and 4 flops, so the module counts do not settle the share of the discard marks, which is left to the change's placement of the top.
 
-The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The lane's ECO stage today only swaps threshold flavours, and an ECO that added buffers and routed the changed nets again failed in detailed routing twice (runs lane_route_2 and lane_route_3), so the incremental route of the change is still to be shown. The top's part is about 1,400 cells by the estimate and 1,613 in the flow's synthesis of the change revision, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
+The lane's share is about 110 of its 200 cells. It grows by about 10 cells a way, to about 170 at 12 ways. The added cells sit in ``srm_lane_regs``, at the tree's start logic and at the head buffers' clear, and the moved instances stay well within 1% of the lane's 36,033 (run lane_route_7). The change's layout stage removes the wires of only the nets whose pins it changed, but the detailed router then works the whole lane, at about the cost of the lane's own detailed route (run lane_change_4). The top's part is about 1,400 cells by the estimate and 1,613 in the flow's synthesis of the change revision, most of them in the discard marks inside the slot table's region (about 9.6 cells a slot in a synthesis of a 128-slot model of the marks with and without the way compare, about 100 um2 more in the region's 3,800 um2), which is the most congested part of the top. The requirements set no cell limit for it, and they assumed a change within the lanes.
 
-The lane's patch is written by hand on the base lane netlist, since a copy of the change netlist's register cones takes 8,306 cells (run lane_change_1). ``eco/srm_lane.eco`` names the base signals that it reads or replaces by their RTL names, which ``flow/names.tcl`` and ``scripts/netlist_patch.py`` find in the netlist by simulation. The out flags take the effect at their D inputs, the clear nets and, for ways 0 and 2 to 5, the refill load take it too, and so do the head and next clock enables of ways 3 and 5, which the base builds from the abort and the out flag. The step enable takes the hold, and only the tree's own loads of the pass start and of ``start_out`` take the rebuild, including the one term of ``winner_onehot[2]`` in which the base merges the pass start into the step. The pass start waits on the base net for a discard under way (guard or ``tag_busy``). The patch adds 99 cells, 9 of them registers, and reconnects 180 base pins. It is proved equal to the flow's synthesis of the change revision, register by register, by ABC and by the equiv and rtl checks of sign-off on the patched netlist (run lane_change_2). Its application to the routed database is still to be written.
+The lane's patch is written by hand on the base lane netlist, since a copy of the change netlist's register cones takes 8,306 cells (run lane_change_1). ``eco/srm_lane.eco`` names the base signals that it reads or replaces by their RTL names, which ``flow/names.tcl`` and ``scripts/netlist_patch.py`` find in the netlist by simulation. A ready term per way, the effect without the abort, reaches the out flags at their D inputs, the clear nets, the refill loads of ways 0 and 3 to 5 and the head and next clock enables of ways 3 and 5, which the base builds from the abort and the out flag. Because an abort clears every way that is not out too, the abort joins the ready term in the clear's one gate, so the clears add no gate behind the abort, which arrives last. The refill loads and those clock enables still add one. The step enable takes the hold, and only the tree's own loads of the pass start and of ``start_out`` take the rebuild, including the one term of ``winner_onehot[2]`` in which the base merges the pass start into the step. Only ``abandon_discard`` reads the base net for a discard under way (guard or ``tag_busy``). The patch adds 92 cells, 9 of them registers, and reconnects 175 base pins. It is proved equal to the flow's synthesis of the change revision, register by register, by ABC (runs lane_change_2 and lane_change_4) and by the equiv and rtl checks of sign-off. ``flow/lib/functional_eco.tcl`` applies it to the routed lane. It finds each reconnected pin by the base net that it leaves, traced back through buffers, gives ``cfg_wdata[15]`` its port buffer, puts each new register on the clock leaf of the nearest ungated register and ahead of that register in its scan chain, and routes the changed nets again (run lane_change_4).
 
 .. list-table:: New registers
    :header-rows: 1
@@ -732,22 +732,22 @@ The lane's patch is written by hand on the base lane netlist, since a copy of th
      - ``srm_lane_regs``
      - 1
      - none, qualified by ``request``
-     - the ungated leaf of the request register, on its chain
+     - the ungated leaf of ``request_addr``, ahead of it in its chain
    * - ``pending``
      - ``srm_lane_regs``
      - ``WAYS``
      - 0
-     - the ungated leaf of ``out``, on its chain
+     - the ungated leaf of the run table's ``emitted`` counts, ahead of two of them in their chain
    * - ``rebuild``
      - ``srm_lane_regs``
      - 1
      - 0
-     - the ungated leaf of ``out``, on its chain
+     - the ungated leaf of the run table's ``end_pending``, ahead of it in its chain
    * - ``abandon_discard``
      - ``srm_lane_regs``
      - 1
      - 0
-     - the ungated leaf of ``aborting``, on its chain
+     - the ungated leaf of the refill address, ahead of it in its chain
    * - ``abandon_valid``, ``abandon_table_hit``
      - ``srm_regs``
      - 1, 4
@@ -764,7 +764,7 @@ The lane's patch is written by hand on the base lane netlist, since a copy of th
      - 0, none
      - the ungated leaf of ``abort_seen``, on its chain
 
-Every new flop is a scan flop on an existing ungated leaf beside the flops that it works with, and it is stitched into that leaf's chain, so no chain changes its clock domain and the scan shift simulation must pass on the change's netlists. The change's sign-off configuration removes ``cfg_wdata[15]`` from the lane's unread inputs and keeps the base revision's limits with a ``[frozen]`` table. Before its RTL is written, the message model takes an abandon event (a run leaves its way in the running pass, its slots are marked and its credits return) with the same checks, and the reference model cuts an abandoned run at the records taken before the abandon.
+Every new flop of the lane is a scan flop on the clock leaf of the nearest ungated register to the logic that it works with, and is stitched into the chain just ahead of that register, so no chain changes its clock domain and the scan shift simulation must pass on the change's netlists. The change's sign-off configuration removes ``cfg_wdata[15]`` from the lane's unread inputs and keeps the base revision's limits with a ``[frozen]`` table. Before its RTL is written, the message model takes an abandon event (a run leaves its way in the running pass, its slots are marked and its credits return) with the same checks, and the reference model cuts an abandoned run at the records taken before the abandon.
 
 Bench cases
 ^^^^^^^^^^^
