@@ -155,6 +155,6 @@ The first iteration cost as much processor time as the base lane's own first ite
 
 Placed figures time the new nets on the placement estimate and the base nets on the base's extraction, whose entries for the 96 nets that lost or gained a pin are stale.
 
-Not done: the route of the changed nets, and with it the threshold ECO on extracted wires, the final stage, the GDS and the change revision's whole sign-off run (``signoff run signoff/srm_lane_eco.toml`` from the change tree, which the rtl and bench checks need, since the design description names its RTL from the project's root). Next: keep the router local. The incremental global route gave every net a new guide, and the router then seems to have taken the whole lane as unrouted, so the changed nets should be routed against the base's own guides, or with the base's nets held as special wires while only the changed nets are routed. The hold miss on ``cfg_wdata[15]`` needs its buffer in the stage itself. ``make eco-trace`` was not run again after the RTL change. The RTL change withdraws design review row E2 and has not had a review of its own.
+Not done: the route of the changed nets, and with it the threshold ECO on extracted wires, the final stage, the GDS and the change revision's whole sign-off run (``signoff run signoff/srm_lane_eco.toml`` from the change tree, which the rtl and bench checks need, since the design description names its RTL from the project's root). Next: keep the router local. The incremental global route gave every net a new guide, and the router then seems to have taken the whole lane as unrouted, so the changed nets should be routed against the base's own guides, or with the base's nets held as special wires while only the changed nets are routed. The hold miss on ``cfg_wdata[15]`` needs its buffer in the stage itself. After the RTL change ``make eco-trace`` passes (workload 19,148 and ties 8,230 cycles compared), as do ``make eco-four-state`` and ``make lane-change-patch-demo`` (the dropped connection differs at 1 point and is not proved). The RTL change withdraws design review row E2 and has not had a review of its own.
 
 .. image:: pictures/lane_change_4.png

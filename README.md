@@ -8,7 +8,7 @@ Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, 
 
 - **Lane: SIGNOFF PASS at this revision** (run lane_route_11), with setup +8.1 ps and hold +5.0 ps at sign-off. Its RTL changed with the discard count repair, and the build that passed is the second one, on the locked outline.
 - **Top: not signed off.** With the port repairs (register bridge, null fragments, grant words) and placement repair cutting wires at 100 um, the top reaches global route at -173.0 ps setup and -6.5 ps hold, with 4,298 overflow by the router and 22,508 edges over capacity in the congestion map (run top_grt_8). The worst path runs through the ingress's read pointer select. Most of the clock stage's 5,411 hold buffers stand around the window SRAM pairs, whose clock pins come about 100 ps after the ingress registers that write them. Detailed routing waits for a global route with no edge over capacity and setup within 55.5 ps. The last routed build (run top_route_6, the RTL before the restructure) reads -549.0 ps setup and -155.3 ps hold.
-- **Functional change (the abandon field, the ECO revision):** specified at the ports, reviewed before its RTL, and written as patches in `eco/` that make applies to a copy of the tree. On that tree every base bench run and all 13 abandon cases pass (`make eco-test`, 14 of 14 items at the lane level and 16 of 16 at the top after the RTL change of run lane_change_4), and with the field never written the trace matches the base cycle by cycle (`make eco-trace`, not run again after that change). The change's patches carry the port repairs. The lane's part is a hand-written patch of the base lane netlist, 92 cells against the 200 allowed, proved equal to the change's synthesis by ABC (`make lane-change-patch`). Its layout stage (`make lane-change-layout`, `flow/lib/functional_eco.tcl`) applies it to the routed base lane with no base cell moved, and two timing faults that the placed change showed were fixed in the change's RTL (run lane_change_4). Placed, the change adds 96 cells and passes sign-off's equiv, rtl, structure, crossings, placement, frozen and goals checks and the scan shift simulation. On the placement estimate of its new nets it reads -47.1 ps setup, +3.3 ps after the threshold ECO, and -9.5 ps hold on the new `cfg_wdata[15]` path. Its incremental route reroutes the whole lane and has not been carried through, so the change revision has no routed lane and no full sign-off run. The top's part (about 1,613 cells, over the 200-cell goal of its sign-off configuration `signoff/srm_top_eco.toml`) is not written. `make handoff` writes the base lane's hand-off folder from its routed build; the top's and the change revision's folders wait for their routed databases, and v1.0 is not tagged.
+- **Functional change (the abandon field, the ECO revision):** specified at the ports, reviewed before its RTL, and written as patches in `eco/` that make applies to a copy of the tree. On that tree every base bench run and all 13 abandon cases pass (`make eco-test`, 14 of 14 items at the lane level and 16 of 16 at the top after the RTL change of run lane_change_4), and with the field never written the trace matches the base cycle by cycle (`make eco-trace`). The change's patches carry the port repairs. The lane's part is a hand-written patch of the base lane netlist, 92 cells against the 200 allowed, proved equal to the change's synthesis by ABC (`make lane-change-patch`). Its layout stage (`make lane-change-layout`, `flow/lib/functional_eco.tcl`) applies it to the routed base lane with no base cell moved, and two timing faults that the placed change showed were fixed in the change's RTL (run lane_change_4). Placed, the change adds 96 cells and passes sign-off's equiv, rtl, structure, crossings, placement, frozen and goals checks and the scan shift simulation. On the placement estimate of its new nets it reads -47.1 ps setup, +3.3 ps after the threshold ECO, and -9.5 ps hold on the new `cfg_wdata[15]` path. Its incremental route reroutes the whole lane and has not been carried through, so the change revision has no routed lane and no full sign-off run. The top's part (about 1,613 cells, over the 200-cell goal of its sign-off configuration `signoff/srm_top_eco.toml`) is not written. `make handoff` writes the base lane's hand-off folder from its routed build; the top's and the change revision's folders wait for their routed databases, and v1.0 is not tagged.
 
 The figures come from the runs named in the table, and this revision's bench, coverage, mutant and trace results from `make test`, `make coverage`, `make mutants` and `make trace` on this revision.
 
