@@ -39,6 +39,7 @@ Each open check has a row in `signoff/pending` with its figure and cause.
 - Top grid: the corrected grid (run top_grid_1) is estimated at 0.91% on VSS; the ir check has not read it on a routed build.
 - Top electrical and clocks: 3,080 slew misses and 143.4 ps of port skew in the last routed build (run top_route_6).
 - The placement estimate cannot predict the global route's detours across the inner window SRAMs: the fitted wire RC left the clock stage 245 ps above the global route (runs top_calibration_1, top_grt_4).
+- Change revision: the lane's change is placed but not routed, since its detailed route reworks the whole lane, and the top's part is not written (run lane_change_4).
 - Verification weaknesses and mutant survivors are in the verification notes.
 
 ## Use
