@@ -53,7 +53,7 @@ The hold misses at the SRAMs' write pins come from the clock tree. With the glob
     2       -110.3 ps        +6.8 ps         +237.7 ps
     3       -109.2 ps        +6.8 ps         +46.2 ps
 
-The worst input miss, at SRAM 0, is the steer's read request (``ce_in`` from lane 0's ``credit_count[1]``, about 20 levels of logic). The paths behind the misses at SRAMs 2 and 3 were not read. An earlier SRAM clock would trade hold buffers for setup at the inputs.
+The worst input miss, at SRAM 0, is the steer's read request (``ce_in`` from lane 0's ``credit_count[1]``, about 20 levels of logic). At SRAM 2 the worst is the same request into ``ce_in`` (-110.3 ps), and at SRAM 3 the window's ``u_reorder.pair`` into ``addr_in[0]`` (-109.2 ps). An earlier SRAM clock would trade hold buffers for setup at the inputs.
 
 The cut stays in the flow for its hold and its worst path. The detailed-route gate refuses this build (22,508 edges over capacity and setup 117.5 ps outside the 55.5 ps it allows). Not done: detailed routing, the sign-off command on a routed top, flat timing and the targets script on a routed top.
 
