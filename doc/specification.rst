@@ -576,7 +576,7 @@ An abandon of way w takes effect in a cycle A in which no popped record waits fo
 
 ``effect[w] = (hit[w] | pending[w]) & !pop_held & running & !out[w] & !abort``
 
-The effect reads only registers. An earlier form also held the abandon back in the cycle that pops the run's last record (``run_done``), but the pop comes from the tree's winner register through its fanout, and in the layout that path reached the clear and refill load of every head buffer up to 115 ps late (run lane_change_4). An abandon in that cycle now takes effect beside the pop. The record is emitted, so the run is complete, and the tree is rebuilt as after any abandon.
+The effect reads only registers. The pop of the same cycle (``run_done``) comes from the tree's winner register through its fanout, and in the layout a term on it reached the clear and refill load of every head buffer up to 115 ps late (run lane_change_4). An abandon in the cycle that pops the run's last record therefore takes effect beside the pop. The record is emitted, so the run is complete, and the tree is rebuilt as after any abandon.
 
 A hit that meets ``pop_held`` sets the way's ``pending`` bit, one per way, so abandons written while the egress holds a record off wait together. The pending bits clear in the first cycle without ``pop_held``, whether they take effect or not. ``LANE_STATUS`` bit 4 is the OR of the pending bits. While ``pop_held`` is set the tree makes no step, so no pass can end and no run can finish in the meantime, and an abort waits for the same cycle and wins.
 
