@@ -255,5 +255,5 @@ The functional change (the abandon field, specification and interface note, func
      - Found in the layout of the change on the routed lane (run lane_change_4). The pass start waited on ``guard`` and ``tag_busy`` in its own cycle, and ``tag_busy`` reads ``feed_valid`` and ``feed_tag`` at the lane's pins, whose budget leaves 555 ps of the period, so the path reached every load of the pass start up to 177 ps late. The effect read ``run_done`` (row E2), which comes from the tree's winner register through its fanout, and its path into every head buffer's clear and refill load missed by up to 115 ps.
      - high
      - ``abandon_discard`` holds while ``guard`` or ``tag_busy`` is set, as ``aborting`` does, and the pass start reads the register, so a pass starts one cycle after the discard ends. The effect reads registers only. The lane patch joins the abort, which arrives last, to the clears in one gate.
-     - the change revision's lane bench (14 of 14), the patch's proof against the change's synthesis, and the change's sign-off slack
+     - the change revision's lane bench (14 of 14), the patch's proof against the change's synthesis, and the placed change's timing (run lane_change_4); the change's sign-off slack has not run
 
