@@ -131,7 +131,7 @@ Each lane has ``WAYS`` ways (6 in this design, see the specification's sizing). 
 - ``LANE_CTRL.ABORT`` ends the running pass at once, or, while ``egrN_tready`` holds off the record that the tree took last, in the cycle that the lane can take that record into its egress. The record that was last taken from the tree is emitted with ``egrN_tlast`` high, and no record of the aborted runs follows. If no record had been taken in the pass, none is emitted. Fragments of the aborted runs in the window, in transit and staged are discarded, and their credits return to the pool. Fragments of these runs that still arrive are null fragments.
 
   - With ``egrN_tready`` low, whether the abort waits is free, since it depends on the egress's output queue. The records are the same either way.
-  - Records taken before the abort, at most 4 (the egress's pop and hold stages and its two-entry output queue), can still leave ``egrN`` after ``reg_ack`` rises.
+  - Records taken before the abort, at most 5 (the record that the tree took last, the egress's pop and hold stages and its two-entry output queue), can still leave ``egrN`` after ``reg_ack`` rises.
   - No grant word for an aborted run starts on ``crd_data`` after ``reg_ack`` has risen for the write. A word already on the port stays until ``crd_ready``.
   - The aborted runs' discarded fragments are acknowledged as released and are not resent.
   - The host must not abort a pass while one of its runs, with the same sender and run number, stands in ``WAY_NEXT`` of the lane, since the sender's later fragments of the aborted run would be merged as that run's records.
@@ -143,7 +143,7 @@ The reference model (model/) gives the record order of a pass: repeatedly take t
 Latency
 -------
 
-The first record of an in-order fragment is eligible for merge (in its way's head register with the tree waiting for it) at most 11 cycles after the fragment's last beat was registered at ingress, without contention. Eligible to ``egrN_tvalid`` takes exactly 4 cycles (``D`` = 4) when the lane takes the record at once and its successor in the next cycle. The bench measures at the ports: eligible latency = (cycle of ``egrN_tvalid`` for the first record) - (cycle of the last beat's transfer) - 1 - ``D``. Cycles count rising edges of ``clk``. The last beat's cycle is the edge at which it is transferred, and that of ``egrN_tvalid`` the first edge at which it is sampled high. The budget gives 7. The first record of a pass whose first way to fill is not the highest way with a run waits one more cycle for each higher way with a run, because the tree starts by replaying the ways one per cycle.
+The first record of an in-order fragment is eligible for merge (in its way's head register with the tree waiting for it) at most 11 cycles after the fragment's last beat was registered at ingress, without contention. Eligible to ``egrN_tvalid`` takes exactly 4 cycles (``D`` = 4) when the lane takes the record at once and its successor in the next cycle. The bench measures at the ports: eligible latency = (cycle of ``egrN_tvalid`` for the first record) - (cycle of the last beat's transfer) - 1 - ``D``. Cycles count rising edges of ``clk``. The last beat's cycle is the edge at which it is transferred, and that of ``egrN_tvalid`` the first edge at which it is sampled high. The budget gives 7. The first record of a pass with several ways waits one more cycle for each way with a run above the last way to fill, because the tree starts by replaying the ways one per cycle, lowest way first.
 
 Throughput
 ----------
@@ -363,7 +363,7 @@ The host must not put an abandoned run on a way again, because its discarded fra
    * - ``egrN_tready`` low while a record that the tree took waits for the egress
      - The abandon waits, with ``LANE_STATUS`` bit 4 set and bit 30 of the way's ``WAY_CURRENT`` still clear, and the tree takes no record meanwhile. The waiting record is emitted, and the abandon takes effect in the cycle that the lane takes that record into its egress, as an abort does. The discard of the run's fragments in the window, its credits and its null fragments do not wait.
    * - ``egrN_tready`` low with no such record waiting
-     - The abandon takes effect at once, and the rebuild waits for the egress. Whether a held egress makes the abandon wait is free, since it depends on the egress's output queue. The records are the same either way, and records taken before the abandon, at most 4, can still leave ``egrN`` after ``reg_ack`` rises.
+     - The abandon takes effect at once, and the rebuild waits for the egress. Whether a held egress makes the abandon wait is free, since it depends on the egress's output queue. The records are the same either way, and records taken before the abandon, at most 5 (the record that the tree took last, the egress's pop and hold stages and its two-entry output queue), can still leave ``egrN`` after ``reg_ack`` rises.
    * - ``ABANDON_WAY`` at or above ``WAYS``
      - No effect, in the lane and in the top. ``ARM`` and ``ABORT`` in the same write act.
    * - two abandons one after the other
