@@ -39,6 +39,22 @@ proc mean_register_arrival {iterms} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+# The gates are judged on late arrivals at the slow corner, against the late mean of every
+# register on clk. The sign-off mean lies midway between early and late, about 40 ps below the
+# late arrivals of this tree, and read against it a gate 40 ps early looked on time (run top_grt_10).
+proc late_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[[[$pin instance] cell] name] in [concat $::block_macros $::block_hard_views]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
 proc insert_delay_cells {pin count prefix} {
   set design [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_delay_cell]
@@ -96,7 +112,7 @@ if {$late_gate_taps} {
     lassign [$inst getLocation] x y
     lappend late_taps [list [[$inst findITerm Y] getNet] $x $y $arrival]
   }
-  set late_mean [mean_clock_arrival clk slow]
+  set late_mean [late_register_mean]
   set late_found 0
   set units_per_um [$design getDbUnitsPerMicron]
   set late_moves {}
@@ -143,7 +159,7 @@ if {$late_gate_taps} {
   }
   estimate_parasitics -placement
   set late_moved 0
-  set late_mean_after [mean_clock_arrival clk slow]
+  set late_mean_after [late_register_mean]
   foreach move $late_moves {
     lassign $move inst pin old_net best registers late
     set after [expr {[mean_register_arrival $registers] - $late_mean_after}]
@@ -159,7 +175,7 @@ if {$late_gate_taps} {
   estimate_parasitics -placement
   utl::info FLW 72 "$late_found clock gates were late by more than [format %.1f $gate_window] ps, $late_moved of them take their clock higher in the tree."
 }
-set gate_mean [mean_clock_arrival clk slow]
+set gate_mean [late_register_mean]
 set early_gates {}
 foreach inst [$design getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
