@@ -314,6 +314,15 @@ lane-congestion: $(LANE_DIR)/reports/5_1_congestion.png
 top-congestion: $(TOP_DIR)/reports/5_1_congestion.png
 .PHONY: lane-congestion top-congestion
 
+# Nets of the top's global route across the band at each window SRAM and the die's middle, by unit,
+# against the tracks there (flow/lib/cut_demand.py).
+$(TOP_DIR)/reports/5_1_cuts.txt: $(TOP_DIR)/5_1_grt.odb flow/lib/cut_demand.py
+	set -o pipefail; $(OPENROAD) -python -exit -no_splash flow/lib/cut_demand.py $< $@ -- $(call adjustments,srm_top) \
+	  2>&1 | grep -v '^swig/python detected a memory leak'
+
+top-cuts: $(TOP_DIR)/reports/5_1_cuts.txt
+.PHONY: top-cuts
+
 # A diagnostic global route of the clock stage (flow/lib/route_diagnostic.tcl) and its map, in
 # diagnostic/. It is no flow stage, and no later stage reads it.
 $(FLOW_BUILD)/%/diagnostic/5_1_grt.odb: $(FLOW_BUILD)/%/4_clock.odb flow/lib/route_diagnostic.tcl
