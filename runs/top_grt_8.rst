@@ -57,6 +57,26 @@ The worst input miss, at SRAM 0, is the steer's read request (``ce_in`` from lan
 
 The cut stays in the flow for its hold and its worst path. The detailed-route gate refuses this build (22,508 edges over capacity and setup 117.5 ps outside the 55.5 ps it allows). Not done: detailed routing, the sign-off command on a routed top, flat timing and the targets script on a routed top.
 
+Crossings at the window SRAMs
+-----------------------------
+
+``make top-cuts`` (``flow/lib/cut_demand.py``, written after this run and run on its database) counts the nets whose global-route guides cross the band at the middle of each window SRAM and of the die, by layer and by the unit of the registers that they feed, against the tracks there with the flow's layer adjustments (the supply straps not taken off). Over an SRAM only M6 runs horizontally:
+
+::
+
+    cut (x)             tracks   crossings   M4 below          M6 over (of 1,250)
+    SRAM 0 (186.5 um)   4,508      926         446 of 1,080        34
+    SRAM 1 (283.7 um)   4,508    3,259         952                874
+    middle (355.4 um)   7,228    4,021         663 + 828 over     710
+    SRAM 2 (427.0 um)   4,508    3,885       1,123                984
+    SRAM 3 (524.2 um)   4,508    1,607         694                 23
+
+    at SRAM 2, by unit: steer read entries 892, SRAM inputs 626 (583 of them on M6 over it),
+    pass-through 546, credit unit 321, SRAM outputs 274, ingress 251, lane 2's link 161,
+    register access data 117, lane inputs 86, lane 3's link 76, clock 65
+
+The two inner SRAMs carry the band's traffic between the logic between the pairs and the columns. At SRAM 2 the crossings fill 86% of the tracks, M4 under it is over its tracks, and M6 over it reads 79% before the straps, which take about an eighth of M6 (26 straps of 0.288 um over its 84 um). The specification sized the band for about 2,200 nets at this cut: the read data to the far lanes, the write data to one pair and the pass-through bus give 2,100 of the 3,885 here, within a few percent of the plan, and the other 1,800 are the credit unit, ingress, link inputs and register traffic, which the plan counted at about 100. The map's overflow sits under and over the inner SRAMs and in the gap beside SRAM 1, where the slot tables stand.
+
 .. image:: pictures/top_grt_8.png
 
 .. image:: pictures/top_grt_8_congestion.png
