@@ -75,7 +75,7 @@ Crossings at the window SRAMs
     pass-through 546, credit unit 321, SRAM outputs 274, ingress 251, lane 2's link 161,
     register access data 117, lane inputs 86, lane 3's link 76, clock 65
 
-The two inner SRAMs carry the band's traffic between the logic between the pairs and the columns. At SRAM 2 the crossings fill 86% of the tracks, M4 under it is over its tracks, and M6 over it reads 79% before the straps, which take about an eighth of M6 (26 straps of 0.288 um over its 84 um). The specification sized the band for about 2,200 nets at this cut: the read data to the far lanes, the write data to one pair and the pass-through bus give 2,100 of the 3,885 here, within a few percent of the plan, and the other 1,800 are the credit unit, ingress, link inputs and register traffic, which the plan counted at about 100. The map's overflow sits under and over the inner SRAMs and in the gap beside SRAM 1, where the slot tables stand.
+The two inner SRAMs carry the band's traffic between the logic between the pairs and the columns. At SRAM 2 the crossings fill 86% of the tracks, M4 under it is over its tracks, and M6 over it reads 79% before the straps, which take about an eighth of M6 (26 straps of 0.288 um over its 84 um). The design review (finding D3) sized the band for about 2,200 nets at this cut: the read data to the far lanes, the write data to one pair and the pass-through bus give 2,100 of the 3,885 here, within a few percent of the plan, and the other 1,800 are the credit unit, ingress, link inputs and register traffic, which the plan counted at about 100. The map's overflow sits under and over the inner SRAMs and in the gap beside SRAM 1, where the slot tables stand.
 
 .. image:: pictures/top_grt_8.png
 
