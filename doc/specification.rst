@@ -540,7 +540,6 @@ The top is four lanes wide with channels of 8.1 um and margins of 4.32 um, so 71
 - Each lane's link register is held by a region of 60 x 20 um above that lane's feed pins, so the four links have the same latency.
 - The steer's read entries and the slot tables stay in the middle with the read scheduler and the steer, placed freely. With each lane's entries held over its lane, the four SRAMs' read buses ran the width of the band and the global route overflowed by 33,466 under the inner SRAMs (run top_grt_2), and with the slot tables held by one region under the ingress logic by 17,441 (run top_grt_3), against 145 without either (run top_grt_4).
 - Each clock gate is moved to the median point of its registers after global placement, so that its subtree starts among them.
-- The slot table with its discard and null bits, the steer's next-slot table and ``pick_select`` (3,840 flops) are held by one region of about 3,800 um2 in the middle of the band under the gap between the pairs, so that every 128-way read and write decode stays inside it. Its cells take about 2,100 um2, 55% of the region: 1,400 um2 of SDFHx1 flops, and the rest in the next-slot table's hold multiplexers, the slot gates, at least 1,472 AO22 cells of AND-OR reads with their OR trees, the discard and null logic, the decodes and the lookup read. The drain and the steer's queues are placed beside it.
 - The regions find their members by connectivity, not by instance name. Port buffers are moved to their pins after global placement, and so is each clock gate of the top, to the middle of its registers, before the clock tree.
 
 Power grid
