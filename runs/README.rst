@@ -699,6 +699,17 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 65,226 (60,493 logic by the sign-off count)
      - 111,187
+   * - top_grt_10
+     - top
+     - 6
+     - top_grt_8's placement, clock gates trimmed against the registers' late mean arrival (43 gates, 46 delay cells), through global route
+     - -139.4
+     - -24.4
+     - -35.7
+     - 1,149 by the router, 18,985 edges over capacity in the map
+     - not routed
+     - 65,226 (60,493 logic by the sign-off count)
+     - 111,111
    * - lane_change_4
      - lane
      - 6
