@@ -554,7 +554,7 @@ The clock tree is built per level from BUFx12 buffers, sized with the wire paras
 
 The egress registers stay on the balanced tree. The plan gave them an early branch for the 550 ps egress budget, but the sign-off limits count port budgets from the mean clock arrival and hold port registers within 5% of the period of that mean. The early branch clocked the egress registers about 225 ps early, which broke the ``egr_tready`` path by 31.9 ps and would break the port register limit.
 
-The top's tree drives the four lane clock pins, its own flops, its clock gates and its SRAMs. The tree builder would put the lane pins on a macro tree with the clock gates and delay the whole register tree by the lanes' insertion, which clocked the gated registers about 400 ps early (run top_clock_1). So the lane pins, like the SRAM pins, are taken off the net before the tree, and the builder balances only the clock gates against the registers. After the tree the lane pins get a branch of their own from a buffer under the clock port: down to the corridor above the lanes, split to the middle of each pair and on to each pin, with a BUFx12 every 60 um, so that all four pins see the same length. A lane's registers are clocked at its pin's arrival plus the middle of its earliest and latest register in its timing model. Where that lies more than a quarter of 5% of the period after the top's mean arrival, the top's own tree is delayed at its root by delay cells; where it lies that far before, delay cells in front of the lane's pin trim it. Each SRAM gets a clock buffer of its own beside its pin, driven from the net that feeds the nearest leaf buffer, since a window SRAM's clock pin loads as much as 25 registers and on a leaf net came about 410 ps after the registers.
+The top's tree drives the four lane clock pins, its own flops, its clock gates and its SRAMs. The tree builder would put the lane pins on a macro tree with the clock gates and delay the whole register tree by the lanes' insertion, which clocked the gated registers about 400 ps early (run top_clock_1). So the lane pins, like the SRAM pins, are taken off the net before the tree, and the builder balances only the clock gates against the registers. It does so coarsely, so each gate whose registers come more than half of 5% of the period before the late mean arrival of the top's registers at the slow corner then gets delay cells in front of its clock pin (43 gates in run top_grt_10). After the tree the lane pins get a branch of their own from a buffer under the clock port: down to the corridor above the lanes, split to the middle of each pair and on to each pin, with a BUFx12 every 60 um, so that all four pins see the same length. A lane's registers are clocked at its pin's arrival plus the middle of its earliest and latest register in its timing model. Where that lies more than a quarter of 5% of the period after the top's mean arrival, the top's own tree is delayed at its root by delay cells; where it lies that far before, delay cells in front of the lane's pin trim it. Each SRAM gets a clock buffer of its own beside its pin, driven from the net that feeds the nearest leaf buffer, since a window SRAM's clock pin loads as much as 25 registers and on a leaf net came about 410 ps after the registers.
 
 Late change provisions
 ----------------------
