@@ -103,6 +103,10 @@ proc row_middle_halo {inst} {
 # M5 straps cross every window SRAM and drop onto their M4 supply pins. The tracker's register
 # file, 8.4 um wide, had one pair of them at the window SRAMs' pitch and dropped 1.5% (run
 # top_route_1): its straps stand every 1.08 um.
+# Over a window SRAM M6 is the only horizontal layer, and at the inner SRAMs the band's crossings
+# filled 79% of its tracks before the straps, which took another eighth (run top_grt_8). The
+# SRAMs' own grid carries M6 at twice the core's pitch, in line with every other core strap,
+# which then stops at the SRAM's halo.
 set macro_straps {sram {fakeram7_256x256 5.4 1.0} regfile {fakeregfile_64x64 1.08 0.3}}
 dict for {grid straps} $macro_straps {
   lassign $straps master pitch offset
@@ -113,6 +117,10 @@ dict for {grid straps} $macro_straps {
   define_pdn_grid -name $grid -macro -cells $master -voltage_domains CORE -orient {R0 MY} \
     -halo [lindex $halos 0]
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset
+  if {$grid eq "sram"} {
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  }
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
   utl::info FLW 25 "Grid $grid halo [lindex $halos 0] um."
