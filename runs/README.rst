@@ -710,6 +710,17 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 65,226 (60,493 logic by the sign-off count)
      - 111,111
+   * - top_grt_11
+     - top
+     - 6
+     - top_grt_10 with the window SRAMs' M6 straps at twice the pitch, through global route
+     - -125.4
+     - -16.8
+     - -34.7
+     - 489 by the router, 14,561 edges over capacity in the map
+     - not routed
+     - 65,226 (60,493 logic by the sign-off count)
+     - 111,111
    * - lane_change_4
      - lane
      - 6
