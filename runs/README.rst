@@ -721,6 +721,17 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 65,226 (60,493 logic by the sign-off count)
      - 111,111
+   * - top_grt_12
+     - top
+     - 6
+     - top_grt_10 with setup repaired to a 60 ps margin at the clock stage, through global route
+     - -133.2
+     - -9.95
+     - -35.7
+     - 1,188 by the router, 19,308 edges over capacity in the map
+     - not routed
+     - 65,226 (60,493 logic by the sign-off count)
+     - 111,120
    * - lane_change_4
      - lane
      - 6
