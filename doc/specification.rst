@@ -545,7 +545,7 @@ The top is four lanes wide with channels of 8.1 um and margins of 4.32 um, so 71
 Power grid
 ----------
 
-The lane has M2 rails and M5 and M6 straps at the platform's 5.4 um pitch, and its supply pins are its M6 straps. M5 straps cross each SRAM to reach its M4 supply pins. The top has M2 rails and M5 and M6 straps in its band, and M7 straps at 5.4 um over the whole die that join the lanes' M6 pins and are the block's supply pins. The M7 straps' offset is chosen so that no strap edge lands on a lane pin's end, where the grid generator leaves slivers without vias. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um to keep the deck's via spacing. Each SRAM and the register file have a macro grid of M5 straps to their M4 pins, whose halo ends in the middle of a row. Over the window SRAMs, where M6 is the only horizontal layer for the band's crossings, their grid carries M6 at 10.8 um, twice the core's pitch (run top_grt_11). With the halo edge on the middle of a rail, the core's straps stopped one rail short, and the row under each window SRAM took its ground over 21.6 um of M2 rail. The 2% static drop per rail is shared as 1.0% inside a lane and 1.0% at the top, since the drops add. The top's drop on top_route_6's placement with this grid is estimated at 0.89% on VDD and 0.91% on VSS, against 0.90% and 2.21% with the halo on a rail (run top_grid_1).
+The lane has M2 rails and M5 and M6 straps at the platform's 5.4 um pitch, and its supply pins are its M6 straps. M5 straps cross each SRAM to reach its M4 supply pins. The top has M2 rails and M5 and M6 straps in its band, and M7 straps at 5.4 um over the whole die that join the lanes' M6 pins and are the block's supply pins. The M7 straps' offset is chosen so that no strap edge lands on a lane pin's end, where the grid generator leaves slivers without vias. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um to keep the deck's via spacing. Each SRAM and the register file have a macro grid of M5 straps to their M4 pins, whose halo ends in the middle of a row. Over the window SRAMs, where M6 is the only horizontal layer for the band's crossings, their grid carries M6 at 10.8 um, twice the core's pitch (run top_grt_11). With the halo edge on the middle of a rail, the core's straps stopped one rail short, and the row under each window SRAM took its ground over 21.6 um of M2 rail. The 2% static drop per rail is shared as 1.0% inside a lane and 1.0% at the top, since the drops add. The top's drop on top_route_6's placement with this grid is estimated at 0.89% on VDD and 0.91% on VSS, against 0.90% and 2.21% with the halo on a rail (run top_grid_1). That estimate is of the grid before the M6 change over the window SRAMs, which has none of its own.
 
 Clock structure
 ---------------
