@@ -69,6 +69,9 @@ set synchronizer_first_stage *u_*sync*stage1*
 # began its iterations anew for the first one it took off (run top_clock_5). The top's tree
 # goes without rules.
 set clock_ndr none
-set setup_margin 10                        ;# ps, for the change from estimates to extraction
+# The clock stage repairs setup on placement estimates, and the worst paths there read about 140 ps
+# worse on the global route's wires, most of it in repair segments detoured around the inner
+# window SRAMs (run top_grt_10).
+set setup_margin 60                        ;# ps
 set hold_margin 10                         ;# ps
 set late_gate_taps 0                       ;# late clock gates to an earlier tap (run top_clock_11)
