@@ -137,6 +137,10 @@ if {$route_repair} {
   global_route -end_incremental {*}$incremental_args
 } else {
   utl::warn FLW 57 "No repair on global-route parasitics in this block (route_repair 0)."
+  # The port budgets' reference register was chosen when the stage loaded, before any wire had
+  # parasitics. It is chosen again on the routes, as sign-off chooses it on the extracted wires.
+  estimate_parasitics -global_routing
+  reread_constraints
 }
 
 # ANTENNAS
