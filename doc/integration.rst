@@ -288,7 +288,7 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), as t
      - commit 3720f98, before the register port bridge fix and the restructure for the routed period
      - not signed off
    * - ``srm_top``, this revision
-     - top_grt_11, global route only
+     - top_grt_13, global route only
      - this revision's
      - no views
 

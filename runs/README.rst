@@ -732,6 +732,17 @@ Each row is one implementation run that decided something. Slacks are at the slo
      - not routed
      - 65,226 (60,493 logic by the sign-off count)
      - 111,120
+   * - top_grt_13
+     - top
+     - 6
+     - top_grt_11's grid and placement with top_grt_12's 60 ps margin, the port budgets' reference chosen again on the routes, through global route
+     - -94.1
+     - -5.93
+     - -8.0
+     - 470 by the router, 14,604 edges over capacity in the map
+     - not routed
+     - 65,226 (60,493 logic by the sign-off count)
+     - 111,120
    * - lane_change_4
      - lane
      - 6

@@ -2,12 +2,12 @@
 
 Columba-SRM is the shuffle receive merger of a 400G distributed-query SmartNIC, in ASAP7 at 900 MHz. It takes fragments of sorted runs from 64 remote senders on a 512-bit AXI4-Stream, puts each sender's fragments back in sequence in a 128-slot reorder window, and steers them to four merge lanes. Each lane merges up to 6 runs with a one-cycle loser tree into one sorted stream of 128-bit records (64-bit key, 64-bit row pointer) to the host DMA engine, one record per cycle, 3.6 G records/s over the four lanes. The lane is hardened once and placed four times under the top level.
 
-<img src="runs/pictures/top_grt_11.png" width="480" alt="the top with its four lanes after global route (run top_grt_11)">
+<img src="runs/pictures/top_grt_13.png" width="480" alt="the top with its four lanes after global route (run top_grt_13)">
 
 ## Status
 
 - **Lane: SIGNOFF PASS at this revision** (run lane_route_11), with setup +8.1 ps and hold +5.0 ps at sign-off. Its RTL changed with the discard count repair, and the build that passed is the second one, on the locked outline.
-- **Top: not signed off.** With the port repairs (register bridge, null fragments, grant words), clock gates trimmed against the registers' late mean arrival and M6 straps at twice the pitch over the window SRAMs, the top reaches global route at -125.4 ps setup and -34.7 ps hold (on ports), with 489 overflow by the router and 14,561 edges over capacity in the congestion map (run top_grt_11). The overflow stands at the two inner window SRAMs, where about 3,100 and 3,750 nets cross the band on 4,508 tracks (`make top-cuts`), against the design review's estimate of about 2,200. The worst paths run through the steer's read scheduler. Detailed routing waits for a global route with no edge over capacity and setup within 55.5 ps. The last routed build (run top_route_6, the RTL before the restructure) reads -549.0 ps setup and -155.3 ps hold.
+- **Top: not signed off.** With the port repairs (register bridge, null fragments, grant words), clock gates trimmed against the registers' late mean arrival, M6 straps at twice the pitch over the window SRAMs and setup repaired to a 60 ps margin at the clock stage, the top reaches global route at -94.1 ps setup and -8.0 ps hold, with 470 overflow by the router and 14,604 edges over capacity in the congestion map (run top_grt_13). The overflow stands at the two inner window SRAMs, where about 3,100 and 3,750 nets cross the band on 4,508 tracks (`make top-cuts`), against the design review's estimate of about 2,200. The worst path is the ingress's read pointer, which selects about 1,100 bits through a tree of 13 buffers. Detailed routing waits for a global route with no edge over capacity and setup within 55.5 ps. The last routed build (run top_route_6, the RTL before the restructure) reads -549.0 ps setup and -155.3 ps hold.
 - **Functional change (the abandon field, the ECO revision):** specified at the ports, reviewed before its RTL, and written as patches in `eco/` that make applies to a copy of the tree. On that tree every base bench run and all 13 abandon cases pass (`make eco-test`, 14 of 14 items at the lane level and 16 of 16 at the top after the RTL change of run lane_change_4), and with the field never written the trace matches the base cycle by cycle (`make eco-trace`). The change's patches carry the port repairs. The lane's part is a hand-written patch of the base lane netlist, 92 cells against the 200 allowed, proved equal to the change's synthesis by ABC (`make lane-change-patch`). Its layout stage (`make lane-change-layout`, `flow/lib/functional_eco.tcl`) applies it to the routed base lane with no base cell moved, and two timing faults that the placed change showed were fixed in the change's RTL (run lane_change_4). Placed, the change adds 96 cells and passes sign-off's equiv, rtl, structure, crossings, placement, frozen and goals checks and the scan shift simulation. On the placement estimate of its new nets it reads -47.1 ps setup, +3.3 ps after the threshold ECO, and -9.5 ps hold on the new `cfg_wdata[15]` path. Its incremental route reroutes the whole lane and has not been carried through, so the change revision has no routed lane and no full sign-off run. The top's part (about 1,613 cells, over the 200-cell goal of its sign-off configuration `signoff/srm_top_eco.toml`) is not written. `make handoff` writes the base lane's hand-off folder from its routed build; the top's and the change revision's folders wait for their routed databases, and v1.0 is not tagged.
 
 The figures come from the runs named in the table, and this revision's bench, coverage, mutant and trace results from `make test`, `make coverage`, `make mutants` and `make trace` on this revision.
@@ -16,7 +16,7 @@ The figures come from the runs named in the table, and this revision's bench, co
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +8.1 ps setup, +5.0 ps hold at sign-off (PASS); top: -549.0 ps setup after routing (missed), -125.4 ps at global route with the port repairs | lane_route_11, top_route_6, top_grt_11 |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns | lane: +8.1 ps setup, +5.0 ps hold at sign-off (PASS); top: -549.0 ps setup after routing (missed), -94.1 ps at global route with the port repairs | lane_route_11, top_route_6, top_grt_13 |
 | egress rate | 3.6 G records/s | 3.6004 | bench run workload |
 | accepted ingress rate | 400 Gb/s | 460.88 (4-beat workload), 460.85 (1-beat stream), 459.69 (3-beat stream) | bench runs workload, lengths |
 | eligible latency | at most 11 cycles | 9 | bench run latency |
@@ -32,8 +32,8 @@ The figures come from the runs named in the table, and this revision's bench, co
 
 Each open check has a row in `signoff/pending` with its figure and cause.
 
-- Top timing: -125.4 ps setup and -34.7 ps hold at global route, the worst paths in the steer's read scheduler and the hold misses on input ports (run top_grt_11).
-- Top congestion: 14,561 edges over capacity in the congestion map at global route, most on M3 and M4 beside and under the inner window SRAMs, where the band's crossings are about 3,100 and 3,750 nets against 4,508 tracks (run top_grt_11).
+- Top timing: -94.1 ps setup and -8.0 ps hold at global route, the worst path in the ingress's read pointer select (run top_grt_13).
+- Top congestion: 14,604 edges over capacity in the congestion map at global route, most on M3 and M4 beside and under the inner window SRAMs, where the band's crossings are about 3,100 and 3,750 nets against 4,508 tracks (run top_grt_13).
 - Top size: 60,493 logic cells against 48,000, the restructure and the port repairs included (specification, sizing; run top_grt_7).
 - Flat timing and the targets script have no result on a routed top at this revision.
 - Top grid: the corrected grid (run top_grid_1) is estimated at 0.91% on VSS; the ir check has not read it on a routed build.
