@@ -550,7 +550,7 @@ The lane has M2 rails and M5 and M6 straps at the platform's 5.4 um pitch, and i
 Clock structure
 ---------------
 
-The clock tree is built per level from BUFx12 buffers, sized with the wire parasitics of M5, where the tree is routed. The SRAM clock pins are taken off the net before the tree and joined to the nearest ungated leaf after it, because the tree builder otherwise puts them on a macro tree that arrives far earlier than the flops. Tree buffers that the builder leaves on the far side of an SRAM from their loads are moved back beside them, since only M5 and M6 cross an SRAM. The constraints are read again after the tree with the port budgets counted from the mean clock arrival, and setup and hold are repaired at both corners with 10 ps margins. SLVT comes in at this stage, where repair may swap the critical cells.
+The clock tree is built per level from BUFx12 buffers, sized with the wire parasitics of M5, where the tree is routed. The SRAM clock pins are taken off the net before the tree and joined to the nearest ungated leaf after it, because the tree builder otherwise puts them on a macro tree that arrives far earlier than the flops. Tree buffers that the builder leaves on the far side of an SRAM from their loads are moved back beside them, since only M5 and M6 cross an SRAM. The constraints are read again after the tree with the port budgets counted from the mean clock arrival, and setup and hold are repaired at both corners with 10 ps margins. At the top setup is repaired to 60 ps, since its worst paths read about 140 ps worse on the global route's wires than on placement estimates (runs top_grt_10 and top_grt_12). SLVT comes in at this stage, where repair may swap the critical cells.
 
 The egress registers stay on the balanced tree. The plan gave them an early branch for the 550 ps egress budget, but the sign-off limits count port budgets from the mean clock arrival and hold port registers within 5% of the period of that mean. The early branch clocked the egress registers about 225 ps early, which broke the ``egr_tready`` path by 31.9 ps and would break the port register limit.
 
