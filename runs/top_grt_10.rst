@@ -12,7 +12,7 @@ At top_grt_8's global route the ingress's three gated groups came 55 ps before t
 
     [INFO FLW-0051] 0 clock gates were early by more than 27.8 ps and take 0 delay cells (0.0 ps each).
 
-The trim compares each gate's registers by their late arrival (``arrival_max_rise`` at the slow corner) with ``mean_clock_arrival``, which the sign-off command's SDC helper takes midway between early and late. With 5% of OCV on either side, that mean lies about 40 ps below the late arrivals of the same registers. On top_grt_8's clock-stage database the sign-off mean read 737.4 ps and the registers' late mean 786.3 ps, so the ingress groups, at 740.2 to 742.3 ps, read 3 to 5 ps late instead of 44 to 46 ps early. The placement estimate with M5's wire RC, which the clock stage uses, reads every group within a few picoseconds of its global-route arrival less 20 ps (standard deviation 3.6 ps over 252 groups), so the groups were already early at the clock stage and the estimate is not the cause.
+The trim compares each gate's registers by their late arrival (``arrival_max_rise`` at the slow corner) with ``mean_clock_arrival``, which the sign-off command's SDC procedures take midway between early and late. With 5% of OCV on either side, that mean lies about 40 ps below the late arrivals of the same registers. On top_grt_8's clock-stage database the sign-off mean read 737.4 ps and the registers' late mean 786.3 ps, so the ingress groups, at 740.2 to 742.3 ps, read 3 to 5 ps late instead of 44 to 46 ps early. The placement estimate with M5's wire RC, which the clock stage uses, reads every group within a few picoseconds of its global-route arrival less 20 ps (standard deviation 3.6 ps over 252 groups), so the groups were already early at the clock stage and the estimate is not the cause.
 
 The trim and the step for late gates now take the late mean of the registers (``late_register_mean``). The lanes' balance keeps the sign-off mean, against which the port budgets count.
 
